@@ -1,0 +1,167 @@
+Quimper-TCE microarchitecture
+=============================
+
+The RTL is one flat level under ``tce``. Every unit but the AXI slave runs on
+``clk_core``. This note fixes the module boundaries and the signals between
+units, so that each unit can be built and tested against them.
+
+Modules
+-------
+
+=========================  ==========================================================
+module (file in ``rtl/``)  contents
+=========================  ==========================================================
+``tce``                    top: units, SRAM wrappers, reset synchronizers, scan ports
+``tce_reset_sync``         two-flop synchronizer and one distribution flop
+``tce_clock_gate``         kit ICG cell, forced open in reset, test enable on scan_en
+``tce_sram_256x64``        wrapper of fakeram_256x64 (state banks, row buffer)
+``tce_sram_128x64``        wrapper of fakeram7_128x64 (curve table)
+``tce_sram_64x28``         wrapper of fakeram7_64x28 (power sums)
+``tce_sram_64x21``         wrapper of fakeram7_64x21 (previous-row temperatures)
+``tce_axi_slave``          AXI4-Lite protocol, register file, curve staging (clk_axi)
+``tce_core_config``        live copy of the settings, status, window bridge (clk_core)
+``tce_init``               initialization sweep counter
+``tce_pixel_in``           input registers, beat position, current frame geometry
+``tce_power_est``          squarers, weights, beat and segment sums, power-sum memory
+``tce_pixel_gain``         gain select register, twelve multipliers, output registers
+``tce_solver``             row scheduler, power scaler, lanes, neighbours, residuals
+``tce_solver_lane``        one multiplier lane
+``tce_state_store``        eight state banks and their arbitration
+``tce_gain_path``          converter, interpolator, row buffer and curve table
+``tce_converter``          fetch schedule, slot pointer, next geometry, curve table
+``tce_interp``             row-buffer reads, vertical and horizontal interpolation
+=========================  ==========================================================
+
+Further leaf modules may be added inside a unit, one module per file.
+
+Conventions
+-----------
+
+- ``rst`` is the synchronous, active-high reset of the unit's domain, from
+  ``tce_reset_sync``. Only control state is reset: valid bits, counters,
+  state machines and settings. Data registers are not.
+- Each unit that owns a memory writes it during the initialization sweep,
+  while ``init_busy`` is 1, at address ``init_addr`` (0 to 255 in 256
+  cycles; a 64-entry memory uses ``init_addr[5:0]``).
+- A memory's read data is captured in a register beside the macro in the
+  cycle after the read. No use is made of read data in any other cycle, nor
+  of a read in a write cycle.
+- A shared port uses request and grant. The requester holds ``req`` and its
+  address and data until ``gnt`` is 1. The access is made in the grant
+  cycle, and ``rvalid`` is 1 exactly two cycles later with ``rdata``.
+- Multipliers wider than 10 by 10 bits are split into partial products over
+  two register stages.
+- Clock gates: each unit instantiates ``tce_clock_gate`` (ports ``clk``,
+  ``enable``, ``rst``, ``scan_en``, ``gated_clk``) for its own registers.
+  ``rst`` forces the gate open.
+- ``SOLVER_LANES`` is a parameter of ``tce`` and ``tce_solver`` (2 or 4,
+  default 4).
+
+Signals between units
+---------------------
+
+Pixel input to the other units (registered, stage 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  =====  ====================================================
+signal                 width  meaning
+=====================  =====  ====================================================
+``s1_valid``           1      beat in stage 1
+``s1_frame``           1      its ``pi_frame``
+``s1_line``            1      its ``pi_line``
+``s1_data``            120    its pixels
+``s1_active``          1      beat is active (in a frame, x < W/4, y < H)
+``s1_x``               11     beat x
+``s1_y``               13     line y
+``cur_width_beats``    11     W/4 of the current frame
+``cur_height``         13     H of the current frame
+``cur_cols``           7      C of the current frame
+``cur_rows``           6      R of the current frame
+=====================  =====  ====================================================
+
+The ``cur_*`` values change with the ``pi_frame`` beat itself: when that beat
+is in stage 1 they already hold the new frame's geometry, which
+``tce_pixel_in`` takes from ``next_width_px`` and ``next_height``.
+
+Converter to pixel input
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``next_width_px`` (13) and ``next_height`` (13): the geometry for the next
+frame start. They hold the copy taken at the row-0 fetch, or the live
+setting if no row-0 fetch has been made since the last frame start.
+
+Estimator to solver
+~~~~~~~~~~~~~~~~~~~
+
+Row completion, a one-cycle pulse given once the row's last segment is in
+the power-sum memory: ``row_done``, ``row_index`` (6), ``row_cols`` (7),
+``row_lines`` (8, 1 to 128), ``row_last``.
+
+Power-sum read port (estimator first): ``ps_req``, ``ps_col`` (6) from the
+solver; ``ps_gnt``, ``ps_rvalid``, ``ps_rdata`` (28) to it.
+
+State store ports
+~~~~~~~~~~~~~~~~~
+
+Converter: ``conv_state_req``, ``conv_state_index`` (11); ``conv_state_gnt``,
+``conv_state_rvalid``, ``conv_state_rtemp`` (16, field T).
+
+AXI bridge: ``axi_state_req``, ``axi_state_index`` (11); ``axi_state_gnt``,
+``axi_state_rvalid``, ``axi_state_rdata`` (64).
+
+The solver has first priority inside ``tce_state_store``, then the
+converter, then the AXI bridge.
+
+Curve table port of the converter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``axi_curve_req``, ``axi_curve_we``, ``axi_curve_index`` (7),
+``axi_curve_wdata`` (64); ``axi_curve_gnt``, ``axi_curve_rvalid``,
+``axi_curve_rdata`` (64). The converter grants no write while a fetch runs
+and grants reads only in cycles its fetch leaves free.
+
+Interpolator to pixel gain
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``gain_s2`` (192): the twelve gains of the beat now in stage 2, gain of
+subpixel (k, j) in bits 16(3k+j)+15:16(3k+j), 0x4000 for an inactive beat.
+It is a register loaded when that beat moves from stage 1 to stage 2.
+
+Solver to configuration
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``frame_done`` (pulse, last row of a frame written), ``frame_count`` (16).
+The converter gives ``fetch_waiting``.
+
+Live settings (tce_core_config, clk_core)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================  =====  ========================================
+signal                     width  register
+=========================  =====  ========================================
+``cfg_width_px``           13     ``WIDTH``
+``cfg_height``             13     ``HEIGHT``
+``cfg_weights``            24     ``WEIGHTS``
+``cfg_curve_en``           1      ``CONTROL[0]``
+``cfg_curve_lock``         1      ``CONTROL[1]``
+``cfg_pole0`` to ``2``     32     ``POLE0`` to ``POLE2`` ({B, A})
+``cfg_diffusion``          16     ``DIFFUSION``
+``cfg_loop_gain``          16     ``LOOP_GAIN``
+``cfg_ambient``            16     ``AMBIENT``
+``cfg_sensor_enable``      16     ``SENSOR_ENABLE``
+``cfg_sensor_value``       256    sensor s in bits 16s+15:16s
+``cfg_sensor_position``    192    sensor s in bits 12s+11:12s, {row, col}
+=========================  =====  ========================================
+
+Pipeline of the pixel path
+--------------------------
+
+========  =========================================================
+register  content
+========  =========================================================
+stage 1   input registers next to the west pins, position
+stage 2   data and marks, ``gain_s2`` selected by the stage-1 marks
+stage 3   partial products of the twelve multiplies
+stage 4   sums, rounding and clamping
+stage 5   output registers next to the east pins
+========  =========================================================

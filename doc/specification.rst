@@ -1,0 +1,406 @@
+Quimper-TCE specification
+=========================
+
+Quimper-TCE is the panel thermal compensation engine of an 8K OLED TV display
+processor. It takes four 10-bit RGB pixels per clock, estimates the drive
+power of every 128x128-pixel block, runs a thermal model of the block grid
+once per frame, converts block temperatures to per-color gains and multiplies
+every subpixel by a bilinearly interpolated gain. Pixels leave five cycles
+after they arrive, on a bus of the same form, with no stall.
+
+This document fixes the behaviour at the ports, every width, scale and
+rounding rule, the reset rules and the internal schedule that the reference
+model (``model/tce_model.py``) follows. Ports and registers are in
+:doc:`interface`. The floorplan and the flow are in :doc:`implementation`.
+
+Operation
+---------
+
+A frame is a sequence of lines, each a sequence of beats. A beat carries
+four pixels. Beat position is counted from the marks:
+
+- a valid beat with ``pi_frame`` high starts a frame: beat x = 0, line y = 0
+- a valid beat with ``pi_line`` high (and ``pi_frame`` low) starts the next
+  line: x = 0, y = y + 1
+- any other valid beat continues the line: x = x + 1
+
+x saturates at 2047 and y at 8191. Pixel k of beat x has the pixel column
+px = 4x + k.
+
+The frame geometry (active width W in pixels and height H in lines) comes
+from the ``WIDTH`` and ``HEIGHT`` registers. The block grid has C = W/128
+columns and R = ceil(H/128) rows. A beat is *active* when the block is in a
+frame (a ``pi_frame`` beat has been seen since the initialization sweep
+ended), x < W/4 and y < H. Inactive beats pass unchanged (unity gain) and
+add nothing to the power sums.
+
+Each active frame goes through four steps:
+
+#. The power estimator adds every active subpixel's drive-power term to the
+   sum of its block.
+#. When a block row completes, the thermal solver updates the three pole
+   states and the temperature of each block of the row.
+#. Ahead of each node row's first use, the gain converter reads the node
+   temperatures, maps them through the curve table and writes node gains to
+   the row buffer.
+#. The interpolator forms a gain for every subpixel from the four nearest
+   nodes, and the pixel datapath multiplies, rounds and clamps.
+
+Gains reach the picture with one frame of lag: frame f is corrected with
+temperatures computed from the power of frame f-1.
+
+Pixel format
+------------
+
+Pixel k of a beat (k = 0 is leftmost) is ``data[30k+29:30k]``. Within it, R
+is bits 29:20, G bits 19:10 and B bits 9:0. The color index j is 2 for R, 1
+for G and 0 for B, so subpixel (k, j) is ``data[30k+10j+9:30k+10j]``.
+
+Power estimator
+---------------
+
+For each active subpixel with code v (10 bits) and color weight w_j (8 bits,
+register ``WEIGHTS``):
+
+- term = (w_j * v * v) >> 16, which keeps the top 12 bits of the 28-bit
+  product (0 to 4,095)
+- beat sum = sum of the 12 terms of the beat (16 bits, at most 49,140)
+- segment sum = sum of the 32 beats x = 32c to 32c+31 of one line, which all
+  belong to block column c (21 bits, at most 1,572,480)
+
+The segment sum is written to entry c of the power-sum memory when its 32nd
+beat (x = 32c+31) arrives. On the first line of a block row (y mod 128 = 0)
+it replaces the entry, on every other line it is added to it. A block sum is
+at most 128 x 1,572,480 = 201,277,440, which fits the 28-bit entry, so the
+sum never wraps. The beats of a segment that is cut short by a new line or
+frame are dropped.
+
+Block row completion
+--------------------
+
+Block row r completes at the active beat x = W/4 - 1 of its last line, which
+is y = 128r + 127, or y = H - 1 for the last row (r = R - 1). The completion
+carries the row's own geometry to the solver: r, C, the line count
+L = (y mod 128) + 1 and whether the row is the last one. A later change of
+the geometry registers therefore never alters a row that has completed.
+
+A row whose completing beat never arrives (a short line or frame) is not
+solved in that frame and keeps its state.
+
+Thermal solver
+--------------
+
+Block (r, c) has the state word {T, p2, p1, p0} (four 16-bit unsigned
+fields, T in bits 63:48). T is the block temperature in units of 1/512 degC
+(0 to 128 degC). The block index is i = 60r + c for every width.
+
+Power input
+~~~~~~~~~~~
+
+With S the block's 28-bit sum and L the row's line count:
+
+    P = (S * floor(2^19 / L)) >> 24
+
+For L = 128 this is S >> 12, the mean beat sum. For a short last row it
+scales the sum to a full block. P is at most 49,140 and fits 16 bits.
+
+Neighbours
+~~~~~~~~~~
+
+T_N, T_S, T_E and T_W are the temperatures of the four neighbours before
+this frame's update (the solver keeps the old temperature of row r-1 for
+that purpose). A neighbour outside the grid takes the block's own old
+temperature T_C: north on row 0, south on the last row, west on column 0
+and east on column C-1. No heat crosses the panel edge, and the grid never
+wraps to another row.
+
+    D = T_N + T_S + T_E + T_W - 4 * T_C          (signed, 19 bits)
+
+Update
+~~~~~~
+
+With coefficients A_i and B_i (16-bit unsigned fractions of 2^16, register
+``POLE0`` to ``POLE2``), diffusion gain K_d (``DIFFUSION``), loop gain K_s
+(``LOOP_GAIN``), ambient T_a (``AMBIENT``), the sensor residual e of the
+block's region and the frame dither d:
+
+    a_0 = A_0 * p_0 + B_0 * P + K_d * D + d
+    a_1 = A_1 * p_1 + B_1 * P + d
+    a_2 = A_2 * p_2 + B_2 * P + K_s * e + d
+    p_i' = clamp(a_i >> 16, 0, 65535)            (arithmetic shift, floor)
+    T'   = min(T_a + p_0' + p_1' + p_2', 65535)
+
+Each a_i is a signed sum of at most 37 bits, formed without loss, and each
+result is saturated only where it is stored. The pole i settles at
+B_i * P / (2^16 - A_i), so A_i close to 2^16 gives a long time constant.
+
+The dither d is the frame counter F of the solver (16 bits, 0 after
+``rst_core_n``) with its bits reversed. F is the number of frames whose
+row 0 the solver has started before this frame. Rounding with a dither that
+covers every 16-bit value keeps slow poles moving: a pole of 30 s time
+constant at 120 frames per second (A = 65,518) still moves by its expected
+fraction of an LSB per frame and settles within 2 LSB of the exact value.
+With plain rounding it would stop wherever the error is below 1,800 LSB.
+The longest time constant supported is 2^16 frames (A = 65,535).
+
+The solver takes its settings (``POLE0`` to ``AMBIENT`` and all sensor
+registers) and advances F when it starts row 0 of a frame, so a frame is
+solved with one set of settings.
+
+Sensor corrector
+~~~~~~~~~~~~~~~~
+
+Sensor s (0 to 15) has a reading V_s (``SENSOR_VALUE``, in temperature
+units), a block position (row_s, col_s) (``SENSOR_POSITION``) and an enable
+bit (``SENSOR_ENABLE``). Sensor s serves region s, and block (r, c) lies in
+region 4 * min(3, r >> 3) + min(3, c >> 4).
+
+When the solver writes T' of an enabled sensor's own block, it records
+e_s = V_s - T' (signed, 17 bits). At the start of row 0 of the next frame
+the recorded residuals become the ones in use, and the records are cleared.
+A block's update uses the residual in use for its region. A disabled sensor,
+or one whose block lies outside the grid, gives e = 0 in the next frame.
+
+Schedule
+~~~~~~~~
+
+The solver processes the blocks of a row in column order. It reads block
+(r, c) and its south neighbour from two of the eight state banks in one
+cycle and writes results in another, so a block takes at least two cycles.
+With ``SOLVER_LANES`` multiplier lanes the eight products of a block take
+8 / ``SOLVER_LANES`` cycles (four lanes are built, two cycles a block). A
+row of 60 blocks finishes about 130 cycles after its completion, far inside
+a block row's 128 lines. The solver reads power-sum entry c before the
+estimator writes the first segment of the next row to it: at zero blanking
+that write comes 32c + 31 beats after the completion.
+
+When the last row of a frame has been written, the solver sets
+``IRQ_STATUS.FRAME_DONE``.
+
+Gain converter
+--------------
+
+Curve table
+~~~~~~~~~~~
+
+The curve table holds 128 entries. Entry j holds the gains of the three
+colors at temperature 512j: R in bits 47:32, G in bits 31:16, B in bits
+15:0. Bits 63:48 are stored and read back but not used. Gains are 16-bit
+unsigned with 14 fraction bits, so unity is 0x4000.
+
+For node temperature T, with j = T >> 9 and f = T mod 512, each color's
+gain is
+
+    g = g_j + (((g_j+1 - g_j) * f) >> 9)         (arithmetic shift, floor)
+
+where entry 128 is taken as entry 127. The result lies between the two
+entries and needs no saturation. While ``CONTROL.CURVE_EN`` (as taken for
+the frame) is 0, every gain is 0x4000.
+
+Fetch schedule
+~~~~~~~~~~~~~~
+
+Node (n, c) is the centre of block (n, c): pixel column 128c + 64 on line
+128n + 64. The row buffer holds four node rows in four slots of 64 entries
+(address 64 * slot + c, word {16'b0, R, G, B}). A node row is fetched from
+the temperatures that the solver wrote in the previous frame, at the start
+of a fixed line of the pixel stream:
+
+=====================  ==================================================
+node row               fetched at the first beat of
+=====================  ==================================================
+2 of frame f           line 0 of frame f
+n >= 3 of frame f      line 128(n - 3) + 64 of frame f
+0 of frame f+1         line 128(R - 3) + 64 of frame f
+1 of frame f+1         line 128(R - 2) + 64 of frame f
+=====================  ==================================================
+
+R is the row count of frame f. One fetch runs at a time, one every 128
+lines. A fetch writes slot P, the running slot pointer, which then advances
+by one, so rows of consecutive frames follow each other around the four
+slots although R need not be a multiple of four. Every slot is rewritten
+only after its last use, and every row is in place at least 127 lines before
+its first use.
+
+When the fetch of row 0 of frame f+1 starts, the converter takes
+``CONTROL.CURVE_EN`` and the geometry of frame f+1 (``WIDTH`` and
+``HEIGHT``) at once. Rows 0 to R-1 of frame f+1 are then fetched with that
+width, and the pixel path uses that geometry from the ``pi_frame`` of frame
+f+1. If a frame starts before its row-0 fetch has happened (the first frame
+after the initialization sweep, or after a frame that ended early), the
+geometry and ``CURVE_EN`` are taken at its ``pi_frame`` beat, rows 0 and 1
+of the frame are not fetched, and the slot pointer skips their two slots,
+which keep their earlier contents (unity gains after the sweep). If row 0
+was fetched but row 1 was not, the pointer skips one slot.
+
+Node row 0 of frame f+1 needs row 0 of frame f solved, which holds because R
+is at least 4 (``HEIGHT`` of at least 385).
+
+Table updates
+~~~~~~~~~~~~~
+
+A full table load takes at least 512 core cycles, longer than a fetch, so a
+fetch could otherwise mix old and new entries. While ``CONTROL.CURVE_LOCK``
+is 1 no fetch starts: a fetch that falls due waits, and starts when the lock
+is cleared. A table write waits while a fetch is running. Software sets the
+lock, loads the table and clears the lock within 127 lines, so the waiting
+fetch still lands before its row is used. Without the lock, a load that
+overlaps a fetch gives that one node row a mix of entries.
+
+Interpolator
+------------
+
+For an active beat on line y, with the node gains g(n, c) of the current
+frame, each color is interpolated first between node rows, then between node
+columns. All steps are exact, because each keeps seven more fraction bits
+before the final floor.
+
+Vertical, for each node column c:
+
+- if y < 64, n0 = 0 and fv = 0
+- else n0 = (y - 64) >> 7 and fv = (y - 64) mod 128
+- if n0 >= R - 1, n0 = R - 1 and fv = 0
+
+    gv(c) = (128 * g(n0, c) + (g(n0 + 1, c) - g(n0, c)) * fv) >> 7
+
+Horizontal, for pixel column px:
+
+- if px < 64, c0 = 0 and fh = 0
+- else c0 = (px - 64) >> 7 and fh = (px - 64) mod 128
+- if c0 >= C - 1, c0 = C - 1 and fh = 0
+
+    gain = (128 * gv(c0) + (gv(c0 + 1) - gv(c0)) * fh) >> 7
+
+The node boundaries px = 128c + 64 fall on beat boundaries, so the four
+pixels of a beat share c0, and pixel k + 1 takes the gain of pixel k plus
+(gv(c0 + 1) - gv(c0)) / 128. The hardware forms that step with an adder.
+The vertical values of a line are prepared during the line before it, and
+the gains of the first beat of the next line and of a new frame are held
+ready, so lines and frames may follow each other with no blanking.
+
+Pixel gain
+----------
+
+Each active subpixel leaves as
+
+    out = min(1023, (v * gain + 8192) >> 14)
+
+which rounds half up. An inactive beat leaves unchanged. ``po_valid``,
+``po_frame`` and ``po_line`` are the input marks five cycles later, and
+``po_data`` is zero in a cycle where ``po_valid`` is low.
+
+Latency and throughput
+----------------------
+
+A beat on ``pi_*`` in cycle n is on ``po_*`` in cycle n + 5: input
+register, gain select, two multiply stages with rounding and clamping,
+output register. A beat may arrive in every cycle, for any length of line or
+frame, so the block passes four pixels per clock, 4.2 Gpixel/s at
+1.05 GHz, against the 4.14 Gpixel/s of 7680 x 4320 at 120 Hz.
+
+Frame geometry
+--------------
+
+``WIDTH`` accepts a multiple of 128 from 128 to 7680, and ``HEIGHT`` a value
+from 385 to 4352 (four to 34 block rows). A write outside that range leaves
+the register unchanged. The smallest height keeps R >= 4, which the fetch
+schedule needs for the one-frame lag.
+
+- Lines longer than W/4 beats and lines beyond H pass unchanged.
+- A short line drops its unfinished segment. If it is a row's last line, the
+  row is not solved in that frame.
+- A short frame completes no further rows, and the next frame starts with
+  the rule for a frame without its row-0 fetch.
+- A valid gap (``pi_valid`` low inside a line) holds the position.
+- Beats before the first ``pi_frame`` after the initialization sweep pass
+  unchanged.
+
+Settings across frames
+----------------------
+
+Software writes the registers in the ``clk_axi`` domain. The ``clk_core``
+domain keeps a live copy, reset by ``rst_core_n`` only and held while
+``rst_axi_n`` is asserted. Each unit takes its own copy from it at its own
+frame point:
+
+==========================================  =================================
+settings                                    taken at
+==========================================  =================================
+``WIDTH``, ``HEIGHT``, ``CURVE_EN``         start of the row-0 fetch of the
+                                            frame, or its ``pi_frame`` if
+                                            that fetch did not happen
+``WEIGHTS``                                 ``pi_frame``
+``POLE0`` to ``AMBIENT``, sensor registers  solver start of row 0
+==========================================  =================================
+
+A setting written during a frame therefore never changes part of a frame.
+After a reset of the AXI domain alone, the register reset values are taken
+at the next frame points unless software writes the registers first.
+
+Initialization
+--------------
+
+After ``rst_core_n`` is released, a sweep of 256 cycles clears the eight
+state banks, the power-sum memory and the previous-row memory, and fills
+every row-buffer slot with unity gains. The curve table is not cleared: it
+is loaded by software, and ``CURVE_EN`` stays 0 until then. ``STATUS.READY``
+is 1 once the sweep is done and neither domain is in reset.
+
+Resets and clocks
+-----------------
+
+``clk_axi`` is ``clk_core`` divided by two, from the chip's clock
+controller, with its rising edges on every second ``clk_core`` rising edge.
+Paths between the clocks are timed. Two rules keep events between them safe:
+
+- a result that ``clk_core`` hands to ``clk_axi`` is held until the next
+  ``clk_axi`` edge has taken it
+- a strobe from ``clk_axi`` acts once in ``clk_core``, qualified by the
+  phase of ``clk_axi``
+
+``rst_core_n`` and ``rst_axi_n`` are asynchronous active-low inputs. Each
+passes a two-flop synchronizer in its own domain, and the logic behind it is
+reset synchronously. The clock gates are forced open while their domain is
+in reset, so both clocks must run through every reset.
+
+========================  ============  =====================================
+reset                     least length  what it does alone
+========================  ============  =====================================
+``rst_core_n``            16 clk_core   clears the pixel pipe, solver,
+                          cycles        converter and live settings, ends an
+                                        outstanding AXI access to a core
+                                        memory with SLVERR, then runs the
+                                        initialization sweep; the register
+                                        file keeps its values
+``rst_axi_n``             8 clk_axi     returns the register file and the
+                          cycles        AXI slave to reset values, drops an
+                                        outstanding core access without a
+                                        response; the core keeps running on
+                                        its held settings
+========================  ============  =====================================
+
+The lengths cover the synchronizer (2 cycles), the reset distribution flops
+(2 cycles), the clock gates and the exchange by which each domain sees the
+other's reset, with margin. While either reset is asserted, and until the
+sweep ends, the AXI port accepts no transfer. ``po_valid`` is 0 during a
+core reset, and the beats that arrive then are lost.
+
+Arithmetic summary
+------------------
+
+=======================  ================  ===================================
+quantity                 width             rule
+=======================  ================  ===================================
+power term               12 bits           (w v^2) >> 16
+beat sum                 16 bits           exact
+segment sum              21 bits           exact
+block sum                28 bits           exact, at most 201,277,440
+scaled power P           16 bits           (S floor(2^19/L)) >> 24
+diffusion D              19 bits signed    exact
+residual e               17 bits signed    exact
+pole accumulator         37 bits signed    exact, floor, then clamp 0..65535
+temperature T            16 bits           saturate at 65535
+node gain                16 bits, Q2.14    curve interpolation, floor
+subpixel gain            16 bits, Q2.14    two interpolations, floor
+subpixel out             10 bits           round half up, clamp 1023
+=======================  ================  ===================================

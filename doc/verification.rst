@@ -1,0 +1,103 @@
+Quimper-TCE verification plan
+=============================
+
+The reference model ``model/tce_model.py`` follows the specification bit for
+bit. The generator ``model/gen_cases.py`` defines each bench run as a list of
+commands, runs the model on it, and writes the commands and the expected
+node gains to ``tests/cases/RUN/``. These files are generated and committed
+with their generator. The top-level bench ``tb/tce_tb.sv`` reads them,
+drives the ports of ``tce`` and checks every output beat and every AXI
+response. It applies the interpolation and pixel-gain formulas of the
+specification itself, to the node gains from the model.
+
+Test images
+-----------
+
+Every subpixel code v is a function of the pattern, a 24-bit seed, the pixel
+column px, the line y and the color j (0 for B, 1 for G, 2 for R). All
+arithmetic is on unsigned 32-bit words.
+
+=======  =========  ===========================================================
+pattern  name       code
+=======  =========  ===========================================================
+0        flat       seed & 0x3FF
+1        noise      h = px*0x9E3779B1 + y*0x85EBCA77 + j*0xC2B2AE3D + seed*0x27D4EB2F;
+                    h ^= h >> 15; h *= 0x2C1B3C6D; h ^= h >> 12; v = h & 0x3FF
+2        hot block  1023 inside block (seed[11:6], seed[5:0]) as (row, column),
+                    64 elsewhere
+3        ramp       (px + 2y + 341j) & 0x3FF
+=======  =========  ===========================================================
+
+Command file
+------------
+
+``tests/cases/RUN/commands.txt`` has one command a line, fields separated by
+spaces, numbers in decimal except ADDR, DATA, MASK and STRB in hexadecimal.
+A line starting with ``#`` is a comment.
+
+===========================================  ==============================================
+command                                      action
+===========================================  ==============================================
+``frame W H HBLANK VBLANK GAP PATTERN SEED``  pixel thread: send H lines of W/4 beats, then
+                                             HBLANK idle cycles after each line and VBLANK
+                                             after the frame. With GAP > 0, one idle cycle
+                                             follows every GAP beats inside a line.
+                                             ``pi_frame`` and ``pi_line`` mark the first
+                                             beat, ``pi_line`` the first beat of each line.
+``idle N``                                   pixel thread: N idle cycles
+``write F Y ADDR DATA STRB RESP``            AXI thread: once line Y of frame F has begun,
+                                             write DATA with strobes STRB, expect RESP
+``read F Y ADDR DATA MASK RESP``             AXI thread: once line Y of frame F has begun,
+                                             read, expect RESP and (data & MASK) == DATA
+``reset_core F Y N``                         once line Y of frame F has begun, hold
+                                             ``rst_core_n`` low for N core cycles
+``reset_axi F Y N``                          the same for ``rst_axi_n``
+===========================================  ==============================================
+
+Frames are numbered from 0 in the order of the ``frame`` commands. F = -1
+means at once, before the first frame. The AXI thread and the reset actions
+run in file order, each waiting for its trigger, while the pixel thread runs
+the ``frame`` and ``idle`` commands in file order. The bench first resets
+both domains, waits for ``STATUS.READY`` and then starts both threads.
+
+The model takes a write triggered on line Y as effective after the first
+beat of line Y and before its last beat. The generator keeps AXI commands
+and resets at least two lines away from every frame point of the
+specification (``pi_frame``, the fetch lines, row completions), so the
+outcome does not depend on the exact cycle.
+
+Expected file
+-------------
+
+``tests/cases/RUN/expect.txt`` holds, for each frame F in order, a line
+``frame F W H CHECK`` giving the geometry that the design uses for that
+frame, followed when CHECK is 1 by R x C lines of 12 hexadecimal digits, the
+node gains {R, G, B} of rows 0 to R-1, each row in column order. With CHECK
+0 the frame's pixels are not compared (a frame disturbed by a reset), only
+the order and marks of its beats.
+
+Bench runs
+----------
+
+Twelve runs at most, under 40 s together, each with a watchdog.
+
+=================  =============================================================
+run                purpose
+=================  =============================================================
+``workload``       sustained input every cycle, prints ``FIGURE pixels_per_cycle``
+                   and ``FIGURE latency_cycles``, activity for power
+``edges``          hot blocks at each corner and edge (review R3)
+``short_row``      height not a multiple of 128, uniform image (R4)
+``settings``       settings written mid-frame, ``rst_axi_n`` pulse mid-frame (R5)
+``curve``          table written in halves, partial strobes, lock during fetch (R6)
+``tall``           two frames of full height, slot wrap (R7)
+``hblank``         zero horizontal blanking while the converter fetches (R8)
+``phases``         frame starts, core-memory reads and register writes in both
+                   ``clk_axi`` phases (R2)
+``resets``         each reset alone mid-traffic, at the least length, together,
+                   access in the first cycle after each reset (R1, issue cases)
+``geometry``       out-of-range width and height, size change with no vertical
+                   blanking (R3, size change)
+``sensors``        sensor residuals and regions
+``gaps``           valid gaps, short and long lines, short frame
+=================  =============================================================
