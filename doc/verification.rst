@@ -32,7 +32,8 @@ Command file
 ------------
 
 ``tests/cases/RUN/commands.txt`` has one command a line, fields separated by
-spaces, numbers in decimal except ADDR, DATA, MASK and STRB in hexadecimal.
+spaces, numbers in decimal except ADDR, DATA, MASK and STRB in hexadecimal
+without a prefix.
 A line starting with ``#`` is a comment.
 
 ===========================================  ==============================================

@@ -1,0 +1,896 @@
+import argparse
+import functools
+import multiprocessing
+import sys
+from dataclasses import dataclass
+
+# GEOMETRY AND NUMBER FORMATS
+BLOCK = 128
+NODE_OFFSET = 64
+GRID_STRIDE = 60
+STATE_ENTRIES = 2048
+SLOT_COUNT = 4
+SLOT_ENTRIES = 64
+SUM_ENTRIES = 64
+CURVE_ENTRIES = 128
+SENSOR_COUNT = 16
+SUM_MASK = (1 << 28) - 1
+UNITY = 0x4000
+UNITY_WORD = UNITY << 32 | UNITY << 16 | UNITY
+WORD_MASK = 0xFFFFFFFF
+
+OKAY = 0
+SLVERR = 2
+
+# REGISTER MAP
+ID_VALUE = 0x54434501
+ADDR_ID = 0x0000
+ADDR_CONTROL = 0x0004
+ADDR_STATUS = 0x0008
+ADDR_IRQ_STATUS = 0x000C
+ADDR_IRQ_ENABLE = 0x0010
+ADDR_FRAME_COUNT = 0x0014
+ADDR_WIDTH = 0x0020
+ADDR_HEIGHT = 0x0024
+ADDR_WEIGHTS = 0x0028
+ADDR_POLE = (0x0030, 0x0034, 0x0038)
+ADDR_DIFFUSION = 0x003C
+ADDR_LOOP_GAIN = 0x0040
+ADDR_AMBIENT = 0x0044
+ADDR_SENSOR_ENABLE = 0x0048
+ADDR_SENSOR_VALUE = 0x0080
+ADDR_SENSOR_POSITION = 0x00C0
+CURVE_BASE = 0x1000
+CURVE_END = 0x1400
+STATE_BASE = 0x4000
+STATE_END = 0x8000
+
+CONTROL_CURVE_EN = 0x1
+CONTROL_CURVE_LOCK = 0x2
+
+WRITABLE = {                             # address: (reset value, named bits)
+    ADDR_CONTROL: (0, 0x3),
+    ADDR_IRQ_ENABLE: (0, 0x1),
+    ADDR_WIDTH: (7680, 0x1FFF),
+    ADDR_HEIGHT: (4320, 0x1FFF),
+    ADDR_WEIGHTS: (0x00A06080, 0xFFFFFF),
+    ADDR_POLE[0]: (0, WORD_MASK),
+    ADDR_POLE[1]: (0, WORD_MASK),
+    ADDR_POLE[2]: (0, WORD_MASK),
+    ADDR_DIFFUSION: (0, 0xFFFF),
+    ADDR_LOOP_GAIN: (0, 0xFFFF),
+    ADDR_AMBIENT: (0x3200, 0xFFFF),
+    ADDR_SENSOR_ENABLE: (0, 0xFFFF),
+}
+for _sensor in range(SENSOR_COUNT):
+    WRITABLE[ADDR_SENSOR_VALUE + 4 * _sensor] = (0, 0xFFFF)
+    WRITABLE[ADDR_SENSOR_POSITION + 4 * _sensor] = (0, 0x3F3F)
+
+# TEST IMAGES
+FLAT = 0
+NOISE = 1
+HOT_BLOCK = 2
+RAMP = 3
+
+NOISE_PIXEL = 0x9E3779B1
+NOISE_LINE = 0x85EBCA77
+NOISE_COLOR = 0xC2B2AE3D
+NOISE_SEED = 0x27D4EB2F
+NOISE_MIX = 0x2C1B3C6D
+
+
+def strobe_mask(strobe):
+    return sum(0xFF << 8 * byte for byte in range(4) if strobe >> byte & 1)
+
+
+def merge_bytes(old, data, strobe):
+    mask = strobe_mask(strobe)
+    return (old & ~mask | data & mask) & WORD_MASK
+
+
+def width_valid(width):
+    return width % BLOCK == 0 and BLOCK <= width <= 7680
+
+
+def height_valid(height):
+    return 385 <= height <= 4352
+
+
+def block_rows(height):
+    return (height + BLOCK - 1) // BLOCK
+
+
+def color_field(word, color):
+    return word >> 16 * color & 0xFFFF
+
+
+def gain_word(gains):
+    return gains[0] | gains[1] << 16 | gains[2] << 32
+
+
+# ARITHMETIC
+
+def bit_reverse16(value):
+    return int(f"{value & 0xFFFF:016b}"[::-1], 2)
+
+
+def power_term(weight, code):
+    return weight * code * code >> 16
+
+
+def scaled_power(block_sum, lines):
+    return block_sum * ((1 << 19) // lines) >> 24
+
+
+def pole_step(coefficient, gain, state, power, correction, dither):
+    accumulator = coefficient * state + gain * power + correction + dither
+    return min(max(accumulator >> 16, 0), 0xFFFF)
+
+
+def region(row, column):
+    return 4 * min(3, row >> 3) + min(3, column >> 4)
+
+
+def curve_node_gain(curve, temperature):
+    index = temperature >> 9
+    fraction = temperature & 0x1FF
+    lower = curve[index]
+    upper = curve[min(index + 1, CURVE_ENTRIES - 1)]
+    if lower is None or upper is None:
+        raise ModelError(f"curve entry {index} or {index + 1} read before it was written")
+    gains = []
+    for color in range(3):
+        low = color_field(lower, color)
+        high = color_field(upper, color)
+        gains.append(low + ((high - low) * fraction >> 9))
+    return gain_word(gains)
+
+
+# INTERPOLATION AND PIXEL GAIN
+
+def node_position(position, count):
+    if position < NODE_OFFSET:
+        return 0, 0
+    index = (position - NODE_OFFSET) >> 7
+    fraction = (position - NODE_OFFSET) & (BLOCK - 1)
+    if index >= count - 1:
+        return count - 1, 0
+    return index, fraction
+
+
+def interpolate(low, high, fraction):
+    return (BLOCK * low + (high - low) * fraction) >> 7
+
+
+def vertical_gains(gains, y, color):
+    n0, fv = node_position(y, len(gains))
+    upper = gains[n0 + 1] if fv else gains[n0]
+    return [interpolate(color_field(low, color), color_field(high, color), fv)
+            for low, high in zip(gains[n0], upper)]
+
+
+def subpixel_gain(gains, columns, px, y, color):
+    column_gains = vertical_gains(gains, y, color)
+    c0, fh = node_position(px, columns)
+    upper = column_gains[c0 + 1] if fh else column_gains[c0]
+    return interpolate(column_gains[c0], upper, fh)
+
+
+def correct_code(code, gain):
+    return min(1023, (code * gain + 8192) >> 14)
+
+
+def correct_beat(data, x, y, width, height, gains):
+    """Output beat of an in-frame beat, from the frame's node gains (rows of words {R, G, B})."""
+    if x >= width // 4 or y >= height:
+        return data
+    columns = width // BLOCK
+    vertical = [vertical_gains(gains, y, color) for color in range(3)]
+    out = 0
+    for k in range(4):
+        c0, fh = node_position(4 * x + k, columns)
+        for color in range(3):
+            low = vertical[color][c0]
+            high = vertical[color][c0 + 1] if fh else low
+            shift = 30 * k + 10 * color
+            code = data >> shift & 0x3FF
+            out |= correct_code(code, interpolate(low, high, fh)) << shift
+    return out
+
+
+# TEST IMAGES
+
+def noise_code(seed, px, y, color):
+    h = (px * NOISE_PIXEL + y * NOISE_LINE + color * NOISE_COLOR + seed * NOISE_SEED) & WORD_MASK
+    h ^= h >> 15
+    h = h * NOISE_MIX & WORD_MASK
+    h ^= h >> 12
+    return h & 0x3FF
+
+
+def pixel_code(pattern, seed, px, y, color):
+    if pattern == FLAT:
+        return seed & 0x3FF
+    if pattern == NOISE:
+        return noise_code(seed, px, y, color)
+    if pattern == HOT_BLOCK:
+        inside = y >> 7 == (seed >> 6 & 63) and px >> 7 == (seed & 63)
+        return 1023 if inside else 64
+    if pattern == RAMP:
+        return (px + 2 * y + 341 * color) & 0x3FF
+    raise ModelError(f"unknown pattern {pattern}")
+
+
+def beat_data(pattern, seed, x, y):
+    data = 0
+    for k in range(4):
+        for color in range(3):
+            data |= pixel_code(pattern, seed, 4 * x + k, y, color) << 30 * k + 10 * color
+    return data
+
+
+@functools.lru_cache(maxsize=None)
+def term_table(weight):
+    return tuple(power_term(weight, code) for code in range(1024))
+
+
+@functools.lru_cache(maxsize=None)
+def ramp_windows(weight):
+    table = term_table(weight)
+    return tuple(sum(table[(start + i) & 0x3FF] for i in range(BLOCK)) for start in range(1024))
+
+
+def color_weights(weights):
+    return [weights >> 16 & 0xFF, weights >> 8 & 0xFF, weights & 0xFF]
+
+
+def noise_segment_sums(seed, y, count, weights):
+    sums = [0] * count
+    for color, weight in enumerate(color_weights(weights)):
+        table = term_table(weight)
+        base = (y * NOISE_LINE + color * NOISE_COLOR + seed * NOISE_SEED) & WORD_MASK
+        for column in range(count):
+            start = BLOCK * column
+            # Bits 21:0 of the product decide the code, so the product is cut to them.
+            sums[column] += sum([
+                table[(h2 ^ h2 >> 12) & 0x3FF]
+                for h2 in [((h1 ^ h1 >> 15) * NOISE_MIX) & 0x3FFFFF
+                           for h1 in [(base + px * NOISE_PIXEL) & WORD_MASK
+                                      for px in range(start, start + BLOCK)]]])
+    return sums
+
+
+def _noise_line(arguments):
+    return noise_segment_sums(*arguments)
+
+
+class TestImage:
+    def __init__(self, pattern, seed):
+        self.pattern = pattern
+        self.seed = seed
+        self.table = None
+
+    def segment_sums(self, y, count, weights):
+        """Power sums of the segments 0 to count-1 of line y (one segment is 32 beats of 4 pixels)."""
+        if self.table is not None:
+            return self.table[y][:count]
+        if self.pattern == NOISE:
+            return noise_segment_sums(self.seed, y, count, weights)
+        tables = [term_table(weight) for weight in color_weights(weights)]
+        if self.pattern == FLAT:
+            code = self.seed & 0x3FF
+            return [BLOCK * sum(table[code] for table in tables)] * count
+        if self.pattern == HOT_BLOCK:
+            hot_row = self.seed >> 6 & 63
+            hot_column = self.seed & 63
+            cold = BLOCK * sum(table[64] for table in tables)
+            hot = BLOCK * sum(table[1023] for table in tables)
+            return [hot if y >> 7 == hot_row and column == hot_column else cold for column in range(count)]
+        if self.pattern == RAMP:
+            windows = [ramp_windows(weight) for weight in color_weights(weights)]
+            return [sum(windows[color][(BLOCK * column + 2 * y + 341 * color) & 0x3FF]
+                        for color in range(3))
+                    for column in range(count)]
+        raise ModelError(f"unknown pattern {self.pattern}")
+
+    def precompute(self, lines, count, weights, pool):
+        if self.pattern == NOISE and pool is not None and lines > 0 and count > 0:
+            work = [(self.seed, y, count, weights) for y in range(lines)]
+            self.table = pool.map(_noise_line, work, chunksize=16)
+
+
+# COMMANDS
+
+@dataclass
+class FrameCommand:
+    width: int
+    height: int
+    hblank: int = 0
+    vblank: int = 0
+    gap: int = 0
+    pattern: int = NOISE
+    seed: int = 1
+
+
+@dataclass
+class IdleCommand:
+    cycles: int
+
+
+@dataclass
+class WriteCommand:
+    frame: int
+    line: int
+    address: int
+    data: int
+    strobe: int = 0xF
+    response: int = None
+
+
+@dataclass
+class ReadCommand:
+    frame: int
+    line: int
+    address: int
+    data: int = None
+    mask: int = WORD_MASK
+    response: int = None
+
+
+@dataclass
+class ResetCommand:
+    domain: str                          # "core" or "axi"
+    frame: int
+    line: int
+    cycles: int
+
+
+PIXEL_COMMANDS = (FrameCommand, IdleCommand)
+
+
+def format_command(command):
+    if isinstance(command, FrameCommand):
+        return (f"frame {command.width} {command.height} {command.hblank} {command.vblank} "
+                f"{command.gap} {command.pattern} {command.seed}")
+    if isinstance(command, IdleCommand):
+        return f"idle {command.cycles}"
+    if isinstance(command, WriteCommand):
+        return (f"write {command.frame} {command.line} {command.address:04x} {command.data:08x} "
+                f"{command.strobe:x} {command.response}")
+    if isinstance(command, ReadCommand):
+        return (f"read {command.frame} {command.line} {command.address:04x} {command.data:08x} "
+                f"{command.mask:08x} {command.response}")
+    if isinstance(command, ResetCommand):
+        return f"reset_{command.domain} {command.frame} {command.line} {command.cycles}"
+    raise ModelError(f"unknown command {command}")
+
+
+def parse_commands(text):
+    commands = []
+    for number, line in enumerate(text.splitlines(), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        word, values = fields[0], fields[1:]
+        if word == "frame" and len(values) == 7:
+            commands.append(FrameCommand(*[int(value) for value in values]))
+        elif word == "idle" and len(values) == 1:
+            commands.append(IdleCommand(int(values[0])))
+        elif word in ("write", "read") and len(values) == 6:
+            frame, line_index = int(values[0]), int(values[1])
+            address, data, mask = (int(value, 16) for value in values[2:5])
+            kind = WriteCommand if word == "write" else ReadCommand
+            commands.append(kind(frame, line_index, address, data, mask, int(values[5])))
+        elif word in ("reset_core", "reset_axi") and len(values) == 3:
+            commands.append(ResetCommand(word[6:], *[int(value) for value in values]))
+        else:
+            raise ModelError(f"line {number}: cannot read '{line}'")
+    return commands
+
+
+# STATE OF THE BLOCK
+
+class ModelError(Exception):
+    pass
+
+
+@dataclass
+class SolverSettings:
+    poles: tuple = ((0, 0), (0, 0), (0, 0))
+    diffusion: int = 0
+    loop_gain: int = 0
+    ambient: int = 0x3200
+    sensor_enable: int = 0
+    sensor_values: tuple = (0,) * SENSOR_COUNT
+    sensor_positions: tuple = ((0, 0),) * SENSOR_COUNT
+
+
+@dataclass
+class FrameRecord:
+    index: int
+    serial: int
+    width: int
+    height: int
+    curve_enable: int
+    weights: int
+    base_slot: int
+    check: bool = True
+    gains: list = None
+    tags: list = None
+
+    @property
+    def columns(self):
+        return self.width // BLOCK
+
+    @property
+    def rows(self):
+        return block_rows(self.height)
+
+
+@dataclass
+class Event:
+    frame: int
+    line: int
+    kind: str                            # pi_frame, fetch, fetch_due, complete, north_from_memory
+    place: object                        # "start", "end" or the index of the command that caused it
+
+
+def fetch_due(y, rows):
+    """Fetch k due at the first beat of line y. Values of k from R on are rows k - R of the next frame."""
+    if y == 0:
+        return 2
+    if y >= NODE_OFFSET and (y - NODE_OFFSET) % BLOCK == 0:
+        k = (y - NODE_OFFSET) // BLOCK + 3
+        if k <= rows + 1:
+            return k
+    return None
+
+
+class TceModel:
+    def __init__(self, check_slots=True):
+        self.check_slots = check_slots
+        self.curve = [None] * CURVE_ENTRIES
+        self.events = []
+        self.frame_index = -1
+        self.line = 0
+        self.command_index = None
+        self.serial = 0
+        self.frame = None
+        self.pending_fetch = None
+        self.reset_axi()
+        self.reset_core()
+
+    # RESETS
+    def reset_core(self):
+        if self.frame is not None:
+            self.frame.check = False
+        self.state = [[0, 0, 0, 0] for _ in range(STATE_ENTRIES)]          # p0, p1, p2, T
+        self.power_sums = [0] * SUM_ENTRIES
+        self.previous_row = None
+        self.row_buffer = [[UNITY_WORD] * SLOT_ENTRIES for _ in range(SLOT_COUNT)]
+        self.slot_tags = ["sweep"] * SLOT_COUNT
+        self.slot_pointer = 0
+        self.frame_counter = 0
+        self.dither = 0
+        self.solver_settings = SolverSettings()
+        self.residuals_in_use = [0] * SENSOR_COUNT
+        self.residual_records = [None] * SENSOR_COUNT
+        self.in_frame = False
+        self.next_copy = None
+        self.next_fetched = 0
+        self.next_gains = [None, None]
+        self.next_tags = [None, None]
+        self.next_base = None
+        self.pending_fetch = None
+
+    def reset_axi(self):
+        self.registers = {address: reset for address, (reset, _) in WRITABLE.items()}
+        self.irq_status = 0
+        self.staging = 0
+        self.release_lock()
+
+    # LIVE SETTINGS
+    def setting(self, address):
+        return self.registers[address]
+
+    def take_solver_settings(self):
+        positions = []
+        for sensor in range(SENSOR_COUNT):
+            value = self.setting(ADDR_SENSOR_POSITION + 4 * sensor)
+            positions.append((value >> 8 & 0x3F, value & 0x3F))
+        return SolverSettings(
+            poles=tuple((self.setting(address) & 0xFFFF, self.setting(address) >> 16) for address in ADDR_POLE),
+            diffusion=self.setting(ADDR_DIFFUSION),
+            loop_gain=self.setting(ADDR_LOOP_GAIN),
+            ambient=self.setting(ADDR_AMBIENT),
+            sensor_enable=self.setting(ADDR_SENSOR_ENABLE),
+            sensor_values=tuple(self.setting(ADDR_SENSOR_VALUE + 4 * s) for s in range(SENSOR_COUNT)),
+            sensor_positions=tuple(positions))
+
+    def take_converter_settings(self):
+        return (self.setting(ADDR_WIDTH), self.setting(ADDR_HEIGHT),
+                self.setting(ADDR_CONTROL) & CONTROL_CURVE_EN)
+
+    # AXI SLAVE
+    def axi_write(self, address, data, strobe):
+        address &= 0xFFFC
+        if CURVE_BASE <= address < CURVE_END:
+            self.curve_write(address, data, strobe)
+            return OKAY
+        if address == ADDR_IRQ_STATUS:
+            self.irq_status &= ~(data & strobe_mask(strobe) & 0x1)
+            return OKAY
+        if address not in WRITABLE:
+            return SLVERR
+        named = WRITABLE[address][1]
+        value = merge_bytes(self.registers[address], data, strobe) & named
+        if address == ADDR_WIDTH and not width_valid(value):
+            return OKAY
+        if address == ADDR_HEIGHT and not height_valid(value):
+            return OKAY
+        self.registers[address] = value
+        if address == ADDR_CONTROL and not value & CONTROL_CURVE_LOCK:
+            self.release_lock()
+        return OKAY
+
+    def curve_write(self, address, data, strobe):
+        index = (address - CURVE_BASE) >> 3
+        if address & 0x4:
+            high = merge_bytes(self.staging >> 32, data, strobe)
+            self.staging = high << 32 | self.staging & WORD_MASK
+            self.curve[index] = self.staging
+        else:
+            low = merge_bytes(self.staging & WORD_MASK, data, strobe)
+            self.staging = self.staging & ~WORD_MASK | low
+
+    def axi_read(self, address):
+        address &= 0xFFFC
+        if address == ADDR_ID:
+            return ID_VALUE, OKAY
+        if address == ADDR_STATUS:
+            return 1 | (self.pending_fetch is not None) << 1, OKAY
+        if address == ADDR_IRQ_STATUS:
+            return self.irq_status, OKAY
+        if address == ADDR_FRAME_COUNT:
+            return self.frame_counter, OKAY
+        if address in WRITABLE:
+            return self.registers[address], OKAY
+        if CURVE_BASE <= address < CURVE_END:
+            entry = self.curve[(address - CURVE_BASE) >> 3]
+            if entry is None:
+                raise ModelError(f"read of curve address {address:04x} before the entry was written")
+            return (entry >> 32 if address & 0x4 else entry) & WORD_MASK, OKAY
+        if STATE_BASE <= address < STATE_END:
+            p0, p1, p2, temperature = self.state[(address - STATE_BASE) >> 3]
+            if address & 0x4:
+                return temperature << 16 | p2, OKAY
+            return p1 << 16 | p0, OKAY
+        return 0, SLVERR
+
+    # FRAME START
+    def frame_start(self, index, image):
+        self.frame_index = index
+        self.line = 0
+        self.serial += 1
+        self.in_frame = True
+        self.image = image
+        if self.pending_fetch is not None:
+            raise ModelError("a frame started while a fetch waited for CURVE_LOCK")
+        if self.next_fetched == 0:
+            self.next_copy = self.take_converter_settings()
+            self.next_base = self.slot_pointer
+        width, height, curve_enable = self.next_copy
+        record = FrameRecord(index, self.serial, width, height, curve_enable,
+                             self.setting(ADDR_WEIGHTS), self.next_base)
+        record.gains = [None] * record.rows
+        record.tags = [None] * record.rows
+        for row in range(2):
+            if row < self.next_fetched:
+                record.gains[row] = self.next_gains[row]
+                record.tags[row] = self.next_tags[row]
+            else:
+                slot = (record.base_slot + row) % SLOT_COUNT
+                record.gains[row] = self.row_buffer[slot][:record.columns]
+                record.tags[row] = self.slot_tags[slot]
+                self.slot_pointer = (self.slot_pointer + 1) % SLOT_COUNT
+        self.next_fetched = 0
+        self.next_copy = None
+        self.frame = record
+        self.log("pi_frame", 0, "start")
+        return record
+
+    # LINE START: FETCH SCHEDULE
+    def line_start(self, y):
+        self.line = y
+        if not self.in_frame:
+            return
+        k = fetch_due(y, self.frame.rows)
+        if k is not None:
+            if self.setting(ADDR_CONTROL) & CONTROL_CURVE_LOCK:
+                if self.pending_fetch is not None:
+                    raise ModelError("a second fetch fell due while one waited for CURVE_LOCK")
+                self.pending_fetch = k
+                self.log("fetch_due", y, "start")
+            else:
+                self.fetch(k)
+                self.log("fetch", y, "start")
+        if self.check_slots and y < self.frame.height:
+            self.check_rows_in_place(y)
+
+    def release_lock(self):
+        if self.pending_fetch is not None:
+            k = self.pending_fetch
+            self.pending_fetch = None
+            self.fetch(k)
+            self.log("fetch", self.line, self.command_index)
+
+    def fetch(self, k):
+        frame = self.frame
+        if k < frame.rows:
+            row, columns, curve_enable = k, frame.columns, frame.curve_enable
+            tag = (frame.serial, row)
+        else:
+            if k == frame.rows:
+                self.next_copy = self.take_converter_settings()
+                self.next_base = self.slot_pointer
+            width, _, curve_enable = self.next_copy
+            row, columns = k - frame.rows, width // BLOCK
+            tag = (frame.serial + 1, row)
+        slot = self.slot_pointer
+        self.slot_pointer = (slot + 1) % SLOT_COUNT
+        words = [self.node_gain(self.state[GRID_STRIDE * row + column][3], curve_enable)
+                 for column in range(columns)]
+        self.row_buffer[slot][:columns] = words
+        self.slot_tags[slot] = tag
+        if k < frame.rows:
+            frame.gains[row] = words
+            frame.tags[row] = tag
+        else:
+            self.next_gains[row] = words
+            self.next_tags[row] = tag
+            self.next_fetched = row + 1
+
+    def node_gain(self, temperature, curve_enable):
+        if not curve_enable:
+            return UNITY_WORD
+        return curve_node_gain(self.curve, temperature)
+
+    def check_rows_in_place(self, y):
+        frame = self.frame
+        n0, fv = node_position(y, frame.rows)
+        for row in (n0, n0 + 1) if fv else (n0,):
+            slot = (frame.base_slot + row) % SLOT_COUNT
+            if frame.tags[row] is None or self.slot_tags[slot] != frame.tags[row]:
+                raise ModelError(f"frame {frame.index} line {y}: node row {row} is not in slot {slot} "
+                                 f"(slot holds {self.slot_tags[slot]})")
+
+    # PIXELS OF A LINE: ESTIMATOR AND ROW COMPLETION
+    def line_pixels(self, y, beats):
+        frame = self.frame
+        if not self.in_frame or y >= frame.height:
+            return
+        active = min(beats, frame.width // 4)
+        count = min(active // 32, frame.columns)
+        sums = self.image.segment_sums(y, count, frame.weights)
+        for column, segment in enumerate(sums):
+            if y % BLOCK == 0:
+                self.power_sums[column] = segment
+            else:
+                self.power_sums[column] = (self.power_sums[column] + segment) & SUM_MASK
+        if active == frame.width // 4 and (y % BLOCK == BLOCK - 1 or y == frame.height - 1):
+            row = y // BLOCK
+            self.log("complete", y, "end")
+            self.solve_row(row, frame.columns, y % BLOCK + 1, row == frame.rows - 1)
+
+    # THERMAL SOLVER
+    def start_solver_frame(self):
+        self.solver_settings = self.take_solver_settings()
+        self.dither = bit_reverse16(self.frame_counter)
+        self.frame_counter = (self.frame_counter + 1) & 0xFFFF
+        self.residuals_in_use = [0 if record is None else record for record in self.residual_records]
+        self.residual_records = [None] * SENSOR_COUNT
+
+    def north_temperatures(self, row, own):
+        if row == 0:
+            return own
+        previous = self.previous_row
+        if previous is not None and previous[0] == self.serial and previous[1] == row - 1:
+            return previous[2]
+        # Row r-1 was not solved in this frame, so its stored temperatures are still the old ones.
+        self.log("north_from_memory", self.line, "end")
+        return [self.state[GRID_STRIDE * (row - 1) + column][3] for column in range(len(own))]
+
+    def solve_row(self, row, columns, lines, last):
+        if row == 0:
+            self.start_solver_frame()
+        settings = self.solver_settings
+        factor = (1 << 19) // lines
+        own = [self.state[GRID_STRIDE * row + column][3] for column in range(columns)]
+        north = self.north_temperatures(row, own)
+        (a0, b0), (a1, b1), (a2, b2) = settings.poles
+        for column in range(columns):
+            index = GRID_STRIDE * row + column
+            p0, p1, p2, centre = self.state[index]
+            power = self.power_sums[column] * factor >> 24
+            south = centre if last else self.state[index + GRID_STRIDE][3]
+            east = own[column + 1] if column + 1 < columns else centre
+            west = own[column - 1] if column > 0 else centre
+            diffusion = north[column] + south + east + west - 4 * centre
+            residual = self.residuals_in_use[region(row, column)]
+            p0 = pole_step(a0, b0, p0, power, settings.diffusion * diffusion, self.dither)
+            p1 = pole_step(a1, b1, p1, power, 0, self.dither)
+            p2 = pole_step(a2, b2, p2, power, settings.loop_gain * residual, self.dither)
+            temperature = min(settings.ambient + p0 + p1 + p2, 0xFFFF)
+            self.state[index] = [p0, p1, p2, temperature]
+            for sensor in range(SENSOR_COUNT):
+                if settings.sensor_enable >> sensor & 1 and settings.sensor_positions[sensor] == (row, column):
+                    self.residual_records[sensor] = settings.sensor_values[sensor] - temperature
+        self.previous_row = (self.serial, row, own)
+        if last:
+            self.irq_status |= 1
+
+    # FRAME END
+    def frame_end(self):
+        frame = self.frame
+        for row in range(frame.rows):
+            if frame.gains[row] is None:
+                slot = (frame.base_slot + row) % SLOT_COUNT
+                frame.gains[row] = self.row_buffer[slot][:frame.columns]
+        return frame
+
+    def log(self, kind, line, place):
+        self.events.append(Event(self.frame_index, line, kind, place))
+
+
+# COMMAND RUNNER
+
+@dataclass
+class Outcome:
+    data: int = None
+    response: int = None
+    lock_held: bool = False              # CURVE_LOCK was set when the command ran
+
+
+class Simulation:
+    """Runs a command list on the model at line granularity and collects frames, outcomes and events."""
+
+    def __init__(self, commands, workers=1, check_slots=True):
+        self.commands = commands
+        self.workers = workers
+        self.model = TceModel(check_slots)
+        self.outcomes = {}
+        self.frames_done = []
+
+    def apply(self, index):
+        model = self.model
+        command = self.commands[index]
+        model.command_index = index
+        outcome = Outcome(lock_held=bool(model.setting(ADDR_CONTROL) & CONTROL_CURVE_LOCK))
+        if isinstance(command, WriteCommand):
+            outcome.response = model.axi_write(command.address, command.data, command.strobe)
+        elif isinstance(command, ReadCommand):
+            outcome.data, outcome.response = model.axi_read(command.address)
+        elif command.domain == "core":
+            model.reset_core()
+        else:
+            model.reset_axi()
+        model.command_index = None
+        self.outcomes[index] = outcome
+
+    def frames(self):
+        """Yields the record of every frame, with its node gains, as the frame ends."""
+        triggered = [index for index, command in enumerate(self.commands)
+                     if not isinstance(command, PIXEL_COMMANDS)]
+        for earlier, later in zip(triggered, triggered[1:]):
+            if (self.commands[later].frame, self.commands[later].line) < \
+                    (self.commands[earlier].frame, self.commands[earlier].line):
+                raise ModelError(f"command {later} triggers before the command ahead of it")
+        queue = list(reversed(triggered))
+        while queue and self.commands[queue[-1]].frame < 0:
+            self.apply(queue.pop())
+        pool = multiprocessing.get_context("fork").Pool(self.workers) if self.workers > 1 else None
+        try:
+            frame_index = 0
+            for command in self.commands:
+                if not isinstance(command, FrameCommand):
+                    continue
+                yield self.run_frame(frame_index, command, queue, pool)
+                frame_index += 1
+        finally:
+            if pool is not None:
+                pool.close()
+                pool.join()
+        if queue:
+            command = self.commands[queue[-1]]
+            raise ModelError(f"trigger frame {command.frame} line {command.line} is never reached")
+
+    def run_frame(self, frame_index, command, queue, pool):
+        model = self.model
+        image = TestImage(command.pattern, command.seed)
+        record = model.frame_start(frame_index, image)
+        beats = command.width // 4
+        image.precompute(min(command.height, record.height),
+                         min(min(beats, record.width // 4) // 32, record.columns), record.weights, pool)
+        for y in range(command.height):
+            model.line_start(y)
+            while queue and (self.commands[queue[-1]].frame, self.commands[queue[-1]].line) == (frame_index, y):
+                self.apply(queue.pop())
+            model.line_pixels(y, beats)
+        if queue and self.commands[queue[-1]].frame == frame_index:
+            raise ModelError(f"frame {frame_index} has no line {self.commands[queue[-1]].line}")
+        record = model.frame_end()
+        self.frames_done.append(record)
+        return record
+
+    def run(self):
+        for _ in self.frames():
+            pass
+        return self
+
+
+def frame_gains(commands, workers=1):
+    """Yields (frame, width, height, check, node gains) for every frame of a command list."""
+    for record in Simulation(commands, workers).frames():
+        yield record.index, record.width, record.height, record.check, record.gains
+
+
+def fill_expectations(commands, outcomes):
+    for index, outcome in outcomes.items():
+        command = commands[index]
+        if isinstance(command, WriteCommand):
+            command.response = outcome.response
+        elif isinstance(command, ReadCommand):
+            command.data = outcome.data & command.mask
+            command.response = outcome.response
+
+
+def format_expect(frames):
+    lines = []
+    for record in frames:
+        lines.append(f"frame {record.index} {record.width} {record.height} {int(record.check)}")
+        if record.check:
+            lines.extend(f"{word:012x}" for row in record.gains for word in row)
+    return lines
+
+
+def print_line(commands, frames, frame_index, y):
+    command = [command for command in commands if isinstance(command, FrameCommand)][frame_index]
+    record = frames[frame_index]
+    if not record.check:
+        raise ModelError(f"frame {frame_index} is disturbed by a core reset and has no expected pixels")
+    for x in range(command.width // 4):
+        data = beat_data(command.pattern, command.seed, x, y)
+        out = correct_beat(data, x, y, record.width, record.height, record.gains)
+        print(f"{frame_index} {y} {x} {data:030x} {out:030x}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run a bench command file on the reference model.")
+    parser.add_argument("commands", help="commands.txt of a bench run")
+    parser.add_argument("--expect", help="write the expected node gains here")
+    parser.add_argument("--workers", type=int, default=1, help="processes for noise images (at most 4)")
+    parser.add_argument("--line", type=int, nargs=2, metavar=("FRAME", "Y"),
+                        help="print the expected output beats of one line")
+    arguments = parser.parse_args()
+    with open(arguments.commands) as handle:
+        commands = parse_commands(handle.read())
+    expected = [(command.data, command.response) if isinstance(command, ReadCommand) else command.response
+                for command in commands if isinstance(command, (WriteCommand, ReadCommand))]
+    simulation = Simulation(commands, min(arguments.workers, 4)).run()
+    fill_expectations(commands, simulation.outcomes)
+    actual = [(command.data, command.response) if isinstance(command, ReadCommand) else command.response
+              for command in commands if isinstance(command, (WriteCommand, ReadCommand))]
+    mismatches = sum(a != b for a, b in zip(expected, actual))
+    lines = format_expect(simulation.frames_done)
+    if arguments.expect:
+        with open(arguments.expect, "w") as handle:
+            handle.write(f"# generated by model/tce_model.py from {arguments.commands}\n")
+            handle.write("\n".join(lines) + "\n")
+    if arguments.line:
+        print_line(commands, simulation.frames_done, *arguments.line)
+    print(f"{len(simulation.frames_done)} frames, {mismatches} AXI expectations differ from the model")
+    return 1 if mismatches else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

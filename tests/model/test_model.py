@@ -1,0 +1,180 @@
+import random
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
+
+import tce_model as model  # noqa: E402
+from tce_model import (  # noqa: E402
+    ADDR_AMBIENT, ADDR_DIFFUSION, ADDR_HEIGHT, ADDR_IRQ_STATUS, ADDR_POLE, ADDR_WEIGHTS, ADDR_WIDTH,
+    GRID_STRIDE, OKAY, SLVERR, FrameCommand, IdleCommand, Simulation, TceModel, WriteCommand)
+
+
+def set_registers(tce, values):
+    for address, value in values.items():
+        assert tce.axi_write(address, value, 0xF) == OKAY
+
+
+# DITHER
+
+def test_dither_keeps_slow_pole_moving():
+    coefficient, gain, power = 65518, 1000, 27                 # 30 s at 120 frames per second
+    final = gain * power / (65536 - coefficient)
+    assert final == 1500.0
+
+    tce = TceModel()
+    set_registers(tce, {ADDR_POLE[2]: gain << 16 | coefficient, ADDR_AMBIENT: 0})
+    history = []
+    for _ in range(40000):
+        tce.power_sums[0] = power << 12
+        tce.solve_row(0, 1, 128, True)
+        history.append(tce.state[0][2])
+    assert history[100] > 0
+    assert all(abs(value - final) <= 2 for value in history[-2000:])
+
+    rounded = 0
+    for _ in range(40000):
+        rounded = model.pole_step(coefficient, gain, rounded, power, 0, 0x8000)
+    assert rounded == 0
+
+
+# POWER SUMS AND SCALING
+
+def uniform_row_sum(code, weights, lines):
+    image = model.TestImage(model.FLAT, code)
+    return sum(image.segment_sums(y, 1, weights)[0] for y in range(lines))
+
+
+def test_block_sum_fits_28_bits():
+    commands = [WriteCommand(-1, 0, ADDR_WIDTH, 128), WriteCommand(-1, 0, ADDR_HEIGHT, 385),
+                WriteCommand(-1, 0, ADDR_WEIGHTS, 0xFFFFFF), FrameCommand(128, 128, pattern=model.FLAT, seed=1023)]
+    simulation = Simulation(commands).run()
+    exact = 128 * 128 * 3 * model.power_term(255, 1023)
+    assert simulation.model.power_sums[0] == exact
+    assert 128 * 32 * 12 * 4095 == 201_277_440 < 1 << 28
+    assert model.scaled_power(exact, 128) < 1 << 16
+
+
+@pytest.mark.parametrize("code", [64, 300, 600, 1023])
+def test_short_last_row_power(code):
+    # floor(2^19 / 96) = 5461 is a little under 2^19 / 96, which costs up to 3 LSB at the largest power.
+    weights = 0xA06080
+    full = model.scaled_power(uniform_row_sum(code, weights, 128), 128)
+    for lines in (96, 36, 1):
+        short = model.scaled_power(uniform_row_sum(code, weights, lines), lines)
+        assert full - 3 <= short <= full
+    assert uniform_row_sum(code, weights, 96) >> 12 < 0.8 * full
+
+
+# GRID EDGES
+
+CORNERS = [(0, 0), (0, 59), (33, 0), (33, 59)]
+
+
+@pytest.mark.parametrize("corner", CORNERS)
+def test_edge_neighbours_never_wrap(corner):
+    tce = TceModel()
+    set_registers(tce, {ADDR_DIFFUSION: 30000, ADDR_AMBIENT: 12800})
+    for entry in tce.state[:GRID_STRIDE * 34]:
+        entry[3] = 12800
+    hot_row, hot_column = corner
+    tce.state[GRID_STRIDE * hot_row + hot_column][3] = 20000
+    tce.serial = 1
+    for row in range(34):
+        tce.solve_row(row, 60, 128, row == 33)
+
+    heated = {(row, column) for row in range(34) for column in range(60)
+              if tce.state[GRID_STRIDE * row + column][3] > 12800}
+    inward = {(hot_row + dr, hot_column + dc) for dr, dc in ((-1, 0), (1, 0), (0, -1), (0, 1))
+              if 0 <= hot_row + dr < 34 and 0 <= hot_column + dc < 60}
+    assert heated == inward
+
+
+# ROW BUFFER SLOTS
+
+@pytest.mark.parametrize("height", [385, 448, 4320, 4352])
+def test_row_buffer_slots_never_collide(height):
+    commands = [WriteCommand(-1, 0, ADDR_WIDTH, 128), WriteCommand(-1, 0, ADDR_HEIGHT, height)]
+    commands += [FrameCommand(128, height, pattern=model.FLAT, seed=200) for _ in range(3)]
+    simulation = Simulation(commands, check_slots=True).run()
+    fetches = [event for event in simulation.model.events if event.kind == "fetch"]
+    assert len(fetches) == 3 * model.block_rows(height)
+
+
+def test_slots_after_short_frames():
+    commands = [WriteCommand(-1, 0, ADDR_WIDTH, 128), WriteCommand(-1, 0, ADDR_HEIGHT, 448)]
+    for lines in (448, 100, 448, 200, 448, 448):
+        commands += [FrameCommand(128, lines, pattern=model.RAMP), IdleCommand(10)]
+    Simulation(commands, check_slots=True).run()
+
+
+# INTERPOLATION
+
+def test_interpolation_with_seven_extra_bits():
+    generator = random.Random(7)
+    for _ in range(2000):
+        low, high = generator.randrange(1 << 16), generator.randrange(1 << 16)
+        accumulator = 128 * low
+        for fraction in range(128):
+            assert accumulator >> 7 == model.interpolate(low, high, fraction)
+            accumulator += high - low
+
+    columns, rows = 4, 4
+    gains = [[model.gain_word([generator.randrange(1 << 16) for _ in range(3)]) for _ in range(columns)]
+             for _ in range(rows)]
+    for y in (0, 63, 64, 100, 191, 320, 447, 460):
+        for color in range(3):
+            vertical = model.vertical_gains(gains, y, color)
+            accumulator = 128 * vertical[0]
+            for px in range(128 * columns):
+                c0, fh = model.node_position(px, columns)
+                if fh == 0:
+                    accumulator = 128 * vertical[c0]
+                assert accumulator >> 7 == model.subpixel_gain(gains, columns, px, y, color)
+                if px >= 64 and c0 < columns - 1:
+                    accumulator += vertical[c0 + 1] - vertical[c0]
+
+
+def test_corrected_beat_rounds_and_clamps():
+    gains = [[model.gain_word([0x6000, 0x4000, 0x2001])] * 2] * 4
+    data = model.beat_data(model.FLAT, 700, 3, 10)
+    out = model.correct_beat(data, 3, 10, 256, 385, gains)
+    for k in range(4):
+        assert out >> 30 * k & 0x3FF == 1023                               # R: 700 x 1.5 clamps
+        assert out >> 30 * k + 10 & 0x3FF == 700
+        assert out >> 30 * k + 20 & 0x3FF == (700 * 0x2001 + 8192) >> 14
+    assert model.correct_beat(data, 64, 10, 256, 385, gains) == data
+
+
+# TEST IMAGES AND REGISTERS
+
+@pytest.mark.parametrize("pattern, seed", [(model.FLAT, 333), (model.NOISE, 5), (model.HOT_BLOCK, 1 << 6 | 1),
+                                           (model.RAMP, 0)])
+def test_segment_sums_follow_pixel_codes(pattern, seed):
+    weights = 0x40C0FF
+    image = model.TestImage(pattern, seed)
+    for y in (0, 127, 128, 301):
+        expected = [sum(model.power_term(weight, model.pixel_code(pattern, seed, px, y, color))
+                        for px in range(128 * column, 128 * column + 128)
+                        for color, weight in enumerate(model.color_weights(weights)))
+                    for column in range(3)]
+        assert image.segment_sums(y, 3, weights) == expected
+
+
+def test_register_rules():
+    tce = TceModel()
+    assert tce.axi_write(ADDR_WIDTH, 0x80, 0x1) == OKAY                   # merged 7808 is ignored
+    assert tce.axi_read(ADDR_WIDTH) == (7680, OKAY)
+    assert tce.axi_write(ADDR_HEIGHT, 0x1FF, 0x3) == OKAY
+    assert tce.axi_read(ADDR_HEIGHT) == (511, OKAY)
+    assert tce.axi_write(model.ADDR_ID, 0, 0xF) == SLVERR
+    assert tce.axi_write(model.STATE_BASE, 0, 0xF) == SLVERR
+    assert tce.axi_read(0x2000) == (0, SLVERR)
+    tce.irq_status = 1
+    tce.axi_write(ADDR_IRQ_STATUS, 1, 0x2)
+    assert tce.axi_read(ADDR_IRQ_STATUS) == (1, OKAY)
+    tce.axi_write(ADDR_IRQ_STATUS, 1, 0x1)
+    assert tce.axi_read(ADDR_IRQ_STATUS) == (0, OKAY)
+
