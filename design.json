@@ -14,6 +14,7 @@
     "rtl/tce_power_est.sv",
     "rtl/tce_pixel_gain.sv",
     "rtl/tce_solver_lane.sv",
+    "rtl/tce_power_scale.sv",
     "rtl/tce_solver.sv",
     "rtl/tce_state_store.sv",
     "rtl/tce_converter.sv",
@@ -57,7 +58,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=edges",
+      "+test=short_row",
+      "+test=settings",
+      "+test=curve",
+      "+test=tall",
+      "+test=hblank",
+      "+test=phases",
+      "+test=resets",
+      "+test=geometry",
+      "+test=sensors",
+      "+test=gaps"
     ]
   },
   "spec": "doc/specification.rst",

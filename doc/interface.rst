@@ -95,7 +95,8 @@ address    name                    type  reset        fields
 
 Unnamed bits read 0 and ignore writes. ``WIDTH`` ignores a write whose
 merged value is not a multiple of 128 from 128 to 7680, ``HEIGHT`` one
-outside 385 to 4352. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is
+outside 385 to 4352. Both rules look at bits 12:0 only, because the bits
+above them take no write. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is
 not zero. ``FETCH_WAITING`` is 1 while a row fetch waits for
 ``CURVE_LOCK`` to clear.
 
@@ -158,4 +159,6 @@ register write during a frame                taken at the unit's next frame
 outstanding                                  (read data 0)
 ``rst_axi_n`` with a core access             the core drops the access
 outstanding                                  without changing anything
+``IRQ_STATUS`` clear and a new frame done    the bit stays set
+in one cycle
 ===========================================  ===================================

@@ -42,7 +42,8 @@ Conventions
   state machines and settings. Data registers are not.
 - Each unit that owns a memory writes it during the initialization sweep,
   while ``init_busy`` is 1, at address ``init_addr`` (0 to 255 in 256
-  cycles; a 64-entry memory uses ``init_addr[5:0]``).
+  cycles; a 64-entry memory uses ``init_addr[5:0]``). ``init_busy`` is also
+  1 while ``rst`` is asserted, with ``init_addr`` at 0.
 - A memory's read data is captured in a register beside the macro in the
   cycle after the read. No use is made of read data in any other cycle, nor
   of a read in a write cycle.
@@ -81,7 +82,9 @@ signal                 width  meaning
 
 The ``cur_*`` values change with the ``pi_frame`` beat itself: when that beat
 is in stage 1 they already hold the new frame's geometry, which
-``tce_pixel_in`` takes from ``next_width_px`` and ``next_height``.
+``tce_pixel_in`` takes from ``next_width_px`` and ``next_height``. While
+``s1_valid`` is 0, ``s1_frame``, ``s1_line`` and ``s1_active`` are 0 and
+``s1_x`` and ``s1_y`` are undefined.
 
 Converter to pixel input
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -95,7 +98,9 @@ Estimator to solver
 
 Row completion, a one-cycle pulse given once the row's last segment is in
 the power-sum memory: ``row_done``, ``row_index`` (6), ``row_cols`` (7),
-``row_lines`` (8, 1 to 128), ``row_last``.
+``row_lines`` (8, 1 to 128), ``row_last``. It comes nine cycles after the
+completing beat is on ``pi_*``, and the estimator's next write to entry c
+comes 32c + 31 cycles after ``row_done`` at the earliest.
 
 Power-sum read port (estimator first): ``ps_req``, ``ps_col`` (6) from the
 solver; ``ps_gnt``, ``ps_rvalid``, ``ps_rdata`` (28) to it.

@@ -1,0 +1,446 @@
+// Unit testbench of the power estimator behind the pixel input, with a solver stand-in on the read port.
+module tce_power_est_tb;
+
+  logic         clk = 1'b0;
+  logic         rst = 1'b1;
+  logic         scan_en = 1'b0;
+  logic         init_busy;
+  logic [7:0]   init_addr;
+  logic         pi_valid = 1'b0;
+  logic         pi_frame = 1'b0;
+  logic         pi_line = 1'b0;
+  logic [119:0] pi_data = '0;
+  logic [12:0]  next_width_px = 13'd256;
+  logic [12:0]  next_height = 13'd385;
+  logic [23:0]  cfg_weights = 24'hA06080;
+  logic         s1_valid;
+  logic         s1_frame;
+  logic         s1_line;
+  logic [119:0] s1_data;
+  logic         s1_active;
+  logic [10:0]  s1_x;
+  logic [12:0]  s1_y;
+  logic [10:0]  cur_width_beats;
+  logic [12:0]  cur_height;
+  logic [6:0]   cur_cols;
+  logic [5:0]   cur_rows;
+  logic         row_done;
+  logic [5:0]   row_index;
+  logic [6:0]   row_cols;
+  logic [7:0]   row_lines;
+  logic         row_last;
+  logic         ps_req = 1'b0;
+  logic [5:0]   ps_col = '0;
+  logic         ps_gnt;
+  logic         ps_rvalid;
+  logic [27:0]  ps_rdata;
+
+  always #5 clk = ~clk;
+
+  tce_init u_init (
+    .clk       (clk),
+    .rst       (rst),
+    .init_busy (init_busy),
+    .init_addr (init_addr)
+  );
+
+  tce_pixel_in u_pixel_in (.*);
+
+  tce_power_est dut (.*);
+
+  // BOUNDS
+  // Latest row_done after the completing beat is on pi_*, and the cycle
+  // after that beat from which a read of its entry must see the new sum.
+  localparam int DONE_LATENCY_MAX = 10;
+  localparam int WRITE_LATENCY = 9;
+
+  // REFERENCE STATE
+  int          cycle = 0;
+  int          ref_x;
+  int          ref_y;
+  bit          ref_in_frame;
+  int          ref_width_beats;
+  int          ref_height;
+  int          ref_cols;
+  bit [23:0]   ref_weights;
+  int unsigned ref_segment;
+  int unsigned ref_sum [64];
+  int unsigned ref_previous [64];
+  int          ref_updated [64];
+
+  // Expected row completions
+  typedef struct {
+    int          pi_cycle;
+    int          index;
+    int          cols;
+    int          lines;
+    bit          last;
+    int unsigned sums [64];
+  } row_t;
+
+  row_t rows_expected [$];
+
+  // Solver stand-in: reads queued by completions, then random ones
+  typedef struct {
+    int          col;
+    bit          from_row;
+    int unsigned value;
+  } read_t;
+
+  typedef struct {
+    int          due;
+    int          col;
+    bit          strict;
+    int unsigned value;
+    int unsigned previous;
+  } flight_t;
+
+  read_t   reads_queued [$];
+  flight_t reads_flying [$];
+  bit      request_open = 1'b0;
+  read_t   request;
+  bit      random_reads = 1'b1;
+
+  int errors = 0;
+  int rows_seen = 0;
+  int row_reads = 0;
+  int random_read_count = 0;
+  int requests = 0;
+  int grants = 0;
+  int wait_cycles = 0;
+  int done_latency = -1;
+  int segments_written = 0;
+  int rows_pushed = 0;
+  int gated_edges = 0;
+  int clock_edges = 0;
+  int rows_cancelled = 0;
+
+  always @(posedge clk)
+    clock_edges++;
+
+  always @(posedge dut.gated_clk)
+    gated_edges++;
+
+  // SPECIFICATION FORMULAS
+  function automatic int unsigned beat_power(input logic [119:0] data, input bit [23:0] weights);
+    int unsigned sum;
+    sum = 0;
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 3; j++) begin
+        longint unsigned code;
+        longint unsigned weight;
+        code = longint'(data[30*k + 10*j +: 10]);
+        weight = longint'(weights[8*(2-j) +: 8]);
+        sum += int'((weight * code * code) >> 16);
+      end
+    end
+    return sum;
+  endfunction
+
+  // PREDICTION
+  task automatic predict();
+    bit active;
+    if (rst) begin
+      ref_in_frame = 1'b0;
+      for (int c = 0; c < 64; c++) begin
+        ref_sum[c] = 0;
+        ref_previous[c] = 0;
+        ref_updated[c] = -1000;
+      end
+      rows_cancelled += rows_expected.size();
+      rows_expected.delete();
+      reads_queued.delete();
+      reads_flying.delete();
+      return;
+    end
+    if (!pi_valid)
+      return;
+    if (pi_frame) begin
+      ref_x = 0;
+      ref_y = 0;
+      ref_in_frame = !init_busy;
+      ref_width_beats = int'(next_width_px) / 4;
+      ref_height = int'(next_height);
+      ref_cols = int'(next_width_px) / 128;
+      ref_weights = cfg_weights;
+    end else if (pi_line) begin
+      ref_x = 0;
+      ref_y = (ref_y == 8191) ? 8191 : ref_y + 1;
+    end else begin
+      ref_x = (ref_x == 2047) ? 2047 : ref_x + 1;
+    end
+    active = ref_in_frame && ref_x < ref_width_beats && ref_y < ref_height;
+    if (!active)
+      return;
+    if (ref_x % 32 == 0)
+      ref_segment = 0;
+    ref_segment += beat_power(pi_data, ref_weights);
+    if (ref_x % 32 == 31) begin
+      int c;
+      c = ref_x / 32;
+      ref_previous[c] = ref_sum[c];
+      ref_sum[c] = (ref_y % 128 == 0) ? ref_segment : ref_sum[c] + ref_segment;
+      ref_updated[c] = cycle;
+      segments_written++;
+    end
+    if (ref_x == ref_width_beats - 1 && (ref_y % 128 == 127 || ref_y == ref_height - 1)) begin
+      row_t row;
+      row.pi_cycle = cycle;
+      row.index = ref_y / 128;
+      row.cols = ref_cols;
+      row.lines = ref_y % 128 + 1;
+      row.last = ref_y == ref_height - 1;
+      row.sums = ref_sum;
+      rows_expected.push_back(row);
+      rows_pushed++;
+    end
+  endtask
+
+  // CHECKS OF REGISTERED OUTPUTS
+  task automatic check_outputs();
+    if (row_done === 1'b1) begin
+      if (rows_expected.size() == 0) begin
+        errors++;
+        $display("ERROR cycle %0d: row_done without a completed row", cycle);
+      end else begin
+        row_t row;
+        row = rows_expected.pop_front();
+        rows_seen++;
+        done_latency = cycle - row.pi_cycle;
+        if (int'(row_index) != row.index || int'(row_cols) != row.cols || int'(row_lines) != row.lines
+            || row_last !== row.last) begin
+          errors++;
+          $display("ERROR cycle %0d: row %0d cols %0d lines %0d last %b, expected %0d %0d %0d %b", cycle,
+                   row_index, row_cols, row_lines, row_last, row.index, row.cols, row.lines, row.last);
+        end
+        for (int c = 0; c < row.cols; c++)
+          reads_queued.push_back('{col: c, from_row: 1'b1, value: row.sums[c]});
+      end
+    end else if (row_done !== 1'b0) begin
+      errors++;
+      $display("ERROR cycle %0d: row_done unknown", cycle);
+    end
+    if (rows_expected.size() != 0 && cycle - rows_expected[0].pi_cycle > DONE_LATENCY_MAX) begin
+      errors++;
+      $display("ERROR cycle %0d: no row_done for row %0d", cycle, rows_expected[0].index);
+      void'(rows_expected.pop_front());
+    end
+
+    if (reads_flying.size() != 0 && reads_flying[0].due == cycle) begin
+      flight_t read;
+      read = reads_flying.pop_front();
+      if (ps_rvalid !== 1'b1) begin
+        errors++;
+        $display("ERROR cycle %0d: ps_rvalid missing for column %0d", cycle, read.col);
+      end else if (ps_rdata !== 28'(read.value) && (read.strict || ps_rdata !== 28'(read.previous))) begin
+        errors++;
+        $display("ERROR cycle %0d: column %0d read %0d, expected %0d", cycle, read.col, ps_rdata, read.value);
+      end
+    end else if (ps_rvalid !== 1'b0) begin
+      errors++;
+      $display("ERROR cycle %0d: ps_rvalid without a grant two cycles before", cycle);
+    end
+  endtask
+
+  // SOLVER STAND-IN
+  task automatic drive_request();
+    if (rst) begin
+      request_open = 1'b0;
+    end else if (!request_open) begin
+      if (reads_queued.size() != 0 && $urandom_range(3) != 0) begin
+        request = reads_queued.pop_front();
+        request_open = 1'b1;
+      end else if (random_reads && $urandom_range(3) == 0) begin
+        request = '{col: $urandom_range(63), from_row: 1'b0, value: 0};
+        request_open = 1'b1;
+      end
+      if (request_open)
+        requests++;
+    end
+    ps_req = request_open;
+    ps_col = request_open ? 6'(request.col) : 6'($urandom);
+  endtask
+
+  task automatic check_grant();
+    if (ps_gnt === 1'b1) begin
+      flight_t read;
+      if (!ps_req || rst || init_busy) begin
+        errors++;
+        $display("ERROR cycle %0d: grant without request, in reset or during the sweep", cycle);
+      end
+      grants++;
+      read.due = cycle + 2;
+      read.col = request.col;
+      if (request.from_row) begin
+        read.strict = 1'b1;
+        read.value = request.value;
+        row_reads++;
+      end else begin
+        read.strict = cycle >= ref_updated[request.col] + WRITE_LATENCY;
+        read.value = ref_sum[request.col];
+        read.previous = ref_previous[request.col];
+        random_read_count++;
+      end
+      reads_flying.push_back(read);
+      request_open = 1'b0;
+    end else if (ps_gnt !== 1'b0) begin
+      errors++;
+      $display("ERROR cycle %0d: ps_gnt unknown", cycle);
+    end else if (ps_req) begin
+      wait_cycles++;
+    end
+  endtask
+
+  // ONE CYCLE
+  // Registered outputs are checked at the falling edge, inputs change
+  // there, and the grant is read once the request has settled.
+  bit rst_next = 1'b1;
+
+  task automatic step(input bit valid, input bit frame, input bit line, input logic [119:0] data);
+    @(negedge clk);
+    cycle++;
+    check_outputs();
+    rst = rst_next;
+    pi_valid = valid;
+    pi_frame = valid ? frame : ($urandom_range(7) == 0);
+    pi_line = valid ? line : ($urandom_range(7) == 0);
+    pi_data = data;
+    predict();
+    drive_request();
+    #1;
+    check_grant();
+  endtask
+
+  // STIMULUS
+  int          plan_width = 256;
+  int          plan_height = 385;
+  int          gap_percent = 0;
+  int          blank_max = 0;
+  int          bright_percent = 0;
+  bit [23:0]   plan_weights = 24'hA06080;
+
+  function automatic logic [119:0] random_beat();
+    logic [119:0] data;
+    data = 120'({$urandom, $urandom, $urandom, $urandom});
+    if ($urandom_range(99) < bright_percent)
+      data = {12{10'h3FF}};
+    return data;
+  endfunction
+
+  task automatic idle(input int cycles);
+    repeat (cycles) step(1'b0, 1'b0, 1'b0, random_beat());
+  endtask
+
+  // Weights are set a few cycles ahead of the frame beat, as the register
+  // writes of the system are kept away from frame points.
+  task automatic send_line(input bit frame, input int beats);
+    if (frame) begin
+      cfg_weights = plan_weights;
+      next_width_px = 13'(plan_width);
+      next_height = 13'(plan_height);
+      idle(3);
+    end
+    for (int beat = 0; beat < beats; beat++) begin
+      while ($urandom_range(99) < gap_percent)
+        step(1'b0, 1'b0, 1'b0, random_beat());
+      step(1'b1, frame && beat == 0, beat == 0, random_beat());
+      if (frame && beat == 20)
+        cfg_weights = 24'($urandom);
+    end
+    idle($urandom_range(blank_max));
+  endtask
+
+  task automatic send_frame(input int lines, input int short_line, input int long_line);
+    int width_beats;
+    width_beats = plan_width / 4;
+    for (int line = 0; line < lines; line++) begin
+      if (line == short_line)
+        send_line(line == 0, $urandom_range(width_beats - 2, 1));
+      else if (line == long_line)
+        send_line(line == 0, width_beats + $urandom_range(70, 1));
+      else
+        send_line(line == 0, width_beats);
+    end
+  endtask
+
+  task automatic do_reset(input int cycles);
+    rst_next = 1'b1;
+    idle(cycles);
+    rst_next = 1'b0;
+    idle(1);
+    while (init_busy)
+      idle(1);
+  endtask
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+
+    // Reads of the cleared memory before any frame
+    do_reset(16);
+    idle(200);
+
+    // Full frame at zero blanking with the largest weights and codes
+    plan_weights = 24'hFFFFFF;
+    bright_percent = 50;
+    send_frame(plan_height, -1, -1);
+
+    // Gaps, blanking, a short line in two rows and a long line
+    plan_weights = 24'($urandom);
+    bright_percent = 5;
+    gap_percent = 20;
+    blank_max = 6;
+    send_frame(plan_height, 140, 300);
+    send_frame(plan_height, 200, -1);
+
+    // A frame cut short in row 1, then one with a short last line
+    gap_percent = 5;
+    send_frame(200, -1, -1);
+    send_frame(plan_height, plan_height - 1, 10);
+
+    // One block column, 16 lines in the last row, lines beyond the height
+    plan_width = 128;
+    plan_height = 400;
+    gap_percent = 0;
+    blank_max = 0;
+    send_frame(plan_height + 3, -1, -1);
+
+    // Reset in mid-frame, then a full frame again
+    plan_width = 256;
+    plan_height = 385;
+    send_frame(150, -1, -1);
+    do_reset(16);
+    plan_weights = 24'($urandom);
+    gap_percent = 10;
+    blank_max = 3;
+    send_frame(plan_height, -1, -1);
+    idle(100);
+    random_reads = 1'b0;
+    idle(4);
+
+    // 25 rows complete in the frames above, none of them near the reset
+    if (rows_pushed != 25 || rows_seen != rows_pushed || rows_cancelled != 0 || reads_flying.size() != 0
+        || row_reads < 40 || gated_edges >= clock_edges) begin
+      errors++;
+      $display("ERROR coverage: %0d rows completed, %0d seen, %0d cancelled, %0d reads in flight, %0d row reads",
+               rows_pushed, rows_seen, rows_cancelled, reads_flying.size(), row_reads);
+    end
+    $display("tce_power_est_tb: %0d cycles, %0d segments, %0d rows, row_done %0d cycles after the beat",
+             cycle, segments_written, rows_seen, done_latency);
+    $display("tce_power_est_tb: %0d of %0d clock edges passed the gate", gated_edges, clock_edges);
+    $display("tce_power_est_tb: %0d requests, %0d grants (%0d for rows, %0d random), %0d cycles waited",
+             requests, grants, row_reads, random_read_count, wait_cycles);
+    if (errors != 0)
+      $fatal(1, "tce_power_est_tb: FAIL with %0d errors", errors);
+    $display("tce_power_est_tb: PASS");
+    $finish;
+  end
+
+  initial begin
+    #10_000_000;
+    $fatal(1, "tce_power_est_tb: FAIL, watchdog");
+  end
+
+endmodule
