@@ -102,17 +102,20 @@ With S the block's 28-bit sum and L the row's line count:
     P = (S * floor(2^19 / L)) >> 24
 
 For L = 128 this is S >> 12, the mean beat sum. For a short last row it
-scales the sum to a full block. P is at most 49,140 and fits 16 bits.
+scales the sum to a full block. P is at most 49,140 and fits 16 bits. A sum
+larger than L lines allow (left in an entry whose first line was cut short)
+gives P saturated to 65,535.
 
 Neighbours
 ~~~~~~~~~~
 
 T_N, T_S, T_E and T_W are the temperatures of the four neighbours before
 this frame's update (the solver keeps the old temperature of row r-1 for
-that purpose). A neighbour outside the grid takes the block's own old
-temperature T_C: north on row 0, south on the last row, west on column 0
-and east on column C-1. No heat crosses the panel edge, and the grid never
-wraps to another row.
+that purpose). The solver uses that copy only when the row it solved before
+was r-1, and otherwise reads T_N from the state banks. A neighbour outside
+the grid takes the block's own old temperature T_C: north on row 0, south
+on the last row, west on column 0 and east on column C-1. No heat crosses
+the panel edge, and the grid never wraps to another row.
 
     D = T_N + T_S + T_E + T_W - 4 * T_C          (signed, 19 bits)
 
@@ -145,7 +148,8 @@ The longest time constant supported is 2^16 frames (A = 65,535).
 
 The solver takes its settings (``POLE0`` to ``AMBIENT`` and all sensor
 registers) and advances F when it starts row 0 of a frame, so a frame is
-solved with one set of settings.
+solved with one set of settings. Until it first starts row 0 after
+``rst_core_n``, it uses the reset values of those registers.
 
 Sensor corrector
 ~~~~~~~~~~~~~~~~
@@ -244,7 +248,9 @@ fetch could otherwise mix old and new entries. While ``CONTROL.CURVE_LOCK``
 is 1 no fetch starts: a fetch that falls due waits, and starts when the lock
 is cleared. A table write waits while a fetch is running. Software sets the
 lock, loads the table and clears the lock within 127 lines, so the waiting
-fetch still lands before its row is used. Without the lock, a load that
+fetch still lands before its row is used. A lock held past the next fetch
+line lets that fetch replace the waiting one, whose slot keeps its
+contents. Without the lock, a load that
 overlaps a fetch gives that one node row a mix of entries.
 
 Interpolator
