@@ -82,7 +82,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.tcl",
+    "config": "flow/common.tcl",
     "sdc": [
       "constraints/tce_func.sdc",
       "constraints/tce_shift.sdc"

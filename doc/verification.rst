@@ -75,7 +75,10 @@ Expected file
 frame, followed when CHECK is 1 by R x C lines of 12 hexadecimal digits, the
 node gains {R, G, B} of rows 0 to R-1, each row in column order. With CHECK
 0 the frame's pixels are not compared (a frame disturbed by a reset), only
-the order and marks of its beats.
+the order and marks of its beats. Beats that a core reset may lose are not
+compared, and a frame that starts within 272 cycles after the reset ends has
+only its marks checked, because the end of the sweep is known only to a few
+cycles.
 
 Bench runs
 ----------
