@@ -123,7 +123,37 @@ Curve table port of the converter
 ``axi_curve_req``, ``axi_curve_we``, ``axi_curve_index`` (7),
 ``axi_curve_wdata`` (64); ``axi_curve_gnt``, ``axi_curve_rvalid``,
 ``axi_curve_rdata`` (64). The converter grants no write while a fetch runs
-and grants reads only in cycles its fetch leaves free.
+and grants reads only in cycles its fetch leaves free. A write is made in
+its grant cycle and gives no ``axi_curve_rvalid``.
+
+Converter to interpolator
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside ``tce_gain_path`` the interpolator owns the row-buffer port and the
+converter writes through it.
+
+=====================  =====  ====================================================
+signal                 width  meaning
+=====================  =====  ====================================================
+``node_wr_req``        1      converter holds a node word for the row buffer
+``node_wr_addr``       8      64 x slot + node column
+``node_wr_data``       48     node gains {R, G, B}, bits 63:48 are written as 0
+``node_wr_gnt``        1      the write is made in this cycle
+``frame_row0_slot``    2      slot of node row 0 of the current frame
+``next_row0_slot``     2      slot of node row 0 of a frame that would start now
+=====================  =====  ====================================================
+
+The interpolator reads at most every second cycle, and the converter
+delivers at most one node every second cycle, so a node write waits one
+cycle at most and the converter needs no stall. While ``init_busy`` is 1
+only the sweep uses the port.
+
+The interpolator computes gv(c) of a node column about one node interval
+before the beats need it, and gv(0) of the next line and node (0,0) of the
+next frame ahead of the marks. This keeps the gains exact as long as a line
+lasts at least 17 cycles from its first beat to the next line's first beat,
+which every line of W/4 beats does. The first beats after a line cut
+shorter than that can carry gains prepared for the line before.
 
 Interpolator to pixel gain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,410 @@
+// Gain converter: node-row fetch schedule, slot pointer and curve lookup of node gains.
+module tce_converter (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        init_busy,
+  input  logic [12:0] cfg_width_px,
+  input  logic [12:0] cfg_height,
+  input  logic        cfg_curve_en,
+  input  logic        cfg_curve_lock,
+  input  logic        s1_valid,
+  input  logic        s1_frame,
+  input  logic        s1_active,
+  input  logic [10:0] s1_x,
+  input  logic [12:0] s1_y,
+  input  logic [6:0]  cur_cols,
+  input  logic [5:0]  cur_rows,
+  output logic [12:0] next_width_px,
+  output logic [12:0] next_height,
+  output logic        fetch_waiting,
+  output logic        conv_state_req,
+  output logic [10:0] conv_state_index,
+  input  logic        conv_state_gnt,
+  input  logic        conv_state_rvalid,
+  input  logic [15:0] conv_state_rtemp,
+  input  logic        axi_curve_req,
+  input  logic        axi_curve_we,
+  input  logic [6:0]  axi_curve_index,
+  input  logic [63:0] axi_curve_wdata,
+  output logic        axi_curve_gnt,
+  output logic        axi_curve_rvalid,
+  output logic [63:0] axi_curve_rdata,
+  output logic        curve_ce,
+  output logic        curve_we,
+  output logic [6:0]  curve_addr,
+  output logic [63:0] curve_wdata,
+  input  logic [63:0] curve_rdata,
+  output logic        node_wr_req,
+  output logic [7:0]  node_wr_addr,
+  output logic [47:0] node_wr_data,
+  input  logic        node_wr_gnt,
+  output logic [1:0]  frame_row0_slot,
+  output logic [1:0]  next_row0_slot
+);
+
+  localparam logic [1:0]  ROW_CURRENT = 2'd0;
+  localparam logic [1:0]  ROW_NEXT0 = 2'd1;
+  localparam logic [1:0]  ROW_NEXT1 = 2'd2;
+  localparam logic [15:0] UNITY = 16'h4000;
+
+  // FETCH SCHEDULE
+
+  logic       line_start;
+  logic       frame_start;
+  logic [5:0] block_row;
+  logic       mid_due;
+  logic       fetch_due;
+  logic [1:0] due_kind;
+  logic [5:0] due_row;
+
+  assign line_start = s1_valid & s1_active & (s1_x == 11'd0);
+  assign frame_start = line_start & s1_frame;
+  assign block_row = s1_y[12:7];
+  assign mid_due = line_start & (s1_y[6:0] == 7'd64) & ({1'b0, block_row} + 7'd2 <= {1'b0, cur_rows});
+  assign fetch_due = mid_due | (line_start & (s1_y == 13'd0));
+
+  // Line 128m+64 fetches row m+3, which is row 0 or 1 of the next frame
+  // once it passes the last row of this one.
+  always_comb begin
+    due_kind = ROW_CURRENT;
+    due_row = 6'd2;
+    if (mid_due) begin
+      due_row = block_row + 6'd3;
+      if (block_row + 6'd3 == cur_rows)
+        due_kind = ROW_NEXT0;
+      if (block_row + 6'd2 == cur_rows)
+        due_kind = ROW_NEXT1;
+    end
+  end
+
+  // SLOT POINTER AND SETTINGS COPY
+
+  logic        row0_started;          // row 0 of the next frame has started since the last frame start
+  logic [1:0]  row0_slot;
+  logic [1:0]  slot_pointer;
+  logic [1:0]  frame_slot;
+  logic [1:0]  pointer_base;
+  logic [12:0] width_copy;
+  logic [12:0] height_copy;
+  logic        curve_en_copy;
+  logic        curve_en_frame;
+  logic        curve_en_delayed;      // cfg_curve_en as pixel input saw it with the frame beat
+
+  assign next_row0_slot = row0_started ? row0_slot : slot_pointer;
+  assign frame_row0_slot = frame_slot;
+  assign next_width_px = row0_started ? width_copy : cfg_width_px;
+  assign next_height = row0_started ? height_copy : cfg_height;
+
+  // A frame that starts puts its rows 0 and 1 in the two slots from its
+  // row-0 slot, so the row-2 fetch of the frame beat goes two slots on.
+  assign pointer_base = frame_start ? next_row0_slot + 2'd2 : slot_pointer;
+
+  // PENDING AND RUNNING FETCH
+
+  logic        pend_valid;
+  logic [1:0]  pend_kind;
+  logic [5:0]  pend_row;
+  logic [1:0]  pend_slot;
+  logic        fetch_active;
+  logic        fetch_start;
+  logic        fetch_done;
+  logic [5:0]  start_row;
+  logic [6:0]  start_cols;
+  logic        start_curve_en;
+  logic [10:0] start_index;
+  logic [1:0]  run_slot;
+  logic [6:0]  run_cols;
+  logic        run_curve_en;
+  logic [10:0] run_index;
+  logic [6:0]  request_count;
+  logic [6:0]  receive_count;
+  logic [5:0]  write_count;
+  logic        grant_last;
+
+  // A fetch that falls due replaces one still waiting. One that starts in
+  // the cycle of a due is the older one, and the new one waits behind it.
+  assign fetch_start = pend_valid & ~cfg_curve_lock & ~fetch_active & ~init_busy;
+  assign fetch_waiting = pend_valid & cfg_curve_lock;
+
+  always_comb begin
+    case (pend_kind)
+      ROW_NEXT0: begin
+        start_row = 6'd0;
+        start_cols = {1'b0, cfg_width_px[12:7]};
+        start_curve_en = cfg_curve_en;
+      end
+      ROW_NEXT1: begin
+        start_row = 6'd1;
+        start_cols = {1'b0, width_copy[12:7]};
+        start_curve_en = curve_en_copy;
+      end
+      default: begin
+        start_row = pend_row;
+        start_cols = cur_cols;
+        start_curve_en = curve_en_frame;
+      end
+    endcase
+  end
+
+  // 60 x row, taken modulo 2048 since it stays below 1,980
+  assign start_index = 11'({start_row, 6'd0}) - {3'd0, start_row, 2'd0};
+
+  // Requests are spaced by a cycle, so temperatures arrive at most every
+  // second cycle and each node gets two free curve-table cycles.
+  assign conv_state_req = fetch_active & (request_count != run_cols) & ~grant_last;
+  assign conv_state_index = run_index;
+
+  // CURVE PIPELINE CONTROL
+
+  logic temp_valid;                   // temperature held, read entry j
+  logic upper_read;                   // read entry j+1
+  logic low_ready;                    // entry j in the capture register
+  logic diff_stage;                   // entry j+1 in the capture register
+  logic product_stage;
+  logic merge_stage;
+  logic sum_stage;
+  logic axi_read_1;
+  logic axi_read_2;
+
+  assign fetch_done = fetch_active & (receive_count == run_cols) & ~temp_valid & ~upper_read & ~low_ready
+                      & ~diff_stage & ~product_stage & ~merge_stage & ~sum_stage & ~node_wr_req;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row0_started <= 1'b0;
+      row0_slot <= 2'd0;
+      slot_pointer <= 2'd0;
+      frame_slot <= 2'd0;
+      width_copy <= 13'd0;
+      height_copy <= 13'd0;
+      curve_en_copy <= 1'b0;
+      curve_en_frame <= 1'b0;
+      curve_en_delayed <= 1'b0;
+      pend_valid <= 1'b0;
+      fetch_active <= 1'b0;
+      request_count <= 7'd0;
+      receive_count <= 7'd0;
+      grant_last <= 1'b0;
+    end else begin
+      curve_en_delayed <= cfg_curve_en;
+
+      if (frame_start) begin
+        frame_slot <= next_row0_slot;
+        row0_started <= 1'b0;
+        curve_en_frame <= row0_started ? curve_en_copy : curve_en_delayed;
+      end
+
+      if (fetch_due) begin
+        pend_valid <= 1'b1;
+        slot_pointer <= pointer_base + 2'd1;
+      end else if (fetch_start) begin
+        pend_valid <= 1'b0;
+      end
+
+      grant_last <= conv_state_req & conv_state_gnt;
+      if (conv_state_req & conv_state_gnt)
+        request_count <= request_count + 7'd1;
+      if (conv_state_rvalid)
+        receive_count <= receive_count + 7'd1;
+
+      // A row-0 fetch that starts with the frame beat belongs to that frame,
+      // which has already started without it.
+      if (fetch_start) begin
+        fetch_active <= 1'b1;
+        request_count <= 7'd0;
+        receive_count <= 7'd0;
+        if (pend_kind == ROW_NEXT0) begin
+          row0_started <= ~frame_start;
+          row0_slot <= pend_slot;
+          width_copy <= cfg_width_px;
+          height_copy <= cfg_height;
+          curve_en_copy <= cfg_curve_en;
+        end
+      end else if (fetch_done) begin
+        fetch_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_due) begin
+      pend_kind <= due_kind;
+      pend_row <= due_row;
+      pend_slot <= pointer_base;
+    end
+
+    if (fetch_start) begin
+      run_slot <= pend_slot;
+      run_cols <= start_cols;
+      run_curve_en <= start_curve_en;
+      run_index <= start_index;
+    end else if (conv_state_req & conv_state_gnt) begin
+      run_index <= run_index + 11'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      temp_valid <= 1'b0;
+      upper_read <= 1'b0;
+      low_ready <= 1'b0;
+      diff_stage <= 1'b0;
+      product_stage <= 1'b0;
+      merge_stage <= 1'b0;
+      sum_stage <= 1'b0;
+      node_wr_req <= 1'b0;
+      axi_read_1 <= 1'b0;
+      axi_read_2 <= 1'b0;
+      write_count <= 6'd0;
+    end else begin
+      temp_valid <= conv_state_rvalid;
+      upper_read <= temp_valid;
+      low_ready <= upper_read;
+      diff_stage <= low_ready;
+      product_stage <= diff_stage;
+      merge_stage <= product_stage;
+      sum_stage <= merge_stage;
+      if (sum_stage)
+        node_wr_req <= 1'b1;
+      else if (node_wr_gnt)
+        node_wr_req <= 1'b0;
+      if (fetch_start)
+        write_count <= 6'd0;
+      else if (node_wr_gnt)
+        write_count <= write_count + 6'd1;
+      axi_read_1 <= axi_curve_gnt & ~axi_curve_we;
+      axi_read_2 <= axi_read_1;
+    end
+  end
+
+  // CURVE TABLE PORT
+
+  // The fetch reads entries j and j+1 in the two cycles after a temperature
+  // arrives. AXI reads take the cycles left over, AXI writes wait for the
+  // whole fetch so that a node row never mixes two table versions.
+  logic [15:0] temp;
+  logic [6:0]  entry_low;
+  logic [6:0]  entry_high;
+  logic        fetch_reads;
+
+  assign entry_low = temp[15:9];
+  assign entry_high = (entry_low == 7'd127) ? 7'd127 : entry_low + 7'd1;
+  assign fetch_reads = temp_valid | upper_read;
+
+  always_comb begin
+    axi_curve_gnt = 1'b0;
+    if (axi_curve_req & ~rst & ~init_busy) begin
+      if (axi_curve_we)
+        axi_curve_gnt = ~fetch_active;
+      else
+        axi_curve_gnt = ~fetch_reads;
+    end
+  end
+
+  assign curve_ce = fetch_reads | axi_curve_gnt;
+  assign curve_we = axi_curve_gnt & axi_curve_we;
+  assign curve_addr = temp_valid ? entry_low : (upper_read ? entry_high : axi_curve_index);
+  assign curve_wdata = axi_curve_wdata;
+  assign axi_curve_rvalid = axi_read_2;
+
+  // CURVE INTERPOLATION
+
+  logic        data_clk;
+  logic        data_enable;
+  logic [63:0] curve_q;
+  logic [8:0]  frac_c;
+  logic [47:0] low_gain;
+  logic [8:0]  frac_d;
+  logic [50:0] diff_e;                // three 17-bit signed differences
+  logic [8:0]  frac_e;
+  logic [41:0] part_ll;               // three 14-bit products
+  logic [38:0] part_lh;               // three 13-bit products
+  logic [38:0] part_hl;               // three 13-bit signed products
+  logic [32:0] part_hh;               // three signed products, modulo 2^11
+  logic [47:0] base_f;
+  logic [26:0] merge_low;             // three 9-bit quotients
+  logic [47:0] merge_high;
+  logic [47:0] node_gain;
+
+  assign data_enable = conv_state_rvalid | upper_read | low_ready | diff_stage | product_stage | merge_stage
+                       | sum_stage | axi_read_1;
+
+  tce_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (data_enable),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  assign axi_curve_rdata = curve_q;
+
+  // The difference d = g(j+1) - g(j) is split at bit 9 and the fraction f
+  // at bit 5, which leaves four products of at most 9 x 5 bits. Then
+  // floor(d * f / 512) = d_high * f + floor(d_low * f / 512). The gain lies
+  // between g(j) and g(j+1), so the high part is summed modulo 2^16.
+  logic [41:0] ll_next;
+  logic [38:0] lh_next;
+  logic [38:0] hl_next;
+  logic [32:0] hh_next;
+  logic [26:0] low_next;
+  logic [47:0] high_next;
+
+  always_comb begin
+    for (int color = 0; color < 3; color++) begin
+      logic [8:0]  diff_low;
+      logic [7:0]  diff_high;
+      logic [17:0] low_sum;
+      logic [8:0]  unused_low;
+      logic [15:0] hl_wide;
+      logic [15:0] sum;
+      diff_low = diff_e[17*color +: 9];
+      diff_high = diff_e[17*color+9 +: 8];
+      ll_next[14*color +: 14] = diff_low * frac_e[4:0];
+      lh_next[13*color +: 13] = diff_low * frac_e[8:5];
+      hl_next[13*color +: 13] = 13'($signed(diff_high) * $signed({1'b0, frac_e[4:0]}));
+      hh_next[11*color +: 11] = 11'($signed(diff_high) * $signed({1'b0, frac_e[8:5]}));
+
+      low_sum = {4'd0, part_ll[14*color +: 14]} + {part_lh[13*color +: 13], 5'd0};
+      {low_next[9*color +: 9], unused_low} = low_sum;
+      hl_wide = {{3{part_hl[13*color+12]}}, part_hl[13*color +: 13]};
+      high_next[16*color +: 16] = base_f[16*color +: 16] + hl_wide + {part_hh[11*color +: 11], 5'd0};
+
+      sum = merge_high[16*color +: 16] + {7'd0, merge_low[9*color +: 9]};
+      node_gain[16*color +: 16] = run_curve_en ? sum : UNITY;
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (conv_state_rvalid)
+      temp <= conv_state_rtemp;
+
+    curve_q <= curve_rdata;
+    frac_c <= temp[8:0];
+
+    if (low_ready)
+      low_gain <= curve_q[47:0];
+    frac_d <= frac_c;
+
+    for (int color = 0; color < 3; color++)
+      diff_e[17*color +: 17] <= {1'b0, curve_q[16*color +: 16]} - {1'b0, low_gain[16*color +: 16]};
+    frac_e <= frac_d;
+
+    part_ll <= ll_next;
+    part_lh <= lh_next;
+    part_hl <= hl_next;
+    part_hh <= hh_next;
+    base_f <= low_gain;
+
+    merge_low <= low_next;
+    merge_high <= high_next;
+
+    if (sum_stage)
+      node_wr_data <= node_gain;
+  end
+
+  // Nodes are written in column order.
+  assign node_wr_addr = {run_slot, write_count};
+
+endmodule

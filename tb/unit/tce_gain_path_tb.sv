@@ -1,0 +1,721 @@
+// Unit bench of the gain path, checking every stage-2 gain against the specification formulas.
+module tce_gain_path_tb;
+
+  localparam logic [15:0]  UNITY = 16'h4000;
+  localparam logic [47:0]  UNITY_NODE = {UNITY, UNITY, UNITY};
+  localparam logic [191:0] UNITY_BEAT = {12{UNITY}};
+  localparam int ROW_CURRENT = 0;
+  localparam int ROW_NEXT0 = 1;
+  localparam int ROW_NEXT1 = 2;
+
+  // CLOCK AND UNIT
+
+  logic clk = 1'b0;
+
+  always #1 clk = ~clk;
+
+  logic         rst;
+  logic         scan_en;
+  logic         init_busy;
+  logic [7:0]   init_addr;
+  logic [12:0]  cfg_width_px;
+  logic [12:0]  cfg_height;
+  logic         cfg_curve_en;
+  logic         cfg_curve_lock;
+  logic         s1_valid;
+  logic         s1_frame;
+  logic         s1_line;
+  logic         s1_active;
+  logic [10:0]  s1_x;
+  logic [12:0]  s1_y;
+  logic [10:0]  cur_width_beats;
+  logic [12:0]  cur_height;
+  logic [6:0]   cur_cols;
+  logic [5:0]   cur_rows;
+  logic [12:0]  next_width_px;
+  logic [12:0]  next_height;
+  logic         conv_state_req;
+  logic [10:0]  conv_state_index;
+  logic         conv_state_gnt;
+  logic         conv_state_rvalid;
+  logic [15:0]  conv_state_rtemp;
+  logic         axi_curve_req;
+  logic         axi_curve_we;
+  logic [6:0]   axi_curve_index;
+  logic [63:0]  axi_curve_wdata;
+  logic         axi_curve_gnt;
+  logic         axi_curve_rvalid;
+  logic [63:0]  axi_curve_rdata;
+  logic         fetch_waiting;
+  logic [191:0] gain_s2;
+
+  tce_gain_path u_dut (.*);
+
+  int errors = 0;
+  int cycle = 0;
+
+  task automatic report(string message);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  // INITIALIZATION SWEEP
+
+  always @(posedge clk) begin
+    if (rst) begin
+      init_busy <= 1'b1;
+      init_addr <= 8'd0;
+    end else if (init_busy) begin
+      init_addr <= init_addr + 8'd1;
+      if (init_addr == 8'd255)
+        init_busy <= 1'b0;
+    end
+  end
+
+  // STAGE 1 MODEL
+
+  // Beat position and frame geometry as the pixel input unit gives them.
+  logic pi_valid = 1'b0;
+  logic pi_frame = 1'b0;
+  logic pi_line = 1'b0;
+  int   x_position = 0;
+  int   y_position = 0;
+  bit   in_frame = 1'b0;
+  int   frame_width = 0;
+  int   frame_height = 0;
+  int   epoch = 0;                    // temperature set, advanced with each frame beat
+
+  always @(posedge clk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+      s1_frame <= 1'b0;
+      s1_line <= 1'b0;
+      s1_active <= 1'b0;
+      in_frame = 1'b0;
+    end else begin
+      if (init_busy)
+        in_frame = 1'b0;
+      if (pi_valid) begin
+        if (pi_frame) begin
+          x_position = 0;
+          y_position = 0;
+          if (!init_busy)
+            in_frame = 1'b1;
+          frame_width = int'(next_width_px);
+          frame_height = int'(next_height);
+          cur_width_beats <= 11'(frame_width / 4);
+          cur_height <= 13'(frame_height);
+          cur_cols <= 7'(frame_width / 128);
+          cur_rows <= 6'((frame_height + 127) / 128);
+          epoch <= epoch + 1;
+        end else if (pi_line) begin
+          x_position = 0;
+          y_position = (y_position < 8191) ? y_position + 1 : 8191;
+        end else begin
+          x_position = (x_position < 2047) ? x_position + 1 : 2047;
+        end
+      end
+      s1_valid <= pi_valid;
+      s1_frame <= pi_valid & pi_frame;
+      s1_line <= pi_valid & pi_line;
+      s1_active <= pi_valid & in_frame & (x_position < frame_width / 4) & (y_position < frame_height);
+      // Position is meaningless between beats, so it is scrambled there.
+      s1_x <= pi_valid ? 11'(x_position) : 11'($urandom);
+      s1_y <= pi_valid ? 13'(y_position) : 13'($urandom);
+    end
+  end
+
+  // STATE STORE MODEL
+
+  function automatic logic [15:0] temperature(int set, int index);
+    logic [31:0] hash;
+    hash = 32'(index) * 32'h9E3779B1 + 32'(set) * 32'h85EBCA77 + 32'h01234567;
+    hash = hash ^ (hash >> 15);
+    hash = hash * 32'h2C1B3C6D;
+    hash = hash ^ (hash >> 12);
+    if (index % 7 == 3)
+      return 16'hFFFF - 16'(hash[1:0]);
+    return hash[15:0];
+  endfunction
+
+  // Grants come in random cycles with long stalls, as when the solver
+  // holds the banks. Read data is valid only with rvalid.
+  logic        store_ready = 1'b0;
+  int          stall_left = 0;
+  logic        grant_1 = 1'b0;
+  logic        grant_2 = 1'b0;
+  logic [15:0] temp_1;
+  logic [15:0] temp_2;
+  int          state_reads = 0;
+
+  assign conv_state_gnt = conv_state_req & store_ready;
+  assign conv_state_rvalid = grant_2;
+  assign conv_state_rtemp = grant_2 ? temp_2 : 16'($urandom);
+
+  always @(posedge clk) begin
+    if (conv_state_req & conv_state_gnt) begin
+      if (conv_state_index >= 11'd2040)
+        report($sformatf("state read of block %0d", conv_state_index));
+      temp_1 <= temperature(epoch, int'(conv_state_index));
+      state_reads++;
+    end
+    grant_1 <= conv_state_req & conv_state_gnt & ~rst;
+    grant_2 <= grant_1 & ~rst;
+    temp_2 <= temp_1;
+    if (stall_left > 0) begin
+      stall_left--;
+      store_ready <= 1'b0;
+    end else if ($urandom_range(0, 999) < 5) begin
+      stall_left = $urandom_range(20, 180);
+      store_ready <= 1'b0;
+    end else begin
+      store_ready <= ($urandom_range(0, 9) < 7);
+    end
+  end
+
+  // REFERENCE
+
+  logic [47:0]  row_buffer [4][64];
+  logic [63:0]  curve_table [128];
+  int           pointer;
+  int           row0_slot;
+  int           frame_slot;
+  bit           row0_started;
+  int           width_copy;
+  int           height_copy;
+  bit           curve_en_copy;
+  bit           curve_en_frame;
+  bit           curve_en_last;
+  bit           pend_valid;
+  int           pend_kind;
+  int           pend_row;
+  int           pend_slot;
+  int           fetches = 0;
+  int           fetched_nodes = 0;
+  logic [191:0] expected_gain;
+  int           expected_x;
+  int           expected_y;
+  bit           check_enable = 1'b0;
+  int           read_cycle [$];
+  logic [63:0]  read_data [$];
+
+  function automatic logic [47:0] node_from_curve(int row, int column, bit enable);
+    logic [15:0] temp;
+    int          entry;
+    int          frac;
+    logic [47:0] node;
+    if (!enable)
+      return UNITY_NODE;
+    temp = temperature(epoch, 60 * row + column);
+    entry = int'(temp) >> 9;
+    frac = int'(temp) % 512;
+    for (int color = 0; color < 3; color++) begin
+      int low;
+      int high;
+      low = int'(curve_table[entry][16*color +: 16]);
+      high = int'(curve_table[(entry < 127) ? entry + 1 : 127][16*color +: 16]);
+      node[16*color +: 16] = 16'(low + (((high - low) * frac) >>> 9));
+    end
+    return node;
+  endfunction
+
+  function automatic int node_gain(int row, int column, int color);
+    logic [47:0] node;
+    node = row_buffer[(frame_slot + row) % 4][column];
+    return int'(node[16*color +: 16]);
+  endfunction
+
+  function automatic int vertical_gain(int line, int column, int color);
+    int row;
+    int frac;
+    int upper;
+    int lower;
+    if (line < 64) begin
+      row = 0;
+      frac = 0;
+    end else begin
+      row = (line - 64) / 128;
+      frac = (line - 64) % 128;
+    end
+    if (row >= int'(cur_rows) - 1) begin
+      row = int'(cur_rows) - 1;
+      frac = 0;
+    end
+    upper = node_gain(row, column, color);
+    lower = (frac == 0) ? upper : node_gain(row + 1, column, color);
+    return (128 * upper + (lower - upper) * frac) >>> 7;
+  endfunction
+
+  function automatic logic [191:0] beat_reference(int x, int line);
+    logic [191:0] gains;
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      int px;
+      int column;
+      int frac;
+      px = 4 * x + pixel;
+      if (px < 64) begin
+        column = 0;
+        frac = 0;
+      end else begin
+        column = (px - 64) / 128;
+        frac = (px - 64) % 128;
+      end
+      if (column >= int'(cur_cols) - 1) begin
+        column = int'(cur_cols) - 1;
+        frac = 0;
+      end
+      for (int color = 0; color < 3; color++) begin
+        int left;
+        int right;
+        left = vertical_gain(line, column, color);
+        right = (frac == 0) ? left : vertical_gain(line, column + 1, color);
+        gains[16*(3*pixel+color) +: 16] = 16'((128 * left + (right - left) * frac) >>> 7);
+      end
+    end
+    return gains;
+  endfunction
+
+  task automatic model_fetch(bit frame_start);
+    int  row;
+    int  columns;
+    bit  enable;
+    case (pend_kind)
+      ROW_NEXT0: begin
+        row = 0;
+        columns = int'(cfg_width_px) / 128;
+        enable = cfg_curve_en;
+        width_copy = int'(cfg_width_px);
+        height_copy = int'(cfg_height);
+        curve_en_copy = cfg_curve_en;
+        row0_started = ~frame_start;
+        row0_slot = pend_slot;
+      end
+      ROW_NEXT1: begin
+        row = 1;
+        columns = width_copy / 128;
+        enable = curve_en_copy;
+      end
+      default: begin
+        row = pend_row;
+        columns = int'(cur_cols);
+        enable = curve_en_frame;
+      end
+    endcase
+    for (int column = 0; column < columns; column++)
+      row_buffer[pend_slot][column] = node_from_curve(row, column, enable);
+    fetches++;
+    fetched_nodes += columns;
+  endtask
+
+  always @(posedge clk) begin
+    bit line_start;
+    bit frame_start;
+    bit due;
+    int due_kind;
+    int due_row;
+    if (rst) begin
+      pointer = 0;
+      row0_slot = 0;
+      frame_slot = 0;
+      row0_started = 1'b0;
+      width_copy = 0;
+      height_copy = 0;
+      curve_en_copy = 1'b0;
+      curve_en_frame = 1'b0;
+      curve_en_last = 1'b0;
+      pend_valid = 1'b0;
+      expected_gain <= UNITY_BEAT;
+    end else begin
+      // Table port first, so that a fetch starting in this cycle sees the write.
+      if (axi_curve_req & axi_curve_gnt) begin
+        if (axi_curve_we) begin
+          curve_table[axi_curve_index] = axi_curve_wdata;
+        end else begin
+          read_cycle.push_back(cycle + 2);
+          read_data.push_back(curve_table[axi_curve_index]);
+        end
+      end
+
+      if (init_busy)
+        row_buffer[init_addr / 64][init_addr % 64] = UNITY_NODE;
+
+      line_start = s1_valid & s1_active & (s1_x == 11'd0);
+      frame_start = line_start & s1_frame;
+      due = 1'b0;
+      due_kind = ROW_CURRENT;
+      due_row = 2;
+      if (frame_start) begin
+        frame_slot = row0_started ? row0_slot : pointer;
+        curve_en_frame = row0_started ? curve_en_copy : curve_en_last;
+        row0_started = 1'b0;
+        pointer = (frame_slot + 2) % 4;
+      end
+      if (line_start) begin
+        if (s1_y == 13'd0) begin
+          due = 1'b1;
+        end else if ((s1_y % 128 == 64) && (int'(s1_y) / 128 + 2 <= int'(cur_rows))) begin
+          due = 1'b1;
+          due_row = int'(s1_y) / 128 + 3;
+          if (due_row == int'(cur_rows))
+            due_kind = ROW_NEXT0;
+          else if (due_row == int'(cur_rows) + 1)
+            due_kind = ROW_NEXT1;
+        end
+      end
+
+      if (pend_valid & ~cfg_curve_lock) begin
+        model_fetch(frame_start);
+        pend_valid = 1'b0;
+      end
+      if (due) begin
+        pend_valid = 1'b1;
+        pend_kind = due_kind;
+        pend_row = due_row;
+        pend_slot = pointer;
+        pointer = (pointer + 1) % 4;
+      end
+
+      expected_gain <= (s1_valid & s1_active) ? beat_reference(int'(s1_x), int'(s1_y)) : UNITY_BEAT;
+      expected_x <= int'(s1_x);
+      expected_y <= int'(s1_y);
+      curve_en_last = cfg_curve_en;
+    end
+    cycle++;
+  end
+
+  // CHECKS
+
+  int beats_checked = 0;
+  int active_beats = 0;
+  int waiting_cycles = 0;
+  int reads_checked = 0;
+
+  always @(negedge clk) begin
+    if (check_enable) begin
+      if (gain_s2 !== expected_gain) begin
+        for (int index = 0; index < 12; index++) begin
+          if (gain_s2[16*index +: 16] !== expected_gain[16*index +: 16]) begin
+            report($sformatf("frame %0d x %0d y %0d subpixel %0d: gain %h, expected %h", epoch - 1, expected_x,
+                             expected_y, index, gain_s2[16*index +: 16], expected_gain[16*index +: 16]));
+            break;
+          end
+        end
+      end
+      beats_checked++;
+      if (expected_gain !== UNITY_BEAT)
+        active_beats++;
+
+      if (fetch_waiting !== (pend_valid & cfg_curve_lock))
+        report($sformatf("fetch_waiting %b, expected %b", fetch_waiting, pend_valid & cfg_curve_lock));
+      if (fetch_waiting)
+        waiting_cycles++;
+
+      if (next_width_px !== 13'(row0_started ? width_copy : int'(cfg_width_px)))
+        report($sformatf("next_width_px %0d", next_width_px));
+      if (next_height !== 13'(row0_started ? height_copy : int'(cfg_height)))
+        report($sformatf("next_height %0d", next_height));
+
+      if (axi_curve_rvalid) begin
+        if (read_cycle.size() == 0 || read_cycle[0] != cycle) begin
+          report("curve read data without a read");
+        end else begin
+          if (axi_curve_rdata !== read_data[0])
+            report($sformatf("curve read %h, expected %h", axi_curve_rdata, read_data[0]));
+          void'(read_cycle.pop_front());
+          void'(read_data.pop_front());
+          reads_checked++;
+        end
+      end else if (read_cycle.size() != 0 && read_cycle[0] <= cycle) begin
+        report("curve read data missing");
+        void'(read_cycle.pop_front());
+        void'(read_data.pop_front());
+      end
+    end
+  end
+
+  // PIXEL THREAD
+
+  int  frame_number = -1;
+  int  line_number = 0;
+  bit  table_loaded = 1'b0;
+  bit  pixels_done = 1'b0;
+
+  // Lines short_line to short_line + short_count - 1 have short_beats,
+  // short_beats + 1 and so on.
+  task automatic send_frame(int beats, int lines, int hblank, int vblank, int gap, int short_line, int short_beats,
+                            int short_count);
+    frame_number++;
+    for (int line = 0; line < lines; line++) begin
+      int count;
+      line_number = line;
+      count = beats;
+      if ((line >= short_line) && (line < short_line + short_count))
+        count = short_beats + line - short_line;
+      for (int x = 0; x < count; x++) begin
+        pi_valid = 1'b1;
+        pi_frame = (line == 0) && (x == 0);
+        pi_line = (x == 0);
+        @(negedge clk);
+        if ((gap > 0) && (x % gap == gap - 1)) begin
+          pi_valid = 1'b0;
+          pi_frame = 1'b0;
+          pi_line = 1'b0;
+          @(negedge clk);
+        end
+      end
+      pi_valid = 1'b0;
+      pi_frame = 1'b0;
+      pi_line = 1'b0;
+      repeat (hblank) @(negedge clk);
+    end
+    repeat (vblank) @(negedge clk);
+  endtask
+
+  task automatic pixel_thread();
+    // Beats during the sweep and before the first frame pass with unity.
+    while (rst)
+      @(negedge clk);
+    repeat (30) @(negedge clk);
+    send_frame(20, 2, 3, 5, 0, -1, 0, 0);
+    while (!table_loaded) begin
+      pi_valid = ($urandom_range(0, 3) == 0);
+      @(negedge clk);
+    end
+    pi_valid = 1'b0;
+    frame_number = -1;
+
+    send_frame(64, 385, 0, 0, 0, -1, 0, 0);
+    send_frame(128, 448, 5, 0, 13, -1, 0, 0);
+    send_frame(64, 385, 0, 0, 0, 30, 16, 8);
+    send_frame(64, 151, 0, 0, 0, -1, 0, 0);
+    send_frame(128, 448, 0, 30, 0, -1, 0, 0);
+    send_frame(70, 387, 3, 0, 0, 10, 40, 1);
+    send_frame(64, 500, 0, 0, 7, 20, 18, 1);
+    send_frame(64, 250, 0, 0, 0, -1, 0, 0);
+    send_frame(128, 448, 0, 0, 0, -1, 0, 0);
+    send_frame(32, 250, 0, 0, 0, -1, 0, 0);
+    send_frame(1920, 385, 0, 0, 0, -1, 0, 0);
+    repeat (50) @(negedge clk);
+    pixels_done = 1'b1;
+  endtask
+
+  // Frame 4 starts without its row-0 fetch, so it takes CURVE_EN as it was
+  // with pi_frame. The value flips for two cycles while that beat is in
+  // stage 1.
+  bit flipped = 1'b0;
+
+  always @(negedge clk) begin
+    if (s1_valid & s1_frame & (frame_number == 4) & ~flipped) begin
+      flipped = 1'b1;
+      cfg_curve_en = ~cfg_curve_en;
+      repeat (2) @(negedge clk);
+      cfg_curve_en = ~cfg_curve_en;
+    end
+  end
+
+  // Frame 9 ends between its row-0 and row-1 fetch lines with the row-0
+  // fetch held by the lock. Clearing the lock while the frame-10 beat is in
+  // stage 1 starts that fetch in the frame-beat cycle, too late for frame 10.
+  // The lock changes after the checks of that edge.
+  always @(negedge clk) begin
+    if (s1_valid & s1_frame & (frame_number == 10) & cfg_curve_lock) begin
+      #0.2;
+      cfg_curve_lock = 1'b0;
+    end
+  end
+
+  // AXI THREAD
+
+  int longest_wait = 0;
+
+  task automatic curve_access(bit write, int index, logic [63:0] data);
+    int waited;
+    axi_curve_req = 1'b1;
+    axi_curve_we = write;
+    axi_curve_index = 7'(index);
+    axi_curve_wdata = data;
+    waited = 0;
+    #0.1;
+    while (!axi_curve_gnt) begin
+      @(negedge clk);
+      #0.1;
+      waited++;
+    end
+    if (waited > longest_wait)
+      longest_wait = waited;
+    if (waited > 256)
+      report($sformatf("curve access waited %0d cycles", waited));
+    @(negedge clk);
+    axi_curve_req = 1'b0;
+    axi_curve_we = 1'($urandom);
+    axi_curve_index = 7'($urandom);
+    axi_curve_wdata = {$urandom, $urandom};
+  endtask
+
+  function automatic bit reached(int frame, int line);
+    return (frame_number > frame) || ((frame_number == frame) && (line_number >= line));
+  endfunction
+
+  task automatic reads_until(int frame, int line);
+    while (!reached(frame, line) && !pixels_done) begin
+      curve_access(1'b0, $urandom_range(0, 127), 64'd0);
+      repeat ($urandom_range(0, 40)) @(negedge clk);
+    end
+  endtask
+
+  task automatic axi_thread();
+    while (rst || init_busy)
+      @(negedge clk);
+    @(negedge clk);
+
+    // Table load, then reads of it
+    for (int entry = 0; entry < 128; entry++)
+      curve_access(1'b1, entry, {$urandom, $urandom});
+    for (int count = 0; count < 20; count++)
+      curve_access(1'b0, $urandom_range(0, 127), 64'd0);
+    cfg_curve_en = 1'b1;
+    table_loaded = 1'b1;
+    while (frame_number < 0)
+      @(negedge clk);
+
+    // Frame 1 takes 512 x 448, copied at the row-0 fetch on line 192
+    reads_until(0, 150);
+    cfg_width_px = 13'd512;
+    cfg_height = 13'd448;
+
+    // Locked table update across the row-3 fetch of frame 1
+    reads_until(1, 30);
+    cfg_curve_lock = 1'b1;
+    for (int entry = 0; entry < 128; entry++)
+      curve_access(1'b1, entry, {$urandom, $urandom});
+    reads_until(1, 100);
+    cfg_curve_lock = 1'b0;
+    reads_until(1, 150);
+    cfg_width_px = 13'd256;
+    cfg_height = 13'd385;
+
+    // Settings written after the copy must not reach frame 2
+    reads_until(1, 250);
+    cfg_width_px = 13'd1024;
+    cfg_height = 13'd600;
+    reads_until(2, 20);
+    cfg_width_px = 13'd256;
+    cfg_height = 13'd385;
+
+    // Writes to the entries that the row-3 fetch of frame 2 reads, from its
+    // fetch line on, must wait for the fetch
+    reads_until(2, 60);
+    while (!reached(2, 64))
+      @(negedge clk);
+    for (int count = 0; count < 3; count++) begin
+      for (int column = 0; column < 2; column++) begin
+        int entry;
+        entry = int'(temperature(epoch, 180 + column)) >> 9;
+        curve_access(1'b1, entry, {$urandom, $urandom});
+        curve_access(1'b1, (entry < 127) ? entry + 1 : 127, {$urandom, $urandom});
+      end
+    end
+
+    // Frame 3 ends early, so frame 4 takes the live settings
+    reads_until(3, 120);
+    cfg_width_px = 13'd512;
+    cfg_height = 13'd448;
+
+    // Curve enable off for frame 5, which is 256 x 385
+    reads_until(4, 100);
+    cfg_curve_en = 1'b0;
+    reads_until(4, 150);
+    cfg_width_px = 13'd256;
+    cfg_height = 13'd385;
+
+    // On again for frame 6, 256 x 500, and off before that frame starts,
+    // which must keep the copy
+    reads_until(5, 100);
+    cfg_curve_en = 1'b1;
+    cfg_height = 13'd500;
+    reads_until(5, 250);
+    cfg_curve_en = 1'b0;
+    reads_until(6, 100);
+    cfg_curve_en = 1'b1;
+
+    // Frame 7 ends between its row-0 and row-1 fetches for frame 8
+    reads_until(7, 100);
+    cfg_width_px = 13'd512;
+    cfg_height = 13'd448;
+
+    // A lock held past two fetch lines of frame 8: the row-0 fetch for
+    // frame 9 replaces the waiting row-3 fetch, whose slot keeps its contents
+    reads_until(8, 50);
+    cfg_curve_lock = 1'b1;
+
+    // One column, then the full width
+    reads_until(8, 100);
+    cfg_width_px = 13'd128;
+    cfg_height = 13'd385;
+    reads_until(8, 200);
+    cfg_curve_lock = 1'b0;
+    reads_until(9, 100);
+    cfg_width_px = 13'd7680;
+    reads_until(9, 180);
+    cfg_curve_lock = 1'b1;
+
+    // Frame 10 started without its row-0 fetch, so the live width shows
+    reads_until(10, 100);
+    cfg_width_px = 13'd512;
+    cfg_height = 13'd448;
+    reads_until(99, 0);
+  endtask
+
+  // RUN
+
+  initial begin
+    rst = 1'b1;
+    scan_en = 1'b0;
+    cfg_width_px = 13'd256;
+    cfg_height = 13'd385;
+    cfg_curve_en = 1'b0;
+    cfg_curve_lock = 1'b0;
+    axi_curve_req = 1'b0;
+    axi_curve_we = 1'b0;
+    axi_curve_index = 7'd0;
+    axi_curve_wdata = 64'd0;
+    cur_width_beats = 11'd0;
+    cur_height = 13'd0;
+    cur_cols = 7'd1;
+    cur_rows = 6'd4;
+    s1_x = 11'd0;
+    s1_y = 13'd0;
+    repeat (20) @(negedge clk);
+    rst = 1'b0;
+    @(negedge clk);
+    check_enable = 1'b1;
+
+    fork
+      pixel_thread();
+      axi_thread();
+    join
+
+    $display("beats %0d, active %0d, fetches %0d, nodes %0d, state reads %0d, curve reads %0d", beats_checked,
+             active_beats, fetches, fetched_nodes, state_reads, reads_checked);
+    $display("fetch waiting for %0d cycles, longest curve access wait %0d cycles", waiting_cycles, longest_wait);
+    if (fetches != 39)
+      report($sformatf("%0d fetches, expected 39", fetches));
+    if (state_reads != fetched_nodes)
+      report($sformatf("%0d state reads for %0d nodes", state_reads, fetched_nodes));
+    if (waiting_cycles == 0)
+      report("no fetch waited for the lock");
+    if (errors == 0)
+      $display("tce_gain_path_tb: PASS");
+    else
+      $display("tce_gain_path_tb: FAIL with %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #8000000;
+    $display("tce_gain_path_tb: FAIL on the watchdog");
+    $finish;
+  end
+
+endmodule
