@@ -297,21 +297,25 @@ module tce_interp (
     product_high <= high_part;
     product_low <= low_part;
 
-    if (init_busy) begin
-      line_gain <= {UNITY, UNITY, UNITY};
-      frame_gain <= {UNITY, UNITY, UNITY};
-    end else begin
-      if (sum_type == JOB_LINE)
-        line_gain[16*sum_color +: 16] <= vertical_gain;
-      if (sum_type == JOB_FRAME)
-        frame_gain[16*sum_color +: 16] <= vertical_gain;
-    end
+    // Colors are selected by comparison, not by a variable part-select on
+    // the left-hand side, which Yosys's front end does not read as written.
+    for (int color = 0; color < 3; color++) begin
+      if (init_busy) begin
+        line_gain[16*color +: 16] <= UNITY;
+        frame_gain[16*color +: 16] <= UNITY;
+      end else if (sum_color == 2'(color)) begin
+        if (sum_type == JOB_LINE)
+          line_gain[16*color +: 16] <= vertical_gain;
+        if (sum_type == JOB_FRAME)
+          frame_gain[16*color +: 16] <= vertical_gain;
+      end
 
-    if (line_event) begin
-      column_gain <= s1_frame ? frame_gain : line_gain;
-    end else if (sum_type == JOB_COLUMN) begin
-      column_base[16*sum_color +: 16] <= column_gain[16*sum_color +: 16];
-      column_gain[16*sum_color +: 16] <= vertical_gain;
+      if (line_event) begin
+        column_gain[16*color +: 16] <= s1_frame ? frame_gain[16*color +: 16] : line_gain[16*color +: 16];
+      end else if ((sum_type == JOB_COLUMN) && (sum_color == 2'(color))) begin
+        column_base[16*color +: 16] <= column_gain[16*color +: 16];
+        column_gain[16*color +: 16] <= vertical_gain;
+      end
     end
   end
 
