@@ -56,7 +56,7 @@ Conventions
   ``enable``, ``rst``, ``scan_en``, ``gated_clk``) for its own registers.
   ``rst`` forces the gate open.
 - ``SOLVER_LANES`` is a parameter of ``tce`` and ``tce_solver`` (2 or 4,
-  default 4).
+  default 2).
 
 Signals between units
 ---------------------

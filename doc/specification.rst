@@ -172,8 +172,8 @@ The solver processes the blocks of a row in column order. It reads block
 (r, c) and its south neighbour from two of the eight state banks in one
 cycle and writes results in another, so a block takes at least two cycles.
 With ``SOLVER_LANES`` multiplier lanes the eight products of a block take
-8 / ``SOLVER_LANES`` cycles (four lanes are built, two cycles a block). A
-row of 60 blocks finishes about 130 cycles after its completion, far inside
+8 / ``SOLVER_LANES`` cycles (two lanes are built, four cycles a block). A
+row of 60 blocks finishes about 260 cycles after its completion, far inside
 a block row's 128 lines. The solver reads power-sum entry c before the
 estimator writes the first segment of the next row to it: at zero blanking
 that write comes 32c + 31 beats after the completion.

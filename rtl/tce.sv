@@ -1,6 +1,6 @@
 // Quimper-TCE thermal compensation engine, top level.
 module tce #(
-  parameter int SOLVER_LANES = 4
+  parameter int SOLVER_LANES = 2
 ) (
   input  logic          clk_core,
   input  logic          clk_axi,
