@@ -1,0 +1,87 @@
+# CLOCKS
+create_clock -name clk_core -period 952 [get_ports clk_core]
+create_clock -name clk_axi -period 1904 -waveform {0 952} [get_ports clk_axi]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# The chip delivers the two clocks with up to 20 ps of skew between our ports,
+# so paths between them carry that on top of the uncertainty of each clock.
+set_clock_uncertainty -setup 50 -from clk_core -to clk_axi
+set_clock_uncertainty -setup 50 -from clk_axi -to clk_core
+set_clock_uncertainty -hold 30 -from clk_core -to clk_axi
+set_clock_uncertainty -hold 30 -from clk_axi -to clk_core
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Function runs with scan shift off.
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The fakeram views are typical only, so their delays carry 10% and their
+# setup checks 10% more.
+foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_64x28 fakeram7_64x21} {
+    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
+    set_timing_derate -late -cell_check 1.10 [get_lib_cells */$macro]
+}
+
+# DRIVERS AND LOADS
+set clock_ports [get_ports {clk_core clk_axi}]
+set reset_ports [get_ports {rst_core_n rst_axi_n}]
+set data_inputs [get_ports -filter "direction == input" {pi_* s_axi_* scan_en scan_in*}]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_ports
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $reset_ports
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set axi_outside [at_mean_arrival clk_axi]
+
+# Pixel ports
+set_input_delay {*}$core_outside -max 380 [get_ports pi_*]
+set_input_delay {*}$core_outside -min 0 [get_ports pi_*]
+set_output_delay {*}$core_outside -max 475 [get_ports po_*]
+set_output_delay {*}$core_outside -min 0 [get_ports po_*]
+
+# AXI ports
+set axi_inputs [get_ports -filter "direction == input" s_axi_*]
+set axi_outputs [get_ports -filter "direction == output" {s_axi_* irq}]
+set_input_delay {*}$axi_outside -max 857 $axi_inputs
+set_input_delay {*}$axi_outside -min 0 $axi_inputs
+set_output_delay {*}$axi_outside -max 857 $axi_outputs
+set_output_delay {*}$axi_outside -min 0 $axi_outputs
+
+# Scan ports
+set_input_delay {*}$core_outside -max 380 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$core_outside -max 475 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# RESETS
+# rst_core_n is asynchronous to both clocks and feeds only the first flop of
+# its two-flop synchronizer. Its path is bounded to the port budget plus one
+# core period (380 + 952 ps), and its hold check is dropped because the
+# synchronizer resolves any arrival.
+set_input_delay {*}$core_outside -max 380 [get_ports rst_core_n]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
+set_max_delay 1332 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+
+# rst_axi_n is asynchronous in the same way and feeds only its own
+# synchronizer on clk_axi. The same bound applies, for the same reason.
+set_input_delay {*}$axi_outside -max 380 [get_ports rst_axi_n]
+set_input_delay {*}$axi_outside -min 0 [get_ports rst_axi_n]
+set_max_delay 1332 -ignore_clock_latency -from [get_ports rst_axi_n]
+set_false_path -hold -from [get_ports rst_axi_n]

@@ -1,0 +1,84 @@
+# CLOCKS
+# Both clocks shift at 100 MHz, edges together.
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_axi -period 10000 [get_ports clk_axi]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# The chip delivers the two clocks with up to 20 ps of skew between our ports,
+# so paths between them carry that on top of the uncertainty of each clock.
+set_clock_uncertainty -setup 50 -from clk_core -to clk_axi
+set_clock_uncertainty -setup 50 -from clk_axi -to clk_core
+set_clock_uncertainty -hold 30 -from clk_core -to clk_axi
+set_clock_uncertainty -hold 30 -from clk_axi -to clk_core
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Shift mode holds the scan enable on.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The fakeram views are typical only, so their delays carry 10% and their
+# setup checks 10% more.
+foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_64x28 fakeram7_64x21} {
+    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
+    set_timing_derate -late -cell_check 1.10 [get_lib_cells */$macro]
+}
+
+# DRIVERS AND LOADS
+set clock_ports [get_ports {clk_core clk_axi}]
+set reset_ports [get_ports {rst_core_n rst_axi_n}]
+set data_inputs [get_ports -filter "direction == input" {pi_* s_axi_* scan_en scan_in*}]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_ports
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $reset_ports
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set axi_outside [at_mean_arrival clk_axi]
+
+# Pixel and scan ports
+set core_inputs [get_ports {pi_* scan_en scan_in*}]
+set core_outputs [get_ports {po_* scan_out*}]
+set_input_delay {*}$core_outside -max 3000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 3000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# AXI ports
+set axi_inputs [get_ports -filter "direction == input" s_axi_*]
+set axi_outputs [get_ports -filter "direction == output" {s_axi_* irq}]
+set_input_delay {*}$axi_outside -max 3000 $axi_inputs
+set_input_delay {*}$axi_outside -min 0 $axi_inputs
+set_output_delay {*}$axi_outside -max 3000 $axi_outputs
+set_output_delay {*}$axi_outside -min 0 $axi_outputs
+
+# RESETS
+# rst_core_n is asynchronous to both clocks and feeds only the first flop of
+# its two-flop synchronizer. Its path is bounded to the port budget plus one
+# core period (3000 + 952 ps), and its hold check is dropped because the
+# synchronizer resolves any arrival.
+set_input_delay {*}$core_outside -max 3000 [get_ports rst_core_n]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
+set_max_delay 3952 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+
+# rst_axi_n is asynchronous in the same way and feeds only its own
+# synchronizer on clk_axi. The same bound applies, for the same reason.
+set_input_delay {*}$axi_outside -max 3000 [get_ports rst_axi_n]
+set_input_delay {*}$axi_outside -min 0 [get_ports rst_axi_n]
+set_max_delay 3952 -ignore_clock_latency -from [get_ports rst_axi_n]
+set_false_path -hold -from [get_ports rst_axi_n]

@@ -1,0 +1,67 @@
+include = ["signoff/tce.limits.toml", "signoff/tce.sources.toml"]
+design = "design.json"
+
+[files]
+synth = "build/synth/tce.v"
+odb = "build/final/tce.odb"
+gds = "build/final/tce.gds"
+
+# The stack ends at M7: the layout is made with the technology LEF that the
+# kit set-up writes, and is judged against it.
+[platform]
+lef = [
+    "build/kit/asap7_tech_7m.lef",
+    "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+    "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+
+# MACROS
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["tb/models/fakeram7_64x21.v"]
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tce_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tce_shift.sdc"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for scan flops and stitches the chains after placement, so the synthesized netlist has no scan path"
+
+# RESETS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axi_n"]
+modes = ["func"]
+reason = "asynchronous chip resets, each into the two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_axi_n"]
+modes = ["shift"]
+reason = "in shift every flop takes its scan input, so the resets reach no register and the synchronizer flops shift as part of a chain"
