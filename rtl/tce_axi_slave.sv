@@ -450,21 +450,28 @@ module tce_axi_slave (
               reg_sensor_enable[8*b +: 8] <= w_data[8*b +: 8];
         end
         default: begin
-          if (wr_sensor_value) begin
-            for (int b = 0; b < 2; b++)
-              if (w_strb[b])
-                sensor_value[aw_word[3:0]][8*b +: 8] <= w_data[8*b +: 8];
+          // Entries and halves are selected by comparison, not by a variable
+          // index on the left-hand side, which Yosys's front end does not read
+          // as written.
+          for (int s = 0; s < 16; s++) begin
+            if (wr_sensor_value && (aw_word[3:0] == 4'(s))) begin
+              for (int b = 0; b < 2; b++)
+                if (w_strb[b])
+                  sensor_value[s][8*b +: 8] <= w_data[8*b +: 8];
+            end
+            if (wr_sensor_position && (aw_word[3:0] == 4'(s))) begin
+              if (w_strb[0])
+                sensor_position[s][5:0] <= w_data[5:0];
+              if (w_strb[1])
+                sensor_position[s][11:6] <= w_data[13:8];
+            end
           end
-          if (wr_sensor_position) begin
-            if (w_strb[0])
-              sensor_position[aw_word[3:0]][5:0] <= w_data[5:0];
-            if (w_strb[1])
-              sensor_position[aw_word[3:0]][11:6] <= w_data[13:8];
-          end
-          if (wr_curve) begin
-            for (int b = 0; b < 4; b++)
-              if (w_strb[b])
-                staging[32*aw_word[0] + 8*b +: 8] <= w_data[8*b +: 8];
+          for (int half = 0; half < 2; half++) begin
+            if (wr_curve && (aw_word[0] == 1'(half))) begin
+              for (int b = 0; b < 4; b++)
+                if (w_strb[b])
+                  staging[32*half + 8*b +: 8] <= w_data[8*b +: 8];
+            end
           end
         end
       endcase
