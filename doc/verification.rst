@@ -21,8 +21,8 @@ arithmetic is on unsigned 32-bit words.
 pattern  name       code
 =======  =========  ===========================================================
 0        flat       seed & 0x3FF
-1        noise      h = px*0x9E3779B1 + y*0x85EBCA77 + j*0xC2B2AE3D + seed*0x27D4EB2F;
-                    h ^= h >> 15; h *= 0x2C1B3C6D; h ^= h >> 12; v = h & 0x3FF
+1        noise      ``h = px*0x9E3779B1 + y*0x85EBCA77 + j*0xC2B2AE3D + seed*0x27D4EB2F;``
+                    ``h ^= h >> 15; h *= 0x2C1B3C6D; h ^= h >> 12; v = h & 0x3FF``
 2        hot block  1023 inside block (seed[11:6], seed[5:0]) as (row, column),
                     64 elsewhere
 3        ramp       (px + 2y + 341j) & 0x3FF
@@ -32,28 +32,31 @@ Command file
 ------------
 
 ``tests/cases/RUN/commands.txt`` has one command a line, fields separated by
-spaces, numbers in decimal except ADDR, DATA, MASK and STRB in hexadecimal
-without a prefix.
+spaces, numbers in decimal except ADDR, DATA, MASK, STRB, WADDR and WDATA in
+hexadecimal without a prefix.
 A line starting with ``#`` is a comment.
 
-===========================================  ==============================================
-command                                      action
-===========================================  ==============================================
-``frame W H HBLANK VBLANK GAP PATTERN SEED``  pixel thread: send H lines of W/4 beats, then
-                                             HBLANK idle cycles after each line and VBLANK
-                                             after the frame. With GAP > 0, one idle cycle
-                                             follows every GAP beats inside a line.
-                                             ``pi_frame`` and ``pi_line`` mark the first
-                                             beat, ``pi_line`` the first beat of each line.
-``idle N``                                   pixel thread: N idle cycles
-``write F Y ADDR DATA STRB RESP``            AXI thread: once line Y of frame F has begun,
-                                             write DATA with strobes STRB, expect RESP
-``read F Y ADDR DATA MASK RESP``             AXI thread: once line Y of frame F has begun,
-                                             read, expect RESP and (data & MASK) == DATA
-``reset_core F Y N``                         once line Y of frame F has begun, hold
-                                             ``rst_core_n`` low for N core cycles
-``reset_axi F Y N``                          the same for ``rst_axi_n``
-===========================================  ==============================================
+============================================================  ==============================================
+command                                                       action
+============================================================  ==============================================
+``frame W H HBLANK VBLANK GAP PATTERN SEED``                  pixel thread: send H lines of W/4 beats, then
+                                                              HBLANK idle cycles after each line and VBLANK
+                                                              after the frame. With GAP > 0, one idle cycle
+                                                              follows every GAP beats inside a line.
+                                                              ``pi_frame`` and ``pi_line`` mark the first
+                                                              beat, ``pi_line`` the first beat of each line.
+``idle N``                                                    pixel thread: N idle cycles
+``write F Y ADDR DATA STRB RESP``                             AXI thread: once line Y of frame F has begun,
+                                                              write DATA with strobes STRB, expect RESP
+``read F Y ADDR DATA MASK RESP``                              AXI thread: once line Y of frame F has begun,
+                                                              read, expect RESP and (data & MASK) == DATA
+``readwrite F Y ADDR DATA MASK RESP WADDR WDATA STRB WRESP``  AXI thread: the read as above and a write of
+                                                              WDATA to WADDR with strobes STRB, presented
+                                                              in the same ``clk_axi`` cycle, expect WRESP
+``reset_core F Y N``                                          once line Y of frame F has begun, hold
+                                                              ``rst_core_n`` low for N core cycles
+``reset_axi F Y N``                                           the same for ``rst_axi_n``
+============================================================  ==============================================
 
 Frames are numbered from 0 in the order of the ``frame`` commands. F = -1
 means at once, before the first frame. The AXI thread and the reset actions
@@ -65,7 +68,25 @@ The model takes a write triggered on line Y as effective after the first
 beat of line Y and before its last beat. The generator keeps AXI commands
 and resets at least two lines away from every frame point of the
 specification (``pi_frame``, the fetch lines, row completions), so the
-outcome does not depend on the exact cycle.
+outcome does not depend on the exact cycle. The model runs a ``readwrite``
+command as its read followed by its write, which is the order the interface
+gives for a read and a write accepted in one cycle.
+
+Two places in ``gaps`` are timed to the cycle on purpose:
+
+- Frame 0 has one-beat lines and ends on its row-0 fetch line, so that fetch
+  starts with the first beat of frame 1. The specification does not say
+  which frame counts such a fetch, so every gain is kept at unity until
+  frame 2, which starts without a row-0 fetch and must take ``CURVE_EN`` at
+  its own first beat.
+- Frame 3 has lines of 25 cycles and ends on its row-1 fetch line, so frame 4
+  starts in the cycle in which that fetch forms its last node. The row-2
+  fetch then waits behind it, and the last node write meets the first
+  row-buffer read of the frame.
+
+A change to the converter or interpolator pipeline can move these cycles, so
+we check them again after such a change (the converter signals
+``fetch_start``, ``sum_stage`` and ``node_wr_gnt`` show them).
 
 Expected file
 -------------
@@ -92,16 +113,60 @@ run                purpose
                    and ``FIGURE latency_cycles``, activity for power
 ``edges``          hot blocks at each corner and edge (review R3)
 ``short_row``      height not a multiple of 128, uniform image (R4)
-``settings``       settings written mid-frame, ``rst_axi_n`` pulse mid-frame (R5)
-``curve``          table written in halves, partial strobes, lock during fetch (R6)
+``settings``       settings written mid-frame, ``rst_axi_n`` pulse mid-frame (R5),
+                   ``IRQ_ENABLE`` kept through writes to other registers
+``curve``          table written in halves, partial strobes, lock during fetch (R6),
+                   reads accepted together with writes
 ``tall``           two frames of full height, slot wrap (R7)
-``hblank``         zero horizontal blanking while the converter fetches (R8)
+``hblank``         zero horizontal blanking while the converter fetches (R8), a
+                   last-row sum whose scaled power lies just above a whole value
 ``phases``         frame starts, core-memory reads and register writes in both
                    ``clk_axi`` phases (R2)
 ``resets``         each reset alone mid-traffic, at the least length, together,
-                   access in the first cycle after each reset (R1, issue cases)
+                   access in the first cycle after each reset (R1)
 ``geometry``       out-of-range width and height, size change with no vertical
                    blanking (R3, size change)
-``sensors``        sensor residuals and regions
-``gaps``           valid gaps, short and long lines, short frame
+``sensors``        sensor residuals and regions, positions written with partial
+                   strobes and read back
+``gaps``           valid gaps, long, short and one-beat lines, short frames,
+                   fetches back to back, row-0 slots of both parities
 =================  =============================================================
+
+The solver's north read from the state banks (a row solved when the row
+solved before it was not r-1) is checked only by the model tests. A
+``frame`` command gives every line the same length, so row 0 always
+completes first in a frame and no bench run reaches that path.
+
+Mutants
+-------
+
+The mutant check of the sign-off command passes with 29 of the 30 mutants
+of the general draw caught and 20 of 20 in control logic, and the bench
+runs take about 10 s of simulation together. The mutants below survived
+the first bench and are now caught by stimulus aimed at them:
+
+=================================================  ============================================  ===========
+change                                             stimulus that shows it                        run
+=================================================  ============================================  ===========
+``IRQ_ENABLE`` set in a cycle where a write is     ``IRQ_ENABLE`` cleared with ``FRAME_DONE``    ``curve``
+ready but held                                     set, then curve high-word writes accepted
+                                                   together with window reads
+write enable of the row field of one               every position written, with partial          ``sensors``
+``SENSOR_POSITION`` inverted                       strobes, and read back
+bit 12 of the power scaler's low partial product   frame-0 sum of block (3, 1) scaled to less    ``hblank``
+                                                   than 2^-12 above a whole P
+low bit of the row-0 slot taken at a frame start   frames whose row-0 slot is odd, with and      ``gaps``
+                                                   without a row-0 fetch
+last node stage missing from the fetch-done        row-2 fetch waiting behind the row-1 fetch,   ``gaps``
+condition                                          frame start in the cycle of its last node
+row-0 fetch that starts with a frame beat counted  ``CURVE_EN`` written in the short frame that  ``gaps``
+for the frame after it                             begins with such a fetch
+=================================================  ============================================  ===========
+
+The remaining survivor sets ``frame_dirty`` of the interpolator during the
+initialization sweep. We take it as equivalent at the ports. The sweep has
+just written unity into every row-buffer entry and into the held frame-start
+gain, so the extra frame job that follows the sweep reads unity and writes
+unity. It delays a line or column job by at most four cycles, far inside the
+16 beats before the first node interval of a line, and otherwise changes
+only a row-buffer read that no output uses.

@@ -12,7 +12,7 @@ from tce_model import (  # noqa: E402
     ADDR_IRQ_STATUS, ADDR_LOOP_GAIN, ADDR_POLE, ADDR_SENSOR_ENABLE, ADDR_SENSOR_POSITION, ADDR_SENSOR_VALUE,
     ADDR_STATUS, ADDR_WEIGHTS, ADDR_WIDTH, BLOCK, CONTROL_CURVE_EN, CONTROL_CURVE_LOCK, CURVE_BASE, FLAT,
     GRID_STRIDE, HOT_BLOCK, NOISE, RAMP, STATE_BASE, WORD_MASK, FrameCommand, IdleCommand, ModelError,
-    ReadCommand, ResetCommand, Simulation, WriteCommand, fill_expectations, format_command,
+    ReadCommand, ReadWriteCommand, ResetCommand, Simulation, WriteCommand, fill_expectations, format_command,
     format_expect, parse_commands)
 
 # BENCH TIMING ESTIMATES
@@ -95,6 +95,9 @@ class Run:
     def read(self, frame, line, address, mask=WORD_MASK):
         self.lines.append(ReadCommand(frame, line, address, mask=mask))
 
+    def read_write(self, frame, line, read_address, write_address, data, strobe=0xF):
+        self.lines.append(ReadWriteCommand(frame, line, read_address, write_address, data, strobe))
+
     def reset(self, domain, frame, line, cycles=16):
         self.lines.append(ResetCommand(domain, frame, line, cycles))
 
@@ -108,13 +111,13 @@ class Run:
             self.write(frame, line, curve_address(index, False), value & WORD_MASK)
             self.write(frame, line, curve_address(index, True), value >> 32)
 
-    def setup(self, width, height, extra=None):
+    def setup(self, width, height, extra=None, control=CONTROL_CURVE_EN):
         self.comment("geometry, thermal settings and curve table")
         values = {ADDR_WIDTH: width, ADDR_HEIGHT: height, **THERMAL, ADDR_IRQ_ENABLE: 1}
         values.update(extra or {})
         self.settings(-1, 0, values)
         self.load_curve(-1, 0, CURVE_ENTRIES_LOADED)
-        self.write(-1, 0, ADDR_CONTROL, CONTROL_CURVE_EN)
+        self.write(-1, 0, ADDR_CONTROL, control)
         self.read(-1, 0, ADDR_ID)
         self.read(-1, 0, ADDR_STATUS)
 
@@ -191,6 +194,13 @@ def run_settings():
     run.read(1, 150, state_address(0, 1, True))
     run.write(1, 150, ADDR_WIDTH, 256)
     run.write(1, 150, ADDR_HEIGHT, 385)
+    run.comment("IRQ_ENABLE stays 0 through writes to other registers, so FRAME_DONE of this frame leaves irq low")
+    run.write(1, 150, ADDR_SENSOR_VALUE + 4 * 5, 0x1234)
+    run.write(1, 150, ADDR_SENSOR_POSITION + 4 * 5, position(3, 1))
+    run.write(1, 150, curve_address(7, False), 0x40004000)
+    run.write(1, 150, 0x0018, 1)
+    run.write(1, 150, ADDR_IRQ_ENABLE, 1, 0xE)
+    run.read(1, 150, ADDR_IRQ_ENABLE)
     run.temperatures(1, 352, [(1, 0), (1, 1)])
 
     run.frame(256, 385, pattern=NOISE, seed=203)
@@ -235,6 +245,17 @@ def run_curve():
     run.read(2, 100, curve_address(10, False))
     run.read(2, 100, curve_address(11, False))
     run.read(2, 100, curve_address(11, True))
+    run.comment("a read and a write accepted together: the read is served first and returns the old value")
+    run.comment("FRAME_DONE is set, so irq must stay low while each high-word write waits behind its window read")
+    run.write(2, 150, ADDR_IRQ_ENABLE, 0)
+    for index, (read_address, tag) in enumerate([(curve_address(25, True), 0x5AA5),
+                                                 (state_address(1, 1, False), 0x3C3C)]):
+        high = curve_entry(25 + index) >> 32 & 0xFFFF
+        run.read_write(2, 150, read_address, curve_address(25 + index, True), tag << 16 | high)
+    run.read_write(2, 150, ADDR_HEIGHT, ADDR_HEIGHT, 400)
+    run.read(2, 150, ADDR_IRQ_ENABLE)
+    run.read(2, 150, curve_address(25, True))
+    run.read(2, 150, ADDR_HEIGHT)
     run.read(2, 224, state_address(0, 0, True))
     return run
 
@@ -263,8 +284,9 @@ def run_tall():
 def run_hblank():
     run = Run("hblank", "no horizontal or vertical blanking while the converter fetches")
     run.setup(256, 449)
-    for index in range(2):
-        run.frame(256, 449, pattern=NOISE, seed=401 + index)
+    run.comment("the frame-0 sum of block (3, 1) scales to less than 2^-12 above a whole P")
+    run.frame(256, 449, pattern=NOISE, seed=32996)
+    run.frame(256, 449, pattern=NOISE, seed=402)
     run.temperatures(1, 352, [(0, 1), (2, 0), (3, 1)])
     run.counters(1, 352)
     return run
@@ -368,6 +390,15 @@ def run_sensors():
     run.setup(256, 385, extra)
 
     run.frame(256, 385, pattern=NOISE, seed=601)
+    run.comment("positions of the disabled sensors, unnamed bits set, then partial strobes, all read back")
+    for sensor in [3] + list(range(5, 16)):
+        run.write(0, 140, ADDR_SENSOR_POSITION + 4 * sensor, 0xA5A5C0C0 | position(sensor + 20, 3 * sensor))
+    run.write(0, 140, ADDR_SENSOR_POSITION + 4 * 6, position(9, 41), 0x1)
+    run.write(0, 140, ADDR_SENSOR_POSITION + 4 * 9, position(50, 7), 0x2)
+    run.write(0, 140, ADDR_SENSOR_POSITION + 4 * 12, 0xFFFFFFFF, 0xC)
+    run.write(0, 140, ADDR_SENSOR_POSITION + 4 * 15, position(1, 2), 0x0)
+    for sensor in range(16):
+        run.read(0, 140, ADDR_SENSOR_POSITION + 4 * sensor)
     run.temperatures(0, 352, [(1, 1)])
     run.frame(256, 385, pattern=NOISE, seed=602)
     run.comment("new reading of sensor 0 before row 0, recorded in this frame and used in the next")
@@ -380,17 +411,32 @@ def run_sensors():
 
 
 def run_gaps():
-    run = Run("gaps", "valid gaps, long lines, short lines and a short frame")
-    run.setup(256, 385)
-    run.frame(320, 385, gap=9, pattern=NOISE, seed=701)
-    run.comment("short lines: no segment of column 1 and no row completes")
-    run.frame(128, 385, gap=5, pattern=NOISE, seed=702)
-    run.counters(1, 352)
-    run.comment("short frame: row 0 is solved and fetched for the next frame, row 1 is not")
-    run.frame(256, 200, pattern=NOISE, seed=703)
-    run.counters(2, 160)
-    run.frame(256, 385, gap=7, pattern=NOISE, seed=704)
-    run.temperatures(3, 96, [(0, 0), (1, 1)])
+    run = Run("gaps", "valid gaps, long, short and one-beat lines, short frames")
+    run.setup(256, 385, control=0)
+    run.comment("one-beat lines up to the row-0 fetch line, so that fetch starts with the first beat of frame 1")
+    run.comment("every gain is unity until frame 2, so no result depends on which frame counts that fetch")
+    run.frame(4, 193, pattern=NOISE, seed=700)
+    run.comment("short frame without its own row-0 fetch, so frame 2 takes CURVE_EN at its first beat")
+    run.frame(128, 100, pattern=NOISE, seed=701)
+    run.write(1, 80, ADDR_CONTROL, CONTROL_CURVE_EN)
+
+    run.comment("long lines with gaps, then the next frame eight blocks wide")
+    run.frame(320, 385, gap=9, pattern=NOISE, seed=702)
+    run.write(2, 100, ADDR_WIDTH, 1024)
+
+    run.comment("short lines of 25 cycles up to the row-1 fetch line: frame 4 starts in the cycle in which that")
+    run.comment("fetch forms its last node, so the row-2 fetch waits behind it and the node write meets a read")
+    run.frame(64, 321, hblank=6, gap=5, pattern=NOISE, seed=703)
+    run.counters(3, 130)
+    run.frame(128, 256, pattern=NOISE, seed=704)
+    run.write(4, 100, ADDR_WIDTH, 256)
+
+    run.comment("two frames of 40 lines, each moving the next row-0 slot back by one")
+    run.frame(256, 40, pattern=NOISE, seed=705)
+    run.frame(256, 40, pattern=NOISE, seed=706)
+    run.frame(256, 385, gap=7, pattern=NOISE, seed=707)
+    run.temperatures(7, 96, [(0, 0), (1, 1)])
+    run.counters(7, 352)
     return run
 
 
@@ -456,8 +502,11 @@ def command_spans(commands, timings):
             ready = max(ready, end)
         else:
             begin = max(trigger, free, ready)
-            window = command.address >= CURVE_BASE
-            end = begin + (WINDOW_CYCLES if window else REGISTER_CYCLES)
+            addresses = [command.address]
+            if isinstance(command, ReadWriteCommand):
+                addresses.append(command.write_address)
+            end = begin + sum(WINDOW_CYCLES if address >= CURVE_BASE else REGISTER_CYCLES
+                              for address in addresses)
             free = end
         spans[index] = (begin, end)
     return spans
@@ -477,9 +526,6 @@ def event_interval(event, timings, spans):
 def check_frame_points(run, commands, simulation, timings, spans):
     """Every command and reset keeps two lines from every frame point, so its outcome does not depend on the cycle."""
     problems = []
-    for event in simulation.model.events:
-        if event.kind == "north_from_memory":
-            problems.append(f"frame {event.frame} line {event.line}: a row is solved without the row above it")
     for index, (begin, end) in spans.items():
         command = commands[index]
         outcome = simulation.outcomes[index]
@@ -509,6 +555,8 @@ def insert_start_idle(run):
     first_frame = next(line for line in run.lines if isinstance(line, FrameCommand))
     cycles = max(early) + (MARGIN_LINES + 2) * timings[0].period
     position_in_file = run.lines.index(first_frame)
+    while position_in_file > 0 and isinstance(run.lines[position_in_file - 1], str):
+        position_in_file -= 1
     run.lines.insert(position_in_file, IdleCommand(-(-cycles // 64) * 64))
     run.lines.insert(position_in_file, "# first frame after the set-up writes")
 

@@ -119,7 +119,7 @@ def power_term(weight, code):
 
 
 def scaled_power(block_sum, lines):
-    return block_sum * ((1 << 19) // lines) >> 24
+    return min(block_sum * ((1 << 19) // lines) >> 24, 0xFFFF)
 
 
 def pole_step(coefficient, gain, state, power, correction, dither):
@@ -338,6 +338,20 @@ class ReadCommand:
 
 
 @dataclass
+class ReadWriteCommand:
+    frame: int
+    line: int
+    address: int                         # read
+    write_address: int
+    write_data: int
+    strobe: int = 0xF
+    data: int = None
+    mask: int = WORD_MASK
+    response: int = None
+    write_response: int = None
+
+
+@dataclass
 class ResetCommand:
     domain: str                          # "core" or "axi"
     frame: int
@@ -360,6 +374,10 @@ def format_command(command):
     if isinstance(command, ReadCommand):
         return (f"read {command.frame} {command.line} {command.address:04x} {command.data:08x} "
                 f"{command.mask:08x} {command.response}")
+    if isinstance(command, ReadWriteCommand):
+        return (f"readwrite {command.frame} {command.line} {command.address:04x} {command.data:08x} "
+                f"{command.mask:08x} {command.response} {command.write_address:04x} {command.write_data:08x} "
+                f"{command.strobe:x} {command.write_response}")
     if isinstance(command, ResetCommand):
         return f"reset_{command.domain} {command.frame} {command.line} {command.cycles}"
     raise ModelError(f"unknown command {command}")
@@ -381,6 +399,12 @@ def parse_commands(text):
             address, data, mask = (int(value, 16) for value in values[2:5])
             kind = WriteCommand if word == "write" else ReadCommand
             commands.append(kind(frame, line_index, address, data, mask, int(values[5])))
+        elif word == "readwrite" and len(values) == 10:
+            frame, line_index = int(values[0]), int(values[1])
+            address, data, mask, write_address, write_data, strobe = (
+                int(value, 16) for value in values[2:5] + values[6:9])
+            commands.append(ReadWriteCommand(frame, line_index, address, write_address, write_data, strobe,
+                                             data, mask, int(values[5]), int(values[9])))
         elif word in ("reset_core", "reset_axi") and len(values) == 3:
             commands.append(ResetCommand(word[6:], *[int(value) for value in values]))
         else:
@@ -431,7 +455,7 @@ class FrameRecord:
 class Event:
     frame: int
     line: int
-    kind: str                            # pi_frame, fetch, fetch_due, complete, north_from_memory
+    kind: str                            # pi_frame, fetch, fetch_due, complete
     place: object                        # "start", "end" or the index of the command that caused it
 
 
@@ -466,7 +490,8 @@ class TceModel:
             self.frame.check = False
         self.state = [[0, 0, 0, 0] for _ in range(STATE_ENTRIES)]          # p0, p1, p2, T
         self.power_sums = [0] * SUM_ENTRIES
-        self.previous_row = None
+        self.previous_row = [0] * SUM_ENTRIES                          # old T of the row solved last
+        self.solved_row = None
         self.row_buffer = [[UNITY_WORD] * SLOT_ENTRIES for _ in range(SLOT_COUNT)]
         self.slot_tags = ["sweep"] * SLOT_COUNT
         self.slot_pointer = 0
@@ -693,25 +718,21 @@ class TceModel:
     def north_temperatures(self, row, own):
         if row == 0:
             return own
-        previous = self.previous_row
-        if previous is not None and previous[0] == self.serial and previous[1] == row - 1:
-            return previous[2]
-        # Row r-1 was not solved in this frame, so its stored temperatures are still the old ones.
-        self.log("north_from_memory", self.line, "end")
+        if self.solved_row == row - 1:
+            return self.previous_row[:len(own)]
         return [self.state[GRID_STRIDE * (row - 1) + column][3] for column in range(len(own))]
 
     def solve_row(self, row, columns, lines, last):
         if row == 0:
             self.start_solver_frame()
         settings = self.solver_settings
-        factor = (1 << 19) // lines
         own = [self.state[GRID_STRIDE * row + column][3] for column in range(columns)]
         north = self.north_temperatures(row, own)
         (a0, b0), (a1, b1), (a2, b2) = settings.poles
         for column in range(columns):
             index = GRID_STRIDE * row + column
             p0, p1, p2, centre = self.state[index]
-            power = self.power_sums[column] * factor >> 24
+            power = scaled_power(self.power_sums[column], lines)
             south = centre if last else self.state[index + GRID_STRIDE][3]
             east = own[column + 1] if column + 1 < columns else centre
             west = own[column - 1] if column > 0 else centre
@@ -725,7 +746,8 @@ class TceModel:
             for sensor in range(SENSOR_COUNT):
                 if settings.sensor_enable >> sensor & 1 and settings.sensor_positions[sensor] == (row, column):
                     self.residual_records[sensor] = settings.sensor_values[sensor] - temperature
-        self.previous_row = (self.serial, row, own)
+        self.previous_row[:columns] = own
+        self.solved_row = row
         if last:
             self.irq_status |= 1
 
@@ -748,6 +770,7 @@ class TceModel:
 class Outcome:
     data: int = None
     response: int = None
+    write_response: int = None
     lock_held: bool = False              # CURVE_LOCK was set when the command ran
 
 
@@ -770,6 +793,10 @@ class Simulation:
             outcome.response = model.axi_write(command.address, command.data, command.strobe)
         elif isinstance(command, ReadCommand):
             outcome.data, outcome.response = model.axi_read(command.address)
+        elif isinstance(command, ReadWriteCommand):
+            # A read and a write accepted together: the read is served first.
+            outcome.data, outcome.response = model.axi_read(command.address)
+            outcome.write_response = model.axi_write(command.write_address, command.write_data, command.strobe)
         elif command.domain == "core":
             model.reset_core()
         else:
@@ -842,6 +869,20 @@ def fill_expectations(commands, outcomes):
         elif isinstance(command, ReadCommand):
             command.data = outcome.data & command.mask
             command.response = outcome.response
+        elif isinstance(command, ReadWriteCommand):
+            command.data = outcome.data & command.mask
+            command.response = outcome.response
+            command.write_response = outcome.write_response
+
+
+def expectation(command):
+    if isinstance(command, WriteCommand):
+        return command.response
+    if isinstance(command, ReadCommand):
+        return command.data, command.response
+    if isinstance(command, ReadWriteCommand):
+        return command.data, command.response, command.write_response
+    return None
 
 
 def format_expect(frames):
@@ -874,12 +915,10 @@ def main():
     arguments = parser.parse_args()
     with open(arguments.commands) as handle:
         commands = parse_commands(handle.read())
-    expected = [(command.data, command.response) if isinstance(command, ReadCommand) else command.response
-                for command in commands if isinstance(command, (WriteCommand, ReadCommand))]
+    expected = [expectation(command) for command in commands]
     simulation = Simulation(commands, min(arguments.workers, 4)).run()
     fill_expectations(commands, simulation.outcomes)
-    actual = [(command.data, command.response) if isinstance(command, ReadCommand) else command.response
-              for command in commands if isinstance(command, (WriteCommand, ReadCommand))]
+    actual = [expectation(command) for command in commands]
     mismatches = sum(a != b for a, b in zip(expected, actual))
     lines = format_expect(simulation.frames_done)
     if arguments.expect:

@@ -174,7 +174,7 @@ module tce_tb;
     int cycles;
   } pixel_command_t;
 
-  typedef enum int {WRITE, READ, RESET_CORE, RESET_AXI} axi_kind_t;
+  typedef enum int {WRITE, READ, READ_WRITE, RESET_CORE, RESET_AXI} axi_kind_t;
 
   typedef struct packed {
     axi_kind_t   kind;
@@ -184,6 +184,10 @@ module tce_tb;
     logic [31:0] data;
     logic [31:0] mask;                     // MASK of a read, STRB of a write
     logic [1:0]  response;
+    logic [15:0] write_address;            // write half of a readwrite
+    logic [31:0] write_data;
+    logic [3:0]  write_strobes;
+    logic [1:0]  write_expected;
     int          cycles;
     int          source_line;
   } axi_command_t;
@@ -211,11 +215,11 @@ module tce_tb;
     int file;
     int number = 0;
     int count;
-    string text, word, response;
+    string text, word, response, write_text;
     pixel_command_t pixel;
     axi_command_t access;
     int frame, line, cycles;
-    logic [31:0] address, data, mask;
+    logic [31:0] address, data, mask, write_address, write_data, write_strobes;
     longint pixel_cycles = 0;
     longint other_cycles = 0;
     file = $fopen(path, "r");
@@ -265,6 +269,27 @@ module tce_tb;
         end
         axi_commands.push_back(access);
         other_cycles += 600;
+      end else if (word == "readwrite") begin
+        access.kind = READ_WRITE;
+        count = $sscanf(text, "%s %d %d %h %h %h %s %h %h %h %s", word, frame, line, address, data, mask, response,
+                        write_address, write_data, write_strobes, write_text);
+        access.frame = frame;
+        access.line = line;
+        access.address = address[15:0];
+        access.data = data;
+        access.mask = mask;
+        access.response = 2'(parse_response(response));
+        access.write_address = write_address[15:0];
+        access.write_data = write_data;
+        access.write_strobes = write_strobes[3:0];
+        access.write_expected = 2'(parse_response(write_text));
+        if (count != 11 || parse_response(response) != 0 && parse_response(response) != 2
+            || parse_response(write_text) != 0 && parse_response(write_text) != 2) begin
+          report_error($sformatf("%s line %0d: bad readwrite command", path, number));
+          continue;
+        end
+        axi_commands.push_back(access);
+        other_cycles += 1200;
       end else if (word == "reset_core" || word == "reset_axi") begin
         access.kind = (word == "reset_core") ? RESET_CORE : RESET_AXI;
         count = $sscanf(text, "%s %d %d %d", word, frame, line, cycles);
@@ -780,15 +805,8 @@ module tce_tb;
   endtask
 
   // Checks that follow from the register map alone, then updates the model.
-  task automatic checked_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobes,
-                               input int style, output logic [1:0] response);
-    longint wait_cycles;
-    // irq may follow a new IRQ_ENABLE before the response shows the write
-    if (address[15:2] == 14'h4)
-      irq_enable_since = 64'h7FFF_FFFF_FFFF_FFFF;
-    axi_write(address, data, strobes, style, response, wait_cycles);
-    if (address[15:2] == 14'h4)
-      irq_enable_since = axi_cycle + 3;
+  task automatic check_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                             input logic [1:0] response, input longint wait_cycles);
     if (response != write_response(address))
       report_error($sformatf("write 0x%08h to 0x%04h: response %0d, the register map gives %0d",
                              data, address, response, write_response(address)));
@@ -798,12 +816,10 @@ module tce_tb;
       register_write({address[15:2], 2'b00}, data, strobes);
   endtask
 
-  task automatic checked_read(input logic [15:0] address, input int style,
-                              output logic [31:0] data, output logic [1:0] response);
-    longint wait_cycles;
+  task automatic check_read(input logic [15:0] address, input logic [31:0] data, input logic [1:0] response,
+                            input longint wait_cycles);
     logic [31:0] expected;
     logic [15:0] word = {address[15:2], 2'b00};
-    axi_read(address, style, data, response, wait_cycles);
     if (response != read_response(word))
       report_error($sformatf("read of 0x%04h: response %0d, the register map gives %0d", address, response, read_response(word)));
     else if (response == SLVERR && data != 0)
@@ -819,6 +835,44 @@ module tce_tb;
     if (response == OKAY && word == 16'h000C && data[0] && register_known[4] && register_value[4][0]
         && axi_cycle > irq_enable_since)
       irq_check_due = 1'b1;
+  endtask
+
+  task automatic checked_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                               input int style, output logic [1:0] response);
+    longint wait_cycles;
+    // irq may follow a new IRQ_ENABLE before the response shows the write
+    if (address[15:2] == 14'h4)
+      irq_enable_since = 64'h7FFF_FFFF_FFFF_FFFF;
+    axi_write(address, data, strobes, style, response, wait_cycles);
+    if (address[15:2] == 14'h4)
+      irq_enable_since = axi_cycle + 3;
+    check_write(address, data, strobes, response, wait_cycles);
+  endtask
+
+  task automatic checked_read(input logic [15:0] address, input int style,
+                              output logic [31:0] data, output logic [1:0] response);
+    longint wait_cycles;
+    axi_read(address, style, data, response, wait_cycles);
+    check_read(address, data, response, wait_cycles);
+  endtask
+
+  // Both requests are presented in one cycle. The read is checked against the
+  // register model before the write, because the read is served first.
+  task automatic checked_read_write(input logic [15:0] read_address, input logic [15:0] write_address,
+                                    input logic [31:0] write_data, input logic [3:0] strobes,
+                                    output logic [31:0] data, output logic [1:0] response,
+                                    output logic [1:0] write_result);
+    longint read_wait, write_wait;
+    if (write_address[15:2] == 14'h4)
+      irq_enable_since = 64'h7FFF_FFFF_FFFF_FFFF;
+    fork
+      axi_read(read_address, 0, data, response, read_wait);
+      axi_write(write_address, write_data, strobes, 0, write_result, write_wait);
+    join
+    if (write_address[15:2] == 14'h4)
+      irq_enable_since = axi_cycle + 3;
+    check_read(read_address, data, response, read_wait);
+    check_write(write_address, write_data, strobes, write_result, write_wait);
   endtask
 
   // AXI THREAD
@@ -841,6 +895,7 @@ module tce_tb;
     bit reached;
     logic [31:0] data;
     logic [1:0] response;
+    logic [1:0] write_result;
     foreach (axi_commands[i]) begin
       axi_command_t command = axi_commands[i];
       int style = i % 4;
@@ -866,6 +921,15 @@ module tce_tb;
         if (response != command.response)
           report_error($sformatf("commands line %0d: write 0x%08h to 0x%04h answered %0d, expected %0d",
                                  command.source_line, command.data, command.address, response, command.response));
+      end else if (command.kind == READ_WRITE) begin
+        checked_read_write(command.address, command.write_address, command.write_data, command.write_strobes,
+                           data, response, write_result);
+        if (response != command.response || (data & command.mask) != command.data
+            || write_result != command.write_expected)
+          report_error($sformatf("commands line %0d: read of 0x%04h with write to 0x%04h gave 0x%08h response %0d and write response %0d, expected 0x%08h under mask 0x%08h response %0d and write response %0d",
+                                 command.source_line, command.address, command.write_address, data, response,
+                                 write_result, command.data, command.mask, command.response,
+                                 command.write_expected));
       end else begin
         checked_read(command.address, style, data, response);
         if (response != command.response || (data & command.mask) != command.data)

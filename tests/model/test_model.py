@@ -68,6 +68,69 @@ def test_short_last_row_power(code):
     assert uniform_row_sum(code, weights, 96) >> 12 < 0.8 * full
 
 
+def test_power_saturates_when_the_sum_exceeds_its_lines():
+    # An entry whose first line was cut short keeps the row before, so two lines can carry a full block.
+    full_block = 128 * 32 * 12 * 4095
+    assert model.scaled_power(full_block, 2) == 0xFFFF
+    assert model.scaled_power(2 * 32 * 12 * 4095, 2) == 49_140
+
+    tce = TceModel()
+    set_registers(tce, {ADDR_POLE[0]: 0xFFFF << 16, ADDR_AMBIENT: 0})
+    tce.power_sums[0] = full_block
+    tce.solve_row(0, 1, 2, True)
+    assert tce.state[0][0] == 0xFFFF * 0xFFFF >> 16
+
+
+# NEIGHBOURS AND SOLVER SETTINGS
+
+def filled_model(temperatures):
+    tce = TceModel()
+    set_registers(tce, {ADDR_DIFFUSION: 0x8000, ADDR_AMBIENT: 0})
+    for row, value in enumerate(temperatures):
+        for column in range(2):
+            tce.state[GRID_STRIDE * row + column] = [0, 0, 0, value]
+    return tce
+
+
+def test_north_copy_only_after_the_row_above():
+    tce = filled_model([0, 0, 4000, 0])
+    tce.solve_row(0, 2, 128, False)
+    tce.solve_row(2, 2, 128, False)
+    assert tce.state[GRID_STRIDE * 2][3] == 0                      # row 2 cools to ambient 0
+    # Row 3 follows row 2, so it sees row 2 as it was before that update: D = 4000, p0 = 2000.
+    tce.solve_row(3, 2, 128, True)
+    assert tce.state[GRID_STRIDE * 3][0] == 2000
+
+    tce = filled_model([0, 0, 4000, 0])
+    tce.solve_row(0, 2, 128, False)
+    tce.solve_row(2, 2, 128, False)
+    tce.solve_row(0, 2, 128, False)
+    # Row 0 came between, so row 3 reads the banks, where row 2 has already cooled.
+    tce.solve_row(3, 2, 128, True)
+    assert tce.state[GRID_STRIDE * 3][0] == 0
+
+
+def test_north_copy_runs_across_frames():
+    tce = filled_model([0, 4000, 0, 0])
+    tce.solve_row(0, 2, 128, False)
+    tce.solve_row(1, 2, 128, False)
+    tce.frame_start(1, model.TestImage(model.FLAT, 0))
+    tce.solve_row(2, 2, 128, False)
+    assert tce.state[GRID_STRIDE * 2][0] == 2000
+
+
+def test_first_rows_after_reset_use_register_reset_values():
+    tce = TceModel()
+    set_registers(tce, {ADDR_POLE[0]: 1000 << 16 | 30000, ADDR_AMBIENT: 20000})
+    tce.power_sums[0] = 1000 << 12
+    tce.solve_row(1, 1, 128, False)
+    assert tce.state[GRID_STRIDE][3] == 0x3200                     # poles 0, AMBIENT 0x3200
+    assert tce.frame_counter == 0
+    tce.solve_row(0, 1, 128, False)
+    assert tce.state[0][3] == 20000 + (1000 * 1000 >> 16)
+    assert tce.frame_counter == 1
+
+
 # GRID EDGES
 
 CORNERS = [(0, 0), (0, 59), (33, 0), (33, 59)]
@@ -81,7 +144,6 @@ def test_edge_neighbours_never_wrap(corner):
         entry[3] = 12800
     hot_row, hot_column = corner
     tce.state[GRID_STRIDE * hot_row + hot_column][3] = 20000
-    tce.serial = 1
     for row in range(34):
         tce.solve_row(row, 60, 128, row == 33)
 
