@@ -72,3 +72,4 @@ test:
 
 # PLACE AND ROUTE
 -include flow/pnr.mk
+include flow/checks.mk

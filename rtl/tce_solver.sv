@@ -377,10 +377,15 @@ module tce_solver #(
   logic signed [16:0] residual_record [16];
   logic signed [16:0] residual_in_use [16];
   logic [15:0]        dither;
+  logic [15:0]        frame_count_reversed;
   logic               frame_start;
   logic [15:0]        new_temp;
 
   assign frame_start = row_start & (row_index == 6'd0);
+
+  always_comb
+    for (int bit_index = 0; bit_index < 16; bit_index++)
+      frame_count_reversed[bit_index] = frame_count[15 - bit_index];
 
   // The copies load only at the start of row 0, so their gate replaces the load enable.
   tce_clock_gate u_settings_gate (
@@ -414,7 +419,7 @@ module tce_solver #(
       loop_gain <= cfg_loop_gain;
       ambient <= cfg_ambient;
       sensor_enable <= cfg_sensor_enable;
-      dither <= {<<{frame_count}};
+      dither <= frame_count_reversed;
       frame_count <= frame_count + 16'd1;
       for (int sensor = 0; sensor < 16; sensor++)
         residual_in_use[sensor] <= residual_record[sensor];

@@ -1,0 +1,28 @@
+module port_skew_bad (clk_core, clk_axi, pi_valid, s_axi_awvalid, po_valid, irq);
+  input clk_core;
+  input clk_axi;
+  input pi_valid;
+  input s_axi_awvalid;
+  output po_valid;
+  output irq;
+  wire core_leaf;
+  wire axi_1;
+  wire axi_2;
+  wire axi_3;
+  wire axi_4;
+  wire axi_5;
+  wire axi_6;
+  wire axi_7;
+  wire axi_8;
+  BUFx4_ASAP7_75t_R core_root (.A(clk_core), .Y(core_leaf));
+  DFFHQNx1_ASAP7_75t_R core_flop (.CLK(core_leaf), .D(pi_valid), .QN(po_valid));
+  BUFx2_ASAP7_75t_R axi_root (.A(clk_axi), .Y(axi_1));
+  BUFx2_ASAP7_75t_R axi_stage_1 (.A(axi_1), .Y(axi_2));
+  BUFx2_ASAP7_75t_R axi_stage_2 (.A(axi_2), .Y(axi_3));
+  BUFx2_ASAP7_75t_R axi_stage_3 (.A(axi_3), .Y(axi_4));
+  BUFx2_ASAP7_75t_R axi_stage_4 (.A(axi_4), .Y(axi_5));
+  BUFx2_ASAP7_75t_R axi_stage_5 (.A(axi_5), .Y(axi_6));
+  BUFx2_ASAP7_75t_R axi_stage_6 (.A(axi_6), .Y(axi_7));
+  BUFx2_ASAP7_75t_R axi_stage_7 (.A(axi_7), .Y(axi_8));
+  DFFHQNx1_ASAP7_75t_R axi_flop (.CLK(axi_8), .D(s_axi_awvalid), .QN(irq));
+endmodule

@@ -1,0 +1,27 @@
+module slvt_bad (a, y);
+  input a;
+  output y;
+  wire n1;
+  wire n2;
+  wire n3;
+  wire n4;
+  wire n5;
+  wire n6;
+  wire n7;
+  wire n8;
+  wire n9;
+  INVx1_ASAP7_75t_R stage_1 (.A(a), .Y(n1));
+  INVx1_ASAP7_75t_SL stage_2 (.A(n1), .Y(n2));
+  BUFx2_ASAP7_75t_R stage_3 (.A(n2), .Y(n3));
+  BUFx2_ASAP7_75t_SL stage_4 (.A(n3), .Y(n4));
+  INVx2_ASAP7_75t_R stage_5 (.A(n4), .Y(n5));
+  NAND2x1_ASAP7_75t_R stage_6 (.A(n5), .B(a), .Y(n6));
+  NOR2x1_ASAP7_75t_SL stage_7 (.A(n6), .B(a), .Y(n7));
+  INVx1_ASAP7_75t_R stage_8 (.A(n7), .Y(n8));
+  BUFx2_ASAP7_75t_R stage_9 (.A(n8), .Y(n9));
+  INVx1_ASAP7_75t_R stage_10 (.A(n9), .Y(y));
+  TAPCELL_ASAP7_75t_R tap_1 ();
+  TAPCELL_ASAP7_75t_R tap_2 ();
+  FILLER_ASAP7_75t_R fill_1 ();
+  DECAPx2_ASAP7_75t_R decap_1 ();
+endmodule
