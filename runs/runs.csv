@@ -1,3 +1,8 @@
 run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 synth_lanes4,2026-12-25,0c604cd,synth,0.045,0.000,-0.019,,,8313.5,64098,SOLVER_LANES 4; SS ideal clocks and no wires
 synth_lanes2,2026-12-25,0c604cd,synth,0.020,0.000,-0.019,,,7867.8,60804,SOLVER_LANES 2; SS ideal clocks and no wires
+place_01,2026-12-25,0c604cd,place,0.0138,0.000,-0.0200,0,,8954.3,63365,4 lanes; first full size; timing- and routability-driven; SS estimated wires; ideal clocks
+place_02,2026-12-25,0c604cd,place,0.0138,0.000,-0.0200,0,,8954.3,63365,4 lanes; timing-driven only; same result 99 s faster
+place_03a,2026-12-25,c42bfe2,place,0.0057,0.000,-0.0204,0,,,,2 lanes; first two-lane netlist (60801 cells); peak bin 65%
+place_03,2026-12-25,5016e85,place,0.0101,0.000,-0.0198,0,,8544.2,60468,2 lanes; make check-floorplan from synthesis; working tree
+place_04,2026-12-25,5016e85,place,-0.1997,-12.671,-0.0203,0,,8680.8,61806,2 lanes; plain global placement (52 s); timing-driven kept

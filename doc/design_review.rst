@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was worked through the
+plan later. Each row gives the failing case, its severity, the change made
+and the test or run that covers it. A covering run named here that has not
+been run yet is marked as planned in the last column.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With ``rst_axi_n`` low at power-up no AXI write is accepted, so a
+       register file behind a write-enabled clock gate never sees an edge
+       and keeps X in geometry, ``CURVE_EN`` and ``irq``.
+     - high
+     - The clock-gate wrapper forces its gate open while its domain is in
+       reset. Both clocks run through every reset (integration rule), and
+       the least reset length covers synchronizer, gate and distribution
+       flops.
+     - four-state reset simulation (planned); bench run ``resets``
+   * - R2
+     - A one-cycle ``clk_core`` event is missed by ``clk_axi`` when it falls
+       on the odd core edge, and a one-cycle ``clk_axi`` strobe is seen on
+       two core edges. Static timing passes on both.
+     - high
+     - Core-to-AXI events are held until a ``clk_axi`` edge takes them, and
+       AXI strobes act once in ``clk_core`` (toggle handshakes).
+     - bench run ``phases``
+   * - R3
+     - Neighbours at the grid edges come from other blocks: south of row 33
+       wraps to row 0, east of column 59 is the next row, and a width of
+       7808 creates a column 60.
+     - high
+     - A neighbour outside the grid takes the block's own temperature, the
+       south read is suppressed on the last row, and out-of-range width and
+       height writes are ignored.
+     - model tests; bench runs ``edges`` and ``geometry``
+   * - R4
+     - 4320 lines leave a last block row of 96 lines that a rule of
+       y mod 128 = 127 never completes, and its sums are a quarter short.
+     - medium
+     - The last row completes on the last active line and its sum is scaled
+       by 128/L, exactly as floor(2^19/L) / 2^12.
+     - model test; bench run ``short_row``
+   * - R5
+     - AXI-domain shadows reset in mid-frame send later rows to unity, and
+       rows 0 and 1 of a frame are converted before that frame's settings
+       load.
+     - medium
+     - Live settings in ``clk_core``, reset by ``rst_core_n`` only and held
+       during ``rst_axi_n``. Each unit takes its copy at its own frame
+       point, the converter at the row-0 fetch.
+     - bench run ``settings``
+   * - R6
+     - The curve memory has no write mask, so a 32-bit write destroys the
+       other half of an entry, and a fetch between the halves reads a mixed
+       entry.
+     - medium
+     - A 64-bit staging register, committed whole on the high-word write.
+       Reads return the memory. The write order, partial strobes and reads
+       between halves are specified.
+     - bench run ``curve``
+   * - R7
+     - 34 rows in four slots put row 0 of the next frame on the slot of row
+       32 while it is still in use.
+     - medium
+     - A running slot pointer and a fixed fetch line for each row, so every
+       slot is rewritten only after its last use.
+     - model test of the schedule for 385 to 4352 lines; bench run ``tall``
+   * - R8
+     - The interpolator was missing from the row-buffer priority, so a
+       converter burst could delay a node-column read past its deadline.
+     - low
+     - Priority interpolator, converter, sweep on the row buffer.
+     - bench run ``hblank``
+   * - R9
+     - Eight solver lanes buy nothing, because the previous-row memory sets
+       a floor of two cycles a block.
+     - low
+     - Two or four lanes only.
+     - trial synthesis counts in ``runs/``
+   * - R10
+     - With the row buffer at the north edge the pixel and solver bands get
+       41 um for both, at 65 to 72% density under both buses and the M6
+       straps.
+     - medium
+     - Row buffer and curve table in the solver band, pixel band above,
+       AXI strip at the top, band edges derived from unit areas.
+     - placed density and congestion maps in ``runs/``
+   * - R11
+     - Crossings are timed with no skew between the clock ports, so a hold
+       path of +5 ps fails by 15 ps at the chip level.
+     - medium
+     - 20 ps of port-to-port skew in the integration notes and in the SDC's
+       uncertainty between the clocks, both ways.
+     - the SDC; signoff timing at both corners
+   * - R12
+     - Six core chains and two AXI chains cannot balance.
+     - low
+     - round(8 x AXI flops / all flops) chains for ``clk_axi``, the rest for
+       ``clk_core``.
+     - floorplan and scan check script; scan shift simulation (planned)
+   * - R13
+     - Four bank pairs with 10 um channels need 173.8 um, and a cell area 6%
+       under the estimate breaks the band.
+     - low
+     - The floorplan script checks the width and narrows the channels to
+       8 um where needed.
+     - floorplan check script
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A 30 s pole closes 1/3600 of its error a frame, so with fixed
+       rounding any error under 1,800 LSB never moves a 16-bit state.
+     - high
+     - Each pole accumulator adds the bit-reversed 16-bit frame counter
+       before the shift, identically in RTL and model. The longest time
+       constant is 2^16 frames.
+     - model test against floating point
+   * - S2
+     - A reset of one domain alone leaves an AXI access waiting for a
+       result that never comes, or returns a stale one.
+     - high
+     - Each domain sees the other's reset. A core reset ends an outstanding
+       core access with SLVERR, an AXI reset drops it, and no transfer is
+       accepted until both domains are out of reset and the sweep is done.
+     - bench run ``resets``
+   * - S3
+     - Units take the geometry at different frame points, so a size change
+       with no vertical blanking solves row 33 with the new width and
+       misaligns the slot pointer.
+     - medium
+     - Width and height are taken together once, at the row-0 fetch of the
+       frame (or its ``pi_frame``), and each completed row carries its own
+       geometry to the solver.
+     - bench run ``geometry``
+   * - S4
+     - A table load overlaps a 60-node fetch, so one node row mixes old and
+       new curves.
+     - medium
+     - ``CONTROL.CURVE_LOCK`` holds off fetches, and table writes wait for a
+       running fetch. The two-row fetch window covers the delay.
+     - bench run ``curve``
+   * - S5
+     - Frames of three block rows or fewer have no defined gain lag, so the
+       model cannot match the RTL.
+     - medium
+     - ``HEIGHT`` accepts 385 lines at least (four block rows), and the bench
+       uses at least that height.
+     - model test of the schedule; bench runs use heights of 385 and more

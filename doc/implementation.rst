@@ -1,0 +1,380 @@
+Quimper-TCE implementation
+==========================
+
+The block is laid out as four horizontal bands that follow the data flow
+from south to north: the eight state banks along the south edge, the
+solver with its memories above them, the pixel datapath across the middle
+from the west pins to the east pins, and a strip under the north pins
+sized for the AXI slave and the register file. The flow is our own OpenROAD Tcl, one script per stage, on the
+ASAP7 stack cut to M7.
+
+Outline
+-------
+
+The floorplan script measures the standard-cell area after the scan swap
+and adds the macro area. The core is then sized for 56% utilization at an
+aspect of 1.4:
+
+- core area = (cell area + macro area) / 0.56
+- core height = sqrt(core area / 1.4), core width = 1.4 x core height,
+  rounded to whole sites (0.054 um) and rows (0.270 um)
+- the die adds four rows (1.080 um) above and below the core and
+  1.512 um on each side, so that the die keeps the aspect of 1.4
+
+The macros take 6,830.8 um2 (nine 256x64 at 702.2 um2, the 128x64 at
+361.2 um2, the 64x28 at 87.8 um2 and the 64x21 at 61.7 um2). The script
+prints every figure, and the results of the runs are in `Results`_.
+
+Bands
+-----
+
+Each band must be as tall as its macros and their halos. Above that floor
+the script gives each band a height in proportion to the cell area of the
+units in it, so that every band that is not held up by its macros starts
+at one common density. It finds that density by bisection, and stops if
+any band would start above 62%.
+
+=======  ==========================================  ======================
+band     units                                       floor
+=======  ==========================================  ======================
+south    state store (banks, arbitration, capture)   bank height + halo
+solver   solver, sensor corrector, converter, init   row buffer + 2 halos
+pixel    pixel input, estimator, interpolator,       none
+         pixel gain
+north    AXI slave, register file, live settings,    none
+         reset synchronizers
+=======  ==========================================  ======================
+
+The unit of a flop is read from its register name, which keeps the RTL
+path. Gates that synthesis named by number take the unit that most of
+their neighbours have, over nets of at most 24 pins, so that clocks,
+resets and enables cast no vote. Band edges are snapped to rows.
+
+Macro placement
+---------------
+
+Every macro is found by its master and its instance path, never by a list
+of coordinates. The fakeram pins all lie on M4 on the west edge of the
+macro, so a macro is placed R0 (pins west) or MY (pins east) and nothing
+else. ``place_macro`` moves each macro by a few nanometres to put its pins
+on the M4 tracks, and each macro is placed from the edge of the one
+before it.
+
+- The eight banks sit flush with the south core edge as four pairs, MY on
+  the west and R0 on the east, so that both pin edges of a pair face one
+  channel. The channel is 10 um wide. It holds the bank's address,
+  write-data and read-capture flops and the hold buffers on the fakeram
+  inputs. Four pairs need 4 x (2 x 16.72 + 10) = 173.76 um, and the script
+  narrows the channels to 8 um when the core is less than 2 um wider than
+  that.
+- The spare width is split between the three gaps between pairs when a gap
+  would be at least 5 um wide. Otherwise the pairs stand 0.3 um apart, and
+  the spare width goes to the two ends of the row, because gaps of a few
+  microns would only hold short rows.
+- The row buffer (MY) and the curve table (R0) stand on the floor of the
+  solver band on either side of the centre line, pins facing each other
+  across a channel of the same width, where the converter is placed. The
+  interpolator reads the row buffer from the pixel band above.
+- The power-sum memory sits at the west end of the solver band, under the
+  estimator, with the previous-row memory below it, both MY so that their
+  pins face the solver.
+- The pixel band and the north strip hold no macro.
+
+Every macro has a halo of 1 um on each side. It is stored on the instance,
+and the tap step cuts the rows inside it, so no cell is placed there. One
+micron leaves pin access on M4, and the rest of each channel stays free
+for the buffers that hold repair puts beside the pins.
+
+Taps stand 50 um apart in each row, offset by 25 um from one row to the
+next, so that each well, which two rows share, has a tap every 25 um,
+inside the 30 um rule. Both ends of every row get a tap as end cap, so
+the short rows between the bank pairs and in the channels have their own.
+
+Pins
+----
+
+Pins stand on their layer's tracks and are spread evenly over the band
+that uses them, alternating between the two layers of their edge.
+
+=====================================  =====  ==========  =====================
+ports                                  edge   layers      span
+=====================================  =====  ==========  =====================
+``pi_valid``, ``pi_frame``,            west   M4, M6      pixel band
+``pi_line``, ``pi_data``
+``po_valid``, ``po_frame``,            east   M4, M6      pixel band
+``po_line``, ``po_data``
+``clk_core``, ``rst_core_n``,          north  M5, M7      4 um at the centre
+``clk_axi``, ``rst_axi_n``
+``s_axi_*``, ``irq``                   north  M5, M7      10% to 90% of the
+                                                          width, around the
+                                                          clock pins
+``scan_in[k]``, ``scan_out[k]``        north  M5, M7      over the strip of
+                                                          chain k
+``scan_en``                            north  M5, M7      beside the clocks
+=====================================  =====  ==========  =====================
+
+Power grid
+----------
+
+The grid uses M1 to M7 only.
+
+=====  ==========  =======  ===========================  =========================
+layer  direction   width    pitch                        role
+=====  ==========  =======  ===========================  =========================
+M1     horizontal  0.018    rows                         cell rails
+M2     horizontal  0.018    rows                         cell rails
+M5     vertical    0.120    5.4 um per VDD and VSS pair  joins rails and macro
+                                                         pins to M6
+M6     horizontal  0.544    5.4 um per pair              mesh
+M7     vertical    0.544    5.4 um per pair              mesh, block pins and
+                                                         feed points
+=====  ==========  =======  ===========================  =========================
+
+VDD and VSS straps alternate at half the pair pitch, and the M5 and M7
+straps share their centres. The M5 straps run over the macros, whose
+obstructions end at M4, and a macro grid only adds the vias from M5 down
+to the fakeram M4 supply pins. The vias between M6 and M7 use a cut pitch
+of 0.078 um, because the default arrays put the V6 cuts 34 nm apart and
+the deck asks for 45 nm. The grid has not been run through the deck yet.
+
+Track share. A signal wire of minimum width (32 nm) on M6 or M7 must keep
+72 nm from a wide strap, so a strap of 0.544 um takes every track whose
+centre lies within 0.544 / 2 + 0.072 + 0.016 = 0.360 um of the strap's
+centre line. That is 0.72 um, or 11.25 tracks at the 64 nm pitch, and a
+pair takes 22.5 of the 84.4 tracks in 5.4 um, which is 26.7%. The grid
+script counts the lost tracks over the core and stops above 30%.
+
+Feed points. The chip reaches the block from M7 at its bumps, 50 um apart
+for each rail. The VDD lattice stands on the block origin, at (50i, 50j),
+and the VSS lattice is offset by 25 um in x and y. Every lattice point on
+the die is moved to the nearest M7 strap of its own net, keeping its y
+where the strap reaches, and becomes one entry of ``power.sources``. The
+grid script writes them to ``signoff/tce.sources.toml``, which is
+generated and never edited by hand.
+
+Clocking and scan
+-----------------
+
+Both clocks enter at the middle of the north edge. The tree is built in a
+later stage, and the plan for it stands in the specification.
+
+The synthesized netlist maps every flop to ``DFFHQNx1``. The floorplan
+script swaps each one for ``SDFHx1`` of the same flavour, with D, CLK and
+QN on the same nets, SE on ``scan_en`` and SI tied low. SDFH gives
+QN = !D while SE is low, exactly as DFFHQN does, so the function is
+unchanged.
+
+After global placement the place script stitches eight chains by
+location:
+
+- every flop is traced from its clock pin through buffers and clock gates
+  to ``clk_core`` or ``clk_axi``
+- ``clk_axi`` gets round(8 x AXI flops / all flops) chains, at least one,
+  and ``clk_core`` the rest, so that no chain mixes clocks and no lockup
+  latch is needed
+- chains 0 up to the last core chain are ``clk_core``, the rest
+  ``clk_axi``
+- the flops of a clock are sorted west to east and cut into strips of
+  equal count, one strip a chain. A chain runs south through the west half
+  of its strip and back north through the east half, so both ends are near
+  its pins on the north edge
+- a chain never ends on the first flop of a reset synchronizer, which
+  samples an asynchronous port
+- the tie cells that held ``scan_out`` low in the RTL are removed
+
+SDFH has only QN, so every flop inverts the chain. A shift test must
+expect the data to arrive inverted once per flop of the chain.
+
+Flow
+----
+
+============  ======================  ==========================================
+stage         script                  what it does
+============  ======================  ==========================================
+floorplan     ``flow/floorplan.tcl``  scan swap (``flow/scan.tcl``), outline,
+                                      tracks, bands, macros, halos, taps, pins
+power grid    ``flow/pdn.tcl``        grid, track share, feed points
+placement     ``flow/place.tcl``      global placement, scan stitching, tie
+                                      cells, repair, legalization, reports
+============  ======================  ==========================================
+
+Each stage writes a checkpoint in ``build/pnr`` (``1_floorplan.odb``,
+``2_pdn.odb``, ``3_place.odb``) and its reports in ``build/pnr/reports``.
+Make reruns a stage only when the content of its inputs changes. OpenROAD
+always runs on four threads, because placement results depend on the
+thread count.
+
+Placement settings:
+
+- timing-driven global placement at a target density of 60%, with the
+  functional constraints and the parasitics estimated from the placement.
+  The routability pass is left out, since global routing of the first
+  full-size placement used 12% of the resources with no overflow
+  (``runs/place_02.rst``). Timing-driven mode takes most of the step's
+  12 minutes, but plain placement misses setup by 200 ps, because this
+  step has no timing repair (``runs/place_04.rst``)
+- after scan stitching, ``repair_tie_fanout`` gives each constant load its
+  own tie cell, since synthesis leaves one tie cell for all of them
+- ``repair_design`` with the case analysis on ``scan_en`` lifted, so that
+  the scan enable, constant in the functional constraints, is buffered
+  for shift, then detailed placement and mirroring
+- timing at the slow corner (SS) with derates and uncertainty: the worst
+  setup slack, TNS and the ten worst paths, and a table of the worst slack
+  between units over the endpoints within 95 ps (10% of the period) of
+  failing, from the register names at both ends
+- a density map in 10 um bins and a layout picture coloured by unit
+- global routing, only for its congestion report
+
+No region constraint is used. The input flops settle at the west edge and
+the output flops at the east edge without one, because they have no logic
+on the port side. The AXI slave and the live settings settle in the east
+half of the solver band rather than under the north pins, pulled by the
+settings that fan out to the solver and by the window reads of the state
+banks. A fence under the north pins would stretch those window reads,
+which are among the tighter paths, while every AXI port path has more
+than 390 ps of slack.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` reads the floorplan and placement
+checkpoints in OpenROAD's Python and the flow settings, and fails on:
+
+- utilization more than one point off 56% at the floorplan, or a die
+  aspect off 1.4
+- a macro that is not R0 or MY, not fixed, outside the core, off its M4
+  track grid, or overlapping another macro
+- a macro without a halo on any side that faces the core, a row that
+  runs into a halo, or a cell inside one
+- a pin on the wrong edge or layer
+- signal routing layers other than M2 to M7 in ``flow/common.tcl``, or a
+  routing layer above M7 in the technology
+- a flop without scan, a scan flop whose SE is not on ``scan_en``, a
+  count of chains other than eight, a chain that mixes clocks or misses
+  its own ``scan_out``, and a scan flop in no chain
+- a chain more than 10% off the mean length
+
+Chains that are not stitched yet, and uneven chain lengths, are reported
+as open under the keys ``floorplan-chains`` and ``floorplan-chain-lengths``
+if ``signoff/pending`` lists them, and fail otherwise.
+The check must first fail on the wrong floorplan in
+``tests/cases/floorplan_bad``, which plants one fault of each kind.
+
+Results
+-------
+
+Figures of the placement at two solver lanes (``runs/place_03.rst``),
+at SS with wires estimated from the placement and ideal clocks.
+
+==================================  =================================
+figure                              value
+==================================  =================================
+standard cells after the scan swap  8,438.7 um2
+core                                195.372 x 139.590 um
+die                                 198.396 x 141.750 um
+utilization at the floorplan        55.99%
+bank channels, gap between pairs    10.0 um, 7.07 um
+band edges (y, um)                  1.080, 44.010, 88.020, 130.140,
+                                    140.670
+band densities at the start         10.7%, 38.2%, 51.6%, 52.3%
+grid share of M6 and M7 tracks      26.7%, 26.4%
+feed points                         12 VDD, 12 VSS
+worst setup slack, TNS              +10.1 ps, 0
+peak 10 um bin density              64%
+global-route usage, overflow        11.7%, 0
+scan chains                         7 x 1,012 (clk_core), 1 x 853
+                                    (clk_axi)
+==================================  =================================
+
+The chain of ``clk_axi`` is 14% short of the mean, against the 10% of the
+plan. The rule round(8 x AXI flops / all flops) gives it one chain, and no
+split into eight chains of one clock each does better, so the item stands
+in ``signoff/pending``.
+
+Own checks
+----------
+
+Five items of the requirements are not measured by ``signoff``, so we
+check them with short scripts of our own. ``make own-checks`` runs all
+five. Each script prints one line with its figure and exits non-zero on a
+miss, and the line then ends with the key of the check (``own-slvt``,
+``own-grid-tracks``, ``own-gds-layers``, ``own-reset-x``,
+``own-port-skew``). A miss lets make pass only when the check reached its
+verdict and ``signoff/pending`` lists the key. A missing database, tool or
+file is a miss, and a crash names no key, so it always fails. Each target
+first runs its script on a wrong input and stops unless the script misses
+there. The checks read the latest database that exists and build nothing.
+
+====================  =====================  ================================  =====================================
+check                 target                 script                            reads
+====================  =====================  ================================  =====================================
+SLVT share            ``check-slvt``         ``scripts/check_slvt.py``         ``build/final/tce.odb``, else
+                                                                               ``build/pnr/3_place.odb``
+M6 and M7 tracks      ``check-grid-tracks``  ``scripts/check_grid_tracks.py``  ``build/final/tce.odb``, else
+                                                                               ``build/pnr/2_pdn.odb``
+no shape above M7     ``check-gds-layers``   ``scripts/check_gds_layers.py``   ``build/final/tce.gds`` and the kit's
+                                                                               KLayout layer properties
+four-state reset      ``check-reset-x``      ``scripts/check_reset_x.sh``      RTL of ``design.json``,
+                                                                               ``tb/reset_x_tb.sv``, ``tb/models``,
+                                                                               ``tb/icg_model.sv``
+clock tree insertion  ``check-port-skew``    ``scripts/check_port_skew.tcl``   ``build/final/tce.odb``, else
+                                                                               ``build/pnr/4_cts.odb``, and
+                                                                               ``constraints/tce_func.sdc``
+====================  =====================  ================================  =====================================
+
+What each one measures:
+
+- SLVT share. Cells whose master ends in ``_SL`` over all standard cells,
+  with fill, decap and tap cells left out. The cap is 28%.
+- Grid tracks. A track is taken wherever a minimum-width wire on it would
+  come closer to a VDD or VSS wire than the layer's spacing table allows
+  for that wire's width and run length. The taken span across the core,
+  in track pitches, is divided by the core span. The cap is 30% on each
+  layer. The figure is found from the special wires alone, apart from the
+  count that the grid script makes on the track grid, and the two should
+  agree within a few tracks.
+- GDS layers. Every datatype that the kit's layer properties give M8, M9,
+  V7, V8 and V9 is counted through the whole cell hierarchy, and the count
+  must be zero.
+- Four-state reset. Icarus runs the RTL with our SRAM models and a
+  behavioural model of the ICG cell, because the kit's model gates on
+  delayed copies of its inputs that only a timing simulator drives. Both
+  clocks run from the start, both resets are held for their least lengths
+  (16 ``clk_core`` and 8 ``clk_axi`` cycles), pixel beats arrive in every
+  cycle and one AXI write and one read follow the initialization sweep.
+  Every control output (``po_valid``, ``po_frame``, ``po_line``, the AXI
+  ready and valid outputs, ``irq`` and ``scan_out``) is sampled in the
+  middle of every core cycle, from the fourth edge of its own clock on,
+  for 700 core cycles. No sample may be X or Z.
+- Clock tree insertion. The clock arrival at every register clock pin of
+  each tree, late at the slow corner and early at the fast one, with the
+  functional constraints (clock drivers and derates included). The script
+  reports the mean, least and greatest insertion of each tree and the mean
+  over its port registers. Both trees are built to one insertion target,
+  and their means must lie within 30 ps of each other at both corners,
+  the window that sign-off gives a port register around its own clock's
+  mean on ASAP7. Skew at the port registers is judged by sign-off and not
+  here. A placed database is timed with estimated wires, and a routed one
+  with signoff's SPEF when ``CHECK_SPEF_SS`` and ``CHECK_SPEF_FF`` name it.
+
+The wrong inputs are ten logic cells with three SLVT among them and four
+fill, tap and decap cells (``tests/cases/slvt_bad``), straps on M6 every
+2 um (``tests/cases/grid_tracks_bad``), a GDS with one M8 shape in a
+child cell that the script writes itself into ``build/own_checks``, the
+AXI slave without the reset of ``s_axi_bvalid``
+(``tests/cases/reset_x_bad``), and a netlist that clocks ``clk_axi``
+through eight buffers and ``clk_core`` through one
+(``tests/cases/port_skew_bad``).
+
+On the databases that exist now:
+
+=====================  ===========================================  ======================
+check                  figure                                       input
+=====================  ===========================================  ======================
+SLVT share             0.0% (0 of 60,468 cells)                     ``3_place.odb``
+grid tracks            M6 26.8% (585 of 2,181), M7 26.5%            ``2_pdn.odb``
+                       (810 of 3,053)
+four-state reset       0 of 6,942 samples unknown                   RTL
+no shape above M7      not run, no routed GDS yet
+clock tree insertion   not run, no clock tree yet
+=====================  ===========================================  ======================

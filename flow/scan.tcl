@@ -1,0 +1,236 @@
+# FLOP SWAP
+
+# Every DFFHQNx<n> becomes SDFHx<n> of the same flavour. Both have only QN,
+# and SDFH gives QN = !D while SE is low, so the function is unchanged.
+proc scan_swap {scan_enable_port tie_name} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavour]} {
+            lappend flops [list $inst $drive $flavour]
+        }
+    }
+    if {[llength $flops] == 0} {
+        error "scan_swap: no DFFHQN flops in the netlist"
+    }
+
+    # SI is tied low until the chains are stitched by location.
+    set flavour [lindex $flops 0 2]
+    set tie_master [$db findMaster TIELOx1_ASAP7_75t_$flavour]
+    set tie [odb::dbInst_create $block $tie_master $tie_name]
+    set tie_net [odb::dbNet_create $block $tie_name]
+    [$tie findITerm L] connect $tie_net
+
+    foreach flop $flops {
+        lassign $flop inst drive flavour
+        set master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+        if {$master eq "NULL"} {
+            error "scan_swap: no SDFHx${drive}_ASAP7_75t_$flavour for [$inst getName]"
+        }
+        set name [$inst getName]
+        set nets {}
+        foreach pin {CLK D QN} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        odb::dbInst_destroy $inst
+        set scan_flop [odb::dbInst_create $block $master $name]
+        dict for {pin net} $nets {
+            if {$net ne "NULL"} {
+                [$scan_flop findITerm $pin] connect $net
+            }
+        }
+        [$scan_flop findITerm SE] connect $scan_enable
+        [$scan_flop findITerm SI] connect $tie_net
+    }
+    puts [format "scan: %d flops swapped to SDFH, SE on %s" [llength $flops] $scan_enable_port]
+    return [llength $flops]
+}
+
+# CLOCK DOMAIN
+
+# Follows a clock pin back through buffers, inverters and clock gates to
+# the port that drives it.
+proc scan_clock_root {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set iterm [$inst findITerm A]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc scan_flops {} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+# Chains per clock: round(8 x clk_axi flops / all flops) for clk_axi, the
+# rest for clk_core. Core chains come first in port order.
+proc scan_plan {flops chain_count} {
+    set domains [dict create clk_core {} clk_axi {}]
+    foreach flop $flops {
+        set root [scan_clock_root [$flop findITerm CLK]]
+        if {![dict exists $domains $root]} {
+            error "scan_plan: [$flop getName] is clocked from '$root'"
+        }
+        dict lappend domains $root $flop
+    }
+    set axi [llength [dict get $domains clk_axi]]
+    set all [expr {$axi + [llength [dict get $domains clk_core]]}]
+    set axi_chains [expr {round(double($chain_count) * $axi / $all)}]
+    if {$axi > 0 && $axi_chains == 0} {
+        set axi_chains 1
+    }
+    set core_chains [expr {$chain_count - $axi_chains}]
+    return [list $domains $core_chains $axi_chains]
+}
+
+# STITCH BY LOCATION
+
+proc scan_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Orders flops into chain_count strips of equal length from west to east.
+# Each strip runs south in its west half and back north in its east half,
+# so both ends of every chain sit near the north edge and its scan pins.
+proc scan_order_strips {flops chain_count} {
+    set located {}
+    foreach flop $flops {
+        lassign [scan_center $flop] x y
+        lappend located [list $flop $x $y]
+    }
+    set located [lsort -integer -index 1 $located]
+    set total [llength $located]
+    set chains {}
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set first [expr {$chain * $total / $chain_count}]
+        set last [expr {($chain + 1) * $total / $chain_count - 1}]
+        set strip [lrange $located $first $last]
+        set half [expr {[llength $strip] / 2}]
+        set down [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+        set up [lsort -integer -index 2 [lrange $strip $half end]]
+        set order {}
+        foreach entry [concat $down $up] {
+            lappend order [lindex $entry 0]
+        }
+        lappend chains $order
+    }
+    return $chains
+}
+
+# The first stage of a reset synchronizer samples an asynchronous port, so
+# it must never drive a scan output.
+proc scan_samples_async_port {flop} {
+    set net [[$flop findITerm D] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match rst_* [$bterm getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Bus ports are stored with escaped brackets, so they are found by their
+# plain name.
+proc scan_port {name} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string map {\\ ""} [$bterm getName]] eq $name} {
+            return $bterm
+        }
+    }
+    error "scan: no port $name"
+}
+
+proc scan_stitch {chain_count tie_name} {
+    set block [ord::get_db_block]
+    lassign [scan_plan [scan_flops] $chain_count] domains core_chains axi_chains
+    set chains [concat \
+        [scan_order_strips [dict get $domains clk_core] $core_chains] \
+        [scan_order_strips [dict get $domains clk_axi] $axi_chains]]
+
+    set index 0
+    foreach chain $chains {
+        if {[scan_samples_async_port [lindex $chain end]]} {
+            set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
+        }
+        set previous [[scan_port "scan_in\[$index\]"] getNet]
+        foreach flop $chain {
+            set si [$flop findITerm SI]
+            $si disconnect
+            $si connect $previous
+            set qn [$flop findITerm QN]
+            set previous [$qn getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "[$flop getName]_scan_qn"]
+                $qn connect $previous
+            }
+        }
+
+        # The RTL ties the scan outputs low, so each port leaves its tie net.
+        set out [scan_port "scan_out\[$index\]"]
+        set old [$out getNet]
+        $out disconnect
+        $out connect $previous
+        if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+            set loads 0
+            foreach iterm [$old getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads == 0} {
+                foreach iterm [$old getITerms] {
+                    odb::dbInst_destroy [$iterm getInst]
+                }
+                odb::dbNet_destroy $old
+            }
+        }
+        puts [format "scan: chain %d %s %d flops" $index \
+            [expr {$index < $core_chains ? "clk_core" : "clk_axi"}] [llength $chain]]
+        incr index
+    }
+
+    set tie_net [$block findNet $tie_name]
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+        odb::dbInst_destroy [$block findInst $tie_name]
+        odb::dbNet_destroy $tie_net
+    }
+}

@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/tests
+
+passed=0
+failed=0
+failures=""
+
+record() {
+    local name="$1" status="$2" seconds="$3"
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($seconds s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "=== $name: FAIL ($seconds s)"
+    fi
+}
+
+step() {
+    local name="$1"
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    "$@"
+    record "$name" $? $((SECONDS - start))
+}
+
+# MODEL AND CASES
+step model python3 -m pytest -q tests/model
+step cases python3 model/gen_cases.py --check
+
+# BENCH ON RTL
+# Runs beside the flow, since neither reads the other's results.
+function_log=build/tests/signoff_function.log
+function_start=$SECONDS
+signoff run signoff/tce.toml --only lock,design,bench,mutants -j 8 --out build/signoff_function \
+    > "$function_log" 2>&1 &
+function_pid=$!
+
+# FLOW THROUGH GLOBAL PLACEMENT
+step flow make place
+step signoff-early signoff run signoff/tce.toml --early build/pnr/3_place.odb -j 4 --out build/signoff_early
+step floorplan-check make check-floorplan
+
+wait "$function_pid"
+function_status=$?
+echo "=== signoff-function"
+cat "$function_log"
+record signoff-function "$function_status" $((SECONDS - function_start))
+
+echo
+[ -n "$failures" ] && echo "failed:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
