@@ -55,7 +55,7 @@ $(BUILD)/synth_lanes4/tce.v: $(SYNTH_LANES4_STAMP)
 	cat $(@D)/stat.txt
 
 # TARGETS
-.PHONY: kit synth synth-lanes4 bench early test
+.PHONY: kit synth synth-lanes4 bench early test full8k
 
 kit: $(KIT)/asap7_tech_7m.lef
 synth: $(BUILD)/synth/tce.v
@@ -69,6 +69,10 @@ early: place
 
 test:
 	bash scripts/run_tests.sh
+
+# Two full 7680 x 4320 frames against the model, outside signoff.
+full8k:
+	scripts/run_bench.sh full8k
 
 # PLACE AND ROUTE
 -include flow/pnr.mk

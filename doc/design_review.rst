@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second set of cases was worked through the
 plan later. Each row gives the failing case, its severity, the change made
-and the test or run that covers it. A covering run named here that has not
-been run yet is marked as planned in the last column.
+and the test or run that covers it. A covering run that has not been run
+yet is marked as planned in the last column.
 
 First review
 ------------
@@ -28,7 +28,8 @@ First review
        reset. Both clocks run through every reset (integration rule), and
        the least reset length covers synchronizer, gate and distribution
        flops.
-     - four-state reset simulation (planned); bench run ``resets``
+     - four-state reset simulation (``make check-reset-x``); bench run
+       ``resets``
    * - R2
      - A one-cycle ``clk_core`` event is missed by ``clk_axi`` when it falls
        on the odd core edge, and a one-cycle ``clk_axi`` strobe is seen on
@@ -89,7 +90,7 @@ First review
        a floor of two cycles a block.
      - low
      - Two or four lanes only.
-     - trial synthesis counts in ``runs/``
+     - trial synthesis at two and four lanes (run record ``synth_lanes``)
    * - R10
      - With the row buffer at the north edge the pixel and solver bands get
        41 um for both, at 65 to 72% density under both buses and the M6
@@ -97,20 +98,24 @@ First review
      - medium
      - Row buffer and curve table in the solver band, pixel band above,
        AXI strip at the top, band edges derived from unit areas.
-     - placed density and congestion maps in ``runs/``
+     - placed density map and global-route usage (run records
+       ``place_01`` and ``place_03``)
    * - R11
      - Crossings are timed with no skew between the clock ports, so a hold
        path of +5 ps fails by 15 ps at the chip level.
      - medium
      - 20 ps of port-to-port skew in the integration notes and in the SDC's
        uncertainty between the clocks, both ways.
-     - the SDC; signoff timing at both corners
+     - the SDC; signoff timing at both corners (planned, needs the routed
+       layout)
    * - R12
      - Six core chains and two AXI chains cannot balance.
      - low
      - round(8 x AXI flops / all flops) chains for ``clk_axi``, the rest for
        ``clk_core``.
-     - floorplan and scan check script; scan shift simulation (planned)
+     - floorplan and scan check script; the AXI chain stays 14% short
+       of the mean, which is listed as open; scan shift simulation
+       (planned)
    * - R13
      - Four bank pairs with 10 um channels need 173.8 um, and a cell area 6%
        under the estimate breaks the band.

@@ -9,7 +9,7 @@ and multiplies every subpixel by a bilinearly interpolated gain. It is one
 flat block, `tce`, with 12 SRAM macros, closed on ASAP7 with the metal stack
 cut to M1 through M7.
 
-![Placed layout](runs/place.png)
+![Placed layout](runs/place_03.png)
 
 South to north: the eight state banks in face-to-face pairs, the solver band
 with the row buffer and curve table, the pixel band from the west input pins
@@ -24,21 +24,26 @@ not been declared.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 952 ps (1.05 GHz) | placed setup WNS TBD, ideal clocks | TBD |
-| AXI clock | 1,904 ps, synchronous | in the same run | TBD |
-| pixels per clock | 4 | 4.0 (`bench_pixels_per_cycle`) | bench `workload`, TBD |
-| pixel rate | 4.14 Gpixel/s | 4.20 Gpixel/s (4 / 0.952 ns) | bench `workload`, TBD |
-| pixel latency | at most 7 cycles | 5 cycles (`bench_latency_cycles`) | bench `workload`, TBD |
-| cells | about 50,000 | TBD | `make synth`, TBD |
-| SRAM macros | 12 | 12 | `make floorplan` |
-| utilization at floorplan | 56% | TBD | `make floorplan`, TBD |
-| aspect ratio | 1.4:1 | TBD | `make floorplan`, TBD |
-| SLVT share | at most 28% | 0% after synthesis (LVT and RVT only) | `make synth`, TBD |
-| grid tracks on M6 and M7 | at most 30% each | TBD | `make pdn`, TBD |
-| metal layers | M1 to M7 | kit set-up removes M8, M9, V7, V8 | `make kit` |
-| static IR drop | 3% per rail | not measured yet | |
+| core clock at SS, 0.63 V, 100 C | 952 ps (1.05 GHz) | placed setup WNS +10.1 ps, TNS 0 (ideal clocks, estimated wires, 5% derates, 30 ps uncertainty) | `place_03`, 5016e85 |
+| AXI clock | 1,904 ps, synchronous | timed in the same run | `place_03`, 5016e85 |
+| pixels per clock | 4 | 4.0 (`bench_pixels_per_cycle`) | bench `workload`, 5016e85 |
+| pixel rate | 4.14 Gpixel/s | 4.20 Gpixel/s (4 / 0.952 ns) | bench `workload`, 5016e85 |
+| pixel latency | at most 7 cycles | 5 cycles (`bench_latency_cycles`) | bench `workload`, 5016e85 |
+| cells | about 50,000 | 60,527 after synthesis, two solver lanes (64,098 at four) | `place_03`, `synth_lanes4`, 0c604cd |
+| SRAM macros | 12 | 12 | `place_03` |
+| utilization at floorplan | 56% | 55.99% | `place_03`, 5016e85 |
+| outline | 1.4:1 | core 195.372 x 139.590 um, die 198.396 x 141.750 um | `place_03`, 5016e85 |
+| SLVT share | at most 28% | 0% (LVT and RVT only) | `make check-slvt` on `place_03` |
+| grid tracks on M6 and M7 | at most 30% each | 26.8% and 26.5% | `make check-grid-tracks` on `place_03` |
+| metal layers | M1 to M7 | kit set-up removes M8, M9, V7 to V9; routing layers M2 to M7 | `make kit`, `check_floorplan` |
+| scan chains | 8, one clock each, within 10% | 7 x 1,012 on `clk_core`, 1 x 853 on `clk_axi` (14% short, open) | `place_03` |
+| static IR drop | 3% per rail | not measured yet (the flow's estimate of 1.4% and 1.6% uses its own bump model) | |
 | setup and hold in both modes, all corners | no violation | not measured yet (needs the routed layout) | |
 | DRC, LVS | clean | not run yet | |
+
+Mutants: 29 of 30 caught over all modules and 20 of 20 in control logic
+(the one survivor changes no output: it lets the interpolator redo a
+frame-start job after the sweep). Open items stand in `signoff/pending`.
 
 ## Tools
 
