@@ -1,8 +1,7 @@
 Trial synthesis at four and two solver lanes
 ============================================
 
-We synthesized the full RTL with ``make synth`` (``SOLVER_LANES`` = 4) and
-``make synth-lanes2`` (``SOLVER_LANES`` = 2) at the slow corner (SS, 0.63 V,
+We synthesized the full RTL with ``SOLVER_LANES`` = 4 and 2 at the slow corner (SS, 0.63 V,
 100 C), LVT and RVT, every flop DFFHQNx1 LVT, on the RTL of commit 0c604cd.
 Timing was read in OpenROAD with ``constraints/tce_func.sdc`` on the flat
 netlist, ideal clocks and no wires.
@@ -67,6 +66,10 @@ at two, with 33 clock gates, and the 12 macros take 6,667.4 um2.
 - Repeated runs on the same RTL give the same netlist, byte for byte. The
   units outside the solver differ by a few dozen cells between the two lane
   counts.
+- Two lanes come nearer the planned 50,000 cells, so the RTL default is
+  now two lanes, which ``make synth`` builds. ``make synth-lanes4`` repeats
+  the four-lane trial. Two lanes solve a 60-block row in about 260 cycles,
+  against the 1,920 cycles of one line at full width.
 - The design lands 28% above the planned 50,000 cells and its cell area 34%
   above the 6,200 um2 of the plan. The floorplan is sized from the measured
   area, and nothing is added to reach a count.
