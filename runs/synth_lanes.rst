@@ -70,8 +70,8 @@ at two, with 33 clock gates, and the 12 macros take 6,667.4 um2.
   now two lanes, which ``make synth`` builds. ``make synth-lanes4`` repeats
   the four-lane trial. Two lanes solve a 60-block row in about 260 cycles,
   against the 1,920 cycles of one line at full width.
-- The design lands 28% above the planned 50,000 cells and its cell area 34%
-  above the 6,200 um2 of the plan. The floorplan is sized from the measured
+- At two lanes the design lands 22% above the planned 50,000 cells and its
+  cell area 27% above the 6,200 um2 of the plan (28% and 34% at four). The floorplan is sized from the measured
   area, and nothing is added to reach a count.
 
 Timing at synthesis
