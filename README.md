@@ -12,15 +12,26 @@ cut to M1 through M7.
 ![Placed layout](runs/place_03.png)
 
 South to north: the eight state banks in face-to-face pairs, the solver band
-with the row buffer and curve table, the pixel band from the west input pins
-to the east output pins, and the AXI slave under the north pins.
+with the row buffer and curve table, and the pixel band from the west input
+pins to the east output pins. Placement put the AXI slave and the settings
+copy in the east of the solver band, next to the state-bank read path, and
+left the north strip under the AXI pins nearly empty.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model and the bench
-are complete at full size, and the flow reaches a placed database. Clock
-tree, routing, GDS and the full signoff run are the next work. RTL freeze has
-not been declared.
+The design is **not signed off**. Closed so far:
+
+- specification, interface and review table, reference model, RTL at full
+  size and the self-checking bench, whose twelve runs pass under signoff
+  (`lock`, `design`, `bench`, `mutants`)
+- two full 7680 x 4320 frames against the model (`make full8k`, 16,588,800
+  output beats, no error)
+- the flow through placement, which meets the clock at SS with ideal clocks
+
+Open: the clock trees, routing, GDS and the full signoff run, coverage
+(not measured yet), gate-level simulation, the balance of the AXI scan
+chain (listed in `signoff/pending`), static IR drop and RTL freeze, which
+has not been declared.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
