@@ -77,3 +77,4 @@ full8k:
 # PLACE AND ROUTE
 -include flow/pnr.mk
 include flow/checks.mk
+include flow/scan_check.mk

@@ -282,8 +282,8 @@ feed points                         12 VDD, 12 VSS
 worst setup slack, TNS              +10.1 ps, 0
 peak 10 um bin density              64%
 global-route usage, overflow        11.7%, 0
-scan chains                         7 x 1,012 (clk_core), 1 x 853
-                                    (clk_axi)
+scan chains                         6 x 1,012 and 1 x 1,013
+                                    (clk_core), 1 x 853 (clk_axi)
 ==================================  =================================
 
 The chain of ``clk_axi`` is 14% short of the mean, against the 10% of the
@@ -294,12 +294,12 @@ in ``signoff/pending``.
 Own checks
 ----------
 
-Five items of the requirements are not measured by ``signoff``, so we
+Six items of the requirements are not measured by ``signoff``, so we
 check them with short scripts of our own. ``make own-checks`` runs all
-five. Each script prints one line with its figure and exits non-zero on a
+six. Each script prints one line with its figure and exits non-zero on a
 miss, and the line then ends with the key of the check (``own-slvt``,
 ``own-grid-tracks``, ``own-gds-layers``, ``own-reset-x``,
-``own-port-skew``). A miss lets make pass only when the check reached its
+``own-port-skew``, ``own-scan-shift``). A miss lets make pass only when the check reached its
 verdict and ``signoff/pending`` lists the key. A missing database, tool or
 file is a miss, and a crash names no key, so it always fails. Each target
 first runs its script on a wrong input and stops unless the script misses
@@ -320,6 +320,11 @@ four-state reset      ``check-reset-x``      ``scripts/check_reset_x.sh``      R
 clock tree insertion  ``check-port-skew``    ``scripts/check_port_skew.tcl``   ``build/final/tce.odb``, else
                                                                                ``build/pnr/4_cts.odb``, and
                                                                                ``constraints/tce_func.sdc``
+scan shift            ``check-scan-shift``   ``scripts/check_scan_shift.sh``   the newer of ``build/final/tce.odb``
+                                                                               and ``build/pnr/3_place.odb``,
+                                                                               ``tb/scan_shift_tb.sv``, the kit's
+                                                                               TT Liberty, ``tb/models``,
+                                                                               ``tb/icg_model.sv``
 ====================  =====================  ================================  =====================================
 
 What each one measures:
@@ -356,6 +361,13 @@ What each one measures:
   mean on ASAP7. Skew at the port registers is judged by sign-off and not
   here. A placed database is timed with estimated wires, and a routed one
   with signoff's SPEF when ``CHECK_SPEF_SS`` and ``CHECK_SPEF_FF`` name it.
+- Scan shift. The netlist of the newest database with stitched chains is
+  built in Verilator with cell models that Yosys makes from the kit's
+  Liberty. With ``scan_en`` at 1 and both clocks at the shift period
+  (``clk_axi`` at half of ``clk_core``), a walking one and an alternating
+  pattern longer than each chain are shifted in at ``scan_in[k]``. Each must
+  come out at ``scan_out[k]`` after exactly the chain's flop count, with the
+  sense that the inversions traced in the database give.
 
 The wrong inputs are ten logic cells with three SLVT among them and four
 fill, tap and decap cells (``tests/cases/slvt_bad``), straps on M6 every
@@ -364,7 +376,9 @@ child cell that the script writes itself into ``build/own_checks``, the
 AXI slave without the reset of ``s_axi_bvalid``
 (``tests/cases/reset_x_bad``), and a netlist that clocks ``clk_axi``
 through eight buffers and ``clk_core`` through one
-(``tests/cases/port_skew_bad``).
+(``tests/cases/port_skew_bad``), and for the scan shift a netlist with
+the scan inputs of two flops in two chains swapped
+(``tests/cases/scan_shift_bad``).
 
 On the databases that exist now:
 
@@ -377,4 +391,6 @@ grid tracks            M6 26.8% (585 of 2,181), M7 26.5%            ``2_pdn.odb`
 four-state reset       0 of 6,942 samples unknown                   RTL
 no shape above M7      not run, no routed GDS yet
 clock tree insertion   not run, no clock tree yet
+scan shift             8 of 8 chains pass (6 x 1,012, 1 x 1,013      ``3_place.odb``
+                       on clk_core, 1 x 853 on clk_axi)
 =====================  ===========================================  ======================

@@ -93,4 +93,4 @@ check-port-skew: check-port-skew-bad $(KIT)/asap7_tech_7m.lef
 
 .PHONY: own-checks check-slvt check-slvt-bad check-grid-tracks check-grid-tracks-bad \
 	check-gds-layers check-gds-layers-bad check-reset-x check-reset-x-bad check-port-skew check-port-skew-bad
-own-checks: check-slvt check-grid-tracks check-gds-layers check-reset-x check-port-skew
+own-checks: check-slvt check-grid-tracks check-gds-layers check-reset-x check-port-skew check-scan-shift
