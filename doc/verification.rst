@@ -39,12 +39,13 @@ A line starting with ``#`` is a comment.
 ============================================================  ==============================================
 command                                                       action
 ============================================================  ==============================================
-``frame W H HBLANK VBLANK GAP PATTERN SEED``                  pixel thread: send H lines of W/4 beats, then
+``frame W H HBLANK VBLANK GAP PATTERN SEED [SHORT]``          pixel thread: send H lines of W/4 beats, then
                                                               HBLANK idle cycles after each line and VBLANK
                                                               after the frame. With GAP > 0, one idle cycle
                                                               follows every GAP beats inside a line.
                                                               ``pi_frame`` and ``pi_line`` mark the first
                                                               beat, ``pi_line`` the first beat of each line.
+                                                              Line SHORT, if given, leaves out its last beat.
 ``idle N``                                                    pixel thread: N idle cycles
 ``write F Y ADDR DATA STRB RESP``                             AXI thread: once line Y of frame F has begun,
                                                               write DATA with strobes STRB, expect RESP
@@ -56,6 +57,13 @@ command                                                       action
 ``reset_core F Y N``                                          once line Y of frame F has begun, hold
                                                               ``rst_core_n`` low for N core cycles
 ``reset_axi F Y N``                                           the same for ``rst_axi_n``
+``reset_core_read F Y N DELAY ADDR``                          AXI thread: once line Y of frame F has begun,
+                                                              present a read of a window address ADDR and
+                                                              hold ``rst_core_n`` low for N core cycles
+                                                              from DELAY core cycles later, expect SLVERR
+                                                              and data 0
+``reset_core_write F Y N DELAY ADDR DATA STRB``               the same for a write of a curve high word,
+                                                              expect SLVERR
 ============================================================  ==============================================
 
 Frames are numbered from 0 in the order of the ``frame`` commands. F = -1
@@ -63,6 +71,14 @@ means at once, before the first frame. The AXI thread and the reset actions
 run in file order, each waiting for its trigger, while the pixel thread runs
 the ``frame`` and ``idle`` commands in file order. The bench first resets
 both domains, waits for ``STATUS.READY`` and then starts both threads.
+
+A read or write that meets a core reset is presented at the ``clk_core``
+falling edge after a ``clk_axi`` edge, and DELAY is 0 or 1. The access is
+then still at the core when the reset reaches it, so the interface gives
+SLVERR. With DELAY 0 the AXI slave sees the reset before it passes the
+access on, and with DELAY 1 after. The staging register keeps the bytes of
+such a write, and the bench does not assume whether the entry was written,
+so the generator writes the value that the entry already holds.
 
 The model takes a write triggered on line Y as effective after the first
 beat of line Y and before its last beat. The generator keeps AXI commands
@@ -72,21 +88,29 @@ outcome does not depend on the exact cycle. The model runs a ``readwrite``
 command as its read followed by its write, which is the order the interface
 gives for a read and a write accepted in one cycle.
 
-Two places in ``gaps`` are timed to the cycle on purpose:
+Three places in ``gaps`` are timed to the cycle on purpose:
 
 - Frame 0 has one-beat lines and ends on its row-0 fetch line, so that fetch
   starts with the first beat of frame 1. The specification does not say
   which frame counts such a fetch, so every gain is kept at unity until
   frame 2, which starts without a row-0 fetch and must take ``CURVE_EN`` at
-  its own first beat.
+  its own first beat. Unity gains also hide that one-beat lines are shorter
+  than the interpolator needs (see Known misses).
 - Frame 3 has lines of 25 cycles and ends on its row-1 fetch line, so frame 4
   starts in the cycle in which that fetch forms its last node. The row-2
   fetch then waits behind it, and the last node write meets the first
   row-buffer read of the frame.
+- Frames 8 and 9 have lines of 17 and 22 cycles. The interpolator's frame
+  job after the row-0 fetch of frame 8, and the one after the
+  ``CURVE_LOCK`` release in frame 9, meet a line start four, six and two
+  cycles after they begin, so a line start falls on each step of the job.
+  The first beat of the next frame shows the gain that the job prepared.
 
-A change to the converter or interpolator pipeline can move these cycles, so
-we check them again after such a change (the converter signals
-``fetch_start``, ``sum_stage`` and ``node_wr_gnt`` show them).
+A change to the converter or interpolator pipeline, or to the latency of an
+AXI write, can move these cycles, so we check them again after such a change
+(the converter signals ``fetch_start``, ``sum_stage`` and ``node_wr_gnt``
+and the interpolator signals ``pick``, ``job_type`` and ``multiply_type``
+show them).
 
 Expected file
 -------------
@@ -111,7 +135,8 @@ run                purpose
 =================  =============================================================
 ``workload``       sustained input every cycle, prints ``FIGURE pixels_per_cycle``
                    and ``FIGURE latency_cycles``, activity for power
-``edges``          hot blocks at each corner and edge (review R3)
+``edges``          hot blocks at each corner and edge (review R3), hot nodes above
+                   127 degC, which take the last curve entry for both ends
 ``short_row``      height not a multiple of 128, uniform image (R4)
 ``settings``       settings written mid-frame, ``rst_axi_n`` pulse mid-frame (R5),
                    ``IRQ_ENABLE`` kept through writes to other registers
@@ -123,19 +148,50 @@ run                purpose
 ``phases``         frame starts, core-memory reads and register writes in both
                    ``clk_axi`` phases (R2)
 ``resets``         each reset alone mid-traffic, at the least length, together,
-                   access in the first cycle after each reset (R1)
+                   access in the first cycle after each reset (R1), core resets
+                   that meet window reads and curve writes, registers restored
+                   by byte lanes
 ``geometry``       out-of-range width and height, size change with no vertical
-                   blanking (R3, size change)
-``sensors``        sensor residuals and regions, positions written with partial
-                   strobes and read back
+                   blanking (R3, size change), a line longer than the x counter
+``sensors``        sensor residuals and regions, sensor registers written with
+                   partial strobes and read back
 ``gaps``           valid gaps, long, short and one-beat lines, short frames,
-                   fetches back to back, row-0 slots of both parities
+                   fetches back to back, row-0 slots of both parities, a row-0
+                   line cut short so that row 1 reads its north neighbours from
+                   the state banks, interpolator frame jobs that meet line starts
 =================  =============================================================
 
-The solver's north read from the state banks (a row solved when the row
-solved before it was not r-1) is checked only by the model tests. A
-``frame`` command gives every line the same length, so row 0 always
-completes first in a frame and no bench run reaches that path.
+Two runs stand outside sign-off and are run with ``scripts/run_bench.sh RUN``:
+``full8k`` (two 7680 x 4320 frames, ``make full8k``) and ``short_lines``
+(see Known misses).
+
+Coverage
+--------
+
+The twelve runs reach 100% of the RTL's lines (1114 of 1114) and 99.8% of
+its branches (478 of 479) in the coverage check of the sign-off command,
+with no exclusion. The branch left is the saturation of the line counter y
+at 8191 in ``tce_pixel_in``. It needs a frame of more than 8192 lines, and
+its active lines must last 17 cycles each (see Known misses), which would
+add about 140,000 cycles to the bench.
+
+Known misses
+------------
+
+The specification lets lines have any length, but the interpolator keeps
+its gains exact only for lines of at least 17 cycles from first beat to
+next first beat, as :doc:`microarchitecture` notes under "Converter to
+interpolator". Below that, the gains of the next line are not ready when it
+starts. The run ``short_lines`` sends a frame of 64-pixel lines (16 cycles)
+and fails:
+
+.. code-block:: text
+
+   ERROR at core cycle 32383: MISMATCH frame 1 line 193 beat 5: data (pixel 3 color 2 expected 861 got 862)
+
+Lines of 8 beats fail from their second line on. Every line of W/4 beats
+is long enough, so the miss is between the specification and the design
+and not in normal video timing.
 
 Mutants
 -------

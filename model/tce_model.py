@@ -310,6 +310,7 @@ class FrameCommand:
     gap: int = 0
     pattern: int = NOISE
     seed: int = 1
+    short_line: int = -1                 # line sent one beat short, -1 for none
 
 
 @dataclass
@@ -359,13 +360,26 @@ class ResetCommand:
     cycles: int
 
 
+@dataclass
+class ResetAccessCommand:
+    frame: int
+    line: int
+    cycles: int
+    delay: int                           # core cycles from the access to the reset
+    address: int
+    write: bool = False
+    data: int = 0
+    strobe: int = 0xF
+
+
 PIXEL_COMMANDS = (FrameCommand, IdleCommand)
 
 
 def format_command(command):
     if isinstance(command, FrameCommand):
-        return (f"frame {command.width} {command.height} {command.hblank} {command.vblank} "
+        text = (f"frame {command.width} {command.height} {command.hblank} {command.vblank} "
                 f"{command.gap} {command.pattern} {command.seed}")
+        return text + (f" {command.short_line}" if command.short_line >= 0 else "")
     if isinstance(command, IdleCommand):
         return f"idle {command.cycles}"
     if isinstance(command, WriteCommand):
@@ -380,6 +394,11 @@ def format_command(command):
                 f"{command.strobe:x} {command.write_response}")
     if isinstance(command, ResetCommand):
         return f"reset_{command.domain} {command.frame} {command.line} {command.cycles}"
+    if isinstance(command, ResetAccessCommand):
+        text = f"{command.frame} {command.line} {command.cycles} {command.delay} {command.address:04x}"
+        if command.write:
+            return f"reset_core_write {text} {command.data:08x} {command.strobe:x}"
+        return f"reset_core_read {text}"
     raise ModelError(f"unknown command {command}")
 
 
@@ -390,7 +409,7 @@ def parse_commands(text):
         if not fields or fields[0].startswith("#"):
             continue
         word, values = fields[0], fields[1:]
-        if word == "frame" and len(values) == 7:
+        if word == "frame" and len(values) in (7, 8):
             commands.append(FrameCommand(*[int(value) for value in values]))
         elif word == "idle" and len(values) == 1:
             commands.append(IdleCommand(int(values[0])))
@@ -407,6 +426,11 @@ def parse_commands(text):
                                              data, mask, int(values[5]), int(values[9])))
         elif word in ("reset_core", "reset_axi") and len(values) == 3:
             commands.append(ResetCommand(word[6:], *[int(value) for value in values]))
+        elif word == "reset_core_read" and len(values) == 5:
+            commands.append(ResetAccessCommand(*[int(value) for value in values[:4]], int(values[4], 16)))
+        elif word == "reset_core_write" and len(values) == 7:
+            commands.append(ResetAccessCommand(*[int(value) for value in values[:4]], int(values[4], 16), True,
+                                               int(values[5], 16), int(values[6], 16)))
         else:
             raise ModelError(f"line {number}: cannot read '{line}'")
     return commands
@@ -567,6 +591,22 @@ class TceModel:
         else:
             low = merge_bytes(self.staging & WORD_MASK, data, strobe)
             self.staging = self.staging & ~WORD_MASK | low
+
+    def abort_access(self, command):
+        """Window access that a core reset meets while it is outstanding: SLVERR, read data 0."""
+        address = command.address & 0xFFFC
+        curve = CURVE_BASE <= address < CURVE_END
+        state = STATE_BASE <= address < STATE_END
+        if command.write and not (curve and address & 0x4) or not command.write and not (curve or state):
+            raise ModelError(f"address {address:04x} does not reach a core memory")
+        if command.delay not in (0, 1):
+            raise ModelError("the reset must start at most one cycle after the access, to meet it outstanding")
+        # The staging register takes the bytes when the write is accepted, before the entry write.
+        if command.write:
+            high = merge_bytes(self.staging >> 32, command.data, command.strobe)
+            self.staging = high << 32 | self.staging & WORD_MASK
+        self.reset_core()
+        return 0, SLVERR
 
     def axi_read(self, address):
         address &= 0xFFFC
@@ -797,6 +837,8 @@ class Simulation:
             # A read and a write accepted together: the read is served first.
             outcome.data, outcome.response = model.axi_read(command.address)
             outcome.write_response = model.axi_write(command.write_address, command.write_data, command.strobe)
+        elif isinstance(command, ResetAccessCommand):
+            outcome.data, outcome.response = model.abort_access(command)
         elif command.domain == "core":
             model.reset_core()
         else:
@@ -842,7 +884,7 @@ class Simulation:
             model.line_start(y)
             while queue and (self.commands[queue[-1]].frame, self.commands[queue[-1]].line) == (frame_index, y):
                 self.apply(queue.pop())
-            model.line_pixels(y, beats)
+            model.line_pixels(y, beats - (y == command.short_line))
         if queue and self.commands[queue[-1]].frame == frame_index:
             raise ModelError(f"frame {frame_index} has no line {self.commands[queue[-1]].line}")
         record = model.frame_end()

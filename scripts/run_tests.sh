@@ -36,7 +36,7 @@ step cases python3 model/gen_cases.py --check
 # Runs beside the flow, since neither reads the other's results.
 function_log=build/tests/signoff_function.log
 function_start=$SECONDS
-signoff run signoff/tce.toml --only lock,design,bench,mutants -j 6 --out build/signoff_function \
+signoff run signoff/tce.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_function \
     > "$function_log" 2>&1 &
 function_pid=$!
 

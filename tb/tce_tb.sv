@@ -171,10 +171,11 @@ module tce_tb;
     int gap;
     int pattern;
     int seed;
+    int short_line;                        // sent one beat short, -1 for none
     int cycles;
   } pixel_command_t;
 
-  typedef enum int {WRITE, READ, READ_WRITE, RESET_CORE, RESET_AXI} axi_kind_t;
+  typedef enum int {WRITE, READ, READ_WRITE, RESET_CORE, RESET_AXI, RESET_READ, RESET_WRITE} axi_kind_t;
 
   typedef struct packed {
     axi_kind_t   kind;
@@ -189,6 +190,7 @@ module tce_tb;
     logic [3:0]  write_strobes;
     logic [1:0]  write_expected;
     int          cycles;
+    int          delay;                    // core cycles from a window access to its core reset
     int          source_line;
   } axi_command_t;
 
@@ -218,7 +220,7 @@ module tce_tb;
     string text, word, response, write_text;
     pixel_command_t pixel;
     axi_command_t access;
-    int frame, line, cycles;
+    int frame, line, cycles, delay, short_line;
     logic [31:0] address, data, mask, write_address, write_data, write_strobes;
     longint pixel_cycles = 0;
     longint other_cycles = 0;
@@ -237,6 +239,10 @@ module tce_tb;
       if (word == "frame") begin
         count = $sscanf(text, "%s %d %d %d %d %d %d %d", word, pixel.width, pixel.height, pixel.hblank,
                         pixel.vblank, pixel.gap, pixel.pattern, pixel.seed);
+        pixel.short_line = -1;
+        if ($sscanf(text, "%s %d %d %d %d %d %d %d %d", word, pixel.width, pixel.height, pixel.hblank,
+                    pixel.vblank, pixel.gap, pixel.pattern, pixel.seed, short_line) == 9)
+          pixel.short_line = short_line;
         if (count != 8 || pixel.width < 4 || pixel.width % 4 != 0 || pixel.height < 1
             || pixel.hblank < 0 || pixel.vblank < 0 || pixel.gap < 0) begin
           report_error($sformatf("%s line %0d: bad frame command", path, number));
@@ -302,6 +308,25 @@ module tce_tb;
         end
         axi_commands.push_back(access);
         other_cycles += access.cycles + 2 * SWEEP_CYCLES;
+      end else if (word == "reset_core_read" || word == "reset_core_write") begin
+        access.kind = (word == "reset_core_read") ? RESET_READ : RESET_WRITE;
+        if (access.kind == RESET_READ)
+          count = $sscanf(text, "%s %d %d %d %d %h", word, frame, line, cycles, delay, address);
+        else
+          count = $sscanf(text, "%s %d %d %d %d %h %h %h", word, frame, line, cycles, delay, address, data, mask);
+        access.frame = frame;
+        access.line = line;
+        access.cycles = cycles;
+        access.delay = delay;
+        access.address = address[15:0];
+        access.data = data;
+        access.mask = mask;
+        if (count != ((access.kind == RESET_READ) ? 6 : 8) || cycles < 1 || delay < 0) begin
+          report_error($sformatf("%s line %0d: bad %s command", path, number, word));
+          continue;
+        end
+        axi_commands.push_back(access);
+        other_cycles += 600 + access.cycles + 2 * SWEEP_CYCLES;
       end else begin
         report_error($sformatf("%s line %0d: unknown command %s", path, number, word));
       end
@@ -403,8 +428,9 @@ module tce_tb;
   endtask
 
   task automatic send_frame(input int index, input pixel_command_t command);
-    int beats = command.width / 4;
+    int beats;
     for (int y = 0; y < command.height; y++) begin
+      beats = command.width / 4 - int'(y == command.short_line);
       for (int x = 0; x < beats; x++) begin
         @(negedge clk_core);
         pi_valid = 1'b1;
@@ -891,6 +917,38 @@ module tce_tb;
                              command.source_line, command.line, command.frame));
   endtask
 
+  // The access is presented at the clk_core falling edge after a clk_axi edge and the core reset starts
+  // DELAY core cycles later, so the access is still at the core when the reset reaches it.
+  task automatic reset_with_access(input axi_command_t command);
+    logic [31:0] data = '0;
+    logic [1:0] response;
+    longint wait_cycles;
+    int j = command.address[9:3];
+    logic [31:0] bytes = byte_mask(command.mask[3:0]);
+    @(posedge clk_axi);
+    fork
+      begin
+        if (command.kind == RESET_READ)
+          axi_read(command.address, 0, data, response, wait_cycles);
+        else
+          axi_write(command.address, command.data, command.mask[3:0], 0, response, wait_cycles);
+      end
+      begin
+        repeat (command.delay) @(posedge clk_core);
+        core_reset_left = (command.cycles > core_reset_left) ? command.cycles : core_reset_left;
+      end
+    join
+    if (response != SLVERR || data != 0)
+      report_error($sformatf("commands line %0d: %s of 0x%04h met by a core reset gave 0x%08h response %0d, expected 0 and SLVERR",
+                             command.source_line, (command.kind == RESET_READ) ? "read" : "write", command.address,
+                             data, response));
+    // The staging register has taken the bytes, and whether the entry was written is left open.
+    if (command.kind == RESET_WRITE && is_curve(command.address)) begin
+      curve_staging[63:32] = (curve_staging[63:32] & ~bytes) | (command.data & bytes);
+      curve_known[j] = 1'b0;
+    end
+  endtask
+
   task automatic axi_thread();
     bit reached;
     logic [31:0] data;
@@ -916,7 +974,9 @@ module tce_tb;
         continue;
       end
       wait_resets();
-      if (command.kind == WRITE) begin
+      if (command.kind == RESET_READ || command.kind == RESET_WRITE) begin
+        reset_with_access(command);
+      end else if (command.kind == WRITE) begin
         checked_write(command.address, command.data, command.mask[3:0], style, response);
         if (response != command.response)
           report_error($sformatf("commands line %0d: write 0x%08h to 0x%04h answered %0d, expected %0d",

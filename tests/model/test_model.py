@@ -9,7 +9,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 import tce_model as model  # noqa: E402
 from tce_model import (  # noqa: E402
     ADDR_AMBIENT, ADDR_DIFFUSION, ADDR_HEIGHT, ADDR_IRQ_STATUS, ADDR_POLE, ADDR_WEIGHTS, ADDR_WIDTH,
-    GRID_STRIDE, OKAY, SLVERR, FrameCommand, IdleCommand, Simulation, TceModel, WriteCommand)
+    GRID_STRIDE, OKAY, SLVERR, FrameCommand, IdleCommand, ReadCommand, ResetAccessCommand, Simulation, TceModel,
+    WriteCommand)
 
 
 def set_registers(tce, values):
@@ -119,6 +120,32 @@ def test_north_copy_runs_across_frames():
     assert tce.state[GRID_STRIDE * 2][0] == 2000
 
 
+def test_short_line_leaves_its_row_unsolved():
+    commands = [WriteCommand(-1, 0, ADDR_WIDTH, 256), WriteCommand(-1, 0, ADDR_HEIGHT, 385),
+                WriteCommand(-1, 0, ADDR_DIFFUSION, 3000),
+                FrameCommand(256, 385, pattern=model.HOT_BLOCK, seed=0),
+                FrameCommand(256, 385, pattern=model.HOT_BLOCK, seed=1, short_line=127)]
+    simulation = Simulation(commands)
+    frames = simulation.frames()
+    next(frames)
+    after_first = [list(entry) for entry in simulation.model.state[:4 * GRID_STRIDE]]
+    next(frames)
+    tce = simulation.model
+    completions = [event.line for event in tce.events if event.kind == "complete" and event.frame == 1]
+    assert completions == [255, 383, 384]
+    assert tce.frame_counter == 1
+    assert tce.state[:2] == after_first[:2]
+    # Row 1 followed row 3 of the frame before, so its north neighbours come from the banks.
+    assert tce.north_temperatures(1, [0, 0]) == [after_first[0][3], after_first[1][3]]
+
+
+def test_short_line_round_trip():
+    command = FrameCommand(256, 385, 2, 0, 7, model.NOISE, 5, 127)
+    assert model.format_command(command) == "frame 256 385 2 0 7 1 5 127"
+    assert model.parse_commands(model.format_command(command)) == [command]
+    assert model.format_command(FrameCommand(256, 385)) == "frame 256 385 0 0 0 1 1"
+
+
 def test_first_rows_after_reset_use_register_reset_values():
     tce = TceModel()
     set_registers(tce, {ADDR_POLE[0]: 1000 << 16 | 30000, ADDR_AMBIENT: 20000})
@@ -223,6 +250,32 @@ def test_segment_sums_follow_pixel_codes(pattern, seed):
                         for color, weight in enumerate(model.color_weights(weights)))
                     for column in range(3)]
         assert image.segment_sums(y, 3, weights) == expected
+
+
+def test_core_reset_meets_window_access():
+    entry = 0x1111222233334444
+    commands = [WriteCommand(-1, 0, model.CURVE_BASE + 8 * 3, entry & 0xFFFFFFFF),
+                WriteCommand(-1, 0, model.CURVE_BASE + 8 * 3 + 4, entry >> 32),
+                WriteCommand(-1, 0, model.CURVE_BASE + 8 * 3, 0x5555),
+                ResetAccessCommand(-1, 0, 16, 1, model.CURVE_BASE + 8 * 3 + 4, True, 0x7777, 0x3),
+                ResetAccessCommand(-1, 0, 16, 0, model.STATE_BASE + 4),
+                ReadCommand(-1, 0, model.CURVE_BASE + 8 * 3 + 4)]
+    simulation = Simulation(commands).run()
+    assert simulation.outcomes[3].response == SLVERR
+    assert (simulation.outcomes[4].data, simulation.outcomes[4].response) == (0, SLVERR)
+    assert simulation.outcomes[5].data == entry >> 32
+    assert simulation.model.staging == (0x11117777 << 32 | 0x5555)
+
+    for line in ("reset_core_read -1 0 16 0 4004", "reset_core_write 0 12 20 1 101c 00001234 3"):
+        assert model.format_command(model.parse_commands(line)[0]) == line
+
+
+@pytest.mark.parametrize("command", [ResetAccessCommand(-1, 0, 16, 0, ADDR_WIDTH),
+                                     ResetAccessCommand(-1, 0, 16, 0, model.CURVE_BASE, True),
+                                     ResetAccessCommand(-1, 0, 16, 2, model.STATE_BASE)])
+def test_core_reset_needs_an_outstanding_access(command):
+    with pytest.raises(model.ModelError):
+        Simulation([command]).run()
 
 
 def test_register_rules():
