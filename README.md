@@ -26,12 +26,16 @@ The design is **not signed off**. Closed so far:
   (`lock`, `design`, `bench`, `mutants`)
 - two full 7680 x 4320 frames against the model (`make full8k`, 16,588,800
   output beats, no error)
+- coverage of the RTL by the bench: 100% of lines and 99.79% of branches
+  (signoff's coverage check)
 - the flow through placement, which meets the clock at SS with ideal clocks
+- own checks: SLVT share, grid tracks, four-state reset simulation and the
+  scan shift through all eight chains pass on the placed design
 
-Open: the clock trees, routing, GDS and the full signoff run, coverage
-(not measured yet), gate-level simulation, the balance of the AXI scan
-chain (listed in `signoff/pending`), static IR drop and RTL freeze, which
-has not been declared.
+Open: the clock trees, routing, GDS and the full signoff run, gate-level
+simulation, the balance of the AXI scan chain, gains after a line shorter
+than 17 cycles (run `short_lines`, a listed miss), static IR drop and RTL
+freeze, which has not been declared. Open items stand in `signoff/pending`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -54,7 +58,7 @@ has not been declared.
 
 Mutants: 29 of 30 caught over all modules and 20 of 20 in control logic
 (the one survivor changes no output: it lets the interpolator redo a
-frame-start job after the sweep). Open items stand in `signoff/pending`.
+frame-start job after the sweep).
 
 ## Tools
 
@@ -71,7 +75,7 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 kit in
 This is what CI runs (`.ci/run` installs the Python packages and calls it).
 It runs the model tests, checks that the committed bench cases equal the
 generator's output, runs `signoff run signoff/tce.toml --only
-lock,design,bench,mutants`, builds the flow through placement (kit,
+lock,design,bench,coverage,mutants`, builds the flow through placement (kit,
 synthesis, floorplan, power grid, placement), runs `signoff run --early` on
 the placed database, and holds the placed design to the floorplan and scan
 targets with `scripts/check_floorplan.py`, which is first seen to fail on a
