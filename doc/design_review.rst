@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and a second set of cases was worked through the
-plan later. Each row gives the failing case, its severity, the change made
+Before design work, concrete cases were worked through the plan against the
+requirements, and a second set of cases followed later. Each row gives the failing case, its severity, the change made
 and the test or run that covers it. A covering run that has not been run
 yet is marked as planned in the last column.
 
