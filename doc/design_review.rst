@@ -2,9 +2,10 @@ Design review
 =============
 
 Before design work, concrete cases were worked through the plan against the
-requirements, and a second set of cases followed later. Each row gives the failing case, its severity, the change made
-and the test or run that covers it. A covering run that has not been run
-yet is marked as planned in the last column.
+requirements, and a second set of cases followed later. Each row gives the
+failing case, its severity, the change made and the test or run that covers
+it. A covering run that has not been run yet is marked as planned in the
+last column.
 
 First review
 ------------
