@@ -78,3 +78,4 @@ full8k:
 -include flow/pnr.mk
 include flow/checks.mk
 include flow/scan_check.mk
+-include flow/backend.mk

@@ -7,3 +7,4 @@ place_03a,2026-12-25,c42bfe2,place,0.0057,0.000,-0.0204,0,,,,2 lanes; first two-
 place_03,2026-12-25,5016e85,place,0.0101,0.000,-0.0198,0,,8544.2,60468,2 lanes; make check-floorplan from synthesis; working tree
 place_04,2026-12-25,5016e85,place,-0.1997,-12.671,-0.0203,0,,8680.8,61806,2 lanes; plain global placement (52 s); timing-driven kept
 ci_c4fac7c,2026-12-25,c4fac7c,place,0.0108,0.000,-0.0209,0,,,,clean clone through .ci/run (make test); 2 lanes; utilization 55.98% at floorplan; peak bin 61%
+cts_01,2026-12-25,c4fac7c,cts,-0.0006,-0.001,-0.0004,,,,,scratch run on place_03a; two trees within 2.2 ps at SS; 1150 tree buffers; global route afterwards read -1.903 ns and detailed route did not converge in its first iterations

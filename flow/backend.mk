@@ -1,0 +1,39 @@
+# CLOCK TREE, ROUTING, ECO AND FINAL VIEWS
+
+FINAL := $(BUILD)/final
+
+CTS_INPUTS := flow/cts.tcl constraints/tce_func.sdc $(PNR_SETUP) $(PLACE_STAMP)
+CTS_STAMP := $(call stamp,cts,$(CTS_INPUTS),)
+
+ROUTE_INPUTS := flow/route.tcl constraints/tce_func.sdc $(PNR_SETUP) $(CTS_STAMP)
+ROUTE_STAMP := $(call stamp,route,$(ROUTE_INPUTS),)
+
+ECO_INPUTS := flow/eco.tcl constraints/tce_func.sdc $(PNR_SETUP) $(ROUTE_STAMP)
+ECO_STAMP := $(call stamp,eco,$(ECO_INPUTS),)
+
+FINAL_INPUTS := flow/final.tcl $(PNR_SETUP) $(ECO_STAMP)
+FINAL_STAMP := $(call stamp,final,$(FINAL_INPUTS),)
+
+$(PNR)/4_cts.odb: $(CTS_STAMP) $(PNR)/3_place.odb
+	mkdir -p $(PNR_LOGS)
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(PNR_LOGS)/4_cts.log
+
+# The route stage also writes the parasitics that the ECO stage reads when
+# sign-off has none of this layout.
+$(PNR)/5_route.odb $(PNR)/5_route.spef &: $(ROUTE_STAMP) $(PNR)/4_cts.odb
+	mkdir -p $(PNR_LOGS)
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(PNR_LOGS)/5_route.log
+
+$(PNR)/6_eco.odb: $(ECO_STAMP) $(PNR)/5_route.odb $(PNR)/5_route.spef
+	mkdir -p $(PNR_LOGS)
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR_LOGS)/6_eco.log
+
+$(FINAL)/tce.odb $(FINAL)/tce.def $(FINAL)/tce.v $(FINAL)/tce.gds &: $(FINAL_STAMP) $(PNR)/6_eco.odb
+	mkdir -p $(PNR_LOGS) $(FINAL)
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(PNR_LOGS)/7_final.log
+
+.PHONY: cts route eco final
+cts: $(PNR)/4_cts.odb
+route: $(PNR)/5_route.odb
+eco: $(PNR)/6_eco.odb
+final: $(FINAL)/tce.gds

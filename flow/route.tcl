@@ -1,0 +1,102 @@
+source flow/common.tcl
+
+set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
+set reports $pnr_dir/reports
+file mkdir $reports
+
+tce_load_design $pnr_dir/4_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/tce_func.sdc
+
+# The scan enable stays free, as in the clock tree stage, so that shift
+# paths keep their hold repair. It switches only in shift mode, whose
+# 10 ns period sign-off judges, so its setup is dropped.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+set block [ord::get_db_block]
+set flavour [lindex $::tce_flavours 0]
+
+set start [clock seconds]
+proc elapsed {step} {
+    puts [format "route: %s done at %d s" $step [expr {[clock seconds] - $::start}]]
+}
+
+proc timing_summary {stage file} {
+    set summary [open $file w]
+    foreach corner $::tce_corners {
+        set line [format "%s %s setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" $stage $corner \
+            [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+            [sta::worst_slack -scene $corner -min]]
+        puts $summary $line
+        puts "route: $line"
+    }
+    close $summary
+}
+
+# GLOBAL ROUTE
+
+# A quarter of every layer is held back for the detailed router, as the
+# platform does. Global routing stops with an error on any overflow.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+elapsed "global route"
+
+estimate_parasitics -global_routing
+timing_summary groute $reports/route_groute_timing.txt
+
+# REPAIR AFTER GLOBAL ROUTE
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup -hold -setup_margin 0 -hold_margin 5 -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+timing_summary repaired $reports/route_repaired_timing.txt
+elapsed "repair"
+
+# DETAILED ROUTE
+
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+elapsed "detailed route"
+
+# ASAP7 has no antenna rules, so any finding here means the technology LEF
+# is not the one the flow expects.
+set antenna_nets [check_antennas -report_file $reports/route_antennas.txt]
+if {$antenna_nets > 0} {
+    error "route: $antenna_nets nets break antenna rules"
+}
+
+# FILL
+
+filler_placement [list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour]
+global_connect
+check_placement -verbose
+elapsed "fill"
+
+write_db $pnr_dir/5_route.odb
+
+# EXTRACTED TIMING
+
+# Extraction comes after the checkpoint because it drops the router's
+# patches from the database.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $pnr_dir/5_route.spef
+foreach corner $::tce_corners {
+    read_spef -corner $corner $pnr_dir/5_route.spef
+}
+timing_summary routed $reports/route_timing.txt
+report_checks -path_delay max -scenes SS -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $reports/route_setup_paths.txt
+report_checks -path_delay min -scenes FF -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $reports/route_hold_paths.txt
+report_design_area
+elapsed "reports"
