@@ -32,8 +32,9 @@ The design is **not signed off**. Closed so far:
 - own checks: SLVT share, grid tracks, four-state reset simulation and the
   scan shift through all eight chains pass on the placed design
 
-Open: the clock trees, routing, GDS and the full signoff run, gate-level
-simulation, the balance of the AXI scan chain, gains after a line shorter
+Open: routing, GDS and the full signoff run (the clock-tree stage exists,
+and its first run is in `runs/cts_01.rst`), gate-level simulation of the
+final netlist, the balance of the AXI scan chain, gains after a line shorter
 than 17 cycles (run `short_lines`, a listed miss), static IR drop and RTL
 freeze, which has not been declared. Open items stand in `signoff/pending`.
 
