@@ -2,6 +2,11 @@
 
 FINAL := $(BUILD)/final
 
+# The stages after placement run on eight threads, pinned like placement's
+# four, since detailed routing takes most of the flow's time. CI stops at
+# placement, so its results keep the four-thread count.
+OPENROAD_BACKEND := THREADS=8 openroad -no_init -threads 8 -exit
+
 CTS_INPUTS := flow/cts.tcl constraints/tce_func.sdc $(PNR_SETUP) $(PLACE_STAMP)
 CTS_STAMP := $(call stamp,cts,$(CTS_INPUTS),)
 
@@ -16,21 +21,21 @@ FINAL_STAMP := $(call stamp,final,$(FINAL_INPUTS),)
 
 $(PNR)/4_cts.odb: $(CTS_STAMP) $(PNR)/3_place.odb
 	mkdir -p $(PNR_LOGS)
-	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(PNR_LOGS)/4_cts.log
+	$(OPENROAD_BACKEND) flow/cts.tcl 2>&1 | tee $(PNR_LOGS)/4_cts.log
 
 # The route stage also writes the parasitics that the ECO stage reads when
 # sign-off has none of this layout.
 $(PNR)/5_route.odb $(PNR)/5_route.spef &: $(ROUTE_STAMP) $(PNR)/4_cts.odb
 	mkdir -p $(PNR_LOGS)
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(PNR_LOGS)/5_route.log
+	$(OPENROAD_BACKEND) flow/route.tcl 2>&1 | tee $(PNR_LOGS)/5_route.log
 
 $(PNR)/6_eco.odb: $(ECO_STAMP) $(PNR)/5_route.odb $(PNR)/5_route.spef
 	mkdir -p $(PNR_LOGS)
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR_LOGS)/6_eco.log
+	$(OPENROAD_BACKEND) flow/eco.tcl 2>&1 | tee $(PNR_LOGS)/6_eco.log
 
 $(FINAL)/tce.odb $(FINAL)/tce.def $(FINAL)/tce.v $(FINAL)/tce.gds &: $(FINAL_STAMP) $(PNR)/6_eco.odb
 	mkdir -p $(PNR_LOGS) $(FINAL)
-	$(OPENROAD) flow/final.tcl 2>&1 | tee $(PNR_LOGS)/7_final.log
+	$(OPENROAD_BACKEND) flow/final.tcl 2>&1 | tee $(PNR_LOGS)/7_final.log
 
 .PHONY: cts route eco final
 cts: $(PNR)/4_cts.odb

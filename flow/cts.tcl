@@ -38,12 +38,12 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-            lappend macro_clocks $iterm [$iterm getNet]
+            lappend macro_clocks $iterm
             $iterm disconnect
         }
     }
 }
-puts "cts: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off the clock"
+puts "cts: [llength $macro_clocks] macro clock pins taken off the clock"
 
 # CLOCK TREES
 
@@ -94,7 +94,7 @@ proc leaf_buffers {port} {
 set leaves [leaf_buffers clk_core]
 set macro_buffers {}
 set macro_branch {}
-foreach {iterm old_net} $macro_clocks {
+foreach iterm $macro_clocks {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set nearest ""
     set best 1e18

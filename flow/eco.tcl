@@ -15,7 +15,6 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
 set block [ord::get_db_block]
-set flavour [lindex $::tce_flavours 0]
 
 set start [clock seconds]
 proc elapsed {step} {
@@ -23,11 +22,25 @@ proc elapsed {step} {
 }
 
 proc timing_summary {stage file} {
-    set summary [open $file w]
+    set lines {}
     foreach corner $::tce_corners {
-        set line [format "%s %s setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" $stage $corner \
+        lappend lines [format "%s %s setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" $stage $corner \
             [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
             [sta::worst_slack -scene $corner -min]]
+    }
+    set dbu [$::block getDbUnitsPerMicron]
+    set cells 0
+    set area 0.0
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+            incr cells
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+        }
+    }
+    lappend lines [format "%s standard cells %d, %.1f um2 without taps and fillers" $stage $cells $area]
+    set summary [open $file w]
+    foreach line $lines {
         puts $summary $line
         puts "eco: $line"
     }
@@ -92,15 +105,63 @@ foreach inst $unchanged {
     $inst setPlacementStatus PLACED
 }
 
-set touched {}
+# The router computes no access points for the pins of nets that keep
+# their wires, and it stopped with DRT-1231 when it ripped up such a net
+# beside a new hold buffer. The signal nets of every cell within 5 um and
+# two rows of a changed cell are therefore routed again as well.
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        lappend changed $inst
+    }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set reach_x [expr {5 * $dbu}]
+set reach_y [expr {round(2 * 0.270 * $dbu)}]
+set bin [expr {10 * $dbu}]
+set bins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
         continue
     }
+    lassign [$inst getLocation] x y
+    dict lappend bins [list [expr {$x / $bin}] [expr {$y / $bin}]] $inst
+}
+
+set nearby {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] - $reach_x}]
+    set right [expr {[$box xMax] + $reach_x}]
+    set bottom [expr {[$box yMin] - $reach_y}]
+    set top [expr {[$box yMax] + $reach_y}]
+    for {set column [expr {$left / $bin - 1}]} {$column <= $right / $bin} {incr column} {
+        for {set row [expr {$bottom / $bin - 1}]} {$row <= $top / $bin} {incr row} {
+            if {![dict exists $bins [list $column $row]]} {
+                continue
+            }
+            foreach other [dict get $bins [list $column $row]] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] >= $left && [$other_box xMin] <= $right
+                        && [$other_box yMax] >= $bottom && [$other_box yMin] <= $top} {
+                    dict set nearby $other 1
+                }
+            }
+        }
+    }
+}
+
+set touched {}
+foreach inst [dict keys $nearby] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![dict exists $touched $net]} {
+        if {$net eq "NULL" || [dict exists $touched $net]} {
+            continue
+        }
+        set changed_pins [expr {[lsearch -exact $changed $inst] >= 0}]
+        if {[$net getSigType] eq "SIGNAL" || ($changed_pins && [$net getSigType] eq "CLOCK")} {
             dict set touched $net 1
             set wire [$net getWire]
             if {$wire ne "NULL"} {
@@ -109,7 +170,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "eco: [dict size $touched] nets to route again"
+puts "eco: [llength $changed] cells changed, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 elapsed "repair"
 
@@ -121,9 +182,26 @@ if {$antenna_nets > 0} {
     error "eco: $antenna_nets nets break antenna rules"
 }
 
-filler_placement [list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour]
+# Each flavour needs its own fillers, which carry its implant layer.
+set fillers {}
+foreach name $::tce_flavours {
+    lappend fillers FILLER_ASAP7_75t_$name FILLERxp5_ASAP7_75t_$name
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
 write_db $pnr_dir/6_eco.odb
 elapsed "eco"
+
+# EXTRACTED TIMING
+
+# Extraction comes after the checkpoint because it drops the router's
+# patches from the database.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $pnr_dir/6_eco.spef
+foreach corner $::tce_corners {
+    read_spef -corner $corner $pnr_dir/6_eco.spef
+}
+timing_summary after $reports/eco_after_timing.txt

@@ -31,3 +31,10 @@ exec klayout -zz \
     -rd layer_map= \
     -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 puts "final: streamed $final_dir/tce.gds"
+
+# PICTURE
+
+# The supply nets are left out, because the M6 and M7 straps would hide
+# the signal wiring.
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -width 700 -display_option {Nets/Power false} -display_option {Nets/Ground false} $final_dir/tce.png

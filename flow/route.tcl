@@ -15,7 +15,6 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
 set block [ord::get_db_block]
-set flavour [lindex $::tce_flavours 0]
 
 set start [clock seconds]
 proc elapsed {step} {
@@ -23,11 +22,25 @@ proc elapsed {step} {
 }
 
 proc timing_summary {stage file} {
-    set summary [open $file w]
+    set lines {}
     foreach corner $::tce_corners {
-        set line [format "%s %s setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" $stage $corner \
+        lappend lines [format "%s %s setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" $stage $corner \
             [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
             [sta::worst_slack -scene $corner -min]]
+    }
+    set dbu [$::block getDbUnitsPerMicron]
+    set cells 0
+    set area 0.0
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+            incr cells
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+        }
+    }
+    lappend lines [format "%s standard cells %d, %.1f um2 without taps and fillers" $stage $cells $area]
+    set summary [open $file w]
+    foreach line $lines {
         puts $summary $line
         puts "route: $line"
     }
@@ -76,7 +89,12 @@ if {$antenna_nets > 0} {
 
 # FILL
 
-filler_placement [list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour]
+# Each flavour needs its own fillers, which carry its implant layer.
+set fillers {}
+foreach name $::tce_flavours {
+    lappend fillers FILLER_ASAP7_75t_$name FILLERxp5_ASAP7_75t_$name
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 elapsed "fill"
