@@ -94,3 +94,16 @@ check-port-skew: check-port-skew-bad $(KIT)/asap7_tech_7m.lef
 .PHONY: own-checks check-slvt check-slvt-bad check-grid-tracks check-grid-tracks-bad \
 	check-gds-layers check-gds-layers-bad check-reset-x check-reset-x-bad check-port-skew check-port-skew-bad
 own-checks: check-slvt check-grid-tracks check-gds-layers check-reset-x check-port-skew check-scan-shift
+
+# UTILIZATION AT THE FLOORPLAN AND AFTER ROUTING
+# The bad floorplan is empty rows, and the bad routed layout has a wider core.
+check-utilization-bad: $(KIT)/asap7_tech_7m.lef
+	@$(call own_bad_case,own-utilization,utilization_bad,$(OWN_OPENROAD_PYTHON) scripts/check_utilization.py \
+		--floorplan tests/cases/utilization_bad/floorplan.def --routed tests/cases/utilization_bad/routed.def \
+		$(OWN_CELL_LEFS))
+
+check-utilization: check-utilization-bad
+	@$(call own_verdict,own-utilization,$(OWN_OPENROAD_PYTHON) scripts/check_utilization.py \
+		--floorplan $(BUILD)/pnr/1_floorplan.odb --routed $(FINAL_ODB))
+
+.PHONY: check-utilization check-utilization-bad
