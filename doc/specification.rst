@@ -410,3 +410,26 @@ node gain                16 bits, Q2.14    curve interpolation, floor
 subpixel gain            16 bits, Q2.14    two interpolations, floor
 subpixel out             10 bits           round half up, clamp 1023
 =======================  ================  ===================================
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit ``eced038``, the last change to ``rtl/``, and the
+freeze holds from the first routed pass on. An RTL change after it needs a
+reason from a report, a review or a failing test, and the run table names
+it.
+
+The outline is fixed with the freeze and stands as literals in
+``flow/floorplan.tcl``. It was sized for 56% utilization at aspect 1.4 from
+the scan-inserted netlist (8,437.1 um2 of standard cells and 6,830.8 um2 in
+the 12 macros).
+
+==============  =========================  ===========
+outline         width x height             area
+==============  =========================  ===========
+core            195.372 x 139.590 um       27,272 um2
+die             198.396 x 141.750 um       28,123 um2
+==============  =========================  ===========
+
+The utilization at the floorplan is 55.98%. The die adds four rows
+(1.080 um) above and below the core and 1.512 um on each side.

@@ -24,8 +24,11 @@ scan_swap scan_en scan_si_tie
 
 # OUTLINE
 
-set target_utilization 0.56
+# The outline was fixed at RTL freeze, at aspect 1.4 and 56% utilization of
+# the scan-inserted netlist. The utilization is printed for the check.
 set aspect 1.4
+set core_width 195.372
+set core_height 139.590
 set site_width 0.054
 set row_height 0.270
 
@@ -42,12 +45,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {sqrt($core_area / $aspect)}]
-set core_width [expr {$core_height * $aspect}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
 
 # Margins keep the die at the same aspect as the core.
 set margin_y [expr {4 * $row_height}]
