@@ -196,13 +196,26 @@ floorplan     ``flow/floorplan.tcl``  scan swap (``flow/scan.tcl``), outline,
 power grid    ``flow/pdn.tcl``        grid, track share, feed points
 placement     ``flow/place.tcl``      global placement, scan stitching, tie
                                       cells, repair, legalization, reports
+clock tree    ``flow/cts.tcl``        both trees, SRAM clocks on the register
+                                      tree, branch and root balancing, port
+                                      budgets again, repair at SS and FF
+routing       ``flow/route.tcl``      global route, repair at SS and FF,
+                                      detailed route, antenna check, fill,
+                                      extraction
+ECO           ``flow/eco.tcl``        hold and setup repair on the routed
+                                      database, incremental routing, fill
+final         ``flow/final.tcl``      database, DEF, netlist, GDS, SPEF,
+                                      layout, density and congestion pictures
+views         ``flow/views.tcl``,     Liberty at SS, TT and FF, LEF abstract,
+              ``flow/mode_sdc.tcl``   SDC of each mode with resolved budgets
 ============  ======================  ==========================================
 
-Each stage writes a checkpoint in ``build/pnr`` (``1_floorplan.odb``,
-``2_pdn.odb``, ``3_place.odb``) and its reports in ``build/pnr/reports``.
-Make reruns a stage only when the content of its inputs changes. OpenROAD
-always runs on four threads, because placement results depend on the
-thread count.
+Each stage writes a checkpoint in ``build/pnr`` (``1_floorplan.odb`` to
+``6_eco.odb``) and its reports in ``build/pnr/reports``, and the final and
+view stages write into ``build/final``. Make reruns a stage only when the
+content of its inputs changes. OpenROAD runs on four threads up to
+placement and on eight after it, because results depend on the thread
+count, and CI repeats placement.
 
 Placement settings:
 

@@ -56,6 +56,26 @@ own drop to it.
 Hand-off views
 --------------
 
-The hand-off holds the GDS, the netlist, the SDC of each mode, a seven-layer
-LEF abstract, Liberty per corner, SPEF and the kit set-up script that makes
-the seven-layer technology files from the installed kit.
+``make views`` builds the hand-off in ``build/final`` from the routed
+database. ``make kit`` runs ``flow/setup_kit.py``, which writes the
+seven-layer technology LEF, RC settings and KLayout technology from the
+installed kit.
+
+=========================  ==========================================
+view                       file
+=========================  ==========================================
+GDS                        ``tce.gds``
+netlist                    ``tce.v`` (no fill or tap cells)
+LEF abstract, seven layers ``tce.lef``
+Liberty                    ``tce_SS.lib``, ``tce_TT.lib``, ``tce_FF.lib``
+SPEF                       ``tce.spef``
+SDC                        ``tce_func.sdc``, ``tce_shift.sdc``
+DEF, database              ``tce.def``, ``tce.odb``
+=========================  ==========================================
+
+Each Liberty view is written in a session that loads only its own corner.
+The timing views leave out the driving cell of the clock ports, which the
+timing model would otherwise add to every arc. The SDC files are written
+from ``constraints/`` with the port budgets resolved against this layout's
+mean clock arrival, so the chip top can read them without the port-budget
+script of the sign-off tools.

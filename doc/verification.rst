@@ -193,6 +193,15 @@ Lines of 8 beats fail from their second line on. Every line of W/4 beats
 is long enough, so the miss is between the specification and the design
 and not in normal video timing.
 
+The immediate assertions of the solver and the state store are checked in
+every cycle in which the synchronized reset is low. From a random start
+state (Verilator's ``+verilator+rand+reset+2``) the synchronizer output can
+be low for the first two edges, before the reset reaches it, and the
+assertions then see random register contents and fail. The sign-off runs
+start from zeros and judge the netlists, which have no assertions, from
+random starts, so neither is affected. A guard would need a register that
+only simulation uses, and we left the RTL as it is.
+
 Mutants
 -------
 

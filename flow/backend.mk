@@ -33,12 +33,40 @@ $(PNR)/6_eco.odb: $(ECO_STAMP) $(PNR)/5_route.odb $(PNR)/5_route.spef
 	mkdir -p $(PNR_LOGS)
 	$(OPENROAD_BACKEND) flow/eco.tcl 2>&1 | tee $(PNR_LOGS)/6_eco.log
 
-$(FINAL)/tce.odb $(FINAL)/tce.def $(FINAL)/tce.v $(FINAL)/tce.gds &: $(FINAL_STAMP) $(PNR)/6_eco.odb
+$(FINAL)/tce.odb $(FINAL)/tce.def $(FINAL)/tce.v $(FINAL)/tce.gds $(FINAL)/tce.spef $(FINAL)/views.sdc &: \
+		$(FINAL_STAMP) $(PNR)/6_eco.odb
 	mkdir -p $(PNR_LOGS) $(FINAL)
 	$(OPENROAD_BACKEND) flow/final.tcl 2>&1 | tee $(PNR_LOGS)/7_final.log
 
-.PHONY: cts route eco final
+# HAND-OFF VIEWS
+
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEWS_STAMP := $(call stamp,views,flow/views.tcl flow/mode_sdc.tcl constraints/tce_shift.sdc $(PNR_SETUP) $(FINAL_STAMP),)
+VIEWS := $(foreach corner,$(VIEW_CORNERS),$(FINAL)/tce_$(corner).lib) $(foreach mode,$(VIEW_MODES),$(FINAL)/tce_$(mode).sdc)
+
+$(FINAL)/tce_%.lib: $(VIEWS_STAMP) $(FINAL)/tce.odb $(FINAL)/tce.spef $(FINAL)/views.sdc
+	VIEW_CORNER=$* $(OPENROAD_BACKEND) flow/views.tcl 2>&1 | tee $(PNR_LOGS)/8_views_$*.log
+
+$(FINAL)/tce.lef: $(FINAL)/tce_SS.lib
+
+$(FINAL)/tce_%.sdc: $(VIEWS_STAMP) $(FINAL)/tce.odb $(FINAL)/tce.spef
+	VIEW_MODE=$* $(OPENROAD_BACKEND) flow/mode_sdc.tcl 2>&1 | tee $(PNR_LOGS)/8_sdc_$*.log
+
+# SIGN-OFF
+# The command judges the final layout, and the project's own scripts run
+# after it whatever its verdict, so that one run lists every miss.
+SIGNOFF_OUT := $(BUILD)/signoff_full
+
+signoff: $(FINAL)/tce.gds $(VIEWS) $(FINAL)/tce.lef
+	status=0; \
+	signoff run signoff/tce.toml -j 8 --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff_full.log || status=1; \
+	SCAN_DATABASE=$(FINAL)/tce.odb $(MAKE) -k own-checks check-floorplan check-utilization || status=1; \
+	exit $$status
+
+.PHONY: cts route eco final views signoff
 cts: $(PNR)/4_cts.odb
 route: $(PNR)/5_route.odb
 eco: $(PNR)/6_eco.odb
 final: $(FINAL)/tce.gds
+views: $(VIEWS) $(FINAL)/tce.lef

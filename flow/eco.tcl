@@ -49,25 +49,11 @@ proc timing_summary {stage file} {
 
 # PARASITICS
 
-# Sign-off's extraction is taken when it is newer than the routed
-# database, otherwise the one that the route stage wrote.
-set signoff_parasitics build/signoff_full/parasitics
-set routed_time [file mtime $pnr_dir/5_route.odb]
-set from_signoff 1
+# The route stage's own extraction, so that a clean build repeats the ECO
+# exactly, whatever sign-off runs have left in the build folder.
 foreach corner $::tce_corners {
-    set spef $signoff_parasitics/$corner.spef
-    if {![file exists $spef] || [file mtime $spef] < $routed_time} {
-        set from_signoff 0
-    }
+    read_spef -corner $corner $pnr_dir/5_route.spef
 }
-foreach corner $::tce_corners {
-    set spef [expr {$from_signoff ? "$signoff_parasitics/$corner.spef" : "$pnr_dir/5_route.spef"}]
-    # Sign-off writes '|' as the divider when a flat name holds a slash.
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-    read_spef -corner $corner $spef
-    puts "eco: $corner parasitics from $spef"
-}
-sta::set_path_divider /
 timing_summary before $reports/eco_before_timing.txt
 
 # REPAIR
@@ -89,7 +75,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin 0 -hold_margin 5 -max_buffer_percent 5
+# The hold margin covers the slack that moves when the whole layout is
+# routed again.
+repair_timing -setup -hold -setup_margin 0 -hold_margin 8 -max_buffer_percent 5
 
 set unchanged {}
 foreach inst [$block getInsts] {
@@ -106,71 +94,25 @@ foreach inst $unchanged {
 }
 
 # The router computes no access points for the pins of nets that keep
-# their wires, and it stopped with DRT-1231 when it ripped up such a net
-# beside a new hold buffer. The signal nets of every cell within 5 um and
-# two rows of a changed cell are therefore routed again as well.
-set changed {}
+# their wires. An incremental route that ripped up such a net stopped with
+# DRT-1231, even with every net within 5 um of a changed cell destroyed, so
+# every signal and clock wire is destroyed and the whole layout is routed
+# again from the updated guides.
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        lappend changed $inst
+        incr changed
     }
 }
-
-set dbu [$block getDbUnitsPerMicron]
-set reach_x [expr {5 * $dbu}]
-set reach_y [expr {round(2 * 0.270 * $dbu)}]
-set bin [expr {10 * $dbu}]
-set bins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        continue
-    }
-    lassign [$inst getLocation] x y
-    dict lappend bins [list [expr {$x / $bin}] [expr {$y / $bin}]] $inst
-}
-
-set nearby {}
-foreach inst $changed {
-    set box [$inst getBBox]
-    set left [expr {[$box xMin] - $reach_x}]
-    set right [expr {[$box xMax] + $reach_x}]
-    set bottom [expr {[$box yMin] - $reach_y}]
-    set top [expr {[$box yMax] + $reach_y}]
-    for {set column [expr {$left / $bin - 1}]} {$column <= $right / $bin} {incr column} {
-        for {set row [expr {$bottom / $bin - 1}]} {$row <= $top / $bin} {incr row} {
-            if {![dict exists $bins [list $column $row]]} {
-                continue
-            }
-            foreach other [dict get $bins [list $column $row]] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] >= $left && [$other_box xMin] <= $right
-                        && [$other_box yMax] >= $bottom && [$other_box yMin] <= $top} {
-                    dict set nearby $other 1
-                }
-            }
-        }
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
     }
 }
-
-set touched {}
-foreach inst [dict keys $nearby] {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [dict exists $touched $net]} {
-            continue
-        }
-        set changed_pins [expr {[lsearch -exact $changed $inst] >= 0}]
-        if {[$net getSigType] eq "SIGNAL" || ($changed_pins && [$net getSigType] eq "CLOCK")} {
-            dict set touched $net 1
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-        }
-    }
-}
-puts "eco: [llength $changed] cells changed, [dict size $touched] nets to route again"
+puts "eco: $changed cells changed, $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 elapsed "repair"
 

@@ -32,9 +32,36 @@ exec klayout -zz \
     -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 puts "final: streamed $final_dir/tce.gds"
 
+# PARASITICS
+
+# Extraction comes after the database and DEF are written, because it drops
+# the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final_dir/tce.spef
+
+# The timing views take the function SDC without the clock ports' driving
+# cells, which write_timing_model would add to every arc.
+set source [open constraints/tce_func.sdc]
+set views [open $final_dir/views.sdc w]
+foreach line [split [read $source] \n] {
+    if {![string match {set_driving_cell * $clock_ports} $line]} {
+        puts $views $line
+    }
+}
+close $source
+close $views
+
 # PICTURE
 
 # The supply nets are left out, because the M6 and M7 straps would hide
 # the signal wiring.
 set ::env(QT_QPA_PLATFORM) offscreen
-save_image -width 700 -display_option {Nets/Power false} -display_option {Nets/Ground false} $final_dir/tce.png
+set no_supply [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+save_image -width 700 {*}$no_supply $final_dir/tce.png
+
+# DENSITY AND CONGESTION MAPS
+# The wires are hidden so that the maps show through.
+set maps_only [concat $no_supply -display_option {Nets/Signal false} -display_option {Nets/Clock false}]
+save_image -width 500 {*}$maps_only -display_option {{Heat Maps/Placement Density} true} $final_dir/density.png
+save_image -width 500 {*}$maps_only -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} $final_dir/congestion.png

@@ -1,10 +1,14 @@
 include = ["signoff/tce.limits.toml", "signoff/tce.sources.toml"]
 design = "design.json"
 
+# A trial layout from another folder is judged with -D final=FOLDER.
+[vars]
+final = "build/final"
+
 [files]
 synth = "build/synth/tce.v"
-odb = "build/final/tce.odb"
-gds = "build/final/tce.gds"
+odb = "$final/tce.odb"
+gds = "$final/tce.gds"
 
 # The stack ends at M7: the layout is made with the technology LEF that the
 # kit set-up writes, and is judged against it.
