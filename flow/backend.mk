@@ -56,12 +56,15 @@ $(FINAL)/tce_%.sdc: $(VIEWS_STAMP) $(FINAL)/tce.odb $(FINAL)/tce.spef
 # SIGN-OFF
 # The command judges the final layout, and the project's own scripts run
 # after it whatever its verdict, so that one run lists every miss.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_OUT := $(BUILD)/signoff_full
+SIGNOFF_FLAGS ?=
 
 signoff: $(FINAL)/tce.gds $(VIEWS) $(FINAL)/tce.lef
 	status=0; \
-	signoff run signoff/tce.toml -j 8 --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff_full.log || status=1; \
-	SCAN_DATABASE=$(FINAL)/tce.odb $(MAKE) -k own-checks check-floorplan check-utilization || status=1; \
+	signoff run signoff/tce.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_full.log || status=1; \
+	SCAN_DATABASE=$(FINAL)/tce.odb CHECK_SPEF_SS=$(FINAL)/tce.spef CHECK_SPEF_FF=$(FINAL)/tce.spef \
+		$(MAKE) -k own-checks check-floorplan check-utilization || status=1; \
 	exit $$status
 
 .PHONY: cts route eco final views signoff

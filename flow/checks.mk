@@ -84,7 +84,8 @@ check-reset-x: check-reset-x-bad
 # CLOCK TREE INSERTION
 # The bad netlist clocks clk_axi through eight buffers and clk_core through one.
 check-port-skew-bad: $(KIT)/asap7_tech_7m.lef
-	@$(call own_bad_case,own-port-skew,port_skew_bad,CHECK_DESIGN=tests/cases/port_skew_bad/trees.v \
+	@$(call own_bad_case,own-port-skew,port_skew_bad,env -u CHECK_SPEF_SS -u CHECK_SPEF_FF \
+		CHECK_DESIGN=tests/cases/port_skew_bad/trees.v \
 		CHECK_SDC=tests/cases/port_skew_bad/trees.sdc CHECK_TOP=port_skew_bad \
 		$(OWN_OPENROAD) scripts/check_port_skew.tcl)
 

@@ -64,8 +64,14 @@ from = ["rst_core_n", "rst_axi_n"]
 modes = ["func"]
 reason = "asynchronous chip resets, each into the two-flop synchronizer of its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_axi_n"]
-modes = ["shift"]
-reason = "in shift every flop takes its scan input, so the resets reach no register and the synchronizer flops shift as part of a chain"
+# PORTS THAT CARRY NO INFORMATION
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "every register and window word is 32 bits and word-aligned, so the byte offset is not decoded, and the block grants every access type, so the protection bits are not read"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
