@@ -62,6 +62,6 @@ save_image -width 700 {*}$no_supply $final_dir/tce.png
 
 # DENSITY AND CONGESTION MAPS
 # The wires are hidden so that the maps show through.
-set maps_only [concat $no_supply -display_option {Nets/Signal false} -display_option {Nets/Clock false}]
+set maps_only [list {*}$no_supply -display_option {Nets/Signal false} -display_option {Nets/Clock false}]
 save_image -width 500 {*}$maps_only -display_option {{Heat Maps/Placement Density} true} $final_dir/density.png
 save_image -width 500 {*}$maps_only -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} $final_dir/congestion.png
