@@ -58,16 +58,8 @@ timing_summary before $reports/eco_before_timing.txt
 
 # REPAIR
 
-set worst_setup [sta::worst_slack -scene SS -max]
-set worst_hold [tcl::mathfunc::min {*}[lmap corner $::tce_corners {sta::worst_slack -scene $corner -min}]]
-if {$worst_setup >= 0.0 && $worst_hold >= 0.0} {
-    puts "eco: nothing to repair"
-    write_db $pnr_dir/6_eco.odb
-    exit
-}
-
-# Cells are recorded before the repair, so that only new, resized and
-# moved cells are legalized and only their nets are routed again.
+# Cells are recorded before the repair, so that only new and resized
+# cells are legalized.
 remove_fillers
 set before {}
 foreach inst [$block getInsts] {
@@ -75,6 +67,12 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Sign-off wants a buffer between every port and its logic, and the
+# placement stage left ports that meet flops or gates directly. The clock
+# ports keep their tree roots.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_[lindex $::tce_flavours 0]
+
 # The hold margin covers the slack that moves when the whole layout is
 # routed again.
 repair_timing -setup -hold -setup_margin 0 -hold_margin 8 -max_buffer_percent 5
