@@ -99,30 +99,40 @@ First review
      - Row buffer and curve table in the solver band, pixel band above,
        AXI strip at the top, band edges derived from unit areas.
      - placed density map and global-route usage (run records
-       ``place_01`` and ``place_03``)
+       ``place_01`` and ``place_03``); on the routed layout of
+       ``signoff_01`` the logic bins stay within 50 to 61% of their free
+       area, global routing uses 17.6% with no overflow (M6 14.5%), and
+       detailed routing ends with no violation. Density and congestion
+       maps are in that record.
    * - R11
      - Crossings are timed with no skew between the clock ports, so a hold
        path of +5 ps fails by 15 ps at the chip level.
      - medium
      - 20 ps of port-to-port skew in the integration notes and in the SDC's
        uncertainty between the clocks, both ways.
-     - the SDC; signoff timing at both corners (planned, needs the routed
-       layout)
+     - the SDC; signoff timing of the routed layout at SS, TT and FF
+       (``signoff_01``: hold +4.5 ps at FF, setup +20.2 ps at SS, port
+       skew 19.6 ps)
    * - R12
      - Six core chains and two AXI chains cannot balance.
      - low
      - round(8 x AXI flops / all flops) chains for ``clk_axi``, the rest for
        ``clk_core``.
-     - floorplan and scan check script; the AXI chain stays 14% short
-       of the mean, which is listed as open; scan shift simulation
-       (planned)
+     - floorplan and scan check script and the scan shift simulation
+       through all eight chains of the routed layout (``signoff_01``).
+       The AXI chain of 853 flops stays 14% short of the mean of 992,
+       because 853 of 7,938 flops give round(0.86) = 1 chain, and no
+       split into eight one-clock chains comes within 10%. The item is
+       listed as open until the plan's rule changes.
    * - R13
      - Four bank pairs with 10 um channels need 173.8 um, and a cell area 6%
        under the estimate breaks the band.
      - low
      - The floorplan script checks the width and narrows the channels to
        8 um where needed.
-     - floorplan check script
+     - floorplan check script; in ``signoff_01`` the four pairs keep
+       10 um channels with 7.07 um between pairs on the frozen core of
+       195.372 um, so the 8 um fallback was not needed
 
 Second review
 -------------

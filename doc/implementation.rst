@@ -247,6 +247,31 @@ banks. A fence under the north pins would stretch those window reads,
 which are among the tighter paths, while every AXI port path has more
 than 390 ps of slack.
 
+Clock tree, routing and ECO settings:
+
+- the SRAM clock pins are taken off the clock before the tree is built and
+  hung on the register tree afterwards, each behind its own buffer, placed
+  where the SRAM is clocked about 20 ps ahead of the registers
+- branches behind clock gates that arrive more than 12 ps ahead of their
+  clock's mean get buffers in front of the gate, and ``clk_axi`` gets
+  BUFx24 root buffers until its mean arrival is within a few ps of
+  ``clk_core``'s (``runs/cts_02.rst``)
+- the function SDC is read again after the tree, so that the port budgets
+  count from the built tree's mean arrival, and timing is repaired at SS
+  and FF together with a hold margin of 5 ps
+- ``scan_en`` is left free of case analysis in these stages, so that the
+  shift paths get hold repair, and its setup is not checked, because it
+  switches only in shift mode
+- global routing holds back a quarter of every layer, repair follows at SS
+  and FF, then detailed routing, fill with the fillers of both flavours and
+  extraction
+- the ECO stage buffers every port that meets logic directly, repairs
+  setup and hold at SS and FF with an 8 ps hold margin from the route
+  stage's extraction, legalizes only new and resized cells, destroys every
+  signal and clock wire and routes the layout again from the updated
+  guides. An incremental route of the changed nets alone stopped with
+  DRT-1231 (``runs/signoff_01.rst``)
+
 Checks
 ------
 
@@ -307,12 +332,14 @@ in ``signoff/pending``.
 Own checks
 ----------
 
-Six items of the requirements are not measured by ``signoff``, so we
-check them with short scripts of our own. ``make own-checks`` runs all
-six. Each script prints one line with its figure and exits non-zero on a
-miss, and the line then ends with the key of the check (``own-slvt``,
-``own-grid-tracks``, ``own-gds-layers``, ``own-reset-x``,
-``own-port-skew``, ``own-scan-shift``). A miss lets make pass only when the check reached its
+Seven items of the requirements are not measured by ``signoff``, so we
+check them with short scripts of our own. ``make own-checks`` runs six of
+them, and ``make signoff`` runs those, ``check-utilization`` and the
+floorplan check on the final layout. Each script prints one line with its
+figure and exits non-zero on a miss, and the line then ends with the key
+of the check (``own-slvt``, ``own-grid-tracks``, ``own-gds-layers``,
+``own-reset-x``, ``own-port-skew``, ``own-scan-shift``,
+``own-utilization``). A miss lets make pass only when the check reached its
 verdict and ``signoff/pending`` lists the key. A missing database, tool or
 file is a miss, and a crash names no key, so it always fails. Each target
 first runs its script on a wrong input and stops unless the script misses
@@ -338,6 +365,8 @@ scan shift            ``check-scan-shift``   ``scripts/check_scan_shift.sh``   t
                                                                                ``tb/scan_shift_tb.sv``, the kit's
                                                                                TT Liberty, ``tb/models``,
                                                                                ``tb/icg_model.sv``
+utilization           ``check-utilization``  ``scripts/check_utilization.py``  ``build/pnr/1_floorplan.odb`` and
+                                                                               ``build/final/tce.odb``
 ====================  =====================  ================================  =====================================
 
 What each one measures:
@@ -374,6 +403,10 @@ What each one measures:
   mean on ASAP7. Skew at the port registers is judged by sign-off and not
   here. A placed database is timed with estimated wires, and a routed one
   with signoff's SPEF when ``CHECK_SPEF_SS`` and ``CHECK_SPEF_FF`` name it.
+- Utilization. Standard cells without fill, decap and taps, plus the
+  macros, over the core, at the floorplan and on the final layout. The
+  floorplan must be within one point of 56%, and the final core must keep
+  the floorplan's outline. The routed figure is reported, not bounded.
 - Scan shift. The netlist of the newest database with stitched chains is
   built in Verilator with cell models that Yosys makes from the kit's
   Liberty. With ``scan_en`` at 1 and both clocks at the shift period
@@ -389,21 +422,31 @@ child cell that the script writes itself into ``build/own_checks``, the
 AXI slave without the reset of ``s_axi_bvalid``
 (``tests/cases/reset_x_bad``), and a netlist that clocks ``clk_axi``
 through eight buffers and ``clk_core`` through one
-(``tests/cases/port_skew_bad``), and for the scan shift a netlist with
+(``tests/cases/port_skew_bad``), for the scan shift a netlist with
 the scan inputs of two flops in two chains swapped
-(``tests/cases/scan_shift_bad``).
+(``tests/cases/scan_shift_bad``), and for the utilization empty rows as
+the floorplan and a wider core as the routed layout
+(``tests/cases/utilization_bad``).
 
-On the databases that exist now:
+The SDC sets no slew limit on clock paths, so no script of ours reads the
+clock-tree slew. Sign-off's ``clocks`` check holds every clock pin to 60 ps
+at TT, and read 29.0 ps in ``signoff_01``.
+
+On the final layout of the first full pass (run record ``signoff_01``),
+run by ``make signoff``:
 
 =====================  ===========================================  ======================
 check                  figure                                       input
 =====================  ===========================================  ======================
-SLVT share             0.0% (0 of 60,468 cells)                     ``3_place.odb``
-grid tracks            M6 26.8% (585 of 2,181), M7 26.5%            ``2_pdn.odb``
+SLVT share             0.0% (0 of 67,415 cells)                     ``final/tce.odb``
+grid tracks            M6 26.8% (585 of 2,181), M7 26.5%            ``final/tce.odb``
                        (810 of 3,053)
 four-state reset       0 of 6,942 samples unknown                   RTL
-no shape above M7      not run, no routed GDS yet
-clock tree insertion   not run, no clock tree yet
-scan shift             8 of 8 chains pass (6 x 1,012, 1 x 1,013      ``3_place.odb``
-                       on clk_core, 1 x 853 on clk_axi)
+no shape above M7      0 shapes on M8, M9 and V7 to V9, 140 cells   ``final/tce.gds``
+clock tree insertion   SS: clk_core 383.3 ps, clk_axi 407.1 ps,     ``final/tce.odb`` and
+                       23.7 ps apart; FF: 197.6 and 217.6 ps,       ``final/tce.spef``
+                       19.9 ps apart (limit 30 ps)
+scan shift             8 of 8 chains pass in 10,395 core cycles     ``final/tce.odb``
+utilization            55.98% at the floorplan, 58.88% after        ``1_floorplan.odb``,
+                       routing, same core outline                   ``final/tce.odb``
 =====================  ===========================================  ======================

@@ -235,3 +235,16 @@ gain, so the extra frame job that follows the sweep reads unity and writes
 unity. It delays a line or column job by at most four cycles, far inside the
 16 beats before the first node interval of a line, and otherwise changes
 only a row-buffer read that no output uses.
+
+Netlists
+--------
+
+In the first full pass (run record ``signoff_01``) the twelve runs passed on
+the synthesized netlist and on the final routed netlist, each from three
+random starts and from all ones (signoff's ``gatesim``, 24 of 24 items).
+The final netlist was also proved equal to the synthesized one with
+``scan_en`` at 0 (``equiv``). The comparison of the final netlist with the
+RTL (``rtl``) failed, because synthesis merged loop-written register arrays
+into wide words and recoded a register without reset, as that record
+explains. The scan chains are not compared by either check and are shifted
+by our own simulation instead.

@@ -8,3 +8,9 @@ place_03,2026-12-25,5016e85,place,0.0101,0.000,-0.0198,0,,8544.2,60468,2 lanes; 
 place_04,2026-12-25,5016e85,place,-0.1997,-12.671,-0.0203,0,,8680.8,61806,2 lanes; plain global placement (52 s); timing-driven kept
 ci_c4fac7c,2026-12-25,c4fac7c,place,0.0108,0.000,-0.0209,0,,,,clean clone through .ci/run (make test); 2 lanes; utilization 55.98% at floorplan; peak bin 61%
 cts_01,2026-12-25,c4fac7c,cts,-0.0006,-0.001,-0.0004,,,,,scratch run on place_03a; two trees within 2.2 ps at SS; 1150 tree buffers; global route afterwards read -1.903 ns and detailed route did not converge in its first iterations
+cts_02,2026-12-25,32f24a4,cts,-0.0016,-0.002,-0.0004,,,9134.7,66016,flow tree on place_03; SRAM clocks on the register tree; clk_axi root buffered to the clk_core mean; 4323 hold buffers
+signoff_01_place,2026-12-25,b2477f1,place,0.0108,0.000,-0.0209,0,,,,first full pass; 4 threads; peak bin 61%
+signoff_01_cts,2026-12-25,b2477f1,cts,-0.0010,-0.003,-0.0020,,,9124.4,66043,8 threads; trees 385.3 and 393.4 ps at SS
+signoff_01_route,2026-12-25,b2477f1,route,0.0208,0.000,-0.0101,0,0,9146.2,66313,8 threads; global route 17.6% used; detailed route from 15907 violations to 0 in 34 min
+signoff_01_eco,2026-12-25,b2477f1,eco,0.0202,0.000,0.0045,0,0,9226.5,67415,port buffers (41 in; 171 out) and 890 hold buffers; whole layout routed again
+signoff_01,2026-12-25,b2477f1,signoff,0.0202,0.000,0.0045,0,0,9226.5,67415,SIGNOFF FAIL on ir (VDD 5.76%; VSS 6.55%); rtl (361 registers); record; 26 checks passed

@@ -9,53 +9,51 @@ and multiplies every subpixel by a bilinearly interpolated gain. It is one
 flat block, `tce`, with 12 SRAM macros, closed on ASAP7 with the metal stack
 cut to M1 through M7.
 
-![Placed layout](runs/place_03.png)
+![Routed layout](runs/signoff_01.png)
 
 South to north: the eight state banks in face-to-face pairs, the solver band
 with the row buffer and curve table, and the pixel band from the west input
-pins to the east output pins. Placement put the AXI slave and the settings
-copy in the east of the solver band, next to the state-bank read path, and
-left the north strip under the AXI pins nearly empty.
+pins to the east output pins. The AXI slave and the settings copy sit in the
+east of the solver band, next to the state-bank read path.
 
 ## Status
 
-The design is **not signed off**. Closed so far:
+The design is **not signed off**. The first full pass (`runs/signoff_01.rst`)
+reached a routed GDS with no router violation and met setup and hold in both
+modes at SS, TT and FF. `make signoff` gave SIGNOFF FAIL on two checks,
+each now listed in `signoff/pending`:
 
-- specification, interface and review table, reference model, RTL at full
-  size and the self-checking bench, whose twelve runs pass under signoff
-  (`lock`, `design`, `bench`, `mutants`)
-- two full 7680 x 4320 frames against the model (`make full8k`, 16,588,800
-  output beats, no error)
-- coverage of the RTL by the bench: 100% of lines and 99.79% of branches
-  (signoff's coverage check)
-- the flow through placement, which meets the clock at SS with ideal clocks
-- own checks: SLVT share, grid tracks, four-state reset simulation and the
-  scan shift through all eight chains pass on the placed design
+- `ir`: static drop 5.76% on VDD and 6.55% on VSS against 3%
+- `rtl`: the synthesized netlist names and encodes some registers so that
+  the comparison with the RTL cannot pair them (a synthesis fix is found,
+  and the layout has not been rebuilt with it)
 
-Open: routing, GDS and the full signoff run (the clock-tree stage exists,
-and its first run is in `runs/cts_01.rst`), gate-level simulation of the
-final netlist, the balance of the AXI scan chain, gains after a line shorter
-than 17 cycles (run `short_lines`, a listed miss), static IR drop and RTL
-freeze, which has not been declared. Open items stand in `signoff/pending`.
+The own checks passed on the final layout, apart from the AXI scan chain,
+which stays 14% short of the mean (open). Also open: the gains after a line
+shorter than 17 cycles (run `short_lines`, a listed miss). The RTL is frozen
+at commit `eced038`, and the outline with it (see the specification, RTL
+freeze and outline).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 952 ps (1.05 GHz) | placed setup WNS +10.1 ps, TNS 0 (ideal clocks, estimated wires, 5% derates, 30 ps uncertainty) | `place_03`, 5016e85 |
-| AXI clock | 1,904 ps, synchronous | timed in the same run | `place_03`, 5016e85 |
-| pixels per clock | 4 | 4.0 (`bench_pixels_per_cycle`) | bench `workload`, 5016e85 |
-| pixel rate | 4.14 Gpixel/s | 4.20 Gpixel/s (4 / 0.952 ns) | bench `workload`, 5016e85 |
-| pixel latency | at most 7 cycles | 5 cycles (`bench_latency_cycles`) | bench `workload`, 5016e85 |
-| cells | about 50,000 | 60,527 after synthesis, two solver lanes (64,098 at four) | `place_03`, `synth_lanes4`, 0c604cd |
-| SRAM macros | 12 | 12 | `place_03` |
-| utilization at floorplan | 56% | 55.99% | `place_03`, 5016e85 |
-| outline | 1.4:1 | core 195.372 x 139.590 um, die 198.396 x 141.750 um | `place_03`, 5016e85 |
-| SLVT share | at most 28% | 0% (LVT and RVT only) | `make check-slvt` on `place_03` |
-| grid tracks on M6 and M7 | at most 30% each | 26.8% and 26.5% | `make check-grid-tracks` on `place_03` |
-| metal layers | M1 to M7 | kit set-up removes M8, M9, V7 to V9; routing layers M2 to M7 | `make kit`, `check_floorplan` |
-| scan chains | 8, one clock each, within 10% | 7 x 1,012 on `clk_core`, 1 x 853 on `clk_axi` (14% short, open) | `place_03` |
-| static IR drop | 3% per rail | not measured yet (the flow's estimate of 1.4% and 1.6% uses its own bump model) | |
-| setup and hold in both modes, all corners | no violation | not measured yet (needs the routed layout) | |
-| DRC, LVS | clean | not run yet | |
+| core clock at SS, 0.63 V, 100 C | 952 ps (1.05 GHz) | setup slack +20.2 ps (func), hold +14.9 ps; extracted, 5% derates, 30 ps uncertainty | `signoff_01`, b2477f1 |
+| hold at FF | no violation | +4.5 ps (func and shift) | `signoff_01`, b2477f1 |
+| AXI clock | 1,904 ps, synchronous | timed in the same run | `signoff_01`, b2477f1 |
+| scan shift at 100 MHz | no violation | setup +495.4 ps at SS, hold as above | `signoff_01`, b2477f1 |
+| pixels per clock | 4 | 4.0 (`bench_pixels_per_cycle`) | bench `workload` |
+| pixel rate | 4.14 Gpixel/s | 4.20 Gpixel/s (4 / 0.952 ns) | bench `workload` |
+| pixel latency | at most 7 cycles | 5 cycles (`bench_latency_cycles`) | bench `workload` |
+| cells | about 50,000 | 60,628 after synthesis, 67,415 placed after the ECO | `signoff_01` |
+| SRAM macros | 12 | 12 | `signoff_01` |
+| utilization | 56% at the floorplan | 55.98% at the floorplan, 58.6% after routing | `signoff_01` |
+| outline | 1.4:1 | core 195.372 x 139.590 um, die 198.396 x 141.750 um | `signoff_01` |
+| SLVT share | at most 28% | 0% (LVT and RVT only) | `make check-slvt` on `signoff_01` |
+| grid tracks on M6 and M7 | at most 30% each | 26.8% and 26.5% | `make check-grid-tracks` on `signoff_01` |
+| metal layers | M1 to M7 | no shape on M8, M9 or V7 to V9 in the GDS | `make check-gds-layers` on `signoff_01` |
+| scan chains | 8, one clock each, within 10% | 7 x 1,012 on `clk_core`, 1 x 853 on `clk_axi` (14% short, open) | `signoff_01` |
+| static IR drop | 3% per rail | VDD 5.76%, VSS 6.55% (open) | `signoff_01` |
+| DRC, LVS | clean | DRC 0 judged markers, LVS pass (SRAMs as their LEF pins) | `signoff_01` |
+| power at TT | | 75.3 mW, 56.5 mW of it in the macros (estimate) | `signoff_01` |
 
 Mutants: 29 of 30 caught over all modules and 20 of 20 in control logic
 (the one survivor changes no output: it lets the interpolator redo a
@@ -96,5 +94,11 @@ bad input.
 | `doc/` | specification, interface, microarchitecture, implementation, integration notes, verification plan, design review |
 | `runs/` | run table, run records and layout pictures |
 
-`make synth`, `make floorplan`, `make pdn` and `make place` build the stages
-into `build/`. A stage is rebuilt when the content of its inputs changes.
+`make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`,
+`make route`, `make eco`, `make final` and `make views` build the stages into
+`build/`, and `make signoff` builds everything to GDS and the hand-off views,
+runs `signoff run signoff/tce.toml` and then the project's own checks
+(`make own-checks`, `check-floorplan`, `check-utilization`), and fails if
+either failed. A stage is rebuilt when the content of its inputs changes.
+The design is one flat level, so flat timing is signoff's own and needs no
+script of ours.
