@@ -77,9 +77,20 @@ read_slang --top $top {*}$lane_args --keep-hierarchy --ignore-assertions \
     --threads $threads {*}$files
 hierarchy -check -top $top
 
+# ARRAYS
+# Register arrays become flops one word at a time before synth, whose memory
+# pass would merge the words of a loop-written array into wide words and name
+# the flops after those, so that no flop kept its register's name.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # GENERIC SYNTHESIS
 # -noabc keeps the generic ABC pass out; ABC maps once, to the kit, below.
-synth -top $top -noabc -run :check
+# -nofsm keeps state registers in their RTL encoding, which the RTL check
+# needs for a register without a reset (the converter's pending fetch kind).
+synth -top $top -noabc -nofsm -run :check
 opt_clean -purge
 
 # FLOPS
