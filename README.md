@@ -25,8 +25,8 @@ each now listed in `signoff/pending`:
 
 - `ir`: static drop 5.76% on VDD and 6.55% on VSS against 3%
 - `rtl`: the synthesized netlist names and encodes some registers so that
-  the comparison with the RTL cannot pair them (a synthesis fix is found,
-  and the layout has not been rebuilt with it)
+  the comparison with the RTL cannot pair them. The synthesis fix is in
+  commit `34701f4`, and the layout of `signoff_01` predates it.
 
 The own checks passed on the final layout, apart from the AXI scan chain,
 which stays 14% short of the mean (open). Also open: the gains after a line
