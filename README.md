@@ -45,12 +45,12 @@ freeze and outline).
 | pixel latency | at most 7 cycles | 5 cycles (`bench_latency_cycles`) | bench `workload` |
 | cells | about 50,000 | 60,628 after synthesis, 67,415 placed after the ECO | `signoff_01` |
 | SRAM macros | 12 | 12 | `signoff_01` |
-| utilization | 56% at the floorplan | 55.98% at the floorplan, 58.6% after routing | `signoff_01` |
+| utilization | 56% at the floorplan | 55.98% at the floorplan, 58.88% after routing (`make check-utilization`) | `signoff_01` |
 | outline | 1.4:1 | core 195.372 x 139.590 um, die 198.396 x 141.750 um | `signoff_01` |
 | SLVT share | at most 28% | 0% (LVT and RVT only) | `make check-slvt` on `signoff_01` |
 | grid tracks on M6 and M7 | at most 30% each | 26.8% and 26.5% | `make check-grid-tracks` on `signoff_01` |
 | metal layers | M1 to M7 | no shape on M8, M9 or V7 to V9 in the GDS | `make check-gds-layers` on `signoff_01` |
-| scan chains | 8, one clock each, within 10% | 7 x 1,012 on `clk_core`, 1 x 853 on `clk_axi` (14% short, open) | `signoff_01` |
+| scan chains | 8, one clock each, within 10% | 6 x 1,012 and 1 x 1,013 on `clk_core`, 1 x 853 on `clk_axi` (14% short, open); all eight shift through in `make check-scan-shift` | `signoff_01` |
 | static IR drop | 3% per rail | VDD 5.76%, VSS 6.55% (open) | `signoff_01` |
 | DRC, LVS | clean | DRC 0 judged markers, LVS pass (SRAMs as their LEF pins) | `signoff_01` |
 | power at TT | | 75.3 mW, 56.5 mW of it in the macros (estimate) | `signoff_01` |
@@ -78,7 +78,11 @@ lock,design,bench,coverage,mutants`, builds the flow through placement (kit,
 synthesis, floorplan, power grid, placement), runs `signoff run --early` on
 the placed database, and holds the placed design to the floorplan and scan
 targets with `scripts/check_floorplan.py`, which is first seen to fail on a
-bad input.
+bad input. A clean clone of `34701f4` with an empty HOME passed it in
+24 minutes (6 passed, 0 failed).
+
+`make signoff` takes about three hours on eight threads (routing and the
+ECO's second routing take most of it) and runs outside CI.
 
 ## Layout of the repository
 
