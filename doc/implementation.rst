@@ -329,6 +329,26 @@ plan. The rule round(8 x AXI flops / all flops) gives it one chain, and no
 split into eight chains of one clock each does better, so the item stands
 in ``signoff/pending``.
 
+Figures of the routed layout after the ECO, from the sign-off run of
+``runs/signoff_01.rst``, extracted, at the corner named:
+
+==================================  =================================
+figure                              value
+==================================  =================================
+standard cells, area                67,415, 9,226.5 um2
+utilization (cells and macros)      58.88%
+setup slack, func                   +20.2 ps SS, +276.8 ps TT,
+                                    +316.0 ps FF
+hold slack, func and shift          +14.9 ps SS, +11.9 ps TT, +4.5 ps FF
+clock arrival at SS                 clk_core 356.6 ps, clk_axi 379.9 ps
+clock pin slew at TT                29.0 ps
+global-route usage, overflow        17.6%, 0
+router violations, DRC markers      0, 0 judged
+wire length, vias                   334,866 um, 615,058
+power at TT                         75.3 mW (56.5 mW macros)
+static drop VDD, VSS                5.76%, 6.55% (limit 3%)
+==================================  =================================
+
 Own checks
 ----------
 
