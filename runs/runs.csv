@@ -14,3 +14,6 @@ signoff_01_cts,2026-12-25,b2477f1,cts,-0.0010,-0.003,-0.0020,,,9124.4,66043,8 th
 signoff_01_route,2026-12-25,b2477f1,route,0.0208,0.000,-0.0101,0,0,9146.2,66313,8 threads; global route 17.6% used; detailed route from 15907 violations to 0 in 34 min
 signoff_01_eco,2026-12-25,b2477f1,eco,0.0202,0.000,0.0045,0,0,9226.5,67415,port buffers (41 in; 171 out) and 890 hold buffers; whole layout routed again
 signoff_01,2026-12-25,b2477f1,signoff,0.0202,0.000,0.0045,0,0,9226.5,67415,SIGNOFF FAIL on ir (VDD 5.76%; VSS 6.55%); rtl (361 registers); record; 26 checks passed
+signoff_02_place,2026-12-25,c2bde27,place,0.0013,0.000,-0.0220,0,,,,netlist of 34701f4 (60399 cells); peak bin 65%
+signoff_02_route,2026-12-25,c2bde27,route,0.0117,0.000,-0.0064,0,0,9177.9,66595,8 threads
+signoff_02_eco,2026-12-25,c2bde27,eco,-0.0186,-0.019,0.0048,0,0,9245.9,67528,one setup endpoint missed after the second routing; only rtl and equiv judged (both pair every register)
