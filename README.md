@@ -26,7 +26,10 @@ each now listed in `signoff/pending`:
 - `ir`: static drop 5.76% on VDD and 6.55% on VSS against 3%
 - `rtl`: the synthesized netlist names and encodes some registers so that
   the comparison with the RTL cannot pair them. The synthesis fix is in
-  commit `34701f4`, and the layout of `signoff_01` predates it.
+  commit `34701f4`, and the layout of `signoff_01` predates it. A layout
+  rebuilt from the fixed netlist pairs every register
+  (`runs/signoff_02.rst`), but its ECO left one setup endpoint at -18.6 ps
+  at SS, and it has had no full run.
 
 The own checks passed on the final layout, apart from the AXI scan chain,
 which stays 14% short of the mean (open). Also open: the gains after a line
