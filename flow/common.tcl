@@ -87,3 +87,33 @@ proc tce_load_design {path} {
         set_routing_layers -signal $::tce_signal_layers -clock $::tce_clock_layers
     }
 }
+
+# TIMING SUMMARY
+# Worst slack at each corner and the standard cells, for the stage logs
+# and reports.
+proc tce_timing_summary {prefix stage file} {
+    set block [ord::get_db_block]
+    set lines {}
+    foreach corner $::tce_corners {
+        lappend lines [format "%s %s setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" $stage $corner \
+            [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+            [sta::worst_slack -scene $corner -min]]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+            incr cells
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+        }
+    }
+    lappend lines [format "%s standard cells %d, %.1f um2 without taps and fillers" $stage $cells $area]
+    set summary [open $file w]
+    foreach line $lines {
+        puts $summary $line
+        puts "$prefix: $line"
+    }
+    close $summary
+}

@@ -21,32 +21,6 @@ proc elapsed {step} {
     puts [format "eco: %s done at %d s" $step [expr {[clock seconds] - $::start}]]
 }
 
-proc timing_summary {stage file} {
-    set lines {}
-    foreach corner $::tce_corners {
-        lappend lines [format "%s %s setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" $stage $corner \
-            [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
-            [sta::worst_slack -scene $corner -min]]
-    }
-    set dbu [$::block getDbUnitsPerMicron]
-    set cells 0
-    set area 0.0
-    foreach inst [$::block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
-            incr cells
-            set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-        }
-    }
-    lappend lines [format "%s standard cells %d, %.1f um2 without taps and fillers" $stage $cells $area]
-    set summary [open $file w]
-    foreach line $lines {
-        puts $summary $line
-        puts "eco: $line"
-    }
-    close $summary
-}
-
 # PARASITICS
 
 # The route stage's own extraction, so that a clean build repeats the ECO
@@ -54,7 +28,7 @@ proc timing_summary {stage file} {
 foreach corner $::tce_corners {
     read_spef -corner $corner $pnr_dir/5_route.spef
 }
-timing_summary before $reports/eco_before_timing.txt
+tce_timing_summary eco before $reports/eco_before_timing.txt
 
 # REPAIR
 
@@ -144,4 +118,4 @@ write_spef $pnr_dir/6_eco.spef
 foreach corner $::tce_corners {
     read_spef -corner $corner $pnr_dir/6_eco.spef
 }
-timing_summary after $reports/eco_after_timing.txt
+tce_timing_summary eco after $reports/eco_after_timing.txt

@@ -21,32 +21,6 @@ proc elapsed {step} {
     puts [format "route: %s done at %d s" $step [expr {[clock seconds] - $::start}]]
 }
 
-proc timing_summary {stage file} {
-    set lines {}
-    foreach corner $::tce_corners {
-        lappend lines [format "%s %s setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" $stage $corner \
-            [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
-            [sta::worst_slack -scene $corner -min]]
-    }
-    set dbu [$::block getDbUnitsPerMicron]
-    set cells 0
-    set area 0.0
-    foreach inst [$::block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
-            incr cells
-            set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-        }
-    }
-    lappend lines [format "%s standard cells %d, %.1f um2 without taps and fillers" $stage $cells $area]
-    set summary [open $file w]
-    foreach line $lines {
-        puts $summary $line
-        puts "route: $line"
-    }
-    close $summary
-}
-
 # GLOBAL ROUTE
 
 # A quarter of every layer is held back for the detailed router, as the
@@ -56,7 +30,7 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 elapsed "global route"
 
 estimate_parasitics -global_routing
-timing_summary groute $reports/route_groute_timing.txt
+tce_timing_summary route groute $reports/route_groute_timing.txt
 
 # REPAIR AFTER GLOBAL ROUTE
 
@@ -72,7 +46,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
-timing_summary repaired $reports/route_repaired_timing.txt
+tce_timing_summary route repaired $reports/route_repaired_timing.txt
 elapsed "repair"
 
 # DETAILED ROUTE
@@ -111,7 +85,7 @@ write_spef $pnr_dir/5_route.spef
 foreach corner $::tce_corners {
     read_spef -corner $corner $pnr_dir/5_route.spef
 }
-timing_summary routed $reports/route_timing.txt
+tce_timing_summary route routed $reports/route_timing.txt
 report_checks -path_delay max -scenes SS -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
     -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $reports/route_setup_paths.txt
 report_checks -path_delay min -scenes FF -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
