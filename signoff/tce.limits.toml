@@ -93,3 +93,27 @@ min = 4.14
 [[goal]]
 figure = "bench_latency_cycles"
 max = 7
+
+# OUTLINE
+# Fixed at RTL freeze: a 1.4:1 rectangle at 56% starting utilization.
+
+[[goal]]
+figure = "die_area_um2"
+min = 28122.0
+max = 28123.5
+
+[[goal]]
+figure = "die_width_um"
+min = 198.39
+max = 198.40
+
+[[goal]]
+figure = "die_height_um"
+min = 141.74
+max = 141.76
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.39
+max = 1.41
