@@ -173,7 +173,11 @@ location:
   and ``clk_core`` the rest, so that no chain mixes clocks and no lockup
   latch is needed
 - chains 0 up to the last core chain are ``clk_core``, the rest
-  ``clk_axi``
+  ``clk_axi``. The strips of one clock differ by one flop at most, so
+  the seven ``clk_core`` chains hold 1,012 or 1,013 flops and the one
+  ``clk_axi`` chain 853 in run ``signoff_01``. ``make check-floorplan``
+  holds the chains of each clock within 10% of their mean, and lets the
+  ``clk_axi`` chain be the shorter one
 - the flops of a clock are sorted west to east and cut into strips of
   equal count, one strip a chain. A chain runs south through the west half
   of its strip and back north through the east half, so both ends are near

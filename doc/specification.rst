@@ -391,6 +391,18 @@ other's reset, with margin. While either reset is asserted, and until the
 sweep ends, the AXI port accepts no transfer. ``po_valid`` is 0 during a
 core reset, and the beats that arrive then are lost.
 
+Scan
+----
+
+In shift mode (``scan_en`` high) every flip-flop is on one of eight scan
+chains between ``scan_in[k]`` and ``scan_out[k]``, and every clock gate is
+open. A chain holds the flops of one clock only, so it needs no lockup
+latch. ``clk_axi`` gets round(8 x AXI flops / all flops) chains, at least
+one, and ``clk_core`` the rest. The chains of one clock are of equal length
+within 10% of their mean. The ``clk_axi`` chain may be shorter than the
+``clk_core`` chains, because the longest chain sets the shift time. Each
+flop inverts the data it passes on.
+
 Arithmetic summary
 ------------------
 

@@ -36,12 +36,11 @@ $(PNR)/3_place.odb: $(PLACE_STAMP) $(PNR)/2_pdn.odb
 
 # CHECKS
 
-# The check must fail on the wrong floorplan in tests/cases before its
-# verdict on ours counts.
-FLOORPLAN_BAD := tests/cases/floorplan_bad
-
+# The check must fail on the wrong floorplan and on an unbalanced clk_core
+# chain in tests/cases before its verdict on ours counts.
 check-floorplan-bad: $(KIT)/asap7_tech_7m.lef
-	python3 $(FLOORPLAN_BAD)/expect_failure.py
+	python3 tests/cases/floorplan_bad/expect_failure.py
+	python3 tests/cases/scan_chains_bad/expect_failure.py
 
 check-floorplan: $(PNR)/3_place.odb check-floorplan-bad
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py --floorplan $(PNR)/1_floorplan.odb \

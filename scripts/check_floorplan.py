@@ -323,6 +323,7 @@ def check_chains(block, result, pending):
         return
 
     lengths = []
+    clocks = []
     for index, chain, end in chains:
         if end != f"scan_out[{index}]":
             faults.append(f"chain {index} ends at {end or 'nothing'}, not scan_out[{index}]")
@@ -330,6 +331,7 @@ def check_chains(block, result, pending):
         if len(domains) != 1 or None in domains or not domains <= set(CLOCK_PORTS):
             faults.append(f"chain {index} is clocked by {sorted(str(d) for d in domains)}")
         lengths.append(len(chain))
+        clocks.append(next(iter(domains)) if len(domains) == 1 else None)
     missing = len(flops) - len(seen)
     if missing:
         faults.append(f"{missing} scan flops are in no chain")
@@ -337,13 +339,30 @@ def check_chains(block, result, pending):
         faults.append(f"{len(chains)} chains, expected {CHAINS}")
     result.check("scan chains", faults, "lengths " + " ".join(str(length) for length in lengths))
 
-    mean = sum(lengths) / len(lengths) if lengths else 0
-    uneven = [f"chain {index} has {length} flops, {100.0 * (length - mean) / mean:+.1f}% off the mean of {mean:.0f}"
-              for index, length in enumerate(lengths) if mean and abs(length - mean) > CHAIN_SPREAD * mean]
+    # The chains of one clock are balanced among themselves. The clock with
+    # fewer chains may have shorter ones, because only the longest chain sets
+    # the shift time, but none longer than the main clock's chains allow.
+    by_clock = {}
+    for index, (length, clock) in enumerate(zip(lengths, clocks)):
+        by_clock.setdefault(clock, []).append((index, length))
+    means = {clock: sum(length for _, length in members) / len(members) for clock, members in by_clock.items()}
+    main_mean = means[max(by_clock, key=lambda clock: len(by_clock[clock]))] if by_clock else 0
+    uneven = []
+    for clock, members in sorted(by_clock.items(), key=lambda item: str(item[0])):
+        mean = means[clock]
+        for index, length in members:
+            if abs(length - mean) > CHAIN_SPREAD * mean:
+                uneven.append(f"chain {index} ({clock}) has {length} flops, "
+                              f"{100.0 * (length - mean) / mean:+.1f}% off its clock's mean of {mean:.0f}")
+            elif length > (1 + CHAIN_SPREAD) * main_mean:
+                uneven.append(f"chain {index} ({clock}) has {length} flops, "
+                              f"more than 10% above the main clock's mean of {main_mean:.0f}")
+    summary = ", ".join(f"{clock} {len(members)} x {means[clock]:.0f}"
+                        for clock, members in sorted(by_clock.items(), key=lambda item: str(item[0])))
     if uneven:
         result.open_item("scan chain lengths", "; ".join(uneven), PENDING_LENGTHS, pending)
     else:
-        result.check("scan chain lengths", [], f"within 10% of {mean:.0f}")
+        result.check("scan chain lengths", [], f"each clock within 10% of its mean ({summary})")
 
 
 # Repair may put buffers on a chain link or on the scan enable, so both are
