@@ -67,6 +67,7 @@
       "+test=hblank",
       "+test=phases",
       "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+2",
       "+test=geometry",
       "+test=sensors",
       "+test=gaps"

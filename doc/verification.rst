@@ -128,7 +128,7 @@ cycles.
 Bench runs
 ----------
 
-Twelve runs at most, under 40 s together, each with a watchdog.
+The runs take under 40 s together, and each has a watchdog.
 
 =================  =============================================================
 run                purpose
@@ -151,6 +151,9 @@ run                purpose
                    access in the first cycle after each reset (R1), core resets
                    that meet window reads and curve writes, registers restored
                    by byte lanes
+``resets`` from a  the same run from random register contents (Verilator's
+random start       ``+verilator+rand+reset+2``, seed 2), which the assertions must
+                   not judge before the reset has acted
 ``geometry``       out-of-range width and height, size change with no vertical
                    blanking (R3, size change), a line longer than the x counter
 ``sensors``        sensor residuals and regions, sensor registers written with
@@ -194,13 +197,15 @@ is long enough, so the miss is between the specification and the design
 and not in normal video timing.
 
 The immediate assertions of the solver and the state store are checked in
-every cycle in which the synchronized reset is low. From a random start
-state (Verilator's ``+verilator+rand+reset+2``) the synchronizer output can
-be low for the first two edges, before the reset reaches it, and the
-assertions then see random register contents and fail. The sign-off runs
-start from zeros and judge the netlists, which have no assertions, from
-random starts, so neither is affected. A guard would need a register that
-only simulation uses, and we left the RTL as it is.
+every cycle after the synchronized reset has been seen high, and not while
+it is high. From a random start state (Verilator's
+``+verilator+rand+reset+2``) the synchronizer output can be low for the
+first edges, before the reset reaches it, and unguarded assertions failed
+there on random register contents (seeds 2, 4 and 8 of the ``resets`` run).
+The guard is a register that only the assertions read, so synthesis removes
+it. The run ``resets`` is repeated from a random start with seed 2
+(``+test=resets +verilator+rand+reset+2 +verilator+seed+2``), which fails
+on the unguarded RTL and passes on the guarded one.
 
 Mutants
 -------

@@ -627,8 +627,17 @@ module tce_solver #(
       frame_done <= write_now & write_last_col & last_row;
 
   // CHECKS
+
+  // From a random start the synchronized reset can read low before the
+  // reset has reached it, so the checks wait until it has been seen high.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk)
-    if (!rst) begin
+    if (rst)
+      checking <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (checking && !rst) begin
       assert (!(row_done && active));
       assert (!(row_done && init_busy));
       assert (!row_done || (row_cols >= 7'd1 && row_cols <= 7'd60));

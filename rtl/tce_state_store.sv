@@ -165,8 +165,17 @@ module tce_state_store (
   assign conv_state_rtemp = capture[temp_bank_d2][63:48];
 
   // CHECKS
+
+  // From a random start the synchronized reset can read low before the
+  // reset has reached it, so the checks wait until it has been seen high.
+  logic checking = 1'b0;
+
   always_ff @(posedge clk)
-    if (!rst) begin
+    if (rst)
+      checking <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (checking && !rst) begin
       assert (!(solver_read && solver_side_read && read_bank == side_bank));
       assert (!(solver_write && solver_read && write_bank == read_bank));
       assert (!(solver_write && solver_side_read && write_bank == side_bank));
