@@ -35,6 +35,16 @@ scan_stitch 8 scan_si_tie
 repair_tie_fanout TIELOx1_ASAP7_75t_$flavour/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_$flavour/H
 
+# PORT BUFFERS
+
+# Sign-off wants a buffer between every port and its logic. The chains are
+# stitched by now, so the scan ports get theirs too. buffer_ports skips an
+# input under case analysis, so scan_en is released for it. The clock ports
+# keep their tree roots.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$flavour
+set_case_analysis 0 [get_ports scan_en]
+
 # REPAIR AND LEGALIZE
 
 # The functional constraints hold scan_en at 0, and repair leaves a
