@@ -30,20 +30,27 @@ proc elapsed {step} {
 
 # The tree builder would put the SRAMs on a macro tree of their own, which
 # clocks them well ahead of the registers and costs hold buffers at every
-# input. They are taken off the clock and hung on the register tree below.
+# input. Each SRAM's clock gate, or the macro pin where no gate drives it,
+# is taken off the clock and hung on the register tree below.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-            lappend macro_clocks $iterm
-            $iterm disconnect
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
+            continue
         }
+        set hang $iterm
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set hang [[$driver getInst] findITerm CLK]
+        }
+        lappend macro_clocks $iterm $hang
+        $hang disconnect
     }
 }
-puts "cts: [llength $macro_clocks] macro clock pins taken off the clock"
+puts "cts: [expr {[llength $macro_clocks] / 2}] macro clocks taken off the tree"
 
 # CLOCK TREES
 
@@ -89,12 +96,12 @@ proc leaf_buffers {port} {
 }
 
 # Each macro gets a BUFx12 at its clock pin (25 fF, as much as a leaf
-# cluster) and a BUFx8 that feeds it from the branch of the nearest leaf
-# buffer.
+# cluster) and a BUFx8 that feeds it, or its clock gate, from the branch of
+# the nearest leaf buffer.
 set leaves [leaf_buffers clk_core]
 set macro_buffers {}
 set macro_branch {}
-foreach iterm $macro_clocks {
+foreach {iterm hang} $macro_clocks {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set nearest ""
     set best 1e18
@@ -106,15 +113,27 @@ foreach iterm $macro_clocks {
             set nearest $leaf
         }
     }
-    $iterm connect [[$nearest findITerm A] getNet]
+    $hang connect [[$nearest findITerm A] getNet]
     set macro [[$iterm getInst] getName]
     set location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+
+    # An ICGx1 cannot drive a long wire to the macro pin within the slew
+    # limit, so the gate moves beside the pin and its buffer.
+    if {$hang ne $iterm} {
+        [$hang getInst] setLocation $pin_x $pin_y
+    }
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_$flavour \
         -load_pins [get_pins $macro/[[$iterm getMTerm] getName]] -location $location -buffer_name clkmacro
-    set pin_buffer [[[$iterm getNet] getFirstOutput] getInst]
+    if {$hang eq $iterm} {
+        set fed [[[$iterm getNet] getFirstOutput] getInst]
+        set fed_pin [$fed findITerm A]
+    } else {
+        set fed [$hang getInst]
+        set fed_pin $hang
+    }
     insert_buffer -buffer_cell BUFx8_ASAP7_75t_$flavour \
-        -load_pins [get_pins [$pin_buffer getName]/A] -location $location -buffer_name clkfeed
-    set buffer [[[[$pin_buffer findITerm A] getNet] getFirstOutput] getInst]
+        -load_pins [get_pins [$fed getName]/[[$fed_pin getMTerm] getName]] -location $location -buffer_name clkfeed
+    set buffer [[[$fed_pin getNet] getFirstOutput] getInst]
     lappend macro_buffers $buffer $iterm
     dict set macro_branch $buffer [[$nearest findITerm A] getNet]
     puts [format "cts: %s on the branch of %s, %.1f um away" $macro [$nearest getName] [expr {$best / double($dbu)}]]
@@ -176,8 +195,11 @@ foreach port {clk_core clk_axi} {
     }
     set register_mean [mean_arrival [concat {*}[dict values $branches]]]
     dict for {gate pins} $branches {
+        if {$gate eq "ungated" || [llength $pins] == 0} {
+            continue
+        }
         set lag [expr {$register_mean - [mean_arrival $pins]}]
-        if {$gate eq "ungated" || $lag < 12.0} {
+        if {$lag < 12.0} {
             continue
         }
         set count [expr {int(round($lag / 16.0))}]
@@ -195,7 +217,7 @@ elapsed "gated branches"
 source /opt/signoff/sdc.tcl
 
 # A macro clocked after its registers needs that much more hold delay on
-# every input. Each feed buffer is tried one to five levels up its
+# every input. Each feed buffer is tried one to seven levels up its
 # branch and kept where the macro is clocked nearest to 20 ps ahead of the
 # registers' mean arrival at SS.
 proc branch_net {net levels} {
@@ -237,7 +259,7 @@ proc macro_lead {iterm register_mean} {
 
 set choice {}
 set best_lead {}
-foreach levels {1 2 3 4 5} {
+foreach levels {1 2 3 4 5 6 7} {
     set trial {}
     foreach {buffer iterm} $macro_buffers {
         dict set trial $buffer $levels
@@ -258,6 +280,11 @@ set register_mean [mean_clock_arrival clk_core SS]
 foreach {buffer iterm} $macro_buffers {
     puts [format "cts: %s %d levels up its branch, %.1f ps ahead of the registers" \
         [[$iterm getInst] getName] [dict get $choice $buffer] [macro_lead $iterm $register_mean]]
+}
+foreach {iterm hang} $macro_clocks {
+    if {$hang ne $iterm} {
+        report_checks -path_delay max -scenes SS -to [get_pins [[$hang getInst] getName]/ENA] -format end
+    }
 }
 elapsed "macro clocks"
 

@@ -32,81 +32,135 @@ tce_timing_summary eco before $reports/eco_before_timing.txt
 
 # REPAIR
 
-# Cells are recorded before the repair, so that only new and resized
-# cells are legalized.
-remove_fillers
+# The earlier stages repair with margins that should leave only a few
+# endpoints here. Those get resized or buffered cells, and only the nets of
+# changed cells are routed again.
+set violations [expr {[llength [find_timing_paths -path_delay max -scenes SS -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]] + [llength [find_timing_paths -path_delay min -scenes FF \
+    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]}]
+puts "eco: $violations endpoints miss setup at SS or hold at FF"
+
 set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-global_route -start_incremental
-
-# Sign-off wants a buffer between every port and its logic, and the
-# placement stage left ports that meet flops or gates directly. The clock
-# ports keep their tree roots.
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_[lindex $::tce_flavours 0]
-
-# The hold margin covers the slack that moves when the whole layout is
-# routed again.
-repair_timing -setup -hold -setup_margin 0 -hold_margin 8 -max_buffer_percent 5
-
-set unchanged {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend unchanged $inst
-    }
-}
-detailed_placement
-foreach inst $unchanged {
-    $inst setPlacementStatus PLACED
-}
-
-# The router computes no access points for the pins of nets that keep
-# their wires. An incremental route that ripped up such a net stopped with
-# DRT-1231, even with every net within 5 um of a changed cell destroyed, so
-# every signal and clock wire is destroyed and the whole layout is routed
-# again from the updated guides.
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        incr changed
-    }
-}
+set changed {}
 set rerouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+set route_mode none
+
+if {$violations > 0} {
+    remove_fillers
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    global_route -start_incremental
+    repair_timing -setup -hold -setup_margin 0 -hold_margin 2 -max_buffer_percent 2
+
+    # Only new and resized cells are legalized.
+    set unchanged {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend unchanged $inst
+        }
+    }
+    detailed_placement
+    foreach inst $unchanged {
+        $inst setPlacementStatus PLACED
+    }
+
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            lappend changed $inst
+        }
+    }
+    set nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set rerouted [dict size $nets]
+    puts "eco: [llength $changed] cells changed, $rerouted nets to route again"
+    global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+    elapsed "repair"
+
+    # The router finds access points only for the pins of nets that it
+    # routes. Where it rips up a neighbour that kept its wires, it stops with
+    # DRT-1231 on that neighbour's pin, so that net's wires go too and the
+    # route is tried again. After three such tries every wire is routed again.
+    set route_mode incremental
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        if {$attempt == 4} {
+            puts "eco: fallback, every signal and clock wire is routed again after three DRT-1231 stops"
+            set route_mode whole
+            global_route -start_incremental
+            foreach net [$block getNets] {
+                if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            global_route -end_incremental
+            detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+            break
+        }
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log found pin]} {
+            error "eco: detailed route failed: $message"
+        }
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm [string map {\\ {}} $pin]]
+        }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "eco: DRT-1231 names $pin, which is not a connected pin"
+        }
+        set net [$iterm getNet]
+        puts "eco: DRT-1231 on $pin, net [$net getName] is routed again"
+        global_route -start_incremental
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        global_route -end_incremental
         incr rerouted
     }
-}
-puts "eco: $changed cells changed, $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-elapsed "repair"
+    elapsed "detailed route"
 
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-elapsed "detailed route"
+    set antenna_nets [check_antennas -report_file $reports/eco_antennas.txt]
+    if {$antenna_nets > 0} {
+        error "eco: $antenna_nets nets break antenna rules"
+    }
 
-set antenna_nets [check_antennas -report_file $reports/eco_antennas.txt]
-if {$antenna_nets > 0} {
-    error "eco: $antenna_nets nets break antenna rules"
+    # Each flavour needs its own fillers, which carry its implant layer.
+    set fillers {}
+    foreach name $::tce_flavours {
+        lappend fillers FILLER_ASAP7_75t_$name FILLERxp5_ASAP7_75t_$name
+    }
+    filler_placement $fillers
+    global_connect
+    check_placement -verbose
 }
-
-# Each flavour needs its own fillers, which carry its implant layer.
-set fillers {}
-foreach name $::tce_flavours {
-    lappend fillers FILLER_ASAP7_75t_$name FILLERxp5_ASAP7_75t_$name
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
 
 write_db $pnr_dir/6_eco.odb
 elapsed "eco"
+set record [open $reports/eco_changes.txt w]
+puts $record [format "eco: %d endpoints missed, %d cells changed, %d nets routed again (%s), %d s" \
+    $violations [llength $changed] $rerouted $route_mode [expr {[clock seconds] - $::start}]]
+close $record
+puts [exec cat $reports/eco_changes.txt]
 
 # EXTRACTED TIMING
 
