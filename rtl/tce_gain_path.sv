@@ -128,21 +128,25 @@ module tce_gain_path (
   );
 
   tce_sram_256x64 u_row_buffer (
-    .clk   (clk),
-    .ce    (rb_ce),
-    .we    (rb_we),
-    .addr  (rb_addr),
-    .wdata (rb_wdata),
-    .rdata ({unused_rb_rdata, rb_rdata})
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .ce      (rb_ce),
+    .we      (rb_we),
+    .addr    (rb_addr),
+    .wdata   (rb_wdata),
+    .rdata   ({unused_rb_rdata, rb_rdata})
   );
 
   tce_sram_128x64 u_curve_table (
-    .clk   (clk),
-    .ce    (curve_ce),
-    .we    (curve_we),
-    .addr  (curve_addr),
-    .wdata (curve_wdata),
-    .rdata (curve_rdata)
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .ce      (curve_ce),
+    .we      (curve_we),
+    .addr    (curve_addr),
+    .wdata   (curve_wdata),
+    .rdata   (curve_rdata)
   );
 
 endmodule

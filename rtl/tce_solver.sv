@@ -297,12 +297,14 @@ module tce_solver #(
   end
 
   tce_sram_64x21 u_previous_row (
-    .clk   (clk),
-    .ce    (north_ce),
-    .we    (north_we),
-    .addr  (north_addr),
-    .wdata (north_wdata),
-    .rdata (north_rdata)
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .ce      (north_ce),
+    .we      (north_we),
+    .addr    (north_addr),
+    .wdata   (north_wdata),
+    .rdata   (north_rdata)
   );
 
   always_ff @(posedge gated_clk)

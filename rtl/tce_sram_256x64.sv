@@ -1,6 +1,8 @@
 // Wrapper of the 256x64 kit SRAM macro.
 module tce_sram_256x64 (
   input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -8,8 +10,20 @@ module tce_sram_256x64 (
   output logic [63:0] rdata
 );
 
+  // The macro's clock pin draws its power on every edge, accessed or not,
+  // so the clock runs only in cycles that read or write.
+  logic macro_clk;
+
+  tce_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (ce),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

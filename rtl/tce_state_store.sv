@@ -100,12 +100,14 @@ module tce_state_store (
                            | ({8{axi_hit}} & axi_state_index[10:3]);
 
     tce_sram_256x64 u_bank (
-      .clk   (clk),
-      .ce    (bank_ce[bank]),
-      .we    (bank_we[bank]),
-      .addr  (bank_addr[bank]),
-      .wdata (bank_wdata),
-      .rdata (bank_rdata[bank])
+      .clk     (clk),
+      .rst     (rst),
+      .scan_en (scan_en),
+      .ce      (bank_ce[bank]),
+      .we      (bank_we[bank]),
+      .addr    (bank_addr[bank]),
+      .wdata   (bank_wdata),
+      .rdata   (bank_rdata[bank])
     );
 
     // Read capture runs on its own gate, opened in the cycle after a read of this bank.
