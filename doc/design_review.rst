@@ -185,3 +185,84 @@ Second review
      - ``HEIGHT`` accepts 385 lines at least (four block rows), and the bench
        uses at least that height.
      - model test of the schedule; bench runs use heights of 385 and more
+
+SRAM clock gates
+----------------
+
+The first full layout dropped 5.8% (VDD) and 6.6% (VSS) of the supply
+against 3%, and each fakeram view charged 2.83 mW of its 2.96 mW to a clock
+pin that toggled every cycle. In the workload run the row buffer is
+accessed in 7.8% of the cycles, the power-sum memory in 6.2%, the
+previous-row memory in 0.24%, each state bank in 0.20% and the curve table
+in 0.09%. Each SRAM wrapper therefore clocks its macro through
+``tce_clock_gate``, opened by the macro's ``ce``, held open in reset and in
+shift mode. Before the change was made, a reviewer who had not worked on it
+went through these cases with the requirements and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix or finding
+     - covered by
+   * - G1
+     - The gate latches ``ce`` before the rising edge at the gate, which is
+       earlier than the macro pin, and a state bank's ``ce`` comes through
+       the bank decode and grants (91.8 ps of setup slack at SS at the
+       macro pin before the change).
+     - medium
+     - The tree stage moves each gate beside its macro pin and reports its
+       enable slack. About 50 ps of slack was estimated for the worst bank.
+     - sign-off ``slack`` at SS on the gates' ENA pins; tree stage report
+   * - G2
+     - ICGx1 driving the 25 fF macro clock pin over a long wire exceeds
+       the macro's slew limit.
+     - medium
+     - The tree stage puts a BUFx12 at the pin and the gate beside it.
+     - sign-off ``electrical`` and ``clocks``
+   * - G3
+     - Read data must hold between accesses, and the capture registers
+       that reload every cycle rely on it.
+     - none
+     - The macro changes its read data only on an edge with ``ce`` high
+       and ``we`` low, so removing the edges with ``ce`` low changes
+       nothing that a consumer sees.
+     - all bench runs on RTL; sign-off ``gatesim`` and ``equiv``
+   * - G4
+     - The initialization sweep must reach every macro through its gate.
+     - none
+     - ``init_busy`` is part of every swept macro's ``ce``, and the gate is
+       open in reset. The curve table is not swept.
+     - bench run ``resets``; ``make check-reset-x``
+   * - G5
+     - A core reset alone or an AXI reset alone leaves a macro clocked
+       with a stale enable.
+     - none
+     - Every wrapper takes the core reset. No AXI access reaches a macro
+       during a core reset or the sweep, and the AXI requests are held low
+       in AXI reset.
+     - bench run ``resets``, from a random start too
+   * - G6
+     - Shift mode must clock every macro as before.
+     - none
+     - ``scan_en`` drives the gate's test enable.
+     - ``make check-scan-shift``; sign-off ``slack`` in mode ``shift``
+   * - G7
+     - The gate adds delay to the macro clock, and macro inputs need about
+       50 ps of hold at every corner (6.8 to 10.7 ps of FF hold slack at
+       six macros before the change).
+     - medium
+     - The tree stage climbs up to seven levels of the register tree to
+       keep each macro about 20 ps ahead of its registers, and hold
+       repair covers the rest.
+     - sign-off ``slack`` at FF; count of hold buffers at macro inputs
+   * - G8
+     - A gate with no registers below it would be balanced against the
+       register mean as if it were 390 ps early.
+     - medium
+     - The tree stage leaves such gates out of the gated-branch
+       balancing.
+     - tree stage log
