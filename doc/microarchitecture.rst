@@ -55,6 +55,11 @@ Conventions
 - Clock gates: each unit instantiates ``tce_clock_gate`` (ports ``clk``,
   ``enable``, ``rst``, ``scan_en``, ``gated_clk``) for its own registers.
   ``rst`` forces the gate open.
+- Each SRAM wrapper clocks its macro through its own ``tce_clock_gate``,
+  opened by the macro's ``ce``. The fakeram clock pin draws about 2.8 mW
+  when it toggles in every cycle, and the macros are accessed in 0.1 to
+  7.8% of the cycles of the workload. A macro keeps its read data when it
+  is not accessed, so the gate changes no result.
 - ``SOLVER_LANES`` is a parameter of ``tce`` and ``tce_solver`` (2 or 4,
   default 2).
 
