@@ -66,7 +66,6 @@
       "+test=tall",
       "+test=hblank",
       "+test=phases",
-      "+test=resets",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+2",
       "+test=geometry",
       "+test=sensors",
