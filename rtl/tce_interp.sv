@@ -27,10 +27,6 @@ module tce_interp (
   output logic [191:0] gain_s2
 );
 
-  localparam logic [1:0]  JOB_NONE = 2'd0;
-  localparam logic [1:0]  JOB_COLUMN = 2'd1;
-  localparam logic [1:0]  JOB_LINE = 2'd2;
-  localparam logic [1:0]  JOB_FRAME = 2'd3;
   localparam logic [15:0] UNITY = 16'h4000;
 
   // Node row n0 and vertical fraction fv of a line, as the two low bits of
@@ -59,13 +55,13 @@ module tce_interp (
   logic       segment_next;
   logic [1:0] event_slot;
   logic [8:0] this_position;
-  logic [8:0] next_position;
+  logic [8:0] after_position;
 
   assign line_event = s1_valid & (s1_frame | s1_line);
   assign segment_load = s1_valid & ~s1_frame & ~s1_line & segment_next;
   assign event_slot = s1_frame ? next_row0_slot : frame_row0_slot;
   assign this_position = vertical_position({1'b0, s1_y}, cur_rows);
-  assign next_position = vertical_position({1'b0, s1_y} + 14'd1, cur_rows);
+  assign after_position = vertical_position({1'b0, s1_y} + 14'd2, cur_rows);
 
   // The beat after x = 32s + 15 opens a node interval. A continuing beat is
   // one x further than the valid beat before it, so this is known a beat
@@ -79,15 +75,11 @@ module tce_interp (
 
   logic [1:0] line_slot;              // slot of node row n0 of this line
   logic [6:0] line_frac;
-  logic [1:0] next_slot;              // the same for the line after it
-  logic [6:0] next_frac;
 
   always_ff @(posedge clk) begin
     if (line_event) begin
       line_slot <= event_slot + this_position[8:7];
       line_frac <= this_position[6:0];
-      next_slot <= event_slot + next_position[8:7];
-      next_frac <= next_position[6:0];
     end
   end
 
@@ -97,132 +89,85 @@ module tce_interp (
   // leaves a free cycle after each read. The converter writes in the free
   // cycles, so it never waits more than one cycle for the port.
   logic       column_pending;
-  logic       line_pending;
   logic [6:0] column_next;
-  logic       frame_dirty;
-  logic [1:0] frame_slot_read;
-  logic       frame_stale;
   logic [1:0] phase;
-  logic [1:0] pick;
-  logic [1:0] job_type;
+  logic       pick;
+  logic       job_valid;
   logic [1:0] job_slot;
   logic [5:0] job_column;
-  logic [6:0] job_frac;
-  logic [1:0] multiply_type;
+  logic       multiply_valid;
   logic [1:0] multiply_color;
-  logic [1:0] sum_type;
+  logic       sum_valid;
   logic [1:0] sum_color;
   logic [5:0] column_clamped;
   logic       read_now;
   logic [7:0] read_addr;
 
-  assign frame_stale = frame_dirty | (frame_slot_read != next_row0_slot);
   assign column_clamped = (column_next >= cur_cols) ? 6'(cur_cols - 7'd1) : column_next[5:0];
+  assign pick = column_pending & (phase == 2'd0) & ~init_busy;
+  assign read_now = pick | ((phase == 2'd2) & job_valid);
+  assign read_addr = pick ? {line_slot, column_clamped} : {job_slot + 2'd1, job_column};
 
-  always_comb begin
-    pick = JOB_NONE;
-    if (column_pending)
-      pick = JOB_COLUMN;
-    else if (line_pending)
-      pick = JOB_LINE;
-    else if (frame_stale)
-      pick = JOB_FRAME;
-    if ((phase != 2'd0) | init_busy)
-      pick = JOB_NONE;
-  end
-
-  always_comb begin
-    read_now = 1'b1;
-    case (pick)
-      JOB_COLUMN: read_addr = {line_slot, column_clamped};
-      JOB_LINE:   read_addr = {next_slot, 6'd0};
-      JOB_FRAME:  read_addr = {next_row0_slot, 6'd0};
-      default: begin
-        read_addr = {job_slot + 2'd1, job_column};
-        read_now = (phase == 2'd2) & (job_type != JOB_NONE);
-      end
-    endcase
-  end
-
-  // A new line drops the column and line jobs still under way, because
-  // their results belong to the line before. A frame job runs on.
+  // A new line drops a column job still under way, because its result
+  // belongs to the line before. The phase count runs on all the same, to
+  // keep the reads two cycles apart for the converter.
   always_ff @(posedge clk) begin
     if (rst) begin
       column_pending <= 1'b0;
-      line_pending <= 1'b0;
       column_next <= 7'd0;
-      frame_dirty <= 1'b0;
-      frame_slot_read <= 2'd0;
       phase <= 2'd0;
-      job_type <= JOB_NONE;
-      multiply_type <= JOB_NONE;
+      job_valid <= 1'b0;
+      multiply_valid <= 1'b0;
       multiply_color <= 2'd0;
-      sum_type <= JOB_NONE;
+      sum_valid <= 1'b0;
     end else if (init_busy) begin
       column_pending <= 1'b0;
-      line_pending <= 1'b0;
-      frame_dirty <= 1'b0;
-      frame_slot_read <= next_row0_slot;
       phase <= 2'd0;
-      job_type <= JOB_NONE;
-      multiply_type <= JOB_NONE;
-      sum_type <= JOB_NONE;
+      job_valid <= 1'b0;
+      multiply_valid <= 1'b0;
+      sum_valid <= 1'b0;
     end else begin
-      if (pick != JOB_NONE)
+      if (pick)
         phase <= 2'd1;
       else if (phase != 2'd0)
         phase <= phase + 2'd1;
 
       if (phase == 2'd0)
-        job_type <= pick;
+        job_valid <= pick;
 
       // The three colors pass the multiplier one after the other.
-      if ((phase == 2'd0) & (job_type != JOB_NONE)) begin
-        multiply_type <= job_type;
+      if ((phase == 2'd0) & job_valid) begin
+        multiply_valid <= 1'b1;
         multiply_color <= 2'd0;
       end else if (multiply_color == 2'd2) begin
-        multiply_type <= JOB_NONE;
+        multiply_valid <= 1'b0;
       end else begin
         multiply_color <= multiply_color + 2'd1;
       end
-      sum_type <= multiply_type;
+      sum_valid <= multiply_valid;
       sum_color <= multiply_color;
 
-      if (pick == JOB_COLUMN) begin
+      if (pick) begin
         column_pending <= 1'b0;
         column_next <= column_next + 7'd1;
       end
       if (segment_load & (column_next <= cur_cols))
         column_pending <= 1'b1;
-      if (pick == JOB_LINE)
-        line_pending <= 1'b0;
-
-      if (pick == JOB_FRAME) begin
-        frame_dirty <= 1'b0;
-        frame_slot_read <= next_row0_slot;
-      end else if (node_wr_gnt & (node_wr_addr == {next_row0_slot, 6'd0})) begin
-        frame_dirty <= 1'b1;
-      end
 
       if (line_event) begin
         column_pending <= 1'b1;
-        line_pending <= 1'b1;
         column_next <= 7'd1;
-        if ((phase == 2'd0) ? (pick != JOB_FRAME) : (job_type != JOB_FRAME))
-          job_type <= JOB_NONE;
-        if (((phase == 2'd0) & (job_type != JOB_NONE)) ? (job_type != JOB_FRAME) : (multiply_type != JOB_FRAME))
-          multiply_type <= JOB_NONE;
-        if (multiply_type != JOB_FRAME)
-          sum_type <= JOB_NONE;
+        job_valid <= 1'b0;
+        multiply_valid <= 1'b0;
+        sum_valid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pick != JOB_NONE) begin
+    if (pick) begin
       job_slot <= read_addr[7:6];
       job_column <= read_addr[5:0];
-      job_frac <= (pick == JOB_COLUMN) ? line_frac : ((pick == JOB_LINE) ? next_frac : 7'd0);
     end
   end
 
@@ -251,8 +196,8 @@ module tce_interp (
   logic [47:0] line_gain;             // gv(0) of the next line
   logic [47:0] frame_gain;            // node (0,0) of the next frame
 
-  assign vertical_enable = init_busy | line_event | (job_type != JOB_NONE) | (multiply_type != JOB_NONE)
-                           | (sum_type != JOB_NONE);
+  assign vertical_enable = init_busy | line_event | job_valid | multiply_valid | sum_valid
+                           | (node_wr_req & (node_wr_addr[5:0] == 6'd0));
 
   tce_clock_gate u_gate (
     .clk       (clk),
@@ -281,17 +226,17 @@ module tce_interp (
     if (phase == 2'd2)
       upper_gain <= read_q;
 
-    if ((phase == 2'd0) & (job_type != JOB_NONE)) begin
+    if ((phase == 2'd0) & job_valid) begin
       for (int color = 0; color < 3; color++)
         diff_v[17*color +: 17] <= {1'b0, read_q[16*color +: 16]} - {1'b0, upper_gain[16*color +: 16]};
-      frac_v <= job_frac;
-    end else if (multiply_type != JOB_NONE) begin
+      frac_v <= line_frac;
+    end else if (multiply_valid) begin
       diff_v <= {17'd0, diff_v[50:17]};
     end
 
-    if ((phase == 2'd0) & (job_type != JOB_NONE))
+    if ((phase == 2'd0) & job_valid)
       base_v <= upper_gain;
-    else if (sum_type != JOB_NONE)
+    else if (sum_valid)
       base_v <= {16'd0, base_v[47:16]};
 
     product_high <= high_part;
@@ -300,22 +245,68 @@ module tce_interp (
     // Colors are selected by comparison, not by a variable part-select on
     // the left-hand side, which Yosys's front end does not read as written.
     for (int color = 0; color < 3; color++) begin
-      if (init_busy) begin
-        line_gain[16*color +: 16] <= UNITY;
-        frame_gain[16*color +: 16] <= UNITY;
-      end else if (sum_color == 2'(color)) begin
-        if (sum_type == JOB_LINE)
-          line_gain[16*color +: 16] <= vertical_gain;
-        if (sum_type == JOB_FRAME)
-          frame_gain[16*color +: 16] <= vertical_gain;
-      end
-
       if (line_event) begin
         column_gain[16*color +: 16] <= s1_frame ? frame_gain[16*color +: 16] : line_gain[16*color +: 16];
-      end else if ((sum_type == JOB_COLUMN) && (sum_color == 2'(color))) begin
+      end else if (sum_valid && (sum_color == 2'(color))) begin
         column_base[16*color +: 16] <= column_gain[16*color +: 16];
         column_gain[16*color +: 16] <= vertical_gain;
       end
+    end
+  end
+
+  // LINE START GAINS
+
+  // Every node write to column 0 is copied into left_node, so the gains
+  // that start a line or a frame need no row-buffer read and are ready
+  // for lines of any length. From one line to the next, 128 x gv(0) grows
+  // by g(n0 + 1, 0) - g(n0, 0), and a line with fv = 0 takes it from the
+  // node itself. Both choices are made for the line after the next, so
+  // the marks only load the result.
+  logic [47:0] left_node [4];         // node column 0 of each slot, as in the row buffer
+  logic [68:0] line_acc;              // 128 x gv(0) of the next line, three 23-bit values
+  logic [50:0] row_step;              // its change per line, three 17-bit signed values
+  logic        after_reload;          // the line after the next has fv = 0
+  logic [1:0]  after_slot;            // and the slot of its node row n0
+  logic [1:0]  after_lower;
+  logic [68:0] line_acc_next;
+  logic [50:0] row_step_next;
+
+  assign after_lower = after_slot + 2'd1;
+  assign frame_gain = left_node[next_row0_slot];
+
+  always_comb begin
+    for (int color = 0; color < 3; color++) begin
+      logic [15:0] upper;
+      logic [15:0] lower;
+      upper = left_node[after_slot][16*color +: 16];
+      lower = left_node[after_lower][16*color +: 16];
+      row_step_next[17*color +: 17] = {1'b0, lower} - {1'b0, upper};
+      line_acc_next[23*color +: 23] = line_acc[23*color +: 23] + {{6{row_step[17*color+16]}}, row_step[17*color +: 17]};
+      if (after_reload)
+        line_acc_next[23*color +: 23] = {upper, 7'd0};
+      line_gain[16*color +: 16] = line_acc[23*color+7 +: 16];
+    end
+  end
+
+  always_ff @(posedge vertical_clk) begin
+    for (int slot = 0; slot < 4; slot++) begin
+      if (init_busy)
+        left_node[slot] <= {UNITY, UNITY, UNITY};
+      else if (node_wr_gnt & (node_wr_addr == {2'(slot), 6'd0}))
+        left_node[slot] <= node_wr_data;
+    end
+
+    if (init_busy) begin
+      line_acc <= {3{UNITY, 7'd0}};
+      after_reload <= 1'b1;
+      after_slot <= 2'd0;
+    end else if (line_event) begin
+      for (int color = 0; color < 3; color++)
+        line_acc[23*color +: 23] <= s1_frame ? {frame_gain[16*color +: 16], 7'd0} : line_acc_next[23*color +: 23];
+      if (after_reload)
+        row_step <= row_step_next;
+      after_reload <= (after_position[6:0] == 7'd0);
+      after_slot <= event_slot + after_position[8:7];
     end
   end
 
