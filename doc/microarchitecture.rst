@@ -148,12 +148,23 @@ delivers at most one node every second cycle, so a node write waits one
 cycle at most and the converter needs no stall. While ``init_busy`` is 1
 only the sweep uses the port.
 
-The interpolator computes gv(c) of a node column about one node interval
-before the beats need it, and gv(0) of the next line and node (0,0) of the
-next frame ahead of the marks. This keeps the gains exact as long as a line
-lasts at least 17 cycles from its first beat to the next line's first beat,
-which every line of W/4 beats does. The first beats after a line cut
-shorter than that can carry gains prepared for the line before.
+The interpolator computes gv(c) of a node column from two row-buffer reads,
+about one node interval before the beats need it. The job for gv(1) starts
+at most four cycles after a line's first beat and is done before its 16th
+beat, which loads the first node interval.
+
+The gains that start a line or a frame need no read, so lines of any length
+keep exact gains, down to one beat. We keep a copy of node column 0 of the
+four slots, loaded with unity by the sweep and with every node write to
+column 0 as it is granted. The first gain of a frame is node (0,0) of
+``next_row0_slot`` in that copy. For the next line we hold 128 x gv(0), and
+each line start moves it on by one line. On a line with fv = 0 it is
+reloaded from node (n0, 0), and on any other line it grows by
+g(n0 + 1, 0) - g(n0, 0), which is taken from the copy at the reload. Which
+of the two applies, and from which slot, is worked out one line early, so
+the stage-1 marks only load a finished sum. This relies on a node row
+staying unchanged while it is in use, as the fetch schedule of the
+specification provides.
 
 Interpolator to pixel gain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -94,22 +94,20 @@ Three places in ``gaps`` are timed to the cycle on purpose:
   starts with the first beat of frame 1. The specification does not say
   which frame counts such a fetch, so every gain is kept at unity until
   frame 2, which starts without a row-0 fetch and must take ``CURVE_EN`` at
-  its own first beat. Unity gains also hide that one-beat lines are shorter
-  than the interpolator needs (see Known misses).
+  its own first beat.
 - Frame 3 has lines of 25 cycles and ends on its row-1 fetch line, so frame 4
   starts in the cycle in which that fetch forms its last node. The row-2
   fetch then waits behind it, and the last node write meets the first
   row-buffer read of the frame.
-- Frames 8 and 9 have lines of 17 and 22 cycles. The interpolator's frame
-  job after the row-0 fetch of frame 8, and the one after the
-  ``CURVE_LOCK`` release in frame 9, meet a line start four, six and two
-  cycles after they begin, so a line start falls on each step of the job.
-  The first beat of the next frame shows the gain that the job prepared.
+- Frames 8 and 9 have lines of 17 and 22 cycles. Frame 8 has its row-0
+  fetch, and frame 9 a row-0 fetch held by ``CURVE_LOCK`` until the
+  release. The first beat of the next frame shows node (0,0) as the
+  interpolator copied it from the fetch's node write.
 
 A change to the converter or interpolator pipeline, or to the latency of an
 AXI write, can move these cycles, so we check them again after such a change
 (the converter signals ``fetch_start``, ``sum_stage`` and ``node_wr_gnt``
-and the interpolator signals ``pick``, ``job_type`` and ``multiply_type``
+and the interpolator signals ``pick``, ``job_valid`` and ``multiply_valid``
 show them).
 
 Expected file
@@ -158,40 +156,26 @@ run                purpose
 ``gaps``           valid gaps, long, short and one-beat lines, short frames,
                    fetches back to back, row-0 slots of both parities, a row-0
                    line cut short so that row 1 reads its north neighbours from
-                   the state banks, interpolator frame jobs that meet line starts
+                   the state banks, row-0 node writes close to line starts
 =================  =============================================================
 
 Two runs stand outside sign-off and are run with ``scripts/run_bench.sh RUN``:
 ``full8k`` (two 7680 x 4320 frames, ``make full8k``) and ``short_lines``
-(see Known misses).
+(a frame of 64-pixel lines, 16 cycles each, between two full frames). The
+sign-off command takes twelve runs at most, so ``short_lines`` passes but
+is not yet among them.
 
 Coverage
 --------
 
-The twelve runs reach 100% of the RTL's lines (1114 of 1114) and 99.8% of
-its branches (478 of 479) in the coverage check of the sign-off command,
+The twelve runs reach 100% of the RTL's lines (1096 of 1096) and 99.8% of
+its branches (460 of 461) in the coverage check of the sign-off command,
 with no exclusion. The branch left is the saturation of the line counter y
-at 8191 in ``tce_pixel_in``. It needs a frame of more than 8192 lines, and
-its active lines must last 17 cycles each (see Known misses), which would
-add about 140,000 cycles to the bench.
+at 8191 in ``tce_pixel_in``. It needs a frame of more than 8192 lines,
+which no run sends.
 
 Known misses
 ------------
-
-The specification lets lines have any length, but the interpolator keeps
-its gains exact only for lines of at least 17 cycles from first beat to
-next first beat, as :doc:`microarchitecture` notes under "Converter to
-interpolator". Below that, the gains of the next line are not ready when it
-starts. The run ``short_lines`` sends a frame of 64-pixel lines (16 cycles)
-and fails:
-
-.. code-block:: text
-
-   ERROR at core cycle 32383: MISMATCH frame 1 line 193 beat 5: data (pixel 3 color 2 expected 861 got 862)
-
-Lines of 8 beats fail from their second line on. Every line of W/4 beats
-is long enough, so the miss is between the specification and the design
-and not in normal video timing.
 
 The immediate assertions of the solver and the state store are checked in
 every cycle in which the synchronized reset is low. From a random start
@@ -205,10 +189,13 @@ only simulation uses, and we left the RTL as it is.
 Mutants
 -------
 
-The mutant check of the sign-off command passes with 29 of the 30 mutants
+The mutant check of the sign-off command passes with 30 of the 30 mutants
 of the general draw caught and 20 of 20 in control logic, and the bench
-runs take about 10 s of simulation together. The mutants below survived
-the first bench and are now caught by stimulus aimed at them:
+runs take about 10 s of simulation together. The command proved one more
+mutant of each draw equivalent (an inverted reset condition of the
+converter's delayed ``CURVE_EN`` copy, and the interpolator's clock-gate
+enable held open). The mutants below survived the first bench and are now
+caught by stimulus aimed at them:
 
 =================================================  ============================================  ===========
 change                                             stimulus that shows it                        run
@@ -227,14 +214,6 @@ condition                                          frame start in the cycle of i
 row-0 fetch that starts with a frame beat counted  ``CURVE_EN`` written in the short frame that  ``gaps``
 for the frame after it                             begins with such a fetch
 =================================================  ============================================  ===========
-
-The remaining survivor sets ``frame_dirty`` of the interpolator during the
-initialization sweep. We take it as equivalent at the ports. The sweep has
-just written unity into every row-buffer entry and into the held frame-start
-gain, so the extra frame job that follows the sweep reads unity and writes
-unity. It delays a line or column job by at most four cycles, far inside the
-16 beats before the first node interval of a line, and otherwise changes
-only a row-buffer read that no output uses.
 
 Netlists
 --------
