@@ -148,10 +148,9 @@ run                purpose
 ``resets``         each reset alone mid-traffic, at the least length, together,
                    access in the first cycle after each reset (R1), core resets
                    that meet window reads and curve writes, registers restored
-                   by byte lanes
-``resets`` from a  the same run from random register contents (Verilator's
-random start       ``+verilator+rand+reset+2``, seed 2), which the assertions must
-                   not judge before the reset has acted
+                   by byte lanes, all from random register contents
+                   (Verilator's ``+verilator+rand+reset+2``, seed 2), which the
+                   assertions must not judge before the reset has acted
 ``geometry``       out-of-range width and height, size change with no vertical
                    blanking (R3, size change), a line longer than the x counter
 ``sensors``        sensor residuals and regions, sensor registers written with
@@ -159,14 +158,17 @@ random start       ``+verilator+rand+reset+2``, seed 2), which the assertions mu
 ``gaps``           valid gaps, long, short and one-beat lines, short frames,
                    fetches back to back, row-0 slots of both parities, a row-0
                    line cut short so that row 1 reads its north neighbours from
-                   the state banks, row-0 node writes close to line starts
+                   the state banks, row-0 node writes close to line starts,
+                   frames of lines of 16, 8 and 1 cycles with the curves on
 =================  =============================================================
 
-Two runs stand outside sign-off and are run with ``scripts/run_bench.sh RUN``:
-``full8k`` (two 7680 x 4320 frames, ``make full8k``) and ``short_lines``
-(a frame of 64-pixel lines, 16 cycles each, between two full frames). The
-sign-off command takes twelve runs at most, so ``short_lines`` passes but
-is not yet among them.
+The sign-off command takes twelve runs at most, so the random start is part
+of ``resets`` and the short lines are part of ``gaps``. The extended
+``gaps`` run fails on the interpolator before its column-0 copy (frame 10,
+line 66) and passes after it. Two runs stand outside sign-off and are run
+with ``scripts/run_bench.sh RUN``: ``full8k`` (two 7680 x 4320 frames,
+``make full8k``) and ``short_lines`` (a frame of 64-pixel lines between two
+full frames).
 
 Coverage
 --------
@@ -177,19 +179,27 @@ with no exclusion. The branch left is the saturation of the line counter y
 at 8191 in ``tce_pixel_in``. It needs a frame of more than 8192 lines,
 which no run sends.
 
-Known misses
-------------
+Known misses and weaknesses
+--------------------------
 
-The immediate assertions of the solver and the state store are checked in
-every cycle after the synchronized reset has been seen high, and not while
-it is high. From a random start state (Verilator's
-``+verilator+rand+reset+2``) the synchronizer output can be low for the
-first edges, before the reset reaches it, and unguarded assertions failed
-there on random register contents (seeds 2, 4 and 8 of the ``resets`` run).
-The guard is a register that only the assertions read, so synthesis removes
-it. The run ``resets`` is repeated from a random start with seed 2
-(``+test=resets +verilator+rand+reset+2 +verilator+seed+2``), which fails
-on the unguarded RTL and passes on the guarded one.
+- The immediate assertions of the solver and the state store are checked
+  in every cycle after the synchronized reset has been seen high, and not
+  while it is high. From a random start state the synchronizer output can
+  be low for the first edges, before the reset reaches it, and unguarded
+  assertions failed there on random register contents (seeds 2, 4 and 8 of
+  the ``resets`` run). The guard is a register that only the assertions
+  read, so synthesis removes it. ``resets`` runs from a random start with
+  seed 2, which fails on the unguarded RTL and passes on the guarded one.
+- A short frame that ends within about 11 cycles of its row-0 fetch line
+  gets stale gains on its lines 0 and 1 when the curves are on, because
+  node column 0 is written about 11 cycles after the fetch starts while
+  the model applies the fetch at once. The specification does not say
+  when such a frame takes its new row 0, and no run covers it with the
+  curves on (the one frame of ``gaps`` that meets it runs at unity gain).
+- The interpolator steps a line's first gain from the one before, on the
+  rule that a node row stays unchanged while it is in use, which the fetch
+  schedule gives. A column-0 write into a row in use would leave the step
+  wrong for the rest of that node row.
 
 Mutants
 -------

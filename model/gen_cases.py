@@ -488,14 +488,19 @@ def run_gaps():
     run.read(7, 352, state_address(1, 0, False))
     run.counters(7, 352)
 
-    run.comment("lines of 17 cycles, the shortest that the interpolator keeps exact: the frame jobs after the")
-    run.comment("row-0 fetch meet a line start, one while its gains pass the multiplier")
+    run.comment("lines of 17 cycles: the node writes of the row-0 fetch meet line starts, one while its")
+    run.comment("gains pass the multiplier")
     run.frame(68, 193, pattern=NOISE, seed=708)
-    run.comment("lines of 22 cycles with the row-0 fetch held by CURVE_LOCK: the frame job after the release")
-    run.comment("starts two cycles before a line start")
+    run.comment("lines of 22 cycles with the row-0 fetch held by CURVE_LOCK, released two cycles before a")
+    run.comment("line start")
     run.frame(88, 210, pattern=NOISE, seed=709)
     run.write(9, 150, ADDR_CONTROL, CONTROL_CURVE_EN | CONTROL_CURVE_LOCK)
     run.write(9, 200, ADDR_CONTROL, CONTROL_CURVE_EN)
+
+    run.comment("lines of 16, 8 and 1 cycles with the curves on: each line's first gains must be exact")
+    run.frame(64, 385, pattern=NOISE, seed=710)
+    run.frame(32, 385, pattern=NOISE, seed=711)
+    run.frame(4, 385, pattern=NOISE, seed=712)
     return run
 
 
