@@ -266,3 +266,74 @@ went through these cases with the requirements and the specification.
      - The tree stage leaves such gates out of the gated-branch
        balancing.
      - tree stage log
+
+Interpolator line starts
+------------------------
+
+The interpolator kept its gains exact only for lines of 17 cycles or more,
+while the specification allows any length. Its line-start gains now come
+from a copy of node column 0 of each row-buffer slot, and 128 x gv(0) of
+the next line is held and stepped at each line start. A reviewer who had
+not worked on the change went through these cases before it was merged,
+with scratch runs of lines of 1 to 40 beats on steep curves that fail on
+the old RTL and pass on the new one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix or finding
+     - covered by
+   * - I1
+     - Lines of any length from 1 beat up, with no horizontal blanking,
+       must start with exact gains.
+     - high
+     - The held gain moves once per line event, whatever the line's
+       length.
+     - bench run ``gaps`` (lines of 16, 8 and 1 cycles with the curves
+       on); ``short_lines`` outside sign-off
+   * - I2
+     - A frame with no vertical blanking needs node (0,0) of its row-0
+       slot at its first beat.
+     - medium
+     - The first gain of a frame is read from the column-0 copy of the
+       next row-0 slot.
+     - every run; ``tall`` and ``gaps`` for both slot parities
+   * - I3
+     - Row 0 of the next frame is written into a slot that the current
+       frame still reads.
+     - medium
+     - That slot's last use comes before the fetch that overwrites it.
+     - bench runs ``tall`` and ``gaps``
+   * - I4
+     - The step between node rows, the floor of the vertical
+       interpolation, the last node row and heights that are not a
+       multiple of 128.
+     - medium
+     - The held sum grows by exactly the step each line and never wraps.
+       Clamped lines reload from the node.
+     - bench runs ``short_row``, ``geometry`` and ``edges``
+   * - I5
+     - A column-0 node write in the cycle of a line start, or between a
+       start and the use of its gain.
+     - medium
+     - A write in the cycle is seen at the next line, and the fetch
+       schedule keeps a row in use unchanged.
+     - bench runs ``curve`` and ``gaps``; listed as a weakness in the
+       verification notes
+   * - I6
+     - A short frame that ends within about 11 cycles of its row-0 fetch
+       line takes its new row 0 late.
+     - low
+     - Open. The specification does not say when such a frame takes its
+       new row 0, and both the old and the new RTL give stale gains there.
+     - listed as a weakness in the verification notes; no run
+   * - I7
+     - Timing of the copy and the step at 0.952 ns, and the area.
+     - medium
+     - Interpolator endpoints kept +21.9 ps at placement. The unit grows
+       from 5,947 to 8,064 cells.
+     - sign-off ``slack``; synthesis record
