@@ -123,17 +123,21 @@ layer  direction   width    pitch                        role
 =====  ==========  =======  ===========================  =========================
 M1     horizontal  0.018    rows                         cell rails
 M2     horizontal  0.018    rows                         cell rails
-M5     vertical    0.120    5.4 um per VDD and VSS pair  joins rails and macro
-                                                         pins to M6
+M5     vertical    0.408    1.8 um per VDD and VSS pair  joins rails and macro
+                                                         pins to M6, spreads
+                                                         the current
 M6     horizontal  0.544    5.4 um per pair              mesh
 M7     vertical    0.544    5.4 um per pair              mesh, block pins and
                                                          feed points
 =====  ==========  =======  ===========================  =========================
 
-VDD and VSS straps alternate at half the pair pitch, and the M5 and M7
-straps share their centres. The M5 straps run over the macros, whose
-obstructions end at M4, and a macro grid only adds the vias from M5 down
-to the fakeram M4 supply pins. The vias between M6 and M7 use a cut pitch
+VDD and VSS straps alternate at half the pair pitch. M5 carries three
+pairs for each M7 pair, because it has no track cap and the first layout
+used 3.6% of it for signals, and 0.408 um is the widest M5 strap under the
+deck's limit of 0.48 um (``runs/grid_01.rst``). M6 and M7 are at the
+largest width of their width table. The M5 straps run over the macros,
+whose obstructions end at M4, and a macro grid only adds the vias from M5
+down to the fakeram M4 supply pins. The vias between M6 and M7 use a cut pitch
 of 0.078 um, because the default arrays put the V6 cuts 34 nm apart and
 the deck asks for 45 nm. The grid has not been run through the deck yet.
 
@@ -199,15 +203,17 @@ floorplan     ``flow/floorplan.tcl``  scan swap (``flow/scan.tcl``), outline,
                                       tracks, bands, macros, halos, taps, pins
 power grid    ``flow/pdn.tcl``        grid, track share, feed points
 placement     ``flow/place.tcl``      global placement, scan stitching, tie
-                                      cells, repair, legalization, reports
+                                      cells, port buffers, repair,
+                                      legalization, reports
 clock tree    ``flow/cts.tcl``        both trees, SRAM clocks on the register
                                       tree, branch and root balancing, port
                                       budgets again, repair at SS and FF
 routing       ``flow/route.tcl``      global route, repair at SS and FF,
                                       detailed route, antenna check, fill,
                                       extraction
-ECO           ``flow/eco.tcl``        hold and setup repair on the routed
-                                      database, incremental routing, fill
+ECO           ``flow/eco.tcl``        repair of the endpoints left on the
+                                      routed database, routing of the
+                                      changed nets, fill
 final         ``flow/final.tcl``      database, DEF, netlist, GDS, SPEF,
                                       layout, density and congestion pictures
 views         ``flow/views.tcl``,     Liberty at SS, TT and FF, LEF abstract,
@@ -253,28 +259,47 @@ than 390 ps of slack.
 
 Clock tree, routing and ECO settings:
 
-- the SRAM clock pins are taken off the clock before the tree is built and
-  hung on the register tree afterwards, each behind its own buffer, placed
-  where the SRAM is clocked about 20 ps ahead of the registers
+- the SRAM clocks are taken off the clock before the tree is built: the
+  CLK pin of each SRAM's clock gate, or the macro pin where no gate drives
+  it. Afterwards each gate moves beside its macro pin, gets a BUFx12
+  between it and the pin and a BUFx8 in front of it, and is hung on the
+  register tree one to seven levels up, where the SRAM is clocked nearest
+  to 20 ps ahead of the registers
 - branches behind clock gates that arrive more than 12 ps ahead of their
   clock's mean get buffers in front of the gate, and ``clk_axi`` gets
   BUFx24 root buffers until its mean arrival is within a few ps of
-  ``clk_core``'s (``runs/cts_02.rst``)
+  ``clk_core``'s (``runs/cts_02.rst``). Gates with no register below
+  them, such as the SRAM gates, are left out of this balancing
 - the function SDC is read again after the tree, so that the port budgets
-  count from the built tree's mean arrival, and timing is repaired at SS
-  and FF together with a hold margin of 5 ps
+  count from the built tree's mean arrival. Setup is repaired at SS, then
+  hold at SS and FF with a margin of 5 ps
+- hold repair alone may use the kit's HB delay cells (HB1xp67 to
+  HB4xp67), which the platform bars with the other xp sizes. At FF an
+  HB4xp67 gives 45.8 ps for 0.102 um2, a BUFx2 14.7 ps for 0.073 um2
 - ``scan_en`` is left free of case analysis in these stages, so that the
   shift paths get hold repair, and its setup is not checked, because it
   switches only in shift mode
-- global routing holds back a quarter of every layer, repair follows at SS
-  and FF, then detailed routing, fill with the fillers of both flavours and
-  extraction
-- the ECO stage buffers every port that meets logic directly, repairs
-  setup and hold at SS and FF with an 8 ps hold margin from the route
-  stage's extraction, legalizes only new and resized cells, destroys every
-  signal and clock wire and routes the layout again from the updated
-  guides. An incremental route of the changed nets alone stopped with
-  DRT-1231 (``runs/signoff_01.rst``)
+- global routing holds back a quarter of every layer. Setup repair, then
+  hold repair with a margin of 8 ps on the global route's parasitics,
+  cover the step to extracted parasitics, which moved hold by up to 15 ps
+  on the first layout. Then detailed routing, fill with the fillers of
+  both flavours and extraction
+- the ECO stage reads the route stage's extraction and counts the
+  endpoints that miss setup at SS or hold at FF. With none it changes
+  nothing. Otherwise it repairs them with a 2 ps hold margin, legalizes
+  only new and resized cells and routes again only the nets of changed
+  cells. A DRT-1231 stop, which an earlier ECO met on a net that it had
+  not touched (``runs/signoff_01.rst``), reroutes the named pin's net and
+  tries again, and after three stops the whole layout is routed again
+  with the reason in the log. ``build/pnr/reports/eco_changes.txt``
+  records the endpoints, cells, nets and seconds
+
+Ports are buffered in the place stage, after the chains are stitched, with
+``scan_en`` released from its case analysis, since ``buffer_ports`` skips
+an input under case analysis. The chains are stitched by location, and
+within each strip the flops of one clock gate's branch follow each other.
+On the ``signoff_02`` layout 96% of the scan-link hold buffers sat on links
+between two branches, whose flops share little clock path.
 
 Checks
 ------

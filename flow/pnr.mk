@@ -14,7 +14,7 @@ OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan.tcl flow/units.tcl $(PNR_SETUP) $(SYNTH_STAMP)
 FLOORPLAN_STAMP := $(call stamp,floorplan,$(FLOORPLAN_INPUTS),$(OPENROAD_VERSION))
 
-PDN_INPUTS := flow/pdn.tcl $(PNR_SETUP) $(FLOORPLAN_STAMP)
+PDN_INPUTS := flow/pdn.tcl flow/grid.tcl flow/feed_points.tcl $(PNR_SETUP) $(FLOORPLAN_STAMP)
 PDN_STAMP := $(call stamp,pdn,$(PDN_INPUTS),$(OPENROAD_VERSION))
 
 PLACE_INPUTS := flow/place.tcl flow/scan.tcl flow/units.tcl flow/layout_image.py constraints/tce_func.sdc \
