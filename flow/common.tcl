@@ -88,6 +88,17 @@ proc tce_load_design {path} {
     }
 }
 
+# HOLD REPAIR
+# The platform bars the kit's HB delay cells with the other xp sizes. Hold
+# repair alone may use them, because one gives two to three times the delay
+# of a BUFx2 of its area.
+proc tce_repair_hold {args} {
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    unset_dont_use $delay_cells
+    repair_timing -hold {*}$args
+    set_dont_use $delay_cells
+}
+
 # TIMING SUMMARY
 # Worst slack at each corner and the standard cells, for the stage logs
 # and reports.

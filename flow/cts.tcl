@@ -328,12 +328,14 @@ estimate_parasitics -placement
 repair_design
 elapsed "design repair"
 
-# Setup and hold are repaired in one pass over both corners. Every scan
-# link from QN to SI is a hold path of about 5 ps at FF once uncertainty
-# and derates are in, so a margin of 15 ps put a buffer on every link
-# (9,499 buffers). A margin of 5 ps covers the step from placement
-# parasitics to extracted ones on such short wires.
-repair_timing -setup -hold -setup_margin 0 -hold_margin 5 -max_buffer_percent 30
+# Setup is repaired first, then hold over both corners. A scan link that
+# crosses from one clock gate's branch to another's needs up to 50 ps of
+# hold delay at FF, because the two flops share little clock path, and a
+# margin of 15 ps once put a buffer on every link (9,499 buffers). A margin
+# of 5 ps covers the step from placement parasitics to extracted ones on
+# such short wires.
+repair_timing -setup -setup_margin 0 -max_buffer_percent 30
+tce_repair_hold -hold_margin 5 -max_buffer_percent 30
 elapsed "timing repair"
 
 detailed_placement

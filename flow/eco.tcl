@@ -51,7 +51,8 @@ if {$violations > 0} {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     global_route -start_incremental
-    repair_timing -setup -hold -setup_margin 0 -hold_margin 2 -max_buffer_percent 2
+    repair_timing -setup -setup_margin 0 -max_buffer_percent 2
+    tce_repair_hold -hold_margin 2 -max_buffer_percent 2
 
     # Only new and resized cells are legalized.
     set unchanged {}

@@ -40,7 +40,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
 estimate_parasitics -global_routing
 
-repair_timing -setup -hold -setup_margin 0 -hold_margin 5 -max_buffer_percent 30
+# Extraction moved hold slack by up to 15 ps from this estimate on the
+# first layout, so hold gets a margin of 8 ps here and the ECO takes the
+# few endpoints left.
+repair_timing -setup -setup_margin 0 -max_buffer_percent 30
+tce_repair_hold -hold_margin 8 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt

@@ -87,6 +87,32 @@ proc scan_clock_root {iterm} {
     return ""
 }
 
+# The clock gate nearest above a clock pin, or "" for a register on the
+# ungated tree. Flops of one gate share most of their clock path, so a
+# link between them needs little hold delay.
+proc scan_branch {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$inst getName]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set iterm [$inst findITerm A]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
 proc scan_flops {} {
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -128,6 +154,10 @@ proc scan_center {inst} {
 # Orders flops into chain_count strips of equal length from west to east.
 # Each strip runs south in its west half and back north in its east half,
 # so both ends of every chain sit near the north edge and its scan pins.
+# Within a strip the flops of one clock gate follow each other in that
+# order, and the gates take their turns by their first flop. A link between
+# two gates' branches shares little clock path, and such links took 96% of
+# the hold buffers on the chains of an earlier layout.
 proc scan_order_strips {flops chain_count} {
     set located {}
     foreach flop $flops {
@@ -144,9 +174,14 @@ proc scan_order_strips {flops chain_count} {
         set half [expr {[llength $strip] / 2}]
         set down [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
         set up [lsort -integer -index 2 [lrange $strip $half end]]
-        set order {}
+        set branches {}
         foreach entry [concat $down $up] {
-            lappend order [lindex $entry 0]
+            set flop [lindex $entry 0]
+            dict lappend branches [scan_branch [$flop findITerm CLK]] $flop
+        }
+        set order {}
+        dict for {branch members} $branches {
+            lappend order {*}$members
         }
         lappend chains $order
     }
