@@ -426,10 +426,30 @@ subpixel out             10 bits           round half up, clamp 1023
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit ``eced038``, the last change to ``rtl/``, and the
-freeze holds from the first routed pass on. An RTL change after it needs a
-reason from a report, a review or a failing test, and the run table names
-it.
+The RTL was frozen at commit ``eced038`` for the first routed pass. An RTL
+change after it needs a reason from a report, a review or a failing test,
+and the run table names it. These changes came after the freeze:
+
+=====================================  ==============================================
+change                                 reason
+=====================================  ==============================================
+SRAM clocks gated by their enables     static drop of 5.8% and 6.6% against 3% in run
+                                       ``signoff_01``, of which the macro clock pins
+                                       drew 34 mW (run record ``ir_01``)
+assertions held until reset is seen    failures from a random start state in the run
+                                       ``resets`` (seeds 2, 4 and 8)
+interpolator line-start gains from a   stale gains after lines shorter than 17 cycles
+copy of node column 0                  (run ``short_lines``), against lines of any
+                                       length in this specification
+=====================================  ==============================================
+
+The planned size was about 50,000 cells. The first two-lane synthesis gave
+60,804 cells, above all in the power estimator (14,357 against 10,000), the
+gain path (10,435 against 7,000 for converter and interpolator), the solver
+(16,531 against 15,000) and the pixel gain (11,002 against 10,000), so the
+planned size is corrected to about 60,500 cells at two lanes, with nothing
+added or removed. Synthesis that maps register arrays a word at a time gave
+60,399 cells, and the SRAM clock gates add 40 (60,439).
 
 The outline is fixed with the freeze and stands as literals in
 ``flow/floorplan.tcl``. It was sized for 56% utilization at aspect 1.4 from
