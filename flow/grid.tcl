@@ -8,13 +8,13 @@ set strap_pitch 5.4
 set strap_width 0.544
 set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
 
-# M5 has no track cap and carried 3.6% of the signal wire, so it takes three
+# M5 has no track cap and carried 3.6% of the signal wire, so it takes two
 # pairs of 0.408 um straps per M7 pair, the widest under the deck's 0.48 um
 # limit. On the signoff_01 layout, with the SRAM clocks gated, this took the
-# worst drop from 21.2 to 17.1 mV on VDD and from 18.4 to 12.7 mV on VSS
+# worst drop from 21.2 to 18.0 mV on VDD and from 18.4 to 13.5 mV on VSS
 # (scripts/grid_trial.tcl and grid_drop.tcl).
 set m5_width 0.408
-set m5_pitch [expr {$strap_pitch / 3}]
+set m5_pitch [expr {$strap_pitch / 2}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins {M7}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -26,7 +26,10 @@ add_pdn_stripe -grid core -layer M6 -width $strap_width -spacing $strap_spacing 
 add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing $strap_spacing \
     -pitch $strap_pitch -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# The stacks from the rails to M5 keep one cut a layer. Arrays as wide as
+# the M5 strap put 0.39 um pads on M3 at every crossing, and detailed
+# routing stalled at 10,451 violations, 6,325 of them shorts on M3.
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 1
 add_pdn_connect -grid core -layers {M5 M6}
 
 # pdngen packs V6 cuts 34 nm apart, the deck asks for 45 nm.
