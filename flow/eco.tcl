@@ -35,6 +35,43 @@ tce_timing_summary eco before $reports/eco_before_timing.txt
 # The earlier stages repair with margins that should leave only a few
 # endpoints here. Those get resized or buffered cells, and only the nets of
 # changed cells are routed again.
+# Nets named in the router's violation report, directly or through the
+# pins of a named instance.
+proc eco_violation_nets {report} {
+    set block [ord::get_db_block]
+    set nets {}
+    if {![file exists $report]} {
+        return {}
+    }
+    set handle [open $report]
+    while {[gets $handle line] >= 0} {
+        if {![regexp {srcs:\s*(.*)$} $line found sources]} {
+            continue
+        }
+        foreach source $sources {
+            regsub {^(net|inst|pin|iterm|obs):} $source {} name
+            set net [$block findNet $name]
+            if {$net ne "NULL"} {
+                if {[$net getSigType] in {SIGNAL CLOCK}} {
+                    dict set nets $name $net
+                }
+                continue
+            }
+            set inst [$block findInst $name]
+            if {$inst ne "NULL"} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                        dict set nets [$net getName] $net
+                    }
+                }
+            }
+        }
+    }
+    close $handle
+    return [dict values $nets]
+}
+
 set violations [expr {[llength [find_timing_paths -path_delay max -scenes SS -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max 0]] + [llength [find_timing_paths -path_delay min -scenes FF \
     -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]}]
@@ -75,8 +112,30 @@ if {$violations > 0} {
             lappend changed $inst
         }
     }
-    set nets {}
+    # A new cell next to a routed one meets that cell's pin access on M1
+    # and M2, so the nets of every cell within 1 um of a changed cell are
+    # routed again too. Without them the router kept 260 spacing
+    # violations on M1 and M2 through its iterations on a trial layout.
+    set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+    set boxes {}
     foreach inst $changed {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+    set touched $changed
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        foreach area $boxes {
+            lassign $area left bottom right top
+            if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
+                lappend touched $inst
+                break
+            }
+        }
+    }
+    set nets {}
+    foreach inst $touched {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -101,7 +160,7 @@ if {$violations > 0} {
     set route_mode incremental
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
         if {$attempt == 4} {
-            puts "eco: fallback, every signal and clock wire is routed again after three DRT-1231 stops"
+            puts "eco: fallback, every signal and clock wire is routed again after three stops or rounds with violations"
             set route_mode whole
             global_route -start_incremental
             foreach net [$block getNets] {
@@ -113,11 +172,34 @@ if {$violations > 0} {
             detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
             break
         }
+        # Violations that the router keeps through its first iterations lie
+        # on nets that kept their wires, so it stops after eight, and those
+        # nets are routed again.
         utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+        set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter 8} message]
         set log [utl::teeStringEnd]
         if {!$failed} {
-            break
+            set left [lindex [regexp -all -inline {Number of violations = (\d+)} $log] end]
+            if {$left eq ""} {
+                error "eco: the router's log gives no violation count"
+            }
+            if {$left == 0} {
+                break
+            }
+            set offenders [eco_violation_nets $reports/eco_drc.rpt]
+            if {[llength $offenders] == 0} {
+                error "eco: $left violations left, and no net found in $reports/eco_drc.rpt"
+            }
+            puts "eco: [llength $offenders] nets in violations are routed again"
+            global_route -start_incremental
+            foreach net $offenders {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            global_route -end_incremental
+            incr rerouted [llength $offenders]
+            continue
         }
         if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log found pin]} {
             error "eco: detailed route failed: $message"
