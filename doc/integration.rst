@@ -234,9 +234,10 @@ file                   use                                 leaves out
 ``tce_FF.lib``                                             supply pins are plain inputs, and the area
                                                            is that of the cells (15,893 um2), not the
                                                            outline
-``tce.spef``           parasitics of the routed block      one file: the kit has one set of RC rules,
-                                                           and sign-off extracted its SS, TT and FF
-                                                           corners alike, identical to this file
+``tce.spef``,          parasitics of the routed block,     nothing: the kit has one set of RC rules,
+``tce_SS.spef``,       one file under each sign-off        so the four files hold one extraction,
+``tce_TT.spef``,       corner's name                       as sign-off's own SS, TT and FF do
+``tce_FF.spef``
 ``tce_func.sdc``,      mode constraints for timing the     nothing from the sign-off tools: the port
 ``tce_shift.sdc``      block flat                          budgets name the register nearest the mean
                                                            clock arrival of this layout
