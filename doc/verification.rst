@@ -230,6 +230,14 @@ row-0 fetch that starts with a frame beat counted  ``CURVE_EN`` written in the s
 for the frame after it                             begins with such a fetch
 =================================================  ============================================  ===========
 
+With the SRAM clock gates and the interpolator's column-0 copy, a clean
+checkout's ``make test`` (commit ``e2488c4``) gave the mutant check a pass
+with one survivor in the general draw: the core reset held at 0 in the
+open-in-reset term of state bank 1's clock gate. The bank's ``ce`` holds
+``init_busy``, which is 1 throughout a core reset, so the gate is open in
+reset with or without that term and no stimulus can tell the two apart.
+The survivor stays listed here.
+
 Netlists
 --------
 
