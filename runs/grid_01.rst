@@ -24,7 +24,10 @@ grid                                              VDD mV     VSS mV     VDD mV  
 ================================================  =========  =========  =========  =========
 as routed (M5 0.120 um, 5.4 um per pair)          40.3       45.8       21.2       18.4
 M5 0.408 um, 2.7 um per pair                      33.0       29.6       18.0       13.5
-M5 0.408 um, 1.8 um per pair (kept)               30.8       27.0       17.1       12.7
+M5 0.408 um, 1.8 um per pair                      30.8       27.0       17.1       12.7
+the same, single-cut stacks to the rails          31.1       27.4       17.2       12.9
+M5 0.408 um, 2.7 um per pair, single-cut (kept)   33.2       30.0       18.2       13.7
+M5 0.408 um, 5.4 um per pair, single-cut          36.1       36.7       19.4       15.9
 M6 and M7 at 4.92 um per pair (29.5% of tracks)   40.1       n/a        n/a        n/a
 ================================================  =========  =========  =========  =========
 
@@ -45,3 +48,31 @@ with feed squares offset from the points and is left out. None of these
 grids was routed, so their effect on signal routing is unknown until the
 next full run. The gated power is a model, not a workload run of the
 gated RTL.
+
+Routing with the dense grid
+---------------------------
+
+The first full run with three pairs of M5 straps per M7 pair (run
+``signoff_03``'s first attempt, commit ``ffa5a96``) placed and built its
+trees as before, but detailed routing stalled::
+
+    [INFO DRT-0199]   Number of violations = 31466.
+    [INFO DRT-0199]   Number of violations = 11542.
+    [INFO DRT-0199]   Number of violations = 10451.
+    Short    M3 6325
+
+pdngen had built each stack from an M2 rail up to an M5 strap as via
+arrays as wide as the strap, which left a pad of 0.392 x 0.034 um on M3
+and 0.404 x 0.024 um on M4 at every crossing, against 0.080 and 0.092 um
+with the 0.120 um straps. Three times as many crossings, each blocking
+about eleven M3 tracks, took the vertical routing of M3. We stopped the
+run after the third iteration (40 minutes).
+
+``add_pdn_connect -max_columns 1`` keeps one cut a layer in those stacks,
+with pads like the old ones. On the trial database it changed the drop by
+0.1 mV (17.2 against 17.1 mV on VDD with the clocks gated), so the
+current does not need the wide arrays. The grid now has two pairs of
+0.408 um M5 straps per M7 pair with single-cut stacks, which gave 18.2
+and 13.7 mV gated in the trial (33.2 and 30.0 mV at the power of
+``signoff_01``). Its full run routed from 18,895
+violations to none.

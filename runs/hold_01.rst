@@ -61,5 +61,32 @@ Left as they are: a minimum input delay for ``pi_*`` would remove most of
 the pixel input buffers, but it must come from the chip top's own clock to
 output, and we do not assume one. The register-to-register, AXI input and
 SRAM input buffers were not traced to a cause. Shift-mode hold and SS hold
-were not classified. The counts after these fixes come from the next full
+were not classified.
+
+After the fixes
+---------------
+
+The final layout of run ``signoff_03`` (commit ``13e9b53``) holds 1,776
+hold cells, all HB4xp67 (181.3 um2), against 5,823 BUFx2 (424.5 um2) in
+``signoff_02``. The RTL grew by the SRAM clock gates and the
+interpolator's column-0 copy in between, so the comparison is by class:
+
+=============================  =============  ==============  ==============
+path class                     clocks         ``signoff_02``  ``signoff_03``
+=============================  =============  ==============  ==============
+scan link (QN to SI)           clk_core       4,014           312
+scan link                      clk_axi        50              15
+``scan_in`` port to SI         port           40              10
+pixel input to stage 1         port           728             241
+AXI input                      port           165             45
+register to register           clk_core       341             631
+register to register           clk_axi        258             398
+register to register           between        78              67
+SRAM input and ``scan_en``     clk_core       149             57
+total                                         5,823           1,776
+=============================  =============  ==============  ==============
+
+The scan links fell by 92% and the pixel inputs by two thirds. The
+register-to-register class grew: an HB4xp67 gives about 46 ps at FF where
+a link needed a few, and these paths were not traced to a cause in this
 run.

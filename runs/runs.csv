@@ -17,3 +17,9 @@ signoff_01,2026-12-25,b2477f1,signoff,0.0202,0.000,0.0045,0,0,9226.5,67415,SIGNO
 signoff_02_place,2026-12-25,c2bde27,place,0.0013,0.000,-0.0220,0,,,,netlist of 34701f4 (60399 cells); peak bin 65%
 signoff_02_route,2026-12-25,c2bde27,route,0.0117,0.000,-0.0064,0,0,9177.9,66595,8 threads
 signoff_02_eco,2026-12-25,c2bde27,eco,-0.0186,-0.019,0.0048,0,0,9245.9,67528,one setup endpoint missed after the second routing; only rtl and equiv judged (both pair every register)
+signoff_03a_route,2026-12-26,ffa5a96,route,-0.0427,-0.327,0.0068,0,10451,9201.5,65196,three pairs of 0.408 um M5 straps with wide via arrays; detailed route stalled at 10451 violations (6325 M3 shorts) and was stopped after 40 min
+signoff_03_place,2026-12-26,13e9b53,place,-0.0131,-0.116,-0.0137,0,,,,clean clone; 62521 cells after synthesis; utilization 56.94%; peak bin 67%; ports buffered
+signoff_03_cts,2026-12-26,13e9b53,cts,-0.0280,-0.103,0.0007,,,9160.9,64810,SRAM gates on the register tree; 1439 hold buffers (HB4xp67); trees 367.5 and 370.2 ps at SS
+signoff_03_route,2026-12-26,13e9b53,route,-0.0072,-0.009,-0.0019,0,0,9201.5,65196,global route 19.2% used; detailed route 18895 to 0 violations in 46 min; 321 hold buffers
+signoff_03_eco,2026-12-26,13e9b53,eco,-0.0002,-0.000,0.0021,0,0,9203.1,65212,4 endpoints; 17 cells; 627 nets; a DRT-1231 stop on a scan-enable net, after which the router routed the whole layout again; 48 min
+signoff_03,2026-12-26,13e9b53,signoff,-0.00015,-0.000,0.0021,0,0,9203.1,65212,SIGNOFF FAIL on slack (-0.15 ps; 1 endpoint) and electrical (37 pins at 333 ps slew); ir VDD 2.72% VSS 1.83%; rtl and ir otherwise only stale pending rows; 41.5 mW
