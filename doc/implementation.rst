@@ -330,6 +330,12 @@ The check must first fail on the wrong floorplan in
 Results
 -------
 
+The figures below come from the earlier runs they name. The latest full
+run, ``signoff_03`` (``runs/signoff_03.rst``), has the gated SRAM clocks,
+the dense M5 straps and the hold fixes: setup -0.15 ps at SS at one
+endpoint, hold +2.1 ps at FF, static drop 2.72% (VDD) and 1.83% (VSS),
+41.5 mW at TT, 65,212 cells and 1,776 hold cells after the ECO.
+
 Figures of the placement at two solver lanes (``runs/place_03.rst``),
 at SS with wires estimated from the placement and ideal clocks.
 

@@ -449,7 +449,8 @@ gain path (10,435 against 7,000 for converter and interpolator), the solver
 (16,531 against 15,000) and the pixel gain (11,002 against 10,000), so the
 planned size is corrected to about 60,500 cells at two lanes, with nothing
 added or removed. Synthesis that maps register arrays a word at a time gave
-60,399 cells, and the SRAM clock gates add 40 (60,439).
+60,399 cells. The SRAM clock gates and the interpolator's copy of node
+column 0 bring it to 62,521 (run ``signoff_03``).
 
 The outline is fixed with the freeze and stands as literals in
 ``flow/floorplan.tcl``. It was sized for 56% utilization at aspect 1.4 from
