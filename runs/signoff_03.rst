@@ -46,8 +46,8 @@ routing     46 min    global route 19.2% used, no overflow; repair to
                       at FF after extraction
 ECO         48 min    4 endpoints, 17 cells changed, 627 nets routed again;
                       setup -0.2 ps at SS, hold +2.1 ps at FF
-final       6 min     GDS, DEF, netlist, SPEF, pictures
-views       8 min     Liberty at SS, TT and FF, LEF, SDC of both modes
+final       3 min     GDS, DEF, netlist, SPEF, pictures
+views       7 min     Liberty at SS, TT and FF, LEF, SDC of both modes
 sign-off    23 min    FAIL on ``slack`` and ``electrical``
 ==========  ========  ======================================================
 
