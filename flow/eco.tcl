@@ -88,7 +88,9 @@ if {$violations > 0} {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     global_route -start_incremental
-    repair_timing -setup -setup_margin 0 -max_buffer_percent 2
+    # A pin swap keeps the cell where it is, so the nets it moves would keep
+    # their old wires. Repair here resizes and buffers only.
+    repair_timing -setup -setup_margin 0 -max_buffer_percent 2 -skip_pin_swap
     tce_repair_hold -hold_margin 2 -max_buffer_percent 2
 
     # Only new and resized cells are legalized.
