@@ -187,3 +187,8 @@ Not run or not checked
   their comments and the SPEF under each corner's name came in later
   commits and were not made from this layout.
 - The views were not read back with ``scripts/read_views.tcl``.
+- The ECO's setup repair swapped the pins of one instance, which its
+  check for changed cells does not see. The whole reroute after the
+  DRT-1231 stop covered it (LVS and opens clean), but an incremental route
+  would not have, so the ECO now repairs without pin swaps (commit after
+  this run, not yet run in a full flow).
