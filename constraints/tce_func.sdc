@@ -49,6 +49,14 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set axi_outside [at_mean_arrival clk_axi]
 
+# Each budget is the time that the logic outside the block takes of the
+# period, counted from the mean clock arrival at the block's port
+# registers. The specification gives them: the upstream color stage abuts
+# the west edge (380 ps of 952 in), the output formatter lies across the
+# die (475 ps of 952 out), and the AXI interconnect takes 857 ps of 1,904
+# each way. Every hold budget is 0 ps: the chip's flops launch and capture
+# on the same edge, with the 20 ps of port skew in the uncertainty above.
+
 # Pixel ports
 set_input_delay {*}$core_outside -max 380 [get_ports pi_*]
 set_input_delay {*}$core_outside -min 0 [get_ports pi_*]
@@ -64,10 +72,22 @@ set_output_delay {*}$axi_outside -max 857 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # Scan ports
-set_input_delay {*}$core_outside -max 380 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core_outside -max 475 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# The scan ports carry data only in shift mode, whose constraints give
+# their real budgets. Here scan_en is held at 0, so scan_in reaches no
+# register, and scan_out shows a flop that the chip ignores; they take the
+# pixel budgets so that no port is left unconstrained. Chains 0 to 6 run on
+# clk_core and chain 7 on clk_axi, so each scan port counts from its own
+# chain's clock, and scan_en from clk_core, which has seven of the chains.
+set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_outside -max 380 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 475 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$axi_outside -max 380 [get_ports {scan_in[7]}]
+set_input_delay {*}$axi_outside -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$axi_outside -max 475 [get_ports {scan_out[7]}]
+set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[7]}]
 
 # RESETS
 # rst_core_n is asynchronous to both clocks and feeds only the first flop of

@@ -50,17 +50,22 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set axi_outside [at_mean_arrival clk_axi]
 
+# In shift mode the tester's clock is slow, so every data port gets
+# 3,000 ps of the 10,000 ps period each way, with 0 ps of hold, counted
+# from the mean clock arrival at the block's port registers.
+
 # Pixel and scan ports
-set core_inputs [get_ports {pi_* scan_en scan_in*}]
-set core_outputs [get_ports {po_* scan_out*}]
+# Chain 7 runs on clk_axi, so its scan ports count from that clock.
+set core_inputs [get_ports {pi_* scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_outputs [get_ports {po_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max 3000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 3000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # AXI ports
-set axi_inputs [get_ports -filter "direction == input" s_axi_*]
-set axi_outputs [get_ports -filter "direction == output" {s_axi_* irq}]
+set axi_inputs [get_ports -filter "direction == input" {s_axi_* scan_in[7]}]
+set axi_outputs [get_ports -filter "direction == output" {s_axi_* irq scan_out[7]}]
 set_input_delay {*}$axi_outside -max 3000 $axi_inputs
 set_input_delay {*}$axi_outside -min 0 $axi_inputs
 set_output_delay {*}$axi_outside -max 3000 $axi_outputs
