@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/useful_skew.tcl
 
 set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}]
 set reports $pnr_dir/reports
@@ -76,13 +77,23 @@ set violations [expr {[llength [find_timing_paths -path_delay max -scenes SS -gr
     -endpoint_path_count 1 -slack_max 0]] + [llength [find_timing_paths -path_delay min -scenes FF \
     -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]}]
 puts "eco: $violations endpoints miss setup at SS or hold at FF"
+# Slew and capacitance against Liberty's limits, at both corners. Neither
+# Liberty nor the constraints set a fanout limit, and OpenSTA's count of
+# fanout misses crashes without one.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $electrical pins miss a slew or capacitance limit"
 
 set before {}
 set changed {}
 set rerouted 0
 set route_mode none
 
-if {$violations > 0} {
+# Each router attempt: its stop or its count of violations after the
+# first iteration, which tells a local route (hundreds) from one that
+# routed every net again (about 19,000 on this block).
+set attempts {}
+
+if {$violations + $electrical > 0} {
     remove_fillers
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -90,7 +101,14 @@ if {$violations > 0} {
     global_route -start_incremental
     # A pin swap keeps the cell where it is, so the nets it moves would keep
     # their old wires. Repair here resizes and buffers only.
-    repair_timing -setup -setup_margin 0 -max_buffer_percent 2 -skip_pin_swap
+    # Slew and capacitance go to 90% of the limits, so that the new wires'
+    # extraction keeps them under.
+    if {$electrical > 0} {
+        repair_design -slew_margin 10 -cap_margin 10
+    }
+    repair_timing -setup -setup_margin 3 -max_buffer_percent 2 -skip_pin_swap
+    set skew_buffers [tce_useful_skew BUFx2_ASAP7_75t_R 20.0]
+    puts "eco: [llength $skew_buffers] clock pins delayed for setup"
     tce_repair_hold -hold_margin 2 -max_buffer_percent 2
 
     # Only new and resized cells are legalized.
@@ -159,6 +177,10 @@ if {$violations > 0} {
     # routes. Where it rips up a neighbour that kept its wires, it stops with
     # DRT-1231 on that neighbour's pin, so that net's wires go too and the
     # route is tried again. After three such tries every wire is routed again.
+    # In signoff_03 the retry after one such stop routed every net again by
+    # itself (18,982 violations after its first iteration, against 18,895
+    # in the route stage), so the record gives each attempt's count and
+    # calls the route whole where that count passes 5,000.
     set route_mode incremental
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
         if {$attempt == 4} {
@@ -172,6 +194,7 @@ if {$violations > 0} {
             }
             global_route -end_incremental
             detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+            lappend attempts "attempt $attempt: every wire routed again"
             break
         }
         # Violations that the router keeps through its first iterations lie
@@ -180,8 +203,17 @@ if {$violations > 0} {
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter 8} message]
         set log [utl::teeStringEnd]
+        set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+        if {[llength $counts]} {
+            lappend attempts "attempt $attempt: [lindex $counts 1] violations after the first iteration"
+            if {[lindex $counts 1] > 5000} {
+                set route_mode "whole, by the router itself on attempt $attempt"
+            }
+        } else {
+            lappend attempts "attempt $attempt: stopped before the first iteration ended"
+        }
         if {!$failed} {
-            set left [lindex [regexp -all -inline {Number of violations = (\d+)} $log] end]
+            set left [lindex $counts end]
             if {$left eq ""} {
                 error "eco: the router's log gives no violation count"
             }
@@ -242,8 +274,11 @@ if {$violations > 0} {
 write_db $pnr_dir/6_eco.odb
 elapsed "eco"
 set record [open $reports/eco_changes.txt w]
-puts $record [format "eco: %d endpoints missed, %d cells changed, %d nets routed again (%s), %d s" \
-    $violations [llength $changed] $rerouted $route_mode [expr {[clock seconds] - $::start}]]
+puts $record [format "eco: %d endpoints missed, %d pins over a limit, %d cells changed, %d nets routed again (%s), %d s" \
+    $violations $electrical [llength $changed] $rerouted $route_mode [expr {[clock seconds] - $::start}]]
+foreach line $attempts {
+    puts $record "eco: router $line"
+}
 close $record
 puts [exec cat $reports/eco_changes.txt]
 

@@ -34,17 +34,21 @@ tce_timing_summary route groute $reports/route_groute_timing.txt
 
 # REPAIR AFTER GLOBAL ROUTE
 
-repair_design
+# Slew and capacitance are repaired to 85% of Liberty's limits. In
+# signoff_03 a placement buffer met its 320 ps here and reached 333 ps
+# after extraction, on a net of 56 pins.
+repair_design -slew_margin 15 -cap_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
 estimate_parasitics -global_routing
 
-# Extraction moved hold slack by up to 15 ps from this estimate on the
-# first layout, so hold gets a margin of 8 ps here and the ECO takes the
-# few endpoints left.
-repair_timing -setup -setup_margin 0 -max_buffer_percent 30
-tce_repair_hold -hold_margin 8 -max_buffer_percent 30
+# Detailed routing and extraction took 7 ps of setup slack and 10 ps of
+# hold slack at FF from this estimate in signoff_03 (repaired here with
+# margins of 0 and 8 ps), so setup gets 12 ps and hold 11 ps, and the ECO
+# takes the few endpoints left.
+repair_timing -setup -setup_margin 12 -max_buffer_percent 30
+tce_repair_hold -hold_margin 11 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
