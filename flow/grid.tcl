@@ -10,9 +10,10 @@ set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
 
 # M5 has no track cap and carried 3.6% of the signal wire, so it takes two
 # pairs of 0.408 um straps per M7 pair, the widest under the deck's 0.48 um
-# limit. On the signoff_01 layout, with the SRAM clocks gated, this took the
-# worst drop from 21.2 to 18.0 mV on VDD and from 18.4 to 13.5 mV on VSS
-# (scripts/grid_trial.tcl and grid_drop.tcl).
+# limit. On the signoff_01 layout, with the SRAM clocks gated, this grid
+# with single-cut stacks took the worst drop from 21.2 to 18.2 mV on VDD
+# and from 18.4 to 13.7 mV on VSS (scripts/grid_trial.tcl and
+# grid_drop.tcl).
 set m5_width 0.408
 set m5_pitch [expr {$strap_pitch / 2}]
 
