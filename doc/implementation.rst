@@ -279,20 +279,34 @@ Clock tree, routing and ECO settings:
 - ``scan_en`` is left free of case analysis in these stages, so that the
   shift paths get hold repair, and its setup is not checked, because it
   switches only in shift mode
-- global routing holds back a quarter of every layer. Setup repair, then
-  hold repair with a margin of 8 ps on the global route's parasitics,
-  cover the step to extracted parasitics, which moved hold by up to 15 ps
-  on the first layout. Then detailed routing, fill with the fillers of
+- global routing holds back a quarter of every layer. Slew and
+  capacitance are repaired to 85% of Liberty's limits on the global
+  route's parasitics, because one placement buffer met its 320 ps there
+  and reached 333 ps after extraction in ``signoff_03``. Setup repair
+  with a margin of 12 ps, then hold repair with a margin of 11 ps, cover
+  the step to extracted parasitics, which took 7 ps of setup and 10 ps of
+  hold at FF in that run. Then detailed routing, fill with the fillers of
   both flavours and extraction
 - the ECO stage reads the route stage's extraction and counts the
-  endpoints that miss setup at SS or hold at FF. With none it changes
-  nothing. Otherwise it repairs them with a 2 ps hold margin, legalizes
-  only new and resized cells and routes again only the nets of changed
-  cells. A DRT-1231 stop, which an earlier ECO met on a net that it had
-  not touched (``runs/signoff_01.rst``), reroutes the named pin's net and
-  tries again, and after three stops the whole layout is routed again
-  with the reason in the log. ``build/pnr/reports/eco_changes.txt``
-  records the endpoints, cells, nets and seconds
+  endpoints that miss setup at SS or hold at FF, and the pins that miss a
+  slew or capacitance limit. With none it changes nothing. Otherwise it
+  repairs slew and capacitance to 90% of the limits, setup with a 3 ps
+  margin and no pin swaps, and hold with a 2 ps margin.
+  A register that setup repair leaves short gets one BUFx2 in front of
+  its clock pin (``flow/useful_skew.tcl``), where every path that it
+  launches keeps 20 ps of setup at SS and every path that it captures
+  keeps 20 ps of hold at FF after the buffer; the step times the register
+  again and takes the buffer out where either is missed. It then
+  legalizes only new and resized cells and routes again only the nets of
+  changed cells and their neighbours within 1 um. A DRT-1231 stop, which
+  an earlier ECO met on a net that it had not touched
+  (``runs/signoff_01.rst``), reroutes the named pin's net and tries again,
+  and after three stops the whole layout is routed again with the reason
+  in the log. In ``signoff_03`` the router's retry after one such stop
+  routed every net again by itself, so ``build/pnr/reports/eco_changes.txt``
+  records, beside the endpoints, pins, cells, nets and seconds, each
+  router attempt's violations after its first iteration, and calls the
+  route whole where that count passes 5,000
 
 Ports are buffered in the place stage, after the chains are stitched, with
 ``scan_en`` released from its case analysis, since ``buffer_ports`` skips

@@ -61,8 +61,10 @@ port              dir  width  side   layer       clock           budget
                                                  clk_axi
 ================  ===  =====  =====  ==========  ==============  ====================
 
-Every budget has a hold side of 0 ps. The budgets of all scan ports,
-chain 7 included, are given against ``clk_core``. The data inputs and
+Every budget has a hold side of 0 ps. The scan ports carry data only in
+shift mode; in the function mode they take the pixel budgets so that no
+port is unconstrained. The ports of chain 7 count from ``clk_axi``, the
+others and ``scan_en`` from ``clk_core``. The data inputs and
 resets are driven by a ``BUFx2_ASAP7_75t_R``, the clocks by a
 ``BUFx4_ASAP7_75t_R``, and every output sees 5 fF. In shift mode every data port has 3,000 ps
 each way. The pixel inputs enter flops next to the west pins with no logic
@@ -228,12 +230,12 @@ file                   use                                 leaves out
 ``tce.v``              netlist with stitched scan chains   fill and tap cells, supply ports
 ``tce.lef``            seven-layer abstract: pins, M7      any routing over the block (every layer
                        supply straps, obstructions on      M1 to M7 is obstructed over the whole
-                       M1 to M7                            outline); clock pins are marked as signal
+                       M1 to M7 and no other layer         outline); clock pins are marked as signal
 ``tce_SS.lib``,        timing models of the function       shift-mode arcs; power; macro paths rest
 ``tce_TT.lib``,        mode, one corner each               on typical-only SRAM views (estimates);
-``tce_FF.lib``                                             supply pins are plain inputs, and the area
-                                                           is that of the cells (15,893 um2), not the
-                                                           outline
+``tce_FF.lib``                                             supply pins are plain inputs. The area is
+                                                           the outline's (28,122.6 um2), set after
+                                                           the model is written
 ``tce.spef``,          parasitics of the routed block,     nothing: the kit has one set of RC rules,
 ``tce_SS.spef``,       one file under each sign-off        so the four files hold one extraction,
 ``tce_TT.spef``,       corner's name                       as sign-off's own SS, TT and FF do
