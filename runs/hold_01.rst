@@ -90,3 +90,31 @@ The scan links fell by 92% and the pixel inputs by two thirds. The
 register-to-register class grew: an HB4xp67 gives about 46 ps at FF where
 a link needed a few, and these paths were not traced to a cause in this
 run.
+
+Where the register-to-register cells sit
+----------------------------------------
+
+A later reading of the same ``signoff_03`` table (``hold_buffers.csv`` of
+``scripts/hold_buffers.tcl`` on the final layout) grouped the 1,096
+register-to-register cells by their launch register. Each cell drives one
+load, right after the launch register's output:
+
+=======================================  ==============  =====
+launch registers                         clocks          cells
+=======================================  ==============  =====
+settings copy, sensor values             clk_core        246
+settings copy, sensor positions          clk_core        186
+AXI register file, sensor values         clk_axi         140
+AXI register file, sensor positions      clk_axi         113
+solver, record registers                 clk_core        99
+AXI slave, window write data             between         64
+AXI register file, pole coefficients     clk_axi         71
+all others                                               177
+=======================================  ==============  =====
+
+685 of them (63%) sit on the 256 bits of sensor values and 192 bits of
+sensor positions, in the AXI register file and in the settings copy that
+the core takes of it at frame points. These are wide, shallow paths
+between the branches of different clock gates. We did not time them one
+by one, so the share of skew and of path depth in each cell's need, and
+why the class grew from ``signoff_02``, are still open.
