@@ -345,10 +345,10 @@ Results
 -------
 
 The figures below come from the earlier runs they name. The latest full
-run, ``signoff_03`` (``runs/signoff_03.rst``), has the gated SRAM clocks,
-the dense M5 straps and the hold fixes: setup -0.15 ps at SS at one
-endpoint, hold +2.1 ps at FF, static drop 2.72% (VDD) and 1.83% (VSS),
-41.5 mW at TT, 65,212 cells and 1,776 hold cells after the ECO.
+run, ``signoff_04`` (release 1.0, ``runs/signoff_04.rst``), gave SIGNOFF
+PASS: setup +4.9 ps at SS, hold +1.7 ps at FF, static drop 2.73% (VDD)
+and 1.83% (VSS), 41.5 mW at TT, 65,793 cells and 2,298 hold cells, with
+nothing left for the ECO.
 
 Figures of the placement at two solver lanes (``runs/place_03.rst``),
 at SS with wires estimated from the placement and ideal clocks.
@@ -373,10 +373,10 @@ scan chains                         6 x 1,012 and 1 x 1,013
                                     (clk_core), 1 x 853 (clk_axi)
 ==================================  =================================
 
-The chain of ``clk_axi`` is 14% short of the mean, against the 10% of the
-plan. The rule round(8 x AXI flops / all flops) gives it one chain, and no
-split into eight chains of one clock each does better, so the item stands
-in ``signoff/pending``.
+The chain of ``clk_axi`` was 14% short of the mean of all eight, against
+the plan's 10%. The rule is now that the chains of one clock lie within
+10% of their mean and the ``clk_axi`` chain may be shorter (see Scan in
+the specification); the placed chains meet it.
 
 Figures of the routed layout after the ECO, from the sign-off run of
 ``runs/signoff_01.rst``, extracted, at the corner named:

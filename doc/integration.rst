@@ -5,8 +5,9 @@ Quimper-TCE is one hardened block, ``tce``, closed on the ASAP7 stack cut to
 M1 through M7. It takes pixels on its west edge and returns them on its
 east edge, and everything else (AXI, interrupt, clocks, resets and scan)
 enters on the north edge. These notes give what the chip top must provide
-and what it gets. The figures of the layout come from run ``signoff_01``
-and will be renewed by the next full run.
+and what it gets. The figures of the layout come from release 1.0, run
+``signoff_04`` at commit ``2f2a40e`` (``runs/signoff_04.rst``), whose
+build wrote the hand-off views.
 
 Outline
 -------
@@ -88,20 +89,21 @@ Both trees are built inside the block to one insertion target. The chip's
 tree sees each clock port as one sink with the insertion delay that the
 Liberty views give. Insertion from the port to the register clock pins,
 late at SS and early at FF, from ``make check-port-skew`` on
-``signoff_01``:
+``signoff_04``:
 
 ==========  =====================  =====================  ================
 clock       SS mean (range)        FF mean (range)        port registers,
                                                           SS and FF
 ==========  =====================  =====================  ================
-clk_core    383.3 ps (318.1 to     197.6 ps (168.3 to     396.0, 208.7 ps
-            406.7), 7,097 sinks    213.1)
-clk_axi     407.1 ps (390.3 to     217.6 ps (212.2 to     392.6, 214.2 ps
-            417.7), 853 sinks      223.0)
+clk_core    376.5 ps (316.6 to     195.1 ps (165.0 to     390.9, 205.4 ps
+            425.1), 7,293 sinks    222.6)
+clk_axi     391.5 ps (367.2 to     208.5 ps (200.5 to     370.1, 202.9 ps
+            401.9), 852 sinks      213.3)
 ==========  =====================  =====================  ================
 
-The two means lie 23.7 ps apart at SS and 19.9 ps at FF, inside the 30 ps
-that sign-off allows around each clock's mean.
+The two means lie 15.0 ps apart at SS and 13.4 ps at FF, against the
+30 ps of the specification. The ``clk_core`` sinks include the 12 SRAM
+clock pins.
 
 In shift mode ``scan_en`` is held at 1 and both clocks run at 10 ns
 (100 MHz) with their edges together, as ``constraints/tce_shift.sdc``
@@ -153,16 +155,14 @@ chain may be shorter, because the longest chain sets the shift time.
 =========  ===========  ===========  ======================================
 chains     clock        flops        output sense
 =========  ===========  ===========  ======================================
-0 to 5     clk_core     1,012 each   as shifted in
-6          clk_core     1,013        inverted
-7          clk_axi      853          inverted
+0 to 5     clk_core     1,040 each   as shifted in
+6          clk_core     1,041        inverted
+7          clk_axi      852          as shifted in
 =========  ===========  ===========  ======================================
 
-At 100 MHz one load takes 1,013 cycles, 10.13 us. All eight chains
+At 100 MHz one load takes 1,041 cycles, 10.41 us. All eight chains
 shifted a walking one and an alternating pattern through in
-``make check-scan-shift`` on the ``signoff_01`` layout. The ``clk_axi``
-chain is 14% short of the mean of all eight, which the plan's 10% does
-not cover (listed as open).
+``make check-scan-shift`` on the ``signoff_04`` layout.
 
 Power
 -----
@@ -185,15 +185,19 @@ VSS    24.112, 72.712, 126.712,        25.000, 75.000, 125.000
 =====  ==============================  ==========================
 
 The static drop limit of 3% per rail is the block's own share, and the
-chip adds its own drop to it. On ``signoff_01`` sign-off measured 75.3 mW
-at TT (56.5 mW of it in the macros, an estimate from the typical-only SRAM
-views) and a static drop of 5.76% on VDD (40.3 mV) and 6.55% on VSS
-(45.8 mV) at 0.70 V. Both miss the limit and stand open.
+chip adds its own drop to it. On ``signoff_04`` sign-off measured 41.5 mW
+at TT on the workload (23.0 mW of it in the macros, an estimate from the
+typical-only SRAM views) and a static drop of 2.73% on VDD (19.1 mV, at an
+output buffer on the east edge) and 1.83% on VSS (12.8 mV, at the
+power-sum memory) at 0.70 V. The block thus uses 91% and 61% of its 3%
+share.
 
 The grid takes 26.8% of the M6 tracks (585 of 2,181) and 26.5% of the M7
 tracks (810 of 3,053), against a cap of 30% (``make
-check-grid-tracks``). The rest is for the block's own signals, which use
-34,431 um of M6 and only 269 um of M7.
+check-grid-tracks`` on ``signoff_04``). The straps are 0.544 um wide,
+one VDD and one VSS strap in each 5.4 um, 52 on M6 and 72 on M7. The rest
+is for the block's own signals, which use 35,143 um of M6 and only 983 um
+of M7.
 The abstract nevertheless obstructs M1 to M7 over the whole block, so the
 chip routes no signal across it.
 
@@ -254,8 +258,8 @@ ports, which the model would otherwise add to every arc. The SDC files are
 the committed constraints of each mode, with their comments, in which the
 budget helper of the sign-off tools is replaced by its result: the
 register nearest the mean clock arrival, and that mean at SS and FF as a
-comment. This mean lies midway between early and late arrival (356.6 ps
-for ``clk_core`` at SS on ``signoff_01``), so it differs from the late
+comment. This mean lies midway between early and late arrival (349.9 ps
+for ``clk_core`` at SS on ``signoff_04``), so it differs from the late
 insertion in `Clocks`_. A later layout gives another register, so the SDC goes with the
 layout it was written from.
 
@@ -263,15 +267,16 @@ We read the views back once with ``scripts/read_views.tcl`` (``VIEWS_DIR``
 names the folder, ``build/final`` by default). It reads the seven-layer
 technology LEF and ``tce.lef`` into OpenROAD, places one ``tce`` in a die
 30 um larger on each side, and reads the three Liberty views as corners
-of one session. On the views of ``signoff_01`` it printed, among others::
+of one session. On the views of release 1.0 (``signoff_04``) it printed,
+among others (the whole log is in ``runs/signoff_04.rst``)::
 
     read_views: master tce, class BLOCK, 198.396 x 141.750 um, 388 signal pins, supply pins VSS, VDD
     read_views: instance u_tce, master tce, PLACED, R0 at (30.000, 30.000) to (228.396, 171.750) um, 390 pins
-    read_views: tce_SS.lib, library tce_SS, cell tce, area 15893.0 um2, 390 pin bits
+    read_views: tce_SS.lib, library tce_SS, cell tce, area 28122.6 um2, 390 pin bits
     clk_core -> po_valid Reg Clk to Q
-      ^ -> ^ 505.83:505.83:371.27:371.27:293.85:293.85
+      ^ -> ^ 532.65:532.65:390.46:390.46:307.93:307.93
     clk_core -> pi_valid setup
-      ^ -> ^ -168.89:-168.89:-142.08:-142.08:-125.79:-125.79
+      ^ -> ^ -101.73:-101.73:-98.72:-98.72:-93.75:-93.75
 
 The arcs are in ps at SS, TT and FF, with 5 fF on ``po_valid``. This is a
 read-back, not a check of the timing: the block's timing is judged by

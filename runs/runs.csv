@@ -23,3 +23,8 @@ signoff_03_cts,2026-12-26,13e9b53,cts,-0.0280,-0.103,0.0007,,,9160.9,64810,SRAM 
 signoff_03_route,2026-12-26,13e9b53,route,-0.0072,-0.009,-0.0019,0,0,9201.5,65196,global route 19.2% used; detailed route 18895 to 0 violations in 46 min; 321 hold buffers
 signoff_03_eco,2026-12-26,13e9b53,eco,-0.0002,-0.000,0.0021,0,0,9203.1,65212,4 endpoints; 17 cells; 627 nets; a DRT-1231 stop on a scan-enable net, after which the router routed the whole layout again; 48 min
 signoff_03,2026-12-26,13e9b53,signoff,-0.00015,-0.000,0.0021,0,0,9203.1,65212,SIGNOFF FAIL on slack (-0.15 ps; 1 endpoint) and electrical (37 pins at 333 ps slew); ir VDD 2.72% VSS 1.83%; rtl and ir otherwise only stale pending rows; 41.5 mW
+signoff_04_place,2026-12-26,2f2a40e,place,-0.0131,-0.116,-0.0103,0,,,,release run; clean clone; 62521 cells after synthesis; utilization 56.94%; peak bin 67%; 10 min
+signoff_04_cts,2026-12-26,2f2a40e,cts,-0.0280,-0.103,0.0007,,,9160.8,64809,1438 hold cells (HB4xp67); 6 root buffers on clk_axi, gap 0.2 ps; 10 min
+signoff_04_route,2026-12-26,2f2a40e,route,0.0049,0.000,0.0017,0,0,9263.1,65793,global route 19.18% used; slew repaired to 85%; setup margin 12 ps and hold 11 ps; 860 hold cells; detailed route 19280 to 0 violations in 47 min; 61 min
+signoff_04_eco,2026-12-26,2f2a40e,eco,0.0049,0.000,0.0017,0,0,9263.1,65793,0 endpoints and 0 slew or capacitance pins missed; nothing changed; 4 min
+signoff_04,2026-12-26,2f2a40e,signoff,0.004915,0.000,0.001722,0,0,9263.1,65793,SIGNOFF PASS; 28 checks passed; ir VDD 2.73% VSS 1.83%; 41.5 mW; own checks pass

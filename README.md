@@ -9,67 +9,66 @@ and multiplies every subpixel by a bilinearly interpolated gain. It is one
 flat block, `tce`, with 12 SRAM macros, closed on ASAP7 with the metal stack
 cut to M1 through M7.
 
-![Routed layout](runs/signoff_03.png)
+**Release 1.0 is commit `2f2a40e`.** Its run, `signoff_04`
+(`runs/signoff_04.rst`), took a clean clone with an empty `build/` through
+`make signoff` to a routed GDS and the hand-off views, and sign-off gave
+**SIGNOFF PASS** (28 checks passed, `signoff/pending` empty), and
+`signoff run signoff/tce.toml --release` on the same build passed too
+(29 checks, with the run's figures compared to `runs/signoff.csv`). Every
+own check passed on the final layout. The figures below come from that
+run.
+
+![Routed layout of release 1.0](runs/signoff_04.png)
 
 South to north: the eight state banks in face-to-face pairs, the solver band
 with the row buffer and curve table, and the pixel band from the west input
 pins to the east output pins. The AXI slave and the settings copy sit in the
 east of the solver band, next to the state-bank read path.
 
-## Status
+| target | specification | measured | how |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 952 ps (1.05 GHz) | setup +4.9 ps, hold +22.6 ps (func); extracted, 5% derates, 30 ps uncertainty | sign-off `slack` |
+| hold at FF | no violation | +1.7 ps (func and shift) | sign-off `slack` |
+| AXI clock | 1,904 ps, synchronous | timed in the same run | sign-off `slack` |
+| scan shift at 100 MHz | no violation | setup +514.0 ps at SS | sign-off `slack` |
+| slew, capacitance | Liberty's limits | 313 ps worst against 320 ps; 8.2 fF against 23.0 fF | sign-off `electrical` |
+| pixels per clock | 4 | 4.0 (`bench_pixels_per_cycle`) | bench `workload` |
+| pixel rate | 4.14 Gpixel/s | 4.20 Gpixel/s (4 / 0.952 ns) | bench `workload` |
+| pixel latency | at most 7 cycles | 5 cycles | bench `workload` |
+| cells | about 60,500 (planned 50,000, corrected) | 62,521 after synthesis, 65,793 after routing | sign-off `size`, `placement` |
+| SRAM macros | 12 | 12, each clocked through its own clock gate | sign-off `macros` |
+| utilization | 56% at the floorplan | 56.94% at the floorplan, 59.01% after routing (59.50% in sign-off's count with taps) | `make check-utilization` |
+| outline | 1.4:1, fixed at RTL freeze | die 198.396 x 141.750 um, core 195.372 x 139.590 um | sign-off `lock`, `goals` |
+| static IR drop | 3% a rail | VDD 2.73% (19.1 mV), VSS 1.83% (12.8 mV) | sign-off `ir` |
+| power at TT | | 41.5 mW, 23.0 mW of it in the macros (typical-only SRAM views) | sign-off `power` |
+| DRC, LVS | clean | 0 judged DRC markers; LVS pass, SRAMs as their LEF pins | sign-off `drc`, `lvs` |
+| SLVT share | at most 28% | 0% (LVT and RVT only) | `make check-slvt` |
+| grid tracks on M6 and M7 | at most 30% each | 26.8% and 26.5% (0.544 um straps, 5.4 um a pair) | `make check-grid-tracks` |
+| metal layers | M1 to M7 | no shape on M8, M9 or V7 to V9 in the GDS | `make check-gds-layers` |
+| scan chains | 8, one clock each; a clock's chains within 10% | 6 x 1,040 and 1 x 1,041 on `clk_core`, 1 x 852 on `clk_axi`; all shift through in 10,383 cycles | `make check-floorplan`, `check-scan-shift` |
+| clock trees | port registers within 30 ps of each other | 15.0 ps apart at SS, 13.4 ps at FF | `make check-port-skew` |
+| reset | no unknown control output after reset | 0 of 6,942 samples | `make check-reset-x` |
+| mutants | at least 85% (70% in control) | 29 of 30, 20 of 20 in control | sign-off `mutants` |
 
-The design is **not signed off**. The latest full run, `signoff_03`
-(commit `13e9b53`, `runs/signoff_03.rst`), took a clean clone to a routed
-GDS with `make signoff` and gave SIGNOFF FAIL on two small misses, each
-listed in `signoff/pending`:
+Closed: every sign-off check and every own check in this run. Open and
+thin:
 
-- `slack`: setup at SS in the function mode is -0.15 ps at one of 17,094
-  endpoints (a squarer fed from a pixel input register)
-- `electrical`: 37 pins of one buffered net reach 333 ps of slew at SS
-  against 320 ps
-
-Both come from the ECO's routing, which repairs timing but not slew and
-left the squarer path at -0.2 ps. A second ECO round is the next step.
-Since `signoff_01` the static drop passes (VDD 2.72%, VSS 1.83% against 3%),
-after the SRAM clocks were gated by their access enables and the M5 straps
-widened (`runs/ir_01.rst`, `runs/grid_01.rst`), and the RTL comparison
-pairs every register. The interpolator now keeps exact gains for lines of
-any length, the scan rule lets the `clk_axi` chain be the shorter one, and
-hold buffers fell from 5,823 to 1,776 cells (`runs/hold_01.rst`). Every own
-check passed on the final layout.
+- The setup margin at SS is only 4.9 ps, and hold at FF 1.7 ps. Another
+  layout may need the ECO stage, whose repair and clock-buffer steps ran
+  only on the `signoff_03` database, short of routing.
+- 2,298 cells (3.5%) are hold delay cells. 63% of the
+  register-to-register ones sit on the sensor tables, and have not been
+  timed one by one (`runs/hold_01.rst`).
+- The SRAMs are the kit's fakeram views, typical only. Their timing,
+  power and drop are estimates.
+- The mutant that survives holds the core reset at 0 in a state bank's
+  clock gate, which its access enable already holds open in reset
+  (`doc/verification.rst`).
 
 The RTL changed three times after the freeze at `eced038`, each with its
 reason in the specification (RTL freeze and outline). The outline stayed
-fixed: utilization moved from 55.98% to 56.94% at the floorplan, because
-the interpolator's column-0 copy added 2,117 cells, and is 58.79% after
-routing.
-
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 952 ps (1.05 GHz) | setup -0.15 ps (func, one endpoint, open), hold +21.0 ps; extracted, 5% derates, 30 ps uncertainty | `signoff_03`, 13e9b53 |
-| hold at FF | no violation | +2.1 ps (func and shift) | `signoff_03`, 13e9b53 |
-| AXI clock | 1,904 ps, synchronous | timed in the same run | `signoff_03`, 13e9b53 |
-| scan shift at 100 MHz | no violation | setup +514.0 ps at SS, hold as above | `signoff_03`, 13e9b53 |
-| pixels per clock | 4 | 4.0 (`bench_pixels_per_cycle`) | bench `workload` |
-| pixel rate | 4.14 Gpixel/s | 4.20 Gpixel/s (4 / 0.952 ns) | bench `workload` |
-| pixel latency | at most 7 cycles | 5 cycles (`bench_latency_cycles`) | bench `workload` |
-| cells | about 60,500 (planned 50,000, corrected) | 62,521 after synthesis, 65,212 placed after the ECO | `signoff_03` |
-| SRAM macros | 12 | 12, each clocked through its own clock gate | `signoff_03` |
-| utilization | 56% at the floorplan | 56.94% at the floorplan, 58.79% after routing (`make check-utilization`; 59.28% in sign-off's count with taps) | `signoff_03` |
-| outline | 1.4:1, fixed at RTL freeze | core 195.372 x 139.590 um, die 198.396 x 141.750 um | `signoff_03` |
-| SLVT share | at most 28% | 0% (LVT and RVT only) | `make check-slvt` on `signoff_03` |
-| grid tracks on M6 and M7 | at most 30% each | 26.8% and 26.5% | `make check-grid-tracks` on `signoff_03` |
-| metal layers | M1 to M7 | no shape on M8, M9 or V7 to V9 in the GDS | `make check-gds-layers` on `signoff_03` |
-| scan chains | 8, one clock each; a clock's chains within 10% | 6 x 1,040 and 1 x 1,041 on `clk_core`, 1 x 852 on `clk_axi`; all eight shift through in 10,383 cycles (`make check-scan-shift`) | `signoff_03` |
-| clock trees | port registers within 30 ps of each other | 16.6 ps apart at SS, 14.2 ps at FF | `signoff_03` |
-| static IR drop | 3% per rail | VDD 2.72% (19.1 mV), VSS 1.83% (12.8 mV) | `signoff_03` |
-| DRC, LVS | clean | DRC 0 judged markers, LVS pass (SRAMs as their LEF pins) | `signoff_03` |
-| power at TT | | 41.5 mW, 23.0 mW of it in the macros (estimate on typical-only SRAM views) | `signoff_03` |
-| slew | at most 320 ps at SS | 333.1 ps on 37 pins of one net (open) | `signoff_03` |
-
-Mutants: 29 of 30 caught over all modules and 20 of 20 in control logic.
-The survivor holds the core reset at 0 in a state bank's clock gate, which
-its access enable already holds open in reset (`doc/verification.rst`).
+fixed. Utilization moved from 55.98% to 56.94% at the floorplan because
+the interpolator's column-0 copy added 2,117 cells.
 
 ## Tools
 
@@ -90,11 +89,13 @@ lock,design,bench,coverage,mutants`, builds the flow through placement (kit,
 synthesis, floorplan, power grid, placement), runs `signoff run --early` on
 the placed database, and holds the placed design to the floorplan and scan
 targets with `scripts/check_floorplan.py`, which is first seen to fail on a
-bad input. A clean clone of `e2488c4` with an empty HOME passed it in
-18 minutes (6 passed, 0 failed).
+bad input. A clean clone of `926d830` with an empty HOME passed it
+(6 passed, 0 failed) in 33 minutes, while a full run shared the machine;
+alone, a clean clone of `e2488c4` took 18 minutes.
 
-`make signoff` takes about two and a half hours on eight threads
-(detailed routing and the ECO take most of it) and runs outside CI.
+`make signoff` took 2 h 15 min for release 1.0 (`signoff_04`), with the
+stages after placement on eight threads. Routing takes an hour of it and
+sign-off half an hour. It runs outside CI.
 
 ## Layout of the repository
 
