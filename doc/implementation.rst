@@ -291,7 +291,11 @@ Clock tree, routing and ECO settings:
   endpoints that miss setup at SS or hold at FF, and the pins that miss a
   slew or capacitance limit. With none it changes nothing. Otherwise it
   repairs slew and capacitance to 90% of the limits, setup with a 3 ps
-  margin and no pin swaps, and hold with a 2 ps margin.
+  margin by resizing and threshold-voltage swaps only, and hold with a
+  2 ps margin. Buffering, cloning and buffer removal in setup repair build
+  trees from the global routes, and on the ``signoff_04`` route database
+  they stopped with RSZ-0074 and a crash; pin swaps would move nets whose
+  cells stay in place.
   A register that setup repair leaves short gets one BUFx2 in front of
   its clock pin (``flow/useful_skew.tcl``), where every path that it
   launches keeps 20 ps of setup at SS and every path that it captures

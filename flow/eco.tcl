@@ -100,13 +100,18 @@ if {$violations + $electrical > 0} {
     }
     global_route -start_incremental
     # A pin swap keeps the cell where it is, so the nets it moves would keep
-    # their old wires. Repair here resizes and buffers only.
+    # their old wires. Buffering and cloning build trees from the global
+    # routes, and on the signoff_04 route database that stopped with
+    # RSZ-0074 on a net whose routes reached 2 of its 3 pins, and buffer
+    # removal crashed in the same tree building. Setup repair here therefore
+    # only resizes and swaps threshold voltage; the clock buffer below takes
+    # what that leaves.
     # Slew and capacitance go to 90% of the limits, so that the new wires'
     # extraction keeps them under.
     if {$electrical > 0} {
         repair_design -slew_margin 10 -cap_margin 10
     }
-    repair_timing -setup -setup_margin 3 -max_buffer_percent 2 -skip_pin_swap
+    repair_timing -setup -setup_margin 3 -max_buffer_percent 2 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
     set skew_buffers [tce_useful_skew BUFx2_ASAP7_75t_R 20.0]
     puts "eco: [llength $skew_buffers] clock pins delayed for setup"
     tce_repair_hold -hold_margin 2 -max_buffer_percent 2
