@@ -301,16 +301,20 @@ Clock tree, routing and ECO settings:
   launches keeps 20 ps of setup at SS and every path that it captures
   keeps 20 ps of hold at FF after the buffer; the step times the register
   again and takes the buffer out where either is missed. It then
-  legalizes only new and resized cells and routes again only the nets of
-  changed cells and their neighbours within 1 um. A DRT-1231 stop, which
-  an earlier ECO met on a net that it had not touched
-  (``runs/signoff_01.rst``), reroutes the named pin's net and tries again,
-  and after three stops the whole layout is routed again with the reason
-  in the log. In ``signoff_03`` the router's retry after one such stop
-  routed every net again by itself, so ``build/pnr/reports/eco_changes.txt``
-  records, beside the endpoints, pins, cells, nets and seconds, each
-  router attempt's violations after its first iteration, and calls the
-  route whole where that count passes 5,000
+  legalizes only new and resized cells, saves the database, and routes
+  again only the nets of changed cells and their neighbours within 1 um.
+  Each routing attempt runs in an OpenROAD session of its own on the saved
+  database (``flow/eco_route.tcl``). A DRT-1231 stop, which an ECO met on
+  a net that it had not touched (``runs/signoff_01.rst``), sends the
+  named pin's net into the next attempt, and so do the nets of violations
+  left after eight iterations. After three attempts the whole layout is
+  routed again, with the reason in the log. After a stopped detailed
+  route, the next attempt in the same session routed every net again, in
+  ``signoff_03`` and in a trial on the ``signoff_04`` route database;
+  hence the fresh session for each attempt.
+  ``build/pnr/reports/eco_changes.txt`` records the endpoints, pins,
+  cells, nets and seconds, and each attempt's violations after its first
+  iteration
 
 Ports are buffered in the place stage, after the chains are stitched, with
 ``scan_en`` released from its case analysis, since ``buffer_ports`` skips

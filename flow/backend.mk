@@ -13,7 +13,7 @@ CTS_STAMP := $(call stamp,cts,$(CTS_INPUTS),)
 ROUTE_INPUTS := flow/route.tcl constraints/tce_func.sdc $(PNR_SETUP) $(CTS_STAMP)
 ROUTE_STAMP := $(call stamp,route,$(ROUTE_INPUTS),)
 
-ECO_INPUTS := flow/eco.tcl flow/useful_skew.tcl constraints/tce_func.sdc $(PNR_SETUP) $(ROUTE_STAMP)
+ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/useful_skew.tcl constraints/tce_func.sdc $(PNR_SETUP) $(ROUTE_STAMP)
 ECO_STAMP := $(call stamp,eco,$(ECO_INPUTS),)
 
 FINAL_INPUTS := flow/final.tcl $(PNR_SETUP) $(ECO_STAMP)

@@ -36,43 +36,6 @@ tce_timing_summary eco before $reports/eco_before_timing.txt
 # The earlier stages repair with margins that should leave only a few
 # endpoints here. Those get resized or buffered cells, and only the nets of
 # changed cells are routed again.
-# Nets named in the router's violation report, directly or through the
-# pins of a named instance.
-proc eco_violation_nets {report} {
-    set block [ord::get_db_block]
-    set nets {}
-    if {![file exists $report]} {
-        return {}
-    }
-    set handle [open $report]
-    while {[gets $handle line] >= 0} {
-        if {![regexp {srcs:\s*(.*)$} $line found sources]} {
-            continue
-        }
-        foreach source $sources {
-            regsub {^(net|inst|pin|iterm|obs):} $source {} name
-            set net [$block findNet $name]
-            if {$net ne "NULL"} {
-                if {[$net getSigType] in {SIGNAL CLOCK}} {
-                    dict set nets $name $net
-                }
-                continue
-            }
-            set inst [$block findInst $name]
-            if {$inst ne "NULL"} {
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                        dict set nets [$net getName] $net
-                    }
-                }
-            }
-        }
-    }
-    close $handle
-    return [dict values $nets]
-}
-
 set violations [expr {[llength [find_timing_paths -path_delay max -scenes SS -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max 0]] + [llength [find_timing_paths -path_delay min -scenes FF \
     -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]}]
@@ -181,102 +144,57 @@ if {$violations + $electrical > 0} {
     # The router finds access points only for the pins of nets that it
     # routes. Where it rips up a neighbour that kept its wires, it stops with
     # DRT-1231 on that neighbour's pin, so that net's wires go too and the
-    # route is tried again. After three such tries every wire is routed again.
-    # In signoff_03 the retry after one such stop routed every net again by
-    # itself (18,982 violations after its first iteration, against 18,895
-    # in the route stage), so the record gives each attempt's count and
-    # calls the route whole where that count passes 5,000.
+    # route is tried again; violations that it keeps through eight
+    # iterations send their nets the same way. After three attempts every
+    # wire is routed again. Each attempt runs in a session of its own on
+    # the database saved here (flow/eco_route.tcl), because a stopped
+    # detailed route leaves its session's database without signal wires,
+    # and the next attempt there routed every net again (18,982 violations
+    # after its first iteration in signoff_03). The record gives each
+    # attempt's count after its first iteration.
+    write_db $pnr_dir/6_eco_repaired.odb
+    file delete $reports/eco_route_nets.txt
+    set extra {}
     set route_mode incremental
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
-        if {$attempt == 4} {
+        set whole [expr {$attempt == 4}]
+        if {$whole} {
             puts "eco: fallback, every signal and clock wire is routed again after three stops or rounds with violations"
             set route_mode whole
-            global_route -start_incremental
-            foreach net [$block getNets] {
-                if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-            }
-            global_route -end_incremental
-            detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-            lappend attempts "attempt $attempt: every wire routed again"
+        }
+        set handle [open $reports/eco_route_nets.txt w]
+        puts -nonewline $handle [join $extra \n]
+        close $handle
+        if {[catch {exec env PNR_DIR=$pnr_dir ECO_ATTEMPT=$attempt ECO_WHOLE=$whole THREADS=$threads \
+                openroad -no_init -threads $threads -exit flow/eco_route.tcl \
+                > $reports/eco_route_$attempt.log 2>@1} message]} {
+            error "eco: routing attempt $attempt failed ($message), see $reports/eco_route_$attempt.log"
+        }
+        # Net names keep their escapes, so the line is split, not read as a
+        # Tcl list.
+        set handle [open $reports/eco_route_status.txt]
+        set status [split [gets $handle] " "]
+        close $handle
+        set first [lindex $status 1]
+        lappend attempts "attempt $attempt: [expr {$whole ? {every wire routed again, } : {}}]$first violations after the first iteration, [lindex $status 0]"
+        if {[lindex $status 0] eq "routed"} {
             break
         }
-        # Violations that the router keeps through its first iterations lie
-        # on nets that kept their wires, so it stops after eight, and those
-        # nets are routed again.
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter 8} message]
-        set log [utl::teeStringEnd]
-        set counts [regexp -all -inline {Number of violations = (\d+)} $log]
-        if {[llength $counts]} {
-            lappend attempts "attempt $attempt: [lindex $counts 1] violations after the first iteration"
-            if {[lindex $counts 1] > 5000} {
-                set route_mode "whole, by the router itself on attempt $attempt"
-            }
-        } else {
-            lappend attempts "attempt $attempt: stopped before the first iteration ended"
+        if {$whole} {
+            error "eco: the whole route ended with '[join $status { }]'"
         }
-        if {!$failed} {
-            set left [lindex $counts end]
-            if {$left eq ""} {
-                error "eco: the router's log gives no violation count"
-            }
-            if {$left == 0} {
-                break
-            }
-            set offenders [eco_violation_nets $reports/eco_drc.rpt]
-            if {[llength $offenders] == 0} {
-                error "eco: $left violations left, and no net found in $reports/eco_drc.rpt"
-            }
-            puts "eco: [llength $offenders] nets in violations are routed again"
-            global_route -start_incremental
-            foreach net $offenders {
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-            }
-            global_route -end_incremental
-            incr rerouted [llength $offenders]
-            continue
-        }
-        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log found pin]} {
-            error "eco: detailed route failed: $message"
-        }
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL"} {
-            set iterm [$block findITerm [string map {\\ {}} $pin]]
-        }
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "eco: DRT-1231 names $pin, which is not a connected pin"
-        }
-        set net [$iterm getNet]
-        puts "eco: DRT-1231 on $pin, net [$net getName] is routed again"
-        global_route -start_incremental
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        global_route -end_incremental
-        incr rerouted
+        set nets [lrange $status 2 end]
+        puts "eco: attempt $attempt [lindex $status 0], [llength $nets] nets routed again next: [join [lrange $nets 0 4] { }]"
+        lappend extra {*}$nets
+        incr rerouted [llength $nets]
     }
+    set routed_by_attempt 1
     elapsed "detailed route"
-
-    set antenna_nets [check_antennas -report_file $reports/eco_antennas.txt]
-    if {$antenna_nets > 0} {
-        error "eco: $antenna_nets nets break antenna rules"
-    }
-
-    # Each flavour needs its own fillers, which carry its implant layer.
-    set fillers {}
-    foreach name $::tce_flavours {
-        lappend fillers FILLER_ASAP7_75t_$name FILLERxp5_ASAP7_75t_$name
-    }
-    filler_placement $fillers
-    global_connect
-    check_placement -verbose
 }
 
-write_db $pnr_dir/6_eco.odb
+if {![info exists routed_by_attempt]} {
+    write_db $pnr_dir/6_eco.odb
+}
 elapsed "eco"
 set record [open $reports/eco_changes.txt w]
 puts $record [format "eco: %d endpoints missed, %d pins over a limit, %d cells changed, %d nets routed again (%s), %d s" \
@@ -288,6 +206,12 @@ close $record
 puts [exec cat $reports/eco_changes.txt]
 
 # EXTRACTED TIMING
+
+# A routing attempt extracts and times its own database.
+if {[info exists routed_by_attempt]} {
+    puts [exec cat $reports/eco_after_timing.txt]
+    exit
+}
 
 # Extraction comes after the checkpoint because it drops the router's
 # patches from the database.
