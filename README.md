@@ -53,9 +53,15 @@ east of the solver band, next to the state-bank read path.
 Closed: every sign-off check and every own check in this run. Open and
 thin:
 
-- The setup margin at SS is only 4.9 ps, and hold at FF 1.7 ps. Another
-  layout may need the ECO stage, whose repair and clock-buffer steps ran
-  only on the `signoff_03` database, short of routing.
+- The setup margin at SS is only 4.9 ps, and hold at FF 1.7 ps. The
+  release ran no ECO, because it needed none. Since the release, the ECO
+  stage repairs setup by sizing only, and routes each attempt in a session
+  of its own. A trial of it on the release's route database took setup to
+  +14.6 ps and hold to +2.5 ps (`runs/eco_01.rst`). Sign-off has not
+  judged that database, and no full run has used the new stage.
+- A shorter clock tree (larger sink clusters) cut the clock power
+  estimate by up to 36% at the tree stage, but broke the leaf clock slew
+  (`runs/cts_03.rst`). It is not in the flow.
 - 2,298 cells (3.5%) are hold delay cells. 63% of the
   register-to-register ones sit on the sensor tables, and have not been
   timed one by one (`runs/hold_01.rst`).
