@@ -34,12 +34,17 @@ tce_timing_summary eco before $reports/eco_before_timing.txt
 # REPAIR
 
 # The earlier stages repair with margins that should leave only a few
-# endpoints here. Those get resized or buffered cells, and only the nets of
-# changed cells are routed again.
+# endpoints here. Those get resized cells or a clock buffer, and only the
+# nets of changed cells are routed again.
+# Setup at SS is kept 20 ps above the constraints' uncertainty, the margin
+# that the block held before the release. The route stage's estimate is
+# too pessimistic to aim at it there: its repair stopped at -37.4 ps in
+# signoff_04, where the routed block had +4.9 ps.
+set setup_target 20.0
 set violations [expr {[llength [find_timing_paths -path_delay max -scenes SS -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max 0]] + [llength [find_timing_paths -path_delay min -scenes FF \
+    -endpoint_path_count 1 -slack_max $setup_target]] + [llength [find_timing_paths -path_delay min -scenes FF \
     -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]}]
-puts "eco: $violations endpoints miss setup at SS or hold at FF"
+puts "eco: $violations endpoints under $setup_target ps of setup at SS or missing hold at FF"
 # Slew and capacitance against Liberty's limits, at both corners. Neither
 # Liberty nor the constraints set a fanout limit, and OpenSTA's count of
 # fanout misses crashes without one.
@@ -74,8 +79,9 @@ if {$violations + $electrical > 0} {
     if {$electrical > 0} {
         repair_design -slew_margin 10 -cap_margin 10
     }
-    repair_timing -setup -setup_margin 3 -max_buffer_percent 2 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
-    set skew_buffers [tce_useful_skew BUFx2_ASAP7_75t_R 20.0]
+    repair_timing -setup -setup_margin [expr {$setup_target + 2.0}] -max_buffer_percent 2 \
+        -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    set skew_buffers [tce_useful_skew BUFx2_ASAP7_75t_R $setup_target 10.0]
     puts "eco: [llength $skew_buffers] clock pins delayed for setup"
     tce_repair_hold -hold_margin 2 -max_buffer_percent 2
 

@@ -6,11 +6,13 @@
 # and which setup repair could not shorten any further.
 #
 # A register takes the buffer only where its own slack can pay for it:
-# every path that it launches keeps 20 ps of setup at SS beyond the
-# buffer's delay there, and every path that it captures keeps 20 ps of hold
-# at FF beyond the buffer's delay there. Hold repair runs after this step.
-# Each register is timed again after its buffer goes in; where any of
-# those figures is missed, the buffer is taken out again.
+# every path that it launches keeps the setup target at SS, and every path
+# that it captures keeps the hold margin at FF, after the buffer's delay.
+# Hold repair runs after this step. Each register is timed again after its
+# buffer goes in, and the buffer is taken out again where the endpoint
+# gained nothing or either figure is missed. On the signoff_04 route
+# database a hold margin of 20 ps left two squarer registers without a
+# buffer at 27.4 and 25.7 ps of hold, where one costs about 12 ps at FF.
 
 proc tce_skew_slack {args} {
     set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
@@ -40,11 +42,11 @@ proc tce_skew_buffer_delay {buffer} {
     return [expr {$output - $input}]
 }
 
-# Returns the names of the buffers that stay.
-proc tce_useful_skew {buffer_cell margin} {
+# Returns the names of the buffers that stay. Target and margin in ps.
+proc tce_useful_skew {buffer_cell target hold_margin} {
     set endpoints {}
     foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 \
-            -endpoint_path_count 1 -slack_max 0] {
+            -endpoint_path_count 1 -slack_max $target] {
         set pin [get_property $path endpoint]
         set instance [get_cells -of_objects $pin]
         if {[llength $instance] != 1 || [llength [get_pins -quiet [get_full_name $instance]/CLK]] != 1} {
@@ -56,9 +58,9 @@ proc tce_useful_skew {buffer_cell margin} {
     set kept {}
     dict for {name slack} $endpoints {
         lassign [tce_skew_register_slacks $name] into from hold
-        # A buffer gives about 15 ps at SS and 8 ps at FF, so a register
-        # without that much room is left as it is.
-        if {$from < $margin + 15.0 || $hold < $margin + 8.0} {
+        # A BUFx2 on one clock pin gives 15 to 27 ps at SS and about 12 ps
+        # at FF, so a register without that much room is left as it is.
+        if {$from < $target + 15.0 || $hold < $hold_margin + 12.0} {
             puts [format "useful skew: %s left, setup %.1f ps, launched %.1f ps, hold %.1f ps" \
                 $name $into $from $hold]
             continue
@@ -74,7 +76,7 @@ proc tce_useful_skew {buffer_cell margin} {
         }
         set delay [tce_skew_buffer_delay $buffer]
         lassign [tce_skew_register_slacks $name] into from hold
-        if {$into < 0 || $from < $margin || $hold < $margin} {
+        if {$into <= [dict get $before into] || $from < $target || $hold < $hold_margin} {
             # Undone by hand: the clock pin goes back to its net, and the
             # buffer and its output net are deleted.
             set buffer_inst [sta::sta_to_db_inst [get_cells $buffer]]
