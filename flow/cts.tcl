@@ -142,9 +142,16 @@ foreach {iterm hang} $macro_clocks {
 # GATED BRANCHES
 
 # The tree builder balances the clock gates against the ungated registers
-# by its own delay model, which left whole gated branches up to 30 ps
-# ahead of the rest at SS. A branch more than 12 ps ahead of its clock's
-# register mean gets buffers of about 16 ps each in front of its gate.
+# by its own delay model, which left the large gated branches 30 to 50 ps
+# ahead of the ungated registers at SS. Measured against the mean of all
+# registers, as in signoff_04, most of them stayed within the 12 ps
+# allowed, and the routed release still clocked the squarer registers
+# about 40 ps before the pixel input registers that feed them. A branch
+# more than 8 ps ahead of its clock's ungated registers now gets buffers
+# of about 16 ps each in front of its gate. At the tree stage of the
+# release placement this cut the hold cells from 1,438 to 935 and lifted
+# setup at SS from -28.0 to -2.1 ps. Gates can only be delayed, so a
+# branch behind the ungated registers is left as it is.
 proc branch_registers {net} {
     set pins {}
     set nets [list $net]
@@ -193,13 +200,13 @@ foreach port {clk_core clk_axi} {
             dict set branches $gate [branch_registers [[$gate findITerm GCLK] getNet]]
         }
     }
-    set register_mean [mean_arrival [concat {*}[dict values $branches]]]
+    set ungated_mean [mean_arrival [dict get $branches ungated]]
     dict for {gate pins} $branches {
         if {$gate eq "ungated" || [llength $pins] == 0} {
             continue
         }
-        set lag [expr {$register_mean - [mean_arrival $pins]}]
-        if {$lag < 12.0} {
+        set lag [expr {$ungated_mean - [mean_arrival $pins]}]
+        if {$lag < 8.0} {
             continue
         }
         set count [expr {int(round($lag / 16.0))}]
@@ -208,7 +215,7 @@ foreach port {clk_core clk_axi} {
             insert_buffer -buffer_cell BUFx4_ASAP7_75t_$flavour -load_pins [get_pins [$gate getName]/CLK] \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbranch
         }
-        puts [format "cts: %s branch %.1f ps ahead of the %s registers, %d buffers" [$gate getName] $lag $port $count]
+        puts [format "cts: %s branch %.1f ps ahead of the ungated %s registers, %d buffers" [$gate getName] $lag $port $count]
     }
 }
 estimate_parasitics -placement
