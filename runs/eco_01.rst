@@ -78,3 +78,29 @@ After the second attempt, the stage's own extraction gave +14.6 ps of
 setup at SS (it was +4.9 ps), +2.5 ps of hold at FF (+1.7 ps) and 65,795
 cells. That is short of the 20 ps aimed at, because two squarer endpoints
 could not take a clock buffer. Sign-off did not judge this database.
+
+The stage at ``a8ed7db``, end to end
+------------------------------------
+
+Commit ``a8ed7db`` gave the stage a setup target of 20 ps at SS: it
+counts every endpoint under it, repairs setup by sizing with a 22 ps
+margin, and gives a register a clock buffer where its launched paths keep
+20 ps of setup and its captured paths 10 ps of hold at FF (20 ps before).
+We ran ``flow/eco.tcl`` of that commit, unchanged, on the release route
+database and extraction, on eight threads:
+
+- 5 endpoints were under 20 ps. Sizing resized 3 cells, as in the trial
+  above.
+- All three squarer registers took a clock buffer of 26.8 to 27.4 ps at
+  SS. Their setup went to +29.7, +36.5 and +41.0 ps, and their hold at FF
+  from 52.6, 27.4 and 25.7 ps to 40.8, 16.0 and 14.9 ps.
+- Hold repair added one cell. 7 cells changed and 391 nets went to the
+  router.
+- Attempt 1 stopped with DRT-1231 after its first iteration (1,049
+  violations). Attempt 2, in a fresh session with one more net, routed
+  to 0 violations. The stage took 44 min.
+
+Its own extraction gave +21.9 ps of setup at SS and +2.5 ps of hold at
+FF, with 65,797 cells. The endpoints left under +25 ps are four squarer
+registers (+21.9 to +23.0 ps), all launched by pixel input registers.
+Sign-off did not judge this database.
