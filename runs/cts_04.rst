@@ -69,3 +69,14 @@ the end of the stage improved by 26 ps, and the stage's hold repair
 placed 503 fewer cells. The port registers of the two clocks were 11.9 ps
 apart at SS and 14.6 ps at FF (limit 30 ps). The worst leaf clock slew
 stayed at 40.8 ps. The trial was not routed.
+
+In a full run
+-------------
+
+Run ``signoff_06`` (commit ``4dea02f``, ``runs/signoff_06.rst``) took the
+change through routing and sign-off. Its tree stage repeated the trial's
+figures. After routing and the ECO, sign-off gave +26.3 ps of setup at SS
+(+4.9 ps in ``signoff_04``) and +3.6 ps of hold at FF (+1.7 ps), with
+1,938 hold cells in all (2,298) and 5.33 mW of clock power at TT
+(5.21 mW). The two clocks' register means ended 25.3 ps apart at SS
+against the own check's 30 ps (15.0 ps in ``signoff_04``).

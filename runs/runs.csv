@@ -21,10 +21,20 @@ signoff_03a_route,2026-12-26,ffa5a96,route,-0.0427,-0.327,0.0068,0,10451,9201.5,
 signoff_03_place,2026-12-26,13e9b53,place,-0.0131,-0.116,-0.0137,0,,,,clean clone; 62521 cells after synthesis; utilization 56.94%; peak bin 67%; ports buffered
 signoff_03_cts,2026-12-26,13e9b53,cts,-0.0280,-0.103,0.0007,,,9160.9,64810,SRAM gates on the register tree; 1439 hold buffers (HB4xp67); trees 367.5 and 370.2 ps at SS
 signoff_03_route,2026-12-26,13e9b53,route,-0.0072,-0.009,-0.0019,0,0,9201.5,65196,global route 19.2% used; detailed route 18895 to 0 violations in 46 min; 321 hold buffers
-signoff_03_eco,2026-12-26,13e9b53,eco,-0.0002,-0.000,0.0021,0,0,9203.1,65212,4 endpoints; 17 cells; 627 nets; a DRT-1231 stop on a scan-enable net, after which the router routed the whole layout again; 48 min
+signoff_03_eco,2026-12-26,13e9b53,eco,-0.0002,-0.000,0.0021,0,0,9203.1,65212,4 endpoints; 17 cells; 627 nets; a DRT-1231 stop on a scan-enable net after which the router routed the whole layout again; 48 min
 signoff_03,2026-12-26,13e9b53,signoff,-0.00015,-0.000,0.0021,0,0,9203.1,65212,SIGNOFF FAIL on slack (-0.15 ps; 1 endpoint) and electrical (37 pins at 333 ps slew); ir VDD 2.72% VSS 1.83%; rtl and ir otherwise only stale pending rows; 41.5 mW
 signoff_04_place,2026-12-26,2f2a40e,place,-0.0131,-0.116,-0.0103,0,,,,release run; clean clone; 62521 cells after synthesis; utilization 56.94%; peak bin 67%; 10 min
-signoff_04_cts,2026-12-26,2f2a40e,cts,-0.0280,-0.103,0.0007,,,9160.8,64809,1438 hold cells (HB4xp67); 6 root buffers on clk_axi, gap 0.2 ps; 10 min
+signoff_04_cts,2026-12-26,2f2a40e,cts,-0.0280,-0.103,0.0007,,,9160.8,64809,1438 hold cells (HB4xp67); 6 root buffers on clk_axi with a gap of 0.2 ps; 10 min
 signoff_04_route,2026-12-26,2f2a40e,route,0.0049,0.000,0.0017,0,0,9263.1,65793,global route 19.18% used; slew repaired to 85%; setup margin 12 ps and hold 11 ps; 860 hold cells; detailed route 19280 to 0 violations in 47 min; 61 min
 signoff_04_eco,2026-12-26,2f2a40e,eco,0.0049,0.000,0.0017,0,0,9263.1,65793,0 endpoints and 0 slew or capacitance pins missed; nothing changed; 4 min
 signoff_04,2026-12-26,2f2a40e,signoff,0.004915,0.000,0.001722,0,0,9263.1,65793,SIGNOFF PASS; 28 checks passed; ir VDD 2.73% VSS 1.83%; 41.5 mW; own checks pass
+signoff_05_place,2026-12-26,a8ed7db,place,-0.0131,-0.116,-0.0103,0,,,,clean clone; same figures as signoff_04; 62521 cells after synthesis; utilization 56.94%; 11 min on eight cores beside signoff_06
+signoff_05_cts,2026-12-26,a8ed7db,cts,-0.0280,-0.103,0.0007,,,9160.8,64809,same as signoff_04; 1438 hold cells; 10 min
+signoff_05_route,2026-12-26,a8ed7db,route,0.0049,0.000,0.0017,0,0,9263.1,65793,same as signoff_04; 860 hold cells; 52 min
+signoff_05_eco,2026-12-26,a8ed7db,eco,0.0219,0.000,0.0025,0,0,9263.5,65797,5 endpoints under 20 ps; 3 resized; 3 clock buffers on squarer registers; 1 hold cell; 392 nets; DRT-1231 stop then routed in a second session; 44 min
+signoff_05,2026-12-26,a8ed7db,signoff,0.021855,0.000,0.002459,0,0,9263.5,65797,SIGNOFF PASS; 28 checks passed; ir VDD 2.73% VSS 1.83%; 41.5 mW; own checks pass; 2 h 40 min
+signoff_06_place,2026-12-26,4dea02f,place,-0.0131,-0.116,-0.0103,0,,,,release 1.1 run; clean clone; same figures as signoff_04; 12 min on seven cores beside signoff_05
+signoff_06_cts,2026-12-26,4dea02f,cts,-0.0021,-0.003,0.0001,,,9108.4,64306,gated branches balanced to the ungated registers: 51 buffers before 24 gates; 8 root buffers on clk_axi; 935 hold cells; 11 min
+signoff_06_route,2026-12-26,4dea02f,route,0.0155,0.000,0.0037,0,0,9222.0,65402,global route 19.18% used; 1003 hold cells; detailed route 18941 to 0 violations in 48 min; one net of 28 loads at 338 ps slew after extraction; 60 min
+signoff_06_eco,2026-12-26,4dea02f,eco,0.0263,0.000,0.0036,0,0,9222.6,65404,4 endpoints under 20 ps and 28 slew pins; 2 buffers; 4 resized; no clock buffer; 384 nets; DRT-1231 stop then routed in a second session; 50 min
+signoff_06,2026-12-26,4dea02f,signoff,0.026327,0.000,0.003629,0,0,9222.6,65404,SIGNOFF PASS; 28 checks passed; ir VDD 2.73% VSS 1.85%; 41.6 mW; own checks pass; 3 h 4 min
