@@ -265,8 +265,9 @@ Clock tree, routing and ECO settings:
   between it and the pin and a BUFx8 in front of it, and is hung on the
   register tree one to seven levels up, where the SRAM is clocked nearest
   to 20 ps ahead of the registers
-- branches behind clock gates that arrive more than 12 ps ahead of their
-  clock's mean get buffers in front of the gate, and ``clk_axi`` gets
+- branches behind clock gates that arrive more than 8 ps ahead of their
+  clock's ungated registers get buffers of about 16 ps in front of the
+  gate (``runs/cts_04.rst``), and ``clk_axi`` gets
   BUFx24 root buffers until its mean arrival is within a few ps of
   ``clk_core``'s (``runs/cts_02.rst``). Gates with no register below
   them, such as the SRAM gates, are left out of this balancing
@@ -288,19 +289,22 @@ Clock tree, routing and ECO settings:
   hold at FF in that run. Then detailed routing, fill with the fillers of
   both flavours and extraction
 - the ECO stage reads the route stage's extraction and counts the
-  endpoints that miss setup at SS or hold at FF, and the pins that miss a
-  slew or capacitance limit. With none it changes nothing. Otherwise it
-  repairs slew and capacitance to 90% of the limits, setup with a 3 ps
-  margin by resizing and threshold-voltage swaps only, and hold with a
-  2 ps margin. Buffering, cloning and buffer removal in setup repair build
+  endpoints under 20 ps of setup at SS or missing hold at FF, and the pins
+  that miss a slew or capacitance limit. With none it changes nothing.
+  The route stage cannot aim at the 20 ps itself, because its estimate is
+  too pessimistic (its repair stopped at -37.4 ps in ``signoff_04``, whose
+  routed layout had +4.9 ps). The ECO repairs slew and capacitance to 90%
+  of the limits, setup with a 22 ps margin by resizing and
+  threshold-voltage swaps only, and hold with a 2 ps margin. Buffering, cloning and buffer removal in setup repair build
   trees from the global routes, and on the ``signoff_04`` route database
   they stopped with RSZ-0074 and a crash; pin swaps would move nets whose
   cells stay in place.
   A register that setup repair leaves short gets one BUFx2 in front of
   its clock pin (``flow/useful_skew.tcl``), where every path that it
   launches keeps 20 ps of setup at SS and every path that it captures
-  keeps 20 ps of hold at FF after the buffer; the step times the register
-  again and takes the buffer out where either is missed. It then
+  keeps 10 ps of hold at FF after the buffer. The step times the register
+  again and takes the buffer out where the endpoint gained nothing or
+  either figure is missed. It then
   legalizes only new and resized cells, saves the database, and routes
   again only the nets of changed cells and their neighbours within 1 um.
   Each routing attempt runs in an OpenROAD session of its own on the saved
@@ -353,10 +357,11 @@ Results
 -------
 
 The figures below come from the earlier runs they name. The latest full
-run, ``signoff_04`` (release 1.0, ``runs/signoff_04.rst``), gave SIGNOFF
-PASS: setup +4.9 ps at SS, hold +1.7 ps at FF, static drop 2.73% (VDD)
-and 1.83% (VSS), 41.5 mW at TT, 65,793 cells and 2,298 hold cells, with
-nothing left for the ECO.
+run, ``signoff_06`` (release 1.1, ``runs/signoff_06.rst``), gave SIGNOFF
+PASS: setup +26.3 ps at SS, hold +3.6 ps at FF, static drop 2.73% (VDD)
+and 1.85% (VSS), 41.6 mW at TT, 65,404 cells and 1,938 hold cells. Its
+ECO buffered one slew net and resized four cells. Release 1.0
+(``signoff_04``) had +4.9 ps of setup at SS and 2,298 hold cells.
 
 Figures of the placement at two solver lanes (``runs/place_03.rst``),
 at SS with wires estimated from the placement and ideal clocks.

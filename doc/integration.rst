@@ -5,8 +5,8 @@ Quimper-TCE is one hardened block, ``tce``, closed on the ASAP7 stack cut to
 M1 through M7. It takes pixels on its west edge and returns them on its
 east edge, and everything else (AXI, interrupt, clocks, resets and scan)
 enters on the north edge. These notes give what the chip top must provide
-and what it gets. The figures of the layout come from release 1.0, run
-``signoff_04`` at commit ``2f2a40e`` (``runs/signoff_04.rst``), whose
+and what it gets. The figures of the layout come from release 1.1, run
+``signoff_06`` at commit ``4dea02f`` (``runs/signoff_06.rst``), whose
 build wrote the hand-off views.
 
 Outline
@@ -89,19 +89,19 @@ Both trees are built inside the block to one insertion target. The chip's
 tree sees each clock port as one sink with the insertion delay that the
 Liberty views give. Insertion from the port to the register clock pins,
 late at SS and early at FF, from ``make check-port-skew`` on
-``signoff_04``:
+``signoff_06``:
 
 ==========  =====================  =====================  ================
 clock       SS mean (range)        FF mean (range)        port registers,
                                                           SS and FF
 ==========  =====================  =====================  ================
-clk_core    376.5 ps (316.6 to     195.1 ps (165.0 to     390.9, 205.4 ps
-            425.1), 7,293 sinks    222.6)
-clk_axi     391.5 ps (367.2 to     208.5 ps (200.5 to     370.1, 202.9 ps
-            401.9), 852 sinks      213.3)
+clk_core    418.0 ps (348.4 to     217.2 ps (178.8 to     420.4, 221.8 ps
+            452.0), 7,293 sinks    243.1)
+clk_axi     443.3 ps (419.1 to     237.3 ps (229.5 to     422.1, 231.9 ps
+            453.8), 852 sinks      242.1)
 ==========  =====================  =====================  ================
 
-The two means lie 15.0 ps apart at SS and 13.4 ps at FF, against the
+The two means lie 25.3 ps apart at SS and 20.1 ps at FF, against the
 30 ps of the specification. The ``clk_core`` sinks include the 12 SRAM
 clock pins.
 
@@ -162,7 +162,7 @@ chains     clock        flops        output sense
 
 At 100 MHz one load takes 1,041 cycles, 10.41 us. All eight chains
 shifted a walking one and an alternating pattern through in
-``make check-scan-shift`` on the ``signoff_04`` layout.
+``make check-scan-shift`` on the ``signoff_06`` layout.
 
 Power
 -----
@@ -185,19 +185,19 @@ VSS    24.112, 72.712, 126.712,        25.000, 75.000, 125.000
 =====  ==============================  ==========================
 
 The static drop limit of 3% per rail is the block's own share, and the
-chip adds its own drop to it. On ``signoff_04`` sign-off measured 41.5 mW
+chip adds its own drop to it. On ``signoff_06`` sign-off measured 41.6 mW
 at TT on the workload (23.0 mW of it in the macros, an estimate from the
 typical-only SRAM views) and a static drop of 2.73% on VDD (19.1 mV, at an
-output buffer on the east edge) and 1.83% on VSS (12.8 mV, at the
-power-sum memory) at 0.70 V. The block thus uses 91% and 61% of its 3%
-share.
+output buffer on the east edge) and 1.85% on VSS (13.0 mV, at a macro
+clock buffer above the state banks) at 0.70 V. The block thus uses 91%
+and 62% of its 3% share.
 
 The grid takes 26.8% of the M6 tracks (585 of 2,181) and 26.5% of the M7
 tracks (810 of 3,053), against a cap of 30% (``make
-check-grid-tracks`` on ``signoff_04``). The straps are 0.544 um wide,
+check-grid-tracks`` on ``signoff_06``). The straps are 0.544 um wide,
 one VDD and one VSS strap in each 5.4 um, 52 on M6 and 72 on M7. The rest
-is for the block's own signals, which use 35,143 um of M6 and only 983 um
-of M7.
+is for the block's own signals, which use 35,364 um of M6 and only
+1,007 um of M7.
 The abstract nevertheless obstructs M1 to M7 over the whole block, so the
 chip routes no signal across it.
 
@@ -258,8 +258,8 @@ ports, which the model would otherwise add to every arc. The SDC files are
 the committed constraints of each mode, with their comments, in which the
 budget helper of the sign-off tools is replaced by its result: the
 register nearest the mean clock arrival, and that mean at SS and FF as a
-comment. This mean lies midway between early and late arrival (349.9 ps
-for ``clk_core`` at SS on ``signoff_04``), so it differs from the late
+comment. This mean lies midway between early and late arrival (389.2 ps
+for ``clk_core`` at SS on ``signoff_06``), so it differs from the late
 insertion in `Clocks`_. A later layout gives another register, so the SDC goes with the
 layout it was written from.
 
@@ -267,16 +267,16 @@ We read the views back once with ``scripts/read_views.tcl`` (``VIEWS_DIR``
 names the folder, ``build/final`` by default). It reads the seven-layer
 technology LEF and ``tce.lef`` into OpenROAD, places one ``tce`` in a die
 30 um larger on each side, and reads the three Liberty views as corners
-of one session. On the views of release 1.0 (``signoff_04``) it printed,
-among others (the whole log is in ``runs/signoff_04.rst``)::
+of one session. On the views of release 1.1 (``signoff_06``) it printed,
+among others (the whole log is in ``runs/signoff_06.rst``)::
 
     read_views: master tce, class BLOCK, 198.396 x 141.750 um, 388 signal pins, supply pins VSS, VDD
     read_views: instance u_tce, master tce, PLACED, R0 at (30.000, 30.000) to (228.396, 171.750) um, 390 pins
     read_views: tce_SS.lib, library tce_SS, cell tce, area 28122.6 um2, 390 pin bits
     clk_core -> po_valid Reg Clk to Q
-      ^ -> ^ 532.65:532.65:390.46:390.46:307.93:307.93
+      ^ -> ^ 534.58:534.58:392.08:392.08:309.55:309.55
     clk_core -> pi_valid setup
-      ^ -> ^ -101.73:-101.73:-98.72:-98.72:-93.75:-93.75
+      ^ -> ^ -192.12:-192.12:-160.60:-160.60:-140.10:-140.10
 
 The arcs are in ps at SS, TT and FF, with 5 fF on ``po_valid``. This is a
 read-back, not a check of the timing: the block's timing is judged by

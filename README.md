@@ -9,16 +9,18 @@ and multiplies every subpixel by a bilinearly interpolated gain. It is one
 flat block, `tce`, with 12 SRAM macros, closed on ASAP7 with the metal stack
 cut to M1 through M7.
 
-**Release 1.0 is commit `2f2a40e`.** Its run, `signoff_04`
-(`runs/signoff_04.rst`), took a clean clone with an empty `build/` through
+**Release 1.1 is commit `4dea02f`.** Its run, `signoff_06`
+(`runs/signoff_06.rst`), took a clean clone with an empty `build/` through
 `make signoff` to a routed GDS and the hand-off views, and sign-off gave
 **SIGNOFF PASS** (28 checks passed, `signoff/pending` empty), and
 `signoff run signoff/tce.toml --release` on the same build passed too
 (29 checks, with the run's figures compared to `runs/signoff.csv`). Every
 own check passed on the final layout. The figures below come from that
-run.
+run. Release 1.0 (`2f2a40e`, run `signoff_04`) also passed, with 4.9 ps of
+setup margin at SS. Release 1.1 balances the gated clock branches to the
+ungated registers and lets the ECO aim at 20 ps of setup at SS.
 
-![Routed layout of release 1.0](runs/signoff_04.png)
+![Routed layout of release 1.1](runs/signoff_06.png)
 
 South to north: the eight state banks in face-to-face pairs, the solver band
 with the row buffer and curve table, and the pixel band from the west input
@@ -27,44 +29,49 @@ east of the solver band, next to the state-bank read path.
 
 | target | specification | measured | how |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 952 ps (1.05 GHz) | setup +4.9 ps, hold +22.6 ps (func); extracted, 5% derates, 30 ps uncertainty | sign-off `slack` |
-| hold at FF | no violation | +1.7 ps (func and shift) | sign-off `slack` |
+| core clock at SS, 0.63 V, 100 C | 952 ps (1.05 GHz) | setup +26.3 ps, hold +24.0 ps (func); extracted, 5% derates, 30 ps uncertainty | sign-off `slack` |
+| hold at FF | no violation | +3.6 ps (func and shift) | sign-off `slack` |
 | AXI clock | 1,904 ps, synchronous | timed in the same run | sign-off `slack` |
-| scan shift at 100 MHz | no violation | setup +514.0 ps at SS | sign-off `slack` |
-| slew, capacitance | Liberty's limits | 313 ps worst against 320 ps; 8.2 fF against 23.0 fF | sign-off `electrical` |
+| scan shift at 100 MHz | no violation | setup +462.0 ps at SS | sign-off `slack` |
+| slew, capacitance | Liberty's limits | 281.5 ps worst against 320 ps; 8.3 fF against 23.0 fF | sign-off `electrical` |
 | pixels per clock | 4 | 4.0 (`bench_pixels_per_cycle`) | bench `workload` |
 | pixel rate | 4.14 Gpixel/s | 4.20 Gpixel/s (4 / 0.952 ns) | bench `workload` |
 | pixel latency | at most 7 cycles | 5 cycles | bench `workload` |
-| cells | about 60,500 (planned 50,000, corrected) | 62,521 after synthesis, 65,793 after routing | sign-off `size`, `placement` |
+| cells | about 60,500 (planned 50,000, corrected) | 62,521 after synthesis, 65,404 after routing | sign-off `size`, `placement` |
 | SRAM macros | 12 | 12, each clocked through its own clock gate | sign-off `macros` |
-| utilization | 56% at the floorplan | 56.94% at the floorplan, 59.01% after routing (59.50% in sign-off's count with taps) | `make check-utilization` |
+| utilization | 56% at the floorplan | 56.94% at the floorplan, 58.86% after routing (59.35% in sign-off's count with taps) | `make check-utilization` |
 | outline | 1.4:1, fixed at RTL freeze | die 198.396 x 141.750 um, core 195.372 x 139.590 um | sign-off `lock`, `goals` |
-| static IR drop | 3% a rail | VDD 2.73% (19.1 mV), VSS 1.83% (12.8 mV) | sign-off `ir` |
-| power at TT | | 41.5 mW, 23.0 mW of it in the macros (typical-only SRAM views) | sign-off `power` |
+| static IR drop | 3% a rail | VDD 2.73% (19.1 mV), VSS 1.85% (13.0 mV) | sign-off `ir` |
+| power at TT | | 41.6 mW, 23.0 mW of it in the macros (typical-only SRAM views) | sign-off `power` |
 | DRC, LVS | clean | 0 judged DRC markers; LVS pass, SRAMs as their LEF pins | sign-off `drc`, `lvs` |
 | SLVT share | at most 28% | 0% (LVT and RVT only) | `make check-slvt` |
 | grid tracks on M6 and M7 | at most 30% each | 26.8% and 26.5% (0.544 um straps, 5.4 um a pair) | `make check-grid-tracks` |
 | metal layers | M1 to M7 | no shape on M8, M9 or V7 to V9 in the GDS | `make check-gds-layers` |
 | scan chains | 8, one clock each; a clock's chains within 10% | 6 x 1,040 and 1 x 1,041 on `clk_core`, 1 x 852 on `clk_axi`; all shift through in 10,383 cycles | `make check-floorplan`, `check-scan-shift` |
-| clock trees | port registers within 30 ps of each other | 15.0 ps apart at SS, 13.4 ps at FF | `make check-port-skew` |
+| clock trees | mean insertions of the two clocks within 30 ps | 25.3 ps apart at SS (418.0 and 443.3 ps), 20.1 ps at FF | `make check-port-skew` |
 | reset | no unknown control output after reset | 0 of 6,942 samples | `make check-reset-x` |
 | mutants | at least 85% (70% in control) | 29 of 30, 20 of 20 in control | sign-off `mutants` |
 
-Closed: every sign-off check and every own check in this run. Open and
-thin:
+Closed: every sign-off check and every own check in this run, and the
+setup margin of 20 ps at SS that the block held before its first release.
+Open and thin:
 
-- The setup margin at SS is only 4.9 ps, and hold at FF 1.7 ps. The
-  release ran no ECO, because it needed none. Since the release, the ECO
-  stage repairs setup by sizing only, and routes each attempt in a session
-  of its own. A trial of it on the release's route database took setup to
-  +14.6 ps and hold to +2.5 ps (`runs/eco_01.rst`). Sign-off has not
-  judged that database, and no full run has used the new stage.
+- Hold at FF is +3.6 ps, and the two clocks' register means are 25.3 ps
+  apart at SS against the 30 ps of the own check (15.0 ps in release
+  1.0). The balanced tree is 41 ps longer on `clk_core` and 52 ps on
+  `clk_axi` than release 1.0's, and the input hold arcs in the views grew
+  with it (`runs/signoff_06.rst`).
+- The route stage left one net of 28 loads at 338 ps of slew after
+  extraction, which the ECO buffered. The ECO's first routing attempt
+  stopped with DRT-1231 in both runs of this release's flow, and the
+  second routed locally.
 - A shorter clock tree (larger sink clusters) cut the clock power
   estimate by up to 36% at the tree stage, but broke the leaf clock slew
   (`runs/cts_03.rst`). It is not in the flow.
-- 2,298 cells (3.5%) are hold delay cells. 63% of the
-  register-to-register ones sit on the sensor tables, and have not been
-  timed one by one (`runs/hold_01.rst`).
+- 1,938 cells (3.0%) are hold delay cells. In `signoff_03`, 63% of the
+  register-to-register ones sat on the sensor tables (`runs/hold_01.rst`).
+  They have not been classified again on this layout, nor timed one by
+  one.
 - The SRAMs are the kit's fakeram views, typical only. Their timing,
   power and drop are estimates.
 - The mutant that survives holds the core reset at 0 in a state bank's
@@ -99,9 +106,11 @@ bad input. A clean clone of `926d830` with an empty HOME passed it
 (6 passed, 0 failed) in 33 minutes, while a full run shared the machine;
 alone, a clean clone of `e2488c4` took 18 minutes.
 
-`make signoff` took 2 h 15 min for release 1.0 (`signoff_04`), with the
-stages after placement on eight threads. Routing takes an hour of it and
-sign-off half an hour. It runs outside CI.
+`make signoff` took 2 h 15 min alone for release 1.0 (`signoff_04`), with
+the stages after placement on eight threads. For release 1.1
+(`signoff_06`) it took 3 h 4 min on seven cores while another full run
+shared the machine, of which the ECO took 50 min. Routing takes an hour
+and sign-off half an hour. It runs outside CI.
 
 ## Layout of the repository
 
