@@ -230,6 +230,20 @@ tree is 41 ps longer, and we have not traced how much of the rest comes
 from the hold cells on the input path. The chip top reads these arcs from
 the views.
 
+Release bars
+------------
+
+After the run we ran ``signoff run signoff/tce.toml --release -j 8 --out
+build/signoff_release`` on the same build folder, from the same checkout
+with this run's ``runs/signoff.csv``. Its last line:
+
+::
+
+    SIGNOFF PASS tce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report gives ``release: true`` and no check left out. ``record`` was
+judged this time: 17 of 17 figures lie within 2% of ``runs/signoff.csv``.
+
 What was not run or not checked
 -------------------------------
 
