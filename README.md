@@ -102,9 +102,8 @@ lock,design,bench,coverage,mutants`, builds the flow through placement (kit,
 synthesis, floorplan, power grid, placement), runs `signoff run --early` on
 the placed database, and holds the placed design to the floorplan and scan
 targets with `scripts/check_floorplan.py`, which is first seen to fail on a
-bad input. A clean clone of `926d830` with an empty HOME passed it
-(6 passed, 0 failed) in 33 minutes, while a full run shared the machine;
-alone, a clean clone of `e2488c4` took 18 minutes.
+bad input. A clean clone of `bc56774` with an empty HOME passed it (6 passed,
+0 failed) in 19 minutes, alone on the machine.
 
 `make signoff` took 2 h 15 min alone for release 1.0 (`signoff_04`), with
 the stages after placement on eight threads. For release 1.1
