@@ -118,3 +118,36 @@ the core takes of it at frame points. These are wide, shallow paths
 between the branches of different clock gates. We did not time them one
 by one, so the share of skew and of path depth in each cell's need, and
 why the class grew from ``signoff_02``, are still open.
+
+Release 1.0 and release 1.1 by class
+------------------------------------
+
+We ran ``scripts/hold_buffers.tcl`` on the final layouts of ``signoff_04``
+(release 1.0) and ``signoff_06`` (release 1.1, gated branches balanced to
+the ungated registers, ``runs/cts_04.rst``), each with its own
+extraction, on eight threads. It took about three minutes each.
+
+=============================  =============  ==============  ==============
+path class                     clocks         ``signoff_04``  ``signoff_06``
+=============================  =============  ==============  ==============
+scan link (QN to SI)           clk_core       656             659
+scan link                      clk_axi        53              55
+scan link                      between        0               1
+``scan_in`` port to SI         port           9               14
+pixel input to stage 1         port           241             240
+AXI input                      port           45              53
+register to register           clk_core       728             392
+register to register           clk_axi        437             435
+register to register           between        67              12
+SRAM input                     clk_core       61              76
+``scan_en``                    port           1               2
+total                                         2,298           1,939
+=============================  =============  ==============  ==============
+
+Every cell is an HB4xp67, apart from one BUFx4 in ``signoff_06`` that the
+script counts as a hold cell. The balanced tree removed 336 of the
+``clk_core`` register-to-register cells and 55 of those between the
+clocks, which is where the skew between gated branches and ungated
+registers had to be paid for. The ``clk_axi`` register-to-register cells
+(437 and 435), the scan links and the pixel inputs did not change. Their
+causes are the ones given above, and none of them was traced further.
