@@ -149,5 +149,5 @@ script counts as a hold cell. The balanced tree removed 336 of the
 ``clk_core`` register-to-register cells and 55 of those between the
 clocks, which is where the skew between gated branches and ungated
 registers had to be paid for. The ``clk_axi`` register-to-register cells
-(437 and 435), the scan links and the pixel inputs did not change. Their
-causes are the ones given above, and none of them was traced further.
+(437 and 435), the scan links and the pixel inputs did not change, and
+were not traced further.

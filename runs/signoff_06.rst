@@ -257,7 +257,7 @@ What was not run or not checked
   drop are estimates.
 - The workload's activity comes from a simulation without cell delays, so
   glitch power is left out.
-- The register-to-register hold cells were not classified again on this
-  layout.
+- The hold cells were classified by path class afterwards
+  (``runs/hold_01.rst``), but not timed one by one.
 - Hold at FF is +3.6 ps, and the clock means are 25.3 ps apart against
   30.

@@ -68,10 +68,11 @@ Open and thin:
 - A shorter clock tree (larger sink clusters) cut the clock power
   estimate by up to 36% at the tree stage, but broke the leaf clock slew
   (`runs/cts_03.rst`). It is not in the flow.
-- 1,938 cells (3.0%) are hold delay cells. In `signoff_03`, 63% of the
-  register-to-register ones sat on the sensor tables (`runs/hold_01.rst`).
-  They have not been classified again on this layout, nor timed one by
-  one.
+- 1,938 cells (3.0%) are hold delay cells. The balanced tree took the
+  `clk_core` register-to-register ones from 728 to 392, but the 435 on
+  `clk_axi` register-to-register paths (mostly the sensor tables in
+  `signoff_03`) and the 659 on scan links are as before, and have not been
+  timed one by one (`runs/hold_01.rst`).
 - The SRAMs are the kit's fakeram views, typical only. Their timing,
   power and drop are estimates.
 - The mutant that survives holds the core reset at 0 in a state bank's
