@@ -63,8 +63,8 @@ Open and thin:
   with it (`runs/signoff_06.rst`).
 - The route stage left one net of 28 loads at 338 ps of slew after
   extraction, which the ECO buffered. The ECO's first routing attempt
-  stopped with DRT-1231 in both runs of this release's flow, and the
-  second routed locally.
+  stopped with DRT-1231 in `signoff_05` and in `signoff_06`, and the
+  second routed locally each time.
 - A shorter clock tree (larger sink clusters) cut the clock power
   estimate by up to 36% at the tree stage, but broke the leaf clock slew
   (`runs/cts_03.rst`). It is not in the flow.
