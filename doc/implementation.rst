@@ -418,9 +418,18 @@ Clock tree, routing and ECO settings:
   eight iterations go into the next attempt, and after three attempts the
   whole layout is routed again, with the reason in the log. A stop ends
   the stage.
-  ``build/pnr/reports/eco_changes.txt`` records the endpoints, pins,
-  cells, nets and seconds, and each attempt's violations after its first
-  iteration
+  ``build/pnr/reports/ecoN_changes.txt`` records round N's endpoints,
+  pins, cells, nets and seconds, and each attempt's violations after its
+  first iteration
+- the ECO runs in two rounds. The second starts from the first round's
+  routed database and extraction, with the same targets and margins. The
+  first round routes the nets of a few hundred cells and their neighbours
+  again, several thousand nets, and those new wires move hold at FF by a
+  few ps on endpoints that it did not touch: on the ``signoff_07`` route
+  database the three worst endpoints after the ECO had held 12.2 to
+  13.3 ps before it and ended at 8.9 to 9.2 ps (``runs/eco_03.rst``). The
+  second round has only those endpoints to repair. With nothing under
+  the targets it saves the database unchanged
 
 Ports are buffered in the place stage, after the chains are stitched, with
 ``scan_en`` released from its case analysis, since ``buffer_ports`` skips

@@ -13,8 +13,11 @@ CTS_STAMP := $(call stamp,cts,$(CTS_INPUTS),)
 ROUTE_INPUTS := flow/route.tcl constraints/tce_func.sdc $(PNR_SETUP) $(CTS_STAMP)
 ROUTE_STAMP := $(call stamp,route,$(ROUTE_INPUTS),)
 
+# The ECO runs in two rounds. The second repairs what the first round's
+# new wires left under the targets, and changes nothing when none is.
+ECO_ROUNDS := 2
 ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/useful_skew.tcl constraints/tce_func.sdc $(PNR_SETUP) $(ROUTE_STAMP)
-ECO_STAMP := $(call stamp,eco,$(ECO_INPUTS),)
+ECO_STAMP := $(call stamp,eco,$(ECO_INPUTS),ECO_ROUNDS=$(ECO_ROUNDS))
 
 FINAL_INPUTS := flow/final.tcl $(PNR_SETUP) $(ECO_STAMP)
 FINAL_STAMP := $(call stamp,final,$(FINAL_INPUTS),)
@@ -31,7 +34,9 @@ $(PNR)/5_route.odb $(PNR)/5_route.spef &: $(ROUTE_STAMP) $(PNR)/4_cts.odb
 
 $(PNR)/6_eco.odb: $(ECO_STAMP) $(PNR)/5_route.odb $(PNR)/5_route.spef
 	mkdir -p $(PNR_LOGS)
-	$(OPENROAD_BACKEND) flow/eco.tcl 2>&1 | tee $(PNR_LOGS)/6_eco.log
+	for round in $$(seq $(ECO_ROUNDS)); do \
+		ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD_BACKEND) flow/eco.tcl 2>&1 | tee $(PNR_LOGS)/6_eco_$$round.log; \
+	done
 
 $(FINAL)/tce.odb $(FINAL)/tce.def $(FINAL)/tce.v $(FINAL)/tce.gds $(FINAL)/tce.spef $(FINAL)/views.sdc &: \
 		$(FINAL_STAMP) $(PNR)/6_eco.odb

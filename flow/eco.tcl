@@ -5,7 +5,20 @@ set pnr_dir [expr {[info exists ::env(PNR_DIR)] ? $::env(PNR_DIR) : "build/pnr"}
 set reports $pnr_dir/reports
 file mkdir $reports
 
-tce_load_design $pnr_dir/5_route.odb
+# ROUNDS
+# Routing the changed nets and their neighbours again moves hold at FF by
+# a few ps, which left endpoints that the repair had not touched under the
+# target after the first round (eco_02). Each round after the first starts
+# from the previous round's routed database and extraction, and has far
+# fewer cells to change and nets to route.
+set round $::env(ECO_ROUND)
+set rounds $::env(ECO_ROUNDS)
+set input [expr {$round == 1 ? "5_route" : "6_eco_[expr {$round - 1}]"}]
+set output [expr {$round == $rounds ? "6_eco" : "6_eco_$round"}]
+set prefix $reports/eco$round
+puts "eco: round $round of $rounds, $input to $output"
+
+tce_load_design $pnr_dir/$input.odb
 set ::clock_tree_built 1
 read_sdc constraints/tce_func.sdc
 
@@ -24,12 +37,13 @@ proc elapsed {step} {
 
 # PARASITICS
 
-# The route stage's own extraction, so that a clean build repeats the ECO
-# exactly, whatever sign-off runs have left in the build folder.
+# The route stage's or the previous round's own extraction, so that a
+# clean build repeats the ECO exactly, whatever sign-off runs have left in
+# the build folder.
 foreach corner $::tce_corners {
-    read_spef -corner $corner $pnr_dir/5_route.spef
+    read_spef -corner $corner $pnr_dir/$input.spef
 }
-tce_timing_summary eco before $reports/eco_before_timing.txt
+tce_timing_summary eco before ${prefix}_before_timing.txt
 
 # REPAIR
 
@@ -230,7 +244,7 @@ if {$violations + $electrical > 0} {
     }
     set rerouted [dict size $nets]
     puts "eco: $rerouted nets to route again"
-    global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+    global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
     elapsed "repair"
 
     # Violations that the router keeps through eight iterations send their
@@ -239,8 +253,8 @@ if {$violations + $electrical > 0} {
     # on the database saved here (flow/eco_route.tcl), so that it starts
     # from the wires as they were saved. A stop ends the stage. The record
     # gives each attempt's count after its first iteration.
-    write_db $pnr_dir/6_eco_repaired.odb
-    file delete $reports/eco_route_nets.txt
+    write_db $pnr_dir/${output}_repaired.odb
+    file delete ${prefix}_route_nets.txt
     set extra {}
     set route_mode incremental
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
@@ -249,17 +263,17 @@ if {$violations + $electrical > 0} {
             puts "eco: fallback, every signal and clock wire is routed again after three stops or rounds with violations"
             set route_mode whole
         }
-        set handle [open $reports/eco_route_nets.txt w]
+        set handle [open ${prefix}_route_nets.txt w]
         puts -nonewline $handle [join $extra \n]
         close $handle
-        if {[catch {exec env PNR_DIR=$pnr_dir ECO_ATTEMPT=$attempt ECO_WHOLE=$whole THREADS=$threads \
+        if {[catch {exec env PNR_DIR=$pnr_dir ECO_ROUND=$round ECO_OUTPUT=$output ECO_ATTEMPT=$attempt ECO_WHOLE=$whole THREADS=$threads \
                 openroad -no_init -threads $threads -exit flow/eco_route.tcl \
-                > $reports/eco_route_$attempt.log 2>@1} message]} {
-            error "eco: routing attempt $attempt failed ($message), see $reports/eco_route_$attempt.log"
+                > ${prefix}_route_$attempt.log 2>@1} message]} {
+            error "eco: routing attempt $attempt failed ($message), see ${prefix}_route_$attempt.log"
         }
         # Net names keep their escapes, so the line is split, not read as a
         # Tcl list.
-        set handle [open $reports/eco_route_status.txt]
+        set handle [open ${prefix}_route_status.txt]
         set status [split [gets $handle] " "]
         close $handle
         set first [lindex $status 1]
@@ -281,23 +295,23 @@ if {$violations + $electrical > 0} {
 }
 
 if {![info exists routed_by_attempt]} {
-    write_db $pnr_dir/6_eco.odb
+    write_db $pnr_dir/$output.odb
 }
 elapsed "eco"
-set record [open $reports/eco_changes.txt w]
+set record [open ${prefix}_changes.txt w]
 puts $record [format "eco: %d endpoints missed, %d pins over a limit, %d cells changed, %d nets routed again (%s), %d s" \
     $violations $electrical [llength $changed] $rerouted $route_mode [expr {[clock seconds] - $::start}]]
 foreach line $attempts {
     puts $record "eco: router $line"
 }
 close $record
-puts [exec cat $reports/eco_changes.txt]
+puts [exec cat ${prefix}_changes.txt]
 
 # EXTRACTED TIMING
 
 # A routing attempt extracts and times its own database.
 if {[info exists routed_by_attempt]} {
-    puts [exec cat $reports/eco_after_timing.txt]
+    puts [exec cat ${prefix}_after_timing.txt]
     exit
 }
 
@@ -305,8 +319,8 @@ if {[info exists routed_by_attempt]} {
 # patches from the database.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $pnr_dir/6_eco.spef
+write_spef $pnr_dir/$output.spef
 foreach corner $::tce_corners {
-    read_spef -corner $corner $pnr_dir/6_eco.spef
+    read_spef -corner $corner $pnr_dir/$output.spef
 }
-tce_timing_summary eco after $reports/eco_after_timing.txt
+tce_timing_summary eco after ${prefix}_after_timing.txt

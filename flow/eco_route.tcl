@@ -3,11 +3,12 @@
 # on the repaired database that it saved before routing, so that every
 # attempt starts from the wires as they were saved.
 #
-# Inputs, in the environment: PNR_DIR, ECO_ATTEMPT, and ECO_WHOLE (1 to
-# route every signal and clock net again). The nets whose wires go besides
-# those destroyed before the save are listed one a line in
-# reports/eco_route_nets.txt. The attempt writes one line to
-# reports/eco_route_status.txt:
+# Inputs, in the environment: PNR_DIR, ECO_ROUND, ECO_OUTPUT (the stem of
+# the round's database), ECO_ATTEMPT, and ECO_WHOLE (1 to route every
+# signal and clock net again). The nets whose wires go besides those
+# destroyed before the save are listed one a line in
+# reports/ecoROUND_route_nets.txt. The attempt writes one line to
+# reports/ecoROUND_route_status.txt:
 #   routed FIRST_ITERATION_VIOLATIONS
 #   left FIRST_ITERATION_VIOLATIONS NET ...    (violations after 8 iterations)
 # and, when routed, the final ECO database with its extraction and timing.
@@ -16,12 +17,14 @@ source flow/common.tcl
 
 set pnr_dir $::env(PNR_DIR)
 set reports $pnr_dir/reports
+set output $::env(ECO_OUTPUT)
+set prefix $reports/eco$::env(ECO_ROUND)
 set attempt $::env(ECO_ATTEMPT)
 set whole [expr {[info exists ::env(ECO_WHOLE)] && $::env(ECO_WHOLE) eq "1"}]
-set status_file $reports/eco_route_status.txt
+set status_file ${prefix}_route_status.txt
 file delete $status_file
 
-tce_load_design $pnr_dir/6_eco_repaired.odb
+tce_load_design $pnr_dir/${output}_repaired.odb
 set block [ord::get_db_block]
 
 proc status {line} {
@@ -70,8 +73,8 @@ proc violation_nets {report} {
 
 # WIRES TO GO
 set names {}
-if {[file exists $reports/eco_route_nets.txt]} {
-    set handle [open $reports/eco_route_nets.txt]
+if {[file exists ${prefix}_route_nets.txt]} {
+    set handle [open ${prefix}_route_nets.txt]
     foreach name [split [read -nonewline $handle] \n] {
         if {$name ne ""} {
             lappend names $name
@@ -106,9 +109,9 @@ puts "eco_route: attempt $attempt, [expr {$whole ? {every net} : {listed nets}}]
 # DETAILED ROUTE
 utl::teeStringBegin
 if {$whole} {
-    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc ${prefix}_drc.rpt -verbose 1} message]
 } else {
-    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter 8} message]
+    set failed [catch {detailed_route -output_drc ${prefix}_drc.rpt -verbose 1 -droute_end_iter 8} message]
 }
 set log [utl::teeStringEnd]
 set counts [regexp -all -inline {Number of violations = (\d+)} $log]
@@ -125,16 +128,16 @@ if {$left eq ""} {
     error "eco_route: the router's log gives no violation count"
 }
 if {$left > 0} {
-    set offenders [violation_nets $reports/eco_drc.rpt]
+    set offenders [violation_nets ${prefix}_drc.rpt]
     if {[llength $offenders] == 0} {
-        error "eco_route: $left violations left, and no net found in $reports/eco_drc.rpt"
+        error "eco_route: $left violations left, and no net found in ${prefix}_drc.rpt"
     }
     status "left $first [join $offenders { }]"
     exit 0
 }
 
 # FINISH
-set antenna_nets [check_antennas -report_file $reports/eco_antennas.txt]
+set antenna_nets [check_antennas -report_file ${prefix}_antennas.txt]
 if {$antenna_nets > 0} {
     error "eco_route: $antenna_nets nets break antenna rules"
 }
@@ -147,7 +150,7 @@ foreach name $::tce_flavours {
 filler_placement $fillers
 global_connect
 check_placement -verbose
-write_db $pnr_dir/6_eco.odb
+write_db $pnr_dir/$output.odb
 
 # Extraction comes after the checkpoint because it drops the router's
 # patches from the database.
@@ -157,9 +160,9 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $pnr_dir/6_eco.spef
+write_spef $pnr_dir/$output.spef
 foreach corner $::tce_corners {
-    read_spef -corner $corner $pnr_dir/6_eco.spef
+    read_spef -corner $corner $pnr_dir/$output.spef
 }
-tce_timing_summary eco after $reports/eco_after_timing.txt
+tce_timing_summary eco after ${prefix}_after_timing.txt
 status "routed $first"
