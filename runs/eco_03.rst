@@ -42,7 +42,7 @@ Trial on t9
 -----------
 
 Both rounds ran at 8 threads from t9's route database. Round 1 is the
-ECO of ``204e53d`` unchanged, round 2 the script of this change. Figures
+ECO of ``204e53d`` unchanged, round 2 the script of ``8f68fef``. Figures
 are the ECO's own extraction, which equalled sign-off's ``slack`` in
 ``signoff_07`` and ``eco_02``:
 

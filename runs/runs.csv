@@ -53,4 +53,4 @@ cts_05_t8,2026-12-26,trial,cts,-0.0007,-0.001,0.0008,,,8935.4,63006,signoff_07 p
 cts_05_t9,2026-12-26,2598409,cts,-0.0007,-0.001,0.0008,,,8935.4,63006,t8 with flow/cts.tcl as committed; same figures
 cts_05_t9_route,2026-12-26,2598409,route,0.0066,0.000,0.0039,0,0,8979.2,63425,t9 tree routed at 8 threads; 296 hold cells added (684); detailed route 17431 to 0 violations; ECO found 23 endpoints and 176 cells and was stopped while routing
 eco_03_round1,2026-12-27,204e53d,eco,0.0203,0.000,0.0093,0,0,8996.0,63581,t9 route database; one ECO round; 23 endpoints and 24 slew pins; 153 hold buffers; 5870 nets in one attempt; 33 min
-eco_03_round2,2026-12-27,trial,eco,0.0265,0.000,0.0107,0,0,9002.9,63649,second round on eco_03_round1; 1 endpoint; 4 hold buffers; 69 cells; 2806 nets in one attempt; 32 min
+eco_03_round2,2026-12-27,8f68fef,eco,0.0265,0.000,0.0107,0,0,9002.9,63649,second round on eco_03_round1; 1 endpoint; 4 hold buffers; 69 cells; 2806 nets in one attempt; 32 min

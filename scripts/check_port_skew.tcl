@@ -128,6 +128,20 @@ foreach {corner property} {SS arrival_max_rise FF arrival_min_rise} {
     lappend figures [format "%s %s, difference %.1f ps" $corner [join $parts ", "] $difference]
 }
 
+# CLOCK-PIN SLEW
+# Given for the record only, since sign-off judges slew against Liberty's
+# limits. The late slew is the slow corner's.
+set slews {}
+foreach clock $clocks {
+    set values {}
+    foreach pin [dict get $sinks $clock] {
+        lappend values [get_property $pin slew_max_rise]
+    }
+    lappend slews [format "%s worst %.1f ps, mean %.1f ps" $clock [tcl::mathfunc::max {*}$values] \
+        [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+puts "clock pins, rising slew at SS: [join $slews {; }] ($parasitics)"
+
 set line [format "%s in %s (%s), limit %.0f ps" [join $figures "; "] $design $parasitics $limit_ps]
 if {$over} {
     miss $line
