@@ -467,15 +467,16 @@ The check must first fail on the wrong floorplan in
 Results
 -------
 
-The figures below come from the earlier runs they name. The latest full
-run, ``signoff_07`` (the new tree and settings gate, ``runs/signoff_07.rst``),
-gave SIGNOFF PASS: setup +23.8 ps at SS, hold +6.5 ps at FF, static drop
-2.49% (VDD) and 1.76% (VSS), 38.4 mW at TT of which 3.08 mW in the clock
-network, mean insertion 252.0 and 275.4 ps at SS, 63,631 cells and 939
-hold cells. It is not a release, because hold at FF is short of 10 ps.
-Release 1.1 (``signoff_06``) had +26.3 ps, +3.6 ps, 41.6 mW, 5.33 mW,
-418.0 and 443.3 ps and 1,938 hold cells, and release 1.0 (``signoff_04``)
-+4.9 ps of setup at SS and 2,298 hold cells.
+The figures below come from the earlier runs they name. Release 1.2,
+run ``signoff_08`` (``runs/signoff_08.rst``), gave SIGNOFF PASS with setup
++26.5 ps at SS, hold +10.1 ps at FF, static drop 2.50% (VDD) and 1.77%
+(VSS), 38.6 mW at TT of which 3.27 mW in the clock network, mean
+insertion 254.6 and 280.9 ps at SS, 63,649 cells and 905 hold cells, 202
+of them on scan links against a target of 100. ``signoff_07`` had +23.8
+and +6.5 ps, 939 hold cells and 53 on scan links. Release 1.1
+(``signoff_06``) had +26.3 ps, +3.6 ps, 41.6 mW, 5.33 mW, 418.0 and
+443.3 ps and 1,938 hold cells, and release 1.0 (``signoff_04``) +4.9 ps
+of setup at SS and 2,298 hold cells.
 
 Figures of the placement at two solver lanes (``runs/place_03.rst``),
 at SS with wires estimated from the placement and ideal clocks.

@@ -243,7 +243,9 @@ of run ``signoff_07`` (commit ``1be0ff7``) caught 19 of 20. The survivor
 holds ``init_busy | line_event`` at 1 in the interpolator's vertical
 enable (``rtl/tce_interp.sv``, line 199). No stimulus aimed at it has been
 written yet, so it stays listed here as a miss of the bench, although the
-draw passes its 70% floor.
+draw passes its 70% floor. The release 1.2 run ``signoff_08`` (commit
+``8f68fef``) gave the same result with the same two survivors: 29 of 30, and 19
+of 20 in control.
 
 Netlists
 --------

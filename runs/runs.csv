@@ -54,3 +54,9 @@ cts_05_t9,2026-12-26,2598409,cts,-0.0007,-0.001,0.0008,,,8935.4,63006,t8 with fl
 cts_05_t9_route,2026-12-26,2598409,route,0.0066,0.000,0.0039,0,0,8979.2,63425,t9 tree routed at 8 threads; 296 hold cells added (684); detailed route 17431 to 0 violations; ECO found 23 endpoints and 176 cells and was stopped while routing
 eco_03_round1,2026-12-27,204e53d,eco,0.0203,0.000,0.0093,0,0,8996.0,63581,t9 route database; one ECO round; 23 endpoints and 24 slew pins; 153 hold buffers; 5870 nets in one attempt; 33 min
 eco_03_round2,2026-12-27,8f68fef,eco,0.0265,0.000,0.0107,0,0,9002.9,63649,second round on eco_03_round1; 1 endpoint; 4 hold buffers; 69 cells; 2806 nets in one attempt; 32 min
+signoff_08_place,2026-12-27,8f68fef,place,-0.0305,-0.077,-0.0112,0,,,,clean clone; as signoff_07; 62532 cells after synthesis; utilization 56.93%; 13 min
+signoff_08_cts,2026-12-27,8f68fef,cts,-0.0007,-0.001,0.0008,,,8935.4,63006,settings copies one trunk level early; 388 hold cells; as trial t9; 8 min
+signoff_08_route,2026-12-27,8f68fef,route,0.0066,0.000,0.0039,0,0,8979.2,63425,296 hold cells added (684); detailed route 17431 to 0 violations; as trial t9; 46 min
+signoff_08_eco1,2026-12-27,8f68fef,eco,0.0203,0.000,0.0093,0,0,8996.0,63581,round 1; 23 endpoints and 24 slew pins; 176 cells; 5870 nets in one attempt; as eco_03_round1; 37 min
+signoff_08_eco2,2026-12-27,8f68fef,eco,0.0265,0.000,0.0107,0,0,9002.9,63649,round 2; 1 endpoint; 69 cells; 2806 nets in one attempt; 905 hold cells in all; as eco_03_round2; 37 min
+signoff_08,2026-12-27,8f68fef,signoff,0.026521,0.000,0.010082,0,0,9002.9,63649,release 1.2; SIGNOFF PASS; 28 checks; 38.64 mW; clock 3.27 mW; ir VDD 2.50% VSS 1.77%; 202 hold cells on scan links (target 100 missed); all own checks pass; 3 h 13 min
