@@ -161,9 +161,11 @@ all                             1,939            939              905
 ==============================  ===============  ===============  ===============
 
 The early settings copies took the crossings from 485 to 278. The scan
-links rose from 53 to 202, because the ECO now repairs every endpoint
-under 12 ps of hold at FF, where ``signoff_07``'s repaired only those
-under 2 ps, and scan links are the shortest paths in the block. Of the
+links rose from 53 to 202. The same script on the route stage's database
+and extraction counts 684 cells, 74 of them on scan links, so the two ECO
+rounds put 128 of their 221 cells on scan links. The ECO now repairs
+every endpoint under 12 ps of hold at FF, where ``signoff_07``'s repaired
+only those under 2 ps, and scan links are the shortest paths. Of the
 202 links with a cell, 114 join two leaves of the tree (589 such links in
 all) and 88 lie within one leaf (7,539). The script's figures, as medians:
 
@@ -173,15 +175,17 @@ links                                 between leaves  between leaves  within a l
 ====================================  ==============  ==============  ==============  ==============
 count                                 114             475             88              7,451
 common path pessimism removed         10.3 ps         12.5 ps         21.9 ps         22.2 ps
-capture clock after launch clock      13.2 ps         9.2 ps          1.0 ps          0.4 ps
+skew after pessimism credit           13.2 ps         9.2 ps          1.0 ps          0.4 ps
 distance between the flops            11.5 um         29.5 um         1.2 um          2.1 um
 ====================================  ==============  ==============  ==============  ==============
 
 The tree stage joins the leaves of each chain in falling order of their
 mean clock arrival at FF on placement parasitics, and orders the flops
 within a leaf by location. A link between two leaves shares less of the
-tree, so less pessimism is removed, and its capturing clock still arrives
-later than its launching one. The target of at most 100 scan-link cells is missed. Three full
+tree, so less pessimism is removed and its skew is larger. The skew is
+the capturing flop's late clock arrival less the launching flop's early
+one, less the pessimism credit, as ``scripts/hold_buffers.tcl`` computes
+it. The target of at most 100 scan-link cells is missed. Three full
 attempts at the hold targets have now each missed one of them
 (``signoff_07``: hold at FF; ``eco_02``: hold at FF and the count;
 ``signoff_08``: scan links), so the miss stays listed and the release
@@ -248,7 +252,20 @@ Each was first seen to fail on its bad case in the same ``make``:
   ``clk_core`` and 853 on ``clk_axi``
 - utilization: 56.93% at the floorplan, 58.06% after routing
 
-«RELEASE»
+Release bars
+------------
+
+After the run we ran ``signoff run signoff/tce.toml --release -j 8 --out
+build/signoff_release`` on the same build folder, from the same checkout
+with this run's ``runs/signoff.csv``. It took 34 min. Its last line:
+
+::
+
+    SIGNOFF PASS tce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its report gives ``release: true`` and no check left out. ``record`` was
+judged this time: all 17 recorded figures were measured again and lie
+within their bounds of ``runs/signoff.csv``.
 
 Not run or not checked
 ----------------------

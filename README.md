@@ -66,12 +66,13 @@ Missed: at most 100 hold cells on scan links. The release has 202. Three
 full attempts at the hold targets each missed one of them: `signoff_07`
 had 53 scan-link cells but +6.5 ps of hold at FF, the ECO trial `eco_02`
 reached +8.9 ps with 1,130 hold cells, and this run meets hold and the
-total count with 202 on scan links. The ECO now repairs every endpoint
-under 12 ps at FF, and scan links are the shortest paths. 114 of the 202
+total count with 202 on scan links. The route stage left 74 of them and
+the two ECO rounds added 128, because the ECO now repairs every endpoint
+under 12 ps at FF and scan links are the shortest paths. 114 of the 202
 sit on the 589 links that join two leaves of the tree. The tree stage
 joins the leaves of a chain in falling order of their mean clock arrival,
-but such a link shares less of the tree than a link within a leaf, and
-its capturing clock can still arrive later than its launching one. The
+but such a link shares less of the tree than a link within a leaf, so
+less pessimism is removed and the derated skew across it is larger. The
 88 others lie within a leaf, whose flops follow each other by location
 (`runs/signoff_08.rst`).
 
