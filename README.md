@@ -131,7 +131,9 @@ bad input, and proves the settings copy's gate against release 1.1
 `1be0ff7` with an empty HOME passed it (7 passed, 0 failed) in 19 min 16 s
 while a full run shared the machine, and one of `8f68fef`, the release 1.2
 commit, in 31 min 35 s while the release run built its first stages beside
-it.
+it. One of `e2e2d0e` took 37 min 15 s on an otherwise idle machine. The
+settings gate proof runs beside the other tests and took 2,221 s of that,
+so it sets CI's time, well over the 20 minutes that CI aims at.
 
 `make signoff` took 2 h 15 min alone for release 1.0 (`signoff_04`), with
 the stages after placement on eight threads. For release 1.1
