@@ -18,8 +18,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Shift mode holds the scan enable on.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held here. It is timed as a data input from the tester's
+# edge to every SE pin and clock-gate test enable, because the tester
+# lowers it one shift period before the capture edge. Shift and capture
+# paths are therefore both timed at the tester's period.
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
@@ -73,8 +75,9 @@ set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # RESETS
 # rst_core_n is asynchronous to both clocks and feeds only the first flop of
-# its two-flop synchronizer. Its path is bounded to the port budget plus one
-# core period (3000 + 952 ps), and its hold check is dropped because the
+# its two-flop synchronizer. Its path is bounded to the port budget plus
+# 952 ps, the functional core period, which is tighter than the 10,000 ps
+# shift period (3000 + 952 ps). Its hold check is dropped because the
 # synchronizer resolves any arrival.
 set_input_delay {*}$core_outside -max 3000 [get_ports rst_core_n]
 set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]

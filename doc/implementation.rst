@@ -375,8 +375,10 @@ Clock tree, routing and ECO settings:
   HB4xp67), which the platform bars with the other xp sizes. At FF an
   HB4xp67 gives 45.8 ps for 0.102 um2, a BUFx2 14.7 ps for 0.073 um2
 - ``scan_en`` is left free of case analysis in these stages, so that the
-  shift paths get hold repair, and its setup is not checked, because it
-  switches only in shift mode
+  shift paths get hold repair. Its setup is not repaired against the
+  952 ps period, because it changes only at the tester's 10 ns period.
+  Sign-off's shift mode times it there, from the port to every SE pin and
+  clock-gate test enable
 - global routing holds back a quarter of every layer. Slew and
   capacitance are repaired to 85% of Liberty's limits on the global
   route's parasitics, because one placement buffer met its 320 ps there

@@ -110,9 +110,11 @@ register clock pin is 54.8 ps at SS and 41.0 ps at TT, where sign-off's
 limit is 60 ps. The ``clk_core`` sinks include the 12 SRAM
 clock pins.
 
-In shift mode ``scan_en`` is held at 1 and both clocks run at 10 ns
-(100 MHz) with their edges together, as ``constraints/tce_shift.sdc``
-times them. No chain mixes clocks, so ``clk_axi`` may also shift at half
+In shift mode both clocks run at 10 ns (100 MHz) with their edges
+together, as ``constraints/tce_shift.sdc`` times them. ``scan_en`` is
+timed there as a data input with the shift budget of 3,000 ps, to every
+SE pin and clock-gate test enable, so the tester may lower it one shift
+period before the capture edge. No chain mixes clocks, so ``clk_axi`` may also shift at half
 the rate of ``clk_core``, as our shift simulation runs it.
 
 Resets

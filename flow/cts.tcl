@@ -6,8 +6,9 @@ set reports $pnr_dir/reports
 file mkdir $reports
 
 # Shift paths get hold repair in the same pass as the functional ones, so
-# the scan enable is left free in the flow. Its setup is dropped, because
-# it switches only in shift mode, whose 10 ns period sign-off judges.
+# the scan enable is left free in the flow. Its setup is dropped here,
+# because it changes only at the tester's 10 ns period, at which the
+# shift mode of sign-off times it.
 proc read_constraints {} {
     read_sdc constraints/tce_func.sdc
     unset_case_analysis [get_ports scan_en]

@@ -23,8 +23,9 @@ set ::clock_tree_built 1
 read_sdc constraints/tce_func.sdc
 
 # The scan enable stays free, as in the earlier stages, so that shift
-# paths keep their hold repair. It switches only in shift mode, whose
-# 10 ns period sign-off judges, so its setup is dropped.
+# paths keep their hold repair. It changes only at the tester's 10 ns
+# period, at which the shift mode of sign-off times it, so its setup is
+# dropped here.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 

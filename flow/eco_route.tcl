@@ -156,6 +156,10 @@ write_db $pnr_dir/$output.odb
 # patches from the database.
 set ::clock_tree_built 1
 read_sdc constraints/tce_func.sdc
+
+# The scan enable is free and its setup dropped, as in the ECO rounds,
+# because it changes only at the tester's period, at which sign-off's
+# shift mode times it.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 define_process_corner -ext_model_index 0 X
