@@ -106,7 +106,7 @@ The two means lie 26.4 ps apart at SS and 3.4 ps at FF, against the
 Every register is reached through the same root buffer, centre buffer,
 three trunk levels and one leaf driver or clock gate copy, so the arcs
 of the views below follow these figures. The worst rising slew at a
-register clock pin is 54.8 ps at SS and 41.0 ps at TT, where sign-off's
+register clock pin is 55.3 ps at SS and 41.0 ps at TT, where sign-off's
 limit is 60 ps. The ``clk_core`` sinks include the 12 SRAM
 clock pins.
 
@@ -185,7 +185,7 @@ points a rail:
 =====  ==============================  ==========================
 rail   x of the straps used (um)       y (um)
 =====  ==============================  ==========================
-VDD    5.212, 48.412, 102.412,         1.071, 50.000, 100.000
+VDD    5.212, 48.412, 102.412,         1.343, 50.000, 100.000
        151.012
 VSS    24.112, 72.712, 126.712,        25.000, 75.000, 125.000
        175.312

@@ -56,7 +56,9 @@ AXI4-Lite slave
 
 The slave takes one write and one read at a time. The write address and
 write data may arrive in either order or together, and the write is carried
-out when both are in. ``s_axi_awready`` and ``s_axi_wready`` are each high
+out when both are in. A register write takes effect at the ``clk_axi`` edge
+after both its channels are in, and ``irq`` follows
+``IRQ_STATUS & IRQ_ENABLE`` in the same cycle. ``s_axi_awready`` and ``s_axi_wready`` are each high
 while that channel has nothing held, and ``s_axi_arready`` while no read is
 outstanding. No channel accepts a transfer while either reset is asserted or
 the initialization sweep runs.
@@ -156,9 +158,15 @@ register write during a frame                taken at the unit's next frame
                                              point (see the specification)
 ``WIDTH`` or ``HEIGHT`` out of range         ignored, OKAY
 ``rst_core_n`` with a core access            the access ends with SLVERR
-outstanding                                  (read data 0)
+outstanding                                  (read data 0). A curve
+                                             high-word write that meets
+                                             the reset leaves the entry
+                                             old or new
 ``rst_axi_n`` with a core access             the core drops the access
 outstanding                                  without changing anything
+                                             else. A curve high-word
+                                             write that meets the reset
+                                             leaves the entry old or new
 ``IRQ_STATUS`` clear and a new frame done    the bit stays set
 in one cycle
 ===========================================  ===================================

@@ -139,7 +139,10 @@ B_i * P / (2^16 - A_i), so A_i close to 2^16 gives a long time constant.
 
 The dither d is the frame counter F of the solver (16 bits, 0 after
 ``rst_core_n``) with its bits reversed. F is the number of frames whose
-row 0 the solver has started before this frame. Rounding with a dither that
+row 0 the solver has started before this frame. d is taken with the
+settings when the solver starts row 0 (F bit-reversed, before it
+advances), so the rows of a frame whose row 0 is not solved use the d of
+the last row-0 start, and 0 before the first. Rounding with a dither that
 covers every 16-bit value keeps slow poles moving: a pole of 30 s time
 constant at 120 frames per second (A = 65,518) still moves by its expected
 fraction of an LSB per frame and settles within 2 LSB of the exact value.
@@ -172,7 +175,9 @@ The solver processes the blocks of a row in column order. It reads block
 (r, c) and its south neighbour from two of the eight state banks in one
 cycle and writes results in another, so a block takes at least two cycles.
 With ``SOLVER_LANES`` multiplier lanes the eight products of a block take
-8 / ``SOLVER_LANES`` cycles (two lanes are built, four cycles a block). A
+8 / ``SOLVER_LANES`` cycles (two lanes are built, four cycles a block).
+A row whose north neighbours come from the state banks takes four cycles a
+block with either lane count. A
 row of 60 blocks finishes about 260 cycles after its completion, far inside
 a block row's 128 lines. The solver reads power-sum entry c before the
 estimator writes the first segment of the next row to it: at zero blanking
@@ -198,8 +203,9 @@ gain is
     g = g_j + (((g_j+1 - g_j) * f) >> 9)         (arithmetic shift, floor)
 
 where entry 128 is taken as entry 127. The result lies between the two
-entries and needs no saturation. While ``CONTROL.CURVE_EN`` (as taken for
-the frame) is 0, every gain is 0x4000.
+entries and needs no saturation. While ``CURVE_EN`` is 0, the converter
+writes 0x4000 for every node. Rows 0 and 1 of a frame without its row-0
+fetch keep the skipped slots' contents whatever ``CURVE_EN``.
 
 Fetch schedule
 ~~~~~~~~~~~~~~
@@ -293,7 +299,8 @@ Each active subpixel leaves as
 
 which rounds half up. An inactive beat leaves unchanged. ``po_valid``,
 ``po_frame`` and ``po_line`` are the input marks five cycles later, and
-``po_data`` is zero in a cycle where ``po_valid`` is low.
+``po_frame`` and ``po_line`` are 0 while ``po_valid`` is 0. ``po_data`` is
+zero in a cycle where ``po_valid`` is low.
 
 Latency and throughput
 ----------------------
@@ -396,11 +403,15 @@ reset                     least length  what it does alone
                                         its held settings
 ========================  ============  =====================================
 
-The lengths cover the synchronizer (2 cycles), the reset distribution flops
-(2 cycles), the clock gates and the exchange by which each domain sees the
+The lengths cover the two-flop synchronizer and its registered output
+(3 cycles), the clock gates and the exchange by which each domain sees the
 other's reset, with margin. While either reset is asserted, and until the
 sweep ends, the AXI port accepts no transfer. ``po_valid`` is 0 during a
-core reset, and the beats that arrive then are lost.
+core reset, and the beats that arrive then are lost. A reset acts after its
+synchronizer. ``po_valid`` falls within 4 ``clk_core`` cycles of
+``rst_core_n`` falling. The AXI readies fall within 5 ``clk_core`` cycles of
+``rst_core_n`` falling, or within 4 ``clk_axi`` cycles of ``rst_axi_n``
+falling. A transfer accepted before then is outstanding at the reset.
 
 Scan
 ----

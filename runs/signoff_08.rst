@@ -78,7 +78,7 @@ mean insertion at SS, ``clk_core``          418.0 ps            252.0 ps        
 mean insertion at SS, ``clk_axi``           443.3 ps            275.4 ps            280.9 ps
 means apart at SS and FF                    25.3, 20.1 ps       23.4, 5.0 ps        26.4, 3.4 ps
 clock-pin slew at TT (sign-off)             34.4 ps             44.4 ps             41.0 ps
-clock-pin slew at SS, worst (own)                                                   54.8 ps
+clock-pin slew at SS, worst (own)                                                   55.3 ps
 power at TT, ``workload``                   41.62 mW            38.43 mW            38.64 mW
 clock network                               5.33 mW             3.08 mW             3.27 mW
 registers                                   6.38 mW             5.55 mW             5.54 mW

@@ -38,7 +38,7 @@ east of the solver band, next to the state-bank read path.
 | AXI clock | 1,904 ps, synchronous | timed in the same run | sign-off `slack` |
 | scan shift at 100 MHz | no violation | setup +621.1 ps at SS | sign-off `slack` |
 | slew, capacitance | Liberty's limits | 287.4 ps worst against 320 ps; 10.7 fF against 23.0 fF | sign-off `electrical` |
-| clock-pin slew | 60 ps at TT | 41.0 ps at TT (release 1.1: 34.4 ps); 54.8 ps worst at SS | sign-off `clocks`; `make check-port-skew` |
+| clock-pin slew | 60 ps at TT | 41.0 ps at TT (release 1.1: 34.4 ps); 55.3 ps worst at SS | sign-off `clocks`; `make check-port-skew` |
 | pixels per clock | 4 | 4.0 (`bench_pixels_per_cycle`) | bench `workload` |
 | pixel rate | 4.14 Gpixel/s | 4.20 Gpixel/s (4 / 0.952 ns) | bench `workload` |
 | pixel latency | at most 7 cycles | 5 cycles | bench `workload` |
