@@ -23,11 +23,14 @@ done
 
 # LINT WAIVERS
 # Bits 20:16 of the previous-row memory are written zero and never read. The low bits of
-# a final accumulator only carry into the kept bits.
+# a final accumulator only carry into the kept bits. The assertion enable starts at zero
+# and is set by the first reset, which newer Verilator reports as PROCASSINIT.
 cat > "$build/waiver.vlt" <<EOF
 \`verilator_config
 lint_off -file "*/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 lint_off -file "*tb/models/*"
+lint_off -rule PROCASSINIT -file "*rtl/tce_solver.sv" -match "*'checking'*"
+lint_off -rule PROCASSINIT -file "*rtl/tce_state_store.sv" -match "*'checking'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tce_solver.sv" -match "*'north_rdata'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tce_solver.sv" -match "*'acc0'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tce_solver.sv" -match "*'acc2'*"
