@@ -288,11 +288,13 @@ module tce #(
 
   // POWER ESTIMATOR
 
+  logic          row_notice;
   logic          row_done;
   logic [5:0]    row_index;
   logic [6:0]    row_cols;
   logic [7:0]    row_lines;
   logic          row_last;
+  logic          row_new_frame;
   logic          ps_req;
   logic [5:0]    ps_col;
   logic          ps_gnt;
@@ -315,11 +317,13 @@ module tce #(
     .cur_width_beats (cur_width_beats),
     .cur_height      (cur_height),
     .cur_cols        (cur_cols),
+    .row_notice      (row_notice),
     .row_done        (row_done),
     .row_index       (row_index),
     .row_cols        (row_cols),
     .row_lines       (row_lines),
     .row_last        (row_last),
+    .row_new_frame   (row_new_frame),
     .ps_req          (ps_req),
     .ps_col          (ps_col),
     .ps_gnt          (ps_gnt),
@@ -343,11 +347,13 @@ module tce #(
     .scan_en             (scan_en),
     .init_busy           (init_busy),
     .init_addr           (init_addr),
+    .row_notice          (row_notice),
     .row_done            (row_done),
     .row_index           (row_index),
     .row_cols            (row_cols),
     .row_lines           (row_lines),
     .row_last            (row_last),
+    .row_new_frame       (row_new_frame),
     .ps_req              (ps_req),
     .ps_col              (ps_col),
     .ps_gnt              (ps_gnt),

@@ -15,11 +15,13 @@ module tce_power_est (
   input  logic [10:0]  cur_width_beats,
   input  logic [12:0]  cur_height,
   input  logic [6:0]   cur_cols,
+  output logic         row_notice,
   output logic         row_done,
   output logic [5:0]   row_index,
   output logic [6:0]   row_cols,
   output logic [7:0]   row_lines,
   output logic         row_last,
+  output logic         row_new_frame,
   input  logic         ps_req,
   input  logic [5:0]   ps_col,
   output logic         ps_gnt,
@@ -74,6 +76,7 @@ module tce_power_est (
   // later at the earliest, after the update has finished with them.
   logic [5:0] segment_col;
   logic       replace_entry;
+  logic       frame_since_row;   // frame beat since the last completion
 
   always_ff @(posedge gated_clk) begin
     if (s1_active & last1_d) begin
@@ -85,7 +88,17 @@ module tce_power_est (
       row_cols <= cur_cols;
       row_lines <= {1'b0, s1_y[6:0]} + 8'd1;
       row_last <= bottom1_d;
+      row_new_frame <= frame_since_row;
     end
+  end
+
+  // The mark is taken at the completing beat itself, not at row_done, so
+  // that a frame beat in the next cycle counts for the next row.
+  always_ff @(posedge clk) begin
+    if (rst | s1_frame)
+      frame_since_row <= 1'b1;
+    else if (complete1_d)
+      frame_since_row <= 1'b0;
   end
 
   // Weights change with the frame beat, which is active and opens the gate
@@ -136,6 +149,9 @@ module tce_power_est (
       row_done <= write7 & complete7;
     end
   end
+
+  // The solver holds converter reads of the row from this notice on.
+  assign row_notice = complete1;
 
   always_ff @(posedge clk) begin
     first1 <= first1_d;
@@ -237,16 +253,20 @@ module tce_power_est (
   // The entry is read while the segment's last beat is in E3 and captured
   // in E4. E5 and E6 add it in two halves, so that no carry chain is longer
   // than 15 bits, and E7 writes the sum. The first line of a block row
-  // replaces the entry, so it skips the read and the adds.
+  // replaces the entry, so it skips the read and the adds. An entry whose
+  // first line was cut short keeps adding past 128 lines, so a carry out of
+  // bit 27 saturates the sum instead of wrapping it.
   logic        entry_read;
   logic [27:0] update_sum;
   logic [27:0] stored;
   logic [13:0] stored_high;
   logic [14:0] low_sum;
+  logic [14:0] high_sum;
   logic        carry;
 
   assign entry_read = act3 & last3 & ~replace_entry;
   assign low_sum = {1'b0, update_sum[13:0]} + {1'b0, stored[13:0]};
+  assign high_sum = {1'b0, update_sum[27:14]} + {1'b0, stored_high} + {14'd0, carry};
 
   always_ff @(posedge gated_clk) begin
     if (act4 & last4) begin
@@ -256,7 +276,10 @@ module tce_power_est (
       carry <= low_sum[14];
       stored_high <= stored[27:14];
     end else if (update6 & ~replace_entry) begin
-      update_sum[27:14] <= update_sum[27:14] + stored_high + {13'd0, carry};
+      if (high_sum[14])
+        update_sum <= '1;
+      else
+        update_sum[27:14] <= high_sum[13:0];
     end
   end
 

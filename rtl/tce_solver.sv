@@ -8,11 +8,13 @@ module tce_solver #(
   input  logic         init_busy,
   input  logic [7:0]   init_addr,
 
+  input  logic         row_notice,
   input  logic         row_done,
   input  logic [5:0]   row_index,
   input  logic [6:0]   row_cols,
   input  logic [7:0]   row_lines,
   input  logic         row_last,
+  input  logic         row_new_frame,        // frame beat since the previous completion
 
   output logic         ps_req,
   output logic [5:0]   ps_col,
@@ -70,7 +72,6 @@ module tce_solver #(
   logic        slow;          // north from the banks, four-cycle slots
   logic [1:0]  row_region;
   logic [5:0]  solved_row;
-  logic        solved_any;
   logic [10:0] row_base;
   logic [1:0]  slot_phase;
   logic        slot_open;
@@ -91,17 +92,17 @@ module tce_solver #(
   assign row_start = row_done;
   assign row_base = 11'({row_index, 6'b0} - {row_index, 2'b0});
 
+  // The copy of row r-1 serves as the north of row r only if no frame beat came between
+  // the two completions. The mark is set for the first completion after a reset.
   always_ff @(posedge clk)
     if (rst) begin
       active <= 1'b0;
-      solved_any <= 1'b0;
       solved_row <= 6'd0;
       slow <= 1'b0;
     end else if (row_start) begin
       active <= 1'b1;
-      solved_any <= 1'b1;
       solved_row <= row_index;
-      slow <= (row_index != 6'd0) & ~(solved_any & (solved_row + 6'd1 == row_index));
+      slow <= (row_index != 6'd0) & ~(~row_new_frame & (solved_row + 6'd1 == row_index));
     end else if (write_now & write_last_col) begin
       active <= 1'b0;
     end
@@ -190,11 +191,31 @@ module tce_solver #(
   // CLOCK GATE
   tce_clock_gate u_gate (
     .clk       (clk),
-    .enable    (row_start | active),
+    .enable    (row_notice | row_start | active),
     .rst       (rst),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );
+
+  // OWED ROW
+  // From the notice at the completing beat until its last write, the row's blocks from
+  // write_index on still owe their update, and the state store holds converter reads of
+  // them. One row is enough, because the completions of a frame are at least 32C cycles
+  // apart and a row is written within 4C + 24 cycles of its notice.
+  logic        owed;
+  logic [10:0] owed_end;
+
+  always_ff @(posedge clk)
+    if (rst)
+      owed <= 1'b0;
+    else if (row_notice)
+      owed <= 1'b1;
+    else if (write_now & write_last_col)
+      owed <= 1'b0;
+
+  always_ff @(posedge gated_clk)
+    if (row_notice)
+      owed_end <= row_base + {4'd0, row_cols};
 
   // STATE ACCESS
   logic [10:0] read_index;
@@ -233,13 +254,16 @@ module tce_solver #(
       side_index <= own_index - 11'd60;
     end
 
-    if (row_start) begin
+    // The write index is loaded at the notice, because it is also the first owed block.
+    if (row_notice)
       write_index <= row_base;
-      write_col <= 6'd0;
-    end else if (write_now) begin
+    else if (write_now)
       write_index <= write_index + 11'd1;
+
+    if (row_start)
+      write_col <= 6'd0;
+    else if (write_now)
       write_col <= write_col + 6'd1;
-    end
   end
 
   tce_state_store u_state_store (
@@ -255,6 +279,8 @@ module tce_solver #(
     .solver_write       (write_now),
     .solver_write_index (write_index),
     .solver_write_data  (result_word),
+    .owed               (owed),
+    .owed_end           (owed_end),
     .solver_read_word   (own_word),
     .solver_side_temp   (side_temp),
     .conv_state_req     (conv_state_req),
@@ -641,6 +667,8 @@ module tce_solver #(
   always_ff @(posedge clk)
     if (checking && !rst) begin
       assert (!(row_done && active));
+      assert (!(row_notice && owed));
+      assert (!(row_done && !owed));
       assert (!(row_done && init_busy));
       assert (!row_done || (row_cols >= 7'd1 && row_cols <= 7'd60));
       assert (!row_done || (row_lines >= 8'd1 && row_lines <= 8'd128));

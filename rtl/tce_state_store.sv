@@ -13,6 +13,8 @@ module tce_state_store (
   input  logic        solver_write,
   input  logic [10:0] solver_write_index,
   input  logic [63:0] solver_write_data,
+  input  logic        owed,                  // blocks from solver_write_index to owed_end - 1
+  input  logic [10:0] owed_end,
   output logic [63:0] solver_read_word,      // two cycles after solver_read
   output logic [15:0] solver_side_temp,      // two cycles after solver_side_read
 
@@ -53,11 +55,17 @@ module tce_state_store (
   // bridge also gives way to a converter request for its bank, granted or not, which keeps
   // the grants parallel.
   logic ports_open;
+  logic conv_owed;
   logic conv_free;
   logic axi_free;
 
+  // A converter read of a block that the solver has yet to write for a completed row waits
+  // for that write, so that a node row never takes a temperature from before the update.
+  // The solver never waits for the converter, so the wait ends.
+  assign conv_owed = owed & (conv_state_index >= solver_write_index) & (conv_state_index < owed_end);
+
   assign ports_open = ~rst & ~init_busy;
-  assign conv_free = ports_open & ~solver_side_read & ~solver_banks[conv_bank];
+  assign conv_free = ports_open & ~solver_side_read & ~solver_banks[conv_bank] & ~conv_owed;
   assign axi_free = ports_open & ~solver_read & ~solver_banks[axi_bank]
                   & ~(conv_state_req & (conv_bank == axi_bank));
   assign conv_state_gnt = conv_state_req & conv_free;

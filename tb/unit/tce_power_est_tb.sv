@@ -24,11 +24,13 @@ module tce_power_est_tb;
   logic [12:0]  cur_height;
   logic [6:0]   cur_cols;
   logic [5:0]   cur_rows;
+  logic         row_notice;
   logic         row_done;
   logic [5:0]   row_index;
   logic [6:0]   row_cols;
   logic [7:0]   row_lines;
   logic         row_last;
+  logic         row_new_frame;
   logic         ps_req = 1'b0;
   logic [5:0]   ps_col = '0;
   logic         ps_gnt;
@@ -53,6 +55,8 @@ module tce_power_est_tb;
   // after that beat from which a read of its entry must see the new sum.
   localparam int DONE_LATENCY_MAX = 10;
   localparam int WRITE_LATENCY = 9;
+  localparam int NOTICE_LATENCY = 2;
+  localparam int SUM_LIMIT = 28'hFFFFFFF;
 
   // REFERENCE STATE
   int          cycle = 0;
@@ -67,6 +71,7 @@ module tce_power_est_tb;
   int unsigned ref_sum [64];
   int unsigned ref_previous [64];
   int          ref_updated [64];
+  bit          ref_frame_since_row;
 
   // Expected row completions
   typedef struct {
@@ -75,6 +80,8 @@ module tce_power_est_tb;
     int          cols;
     int          lines;
     bit          last;
+    bit          new_frame;
+    bit          noticed;
     int unsigned sums [64];
   } row_t;
 
@@ -114,6 +121,8 @@ module tce_power_est_tb;
   int gated_edges = 0;
   int clock_edges = 0;
   int rows_cancelled = 0;
+  int saturated_reads = 0;
+  int new_frame_rows = 0;
 
   always @(posedge clk)
     clock_edges++;
@@ -142,6 +151,7 @@ module tce_power_est_tb;
     bit active;
     if (rst) begin
       ref_in_frame = 1'b0;
+      ref_frame_since_row = 1'b1;
       for (int c = 0; c < 64; c++) begin
         ref_sum[c] = 0;
         ref_previous[c] = 0;
@@ -155,6 +165,8 @@ module tce_power_est_tb;
     end
     if (!pi_valid)
       return;
+    if (pi_frame)
+      ref_frame_since_row = 1'b1;
     if (pi_frame) begin
       ref_x = 0;
       ref_y = 0;
@@ -179,7 +191,12 @@ module tce_power_est_tb;
       int c;
       c = ref_x / 32;
       ref_previous[c] = ref_sum[c];
-      ref_sum[c] = (ref_y % 128 == 0) ? ref_segment : ref_sum[c] + ref_segment;
+      if (ref_y % 128 == 0)
+        ref_sum[c] = ref_segment;
+      else if (longint'(ref_sum[c]) + longint'(ref_segment) > longint'(SUM_LIMIT))
+        ref_sum[c] = SUM_LIMIT;
+      else
+        ref_sum[c] = ref_sum[c] + ref_segment;
       ref_updated[c] = cycle;
       segments_written++;
     end
@@ -190,7 +207,10 @@ module tce_power_est_tb;
       row.cols = ref_cols;
       row.lines = ref_y % 128 + 1;
       row.last = ref_y == ref_height - 1;
+      row.new_frame = ref_frame_since_row;
+      row.noticed = 1'b0;
       row.sums = ref_sum;
+      ref_frame_since_row = 1'b0;
       rows_expected.push_back(row);
       rows_pushed++;
     end
@@ -198,6 +218,27 @@ module tce_power_est_tb;
 
   // CHECKS OF REGISTERED OUTPUTS
   task automatic check_outputs();
+    // The notice comes with the row's outputs already in place, before row_done.
+    if (row_notice === 1'b1) begin
+      if (rows_expected.size() == 0 || rows_expected[rows_expected.size()-1].noticed
+          || cycle - rows_expected[rows_expected.size()-1].pi_cycle != NOTICE_LATENCY) begin
+        errors++;
+        $display("ERROR cycle %0d: row_notice not %0d cycles after a completing beat", cycle, NOTICE_LATENCY);
+      end else begin
+        row_t row;
+        row = rows_expected[rows_expected.size()-1];
+        rows_expected[rows_expected.size()-1].noticed = 1'b1;
+        if (int'(row_index) != row.index || int'(row_cols) != row.cols || row_new_frame !== row.new_frame) begin
+          errors++;
+          $display("ERROR cycle %0d: notice of row %0d cols %0d new frame %b, expected %0d %0d %b", cycle,
+                   row_index, row_cols, row_new_frame, row.index, row.cols, row.new_frame);
+        end
+      end
+    end else if (row_notice !== 1'b0) begin
+      errors++;
+      $display("ERROR cycle %0d: row_notice unknown", cycle);
+    end
+
     if (row_done === 1'b1) begin
       if (rows_expected.size() == 0) begin
         errors++;
@@ -208,11 +249,14 @@ module tce_power_est_tb;
         rows_seen++;
         done_latency = cycle - row.pi_cycle;
         if (int'(row_index) != row.index || int'(row_cols) != row.cols || int'(row_lines) != row.lines
-            || row_last !== row.last) begin
+            || row_last !== row.last || row_new_frame !== row.new_frame || !row.noticed) begin
           errors++;
-          $display("ERROR cycle %0d: row %0d cols %0d lines %0d last %b, expected %0d %0d %0d %b", cycle,
-                   row_index, row_cols, row_lines, row_last, row.index, row.cols, row.lines, row.last);
+          $display("ERROR cycle %0d: row %0d cols %0d lines %0d last %b new frame %b, expected %0d %0d %0d %b %b%s",
+                   cycle, row_index, row_cols, row_lines, row_last, row_new_frame, row.index, row.cols,
+                   row.lines, row.last, row.new_frame, row.noticed ? "" : ", no notice");
         end
+        if (row.new_frame)
+          new_frame_rows++;
         for (int c = 0; c < row.cols; c++)
           reads_queued.push_back('{col: c, from_row: 1'b1, value: row.sums[c]});
       end
@@ -235,6 +279,8 @@ module tce_power_est_tb;
       end else if (ps_rdata !== 28'(read.value) && (read.strict || ps_rdata !== 28'(read.previous))) begin
         errors++;
         $display("ERROR cycle %0d: column %0d read %0d, expected %0d", cycle, read.col, ps_rdata, read.value);
+      end else if (read.strict && ps_rdata === 28'(SUM_LIMIT)) begin
+        saturated_reads++;
       end
     end else if (ps_rvalid !== 1'b0) begin
       errors++;
@@ -317,6 +363,7 @@ module tce_power_est_tb;
   int          gap_percent = 0;
   int          blank_max = 0;
   int          bright_percent = 0;
+  int          frame_gap = 3;
   bit [23:0]   plan_weights = 24'hA06080;
 
   function automatic logic [119:0] random_beat();
@@ -332,13 +379,15 @@ module tce_power_est_tb;
   endtask
 
   // Weights are set a few cycles ahead of the frame beat, as the register
-  // writes of the system are kept away from frame points.
+  // writes of the system are kept away from frame points. With frame_gap 0
+  // the frame beat follows the last beat of the frame before directly, and
+  // the settings must then stay as they are.
   task automatic send_line(input bit frame, input int beats);
     if (frame) begin
       cfg_weights = plan_weights;
       next_width_px = 13'(plan_width);
       next_height = 13'(plan_height);
-      idle(3);
+      idle(frame_gap);
     end
     for (int beat = 0; beat < beats; beat++) begin
       while ($urandom_range(99) < gap_percent)
@@ -407,6 +456,22 @@ module tce_power_est_tb;
     blank_max = 0;
     send_frame(plan_height + 3, -1, -1);
 
+    // Line 128 too short to replace entry 1, so that entry adds 255 full
+    // lines and saturates. Then frames that follow each other with no
+    // cycle between the last completing beat and the frame beat.
+    plan_width = 256;
+    plan_height = 385;
+    plan_weights = 24'hFFFFFF;
+    bright_percent = 100;
+    send_frame(plan_height, 128, -1);
+    bright_percent = 5;
+    plan_weights = 24'($urandom);
+    send_frame(plan_height, -1, -1);
+    frame_gap = 0;
+    send_frame(plan_height, -1, -1);
+    send_frame(plan_height, -1, -1);
+    frame_gap = 3;
+
     // Reset in mid-frame, then a full frame again
     plan_width = 256;
     plan_height = 385;
@@ -420,16 +485,21 @@ module tce_power_est_tb;
     random_reads = 1'b0;
     idle(4);
 
-    // 25 rows complete in the frames above, none of them near the reset
-    if (rows_pushed != 25 || rows_seen != rows_pushed || rows_cancelled != 0 || reads_flying.size() != 0
-        || row_reads < 40 || gated_edges >= clock_edges) begin
+    // 41 rows complete in the frames above, none of them near the reset.
+    // The first row of each of the 12 frames that complete one is marked.
+    if (rows_pushed != 41 || rows_seen != rows_pushed || rows_cancelled != 0 || reads_flying.size() != 0
+        || row_reads < 40 || gated_edges >= clock_edges || saturated_reads == 0 || new_frame_rows != 12) begin
       errors++;
       $display("ERROR coverage: %0d rows completed, %0d seen, %0d cancelled, %0d reads in flight, %0d row reads",
                rows_pushed, rows_seen, rows_cancelled, reads_flying.size(), row_reads);
+      $display("ERROR coverage: %0d saturated sums read, %0d rows marked with a new frame",
+               saturated_reads, new_frame_rows);
     end
     $display("tce_power_est_tb: %0d cycles, %0d segments, %0d rows, row_done %0d cycles after the beat",
              cycle, segments_written, rows_seen, done_latency);
     $display("tce_power_est_tb: %0d of %0d clock edges passed the gate", gated_edges, clock_edges);
+    $display("tce_power_est_tb: %0d saturated sums read, %0d rows marked with a new frame",
+             saturated_reads, new_frame_rows);
     $display("tce_power_est_tb: %0d requests, %0d grants (%0d for rows, %0d random), %0d cycles waited",
              requests, grants, row_reads, random_read_count, wait_cycles);
     if (errors != 0)

@@ -10,11 +10,13 @@ module tce_solver_tb #(
   logic         rst;
   logic         init_busy;
   logic [7:0]   init_addr;
+  logic         row_notice;
   logic         row_done;
   logic [5:0]   row_index;
   logic [6:0]   row_cols;
   logic [7:0]   row_lines;
   logic         row_last;
+  logic         row_new_frame;
   logic         ps_req;
   logic [5:0]   ps_col;
   logic         ps_gnt;
@@ -48,11 +50,13 @@ module tce_solver_tb #(
     .scan_en             (1'b0),
     .init_busy           (init_busy),
     .init_addr           (init_addr),
+    .row_notice          (row_notice),
     .row_done            (row_done),
     .row_index           (row_index),
     .row_cols            (row_cols),
     .row_lines           (row_lines),
     .row_last            (row_last),
+    .row_new_frame       (row_new_frame),
     .ps_req              (ps_req),
     .ps_col              (ps_col),
     .ps_gnt              (ps_gnt),
@@ -156,6 +160,7 @@ module tce_solver_tb #(
   int          ref_in_use [16];
   logic [15:0] ref_frames;
   logic [15:0] ref_dither;
+  bit          ref_new_frame;          // frame start since the last completion
 
   function automatic logic [15:0] bit_reverse(input logic [15:0] value);
     for (int bit_index = 0; bit_index < 16; bit_index++)
@@ -195,11 +200,13 @@ module tce_solver_tb #(
     end
     ref_frames = 16'd0;
     ref_dither = 16'd0;
+    ref_new_frame = 1;
   endtask
 
   task automatic ref_frame_start();
     for (int r = 0; r < 34; r++)
       ref_updated[r] = 0;
+    ref_new_frame = 1;
   endtask
 
   task automatic ref_solve(input int r, input int cols, input int lines, input bit last);
@@ -321,8 +328,24 @@ module tce_solver_tb #(
   endtask
 
   // CONVERTER AND AXI TRAFFIC
-  // Random reads while rows are solved. A block of the row being solved may return its
-  // value before or after the update, every other block exactly the reference.
+  // Random reads while rows are solved. An AXI read of a block of the row being solved may
+  // return its value before or after the update, every other read exactly the reference.
+  // A converter read of a block of a row granted after the cycle of that row's notice must
+  // return the updated value, so the solver must hold it until the block is written.
+  int          notice_cycle = -1;
+  int          notice_base = 0;
+  int          notice_cols = 0;
+  logic [15:0] notice_temp [64];
+  int          fetch_next = 0;
+  int          fetch_end = 0;
+  int          strict_reads = 0;
+  int          held_cycles = 0;
+
+  function automatic bit noticed_block(input int index);
+    return notice_cycle >= 0 && cycle > longint'(notice_cycle) && index >= notice_base
+           && index < notice_base + notice_cols;
+  endfunction
+
   bit traffic_on = 0;
   bit sweep_on = 0;
   int sweep_next = 0;
@@ -338,6 +361,8 @@ module tce_solver_tb #(
 
   logic [1:0] conv_granted;
   int         conv_granted_index [2];
+  bit         conv_granted_strict [2];
+  logic [15:0] conv_granted_temp [2];
   logic [1:0] axi_granted;
   int         axi_granted_index [2];
 
@@ -347,6 +372,12 @@ module tce_solver_tb #(
     conv_granted <= {conv_granted[0], conv_state_req & conv_state_gnt};
     conv_granted_index[0] <= int'(conv_state_index);
     conv_granted_index[1] <= conv_granted_index[0];
+    conv_granted_strict[0] <= noticed_block(int'(conv_state_index));
+    conv_granted_strict[1] <= conv_granted_strict[0];
+    conv_granted_temp[0] <= notice_temp[6'(int'(conv_state_index) - notice_base)];
+    conv_granted_temp[1] <= conv_granted_temp[0];
+    if (conv_state_req && !conv_state_gnt && noticed_block(int'(conv_state_index)) && !rst)
+      held_cycles++;
     axi_granted <= {axi_granted[0], axi_state_req & axi_state_gnt};
     axi_granted_index[0] <= int'(axi_state_index);
     axi_granted_index[1] <= axi_granted_index[0];
@@ -354,7 +385,13 @@ module tce_solver_tb #(
       fail("conv_state_rvalid not exactly two cycles after its grant");
     if (!rst && axi_state_rvalid != axi_granted[1])
       fail("axi_state_rvalid not exactly two cycles after its grant");
-    if (conv_state_rvalid && traffic_on) begin
+    if (conv_state_rvalid && traffic_on && conv_granted_strict[1]) begin
+      if (conv_state_rtemp !== conv_granted_temp[1])
+        fail($sformatf("converter read of block %0d after its row's notice returned %h, expected %h",
+                       conv_granted_index[1], conv_state_rtemp, conv_granted_temp[1]));
+      strict_reads++;
+      conv_reads++;
+    end else if (conv_state_rvalid && traffic_on) begin
       check_read("converter", conv_granted_index[1], {conv_state_rtemp, 48'd0}, 64'hFFFF_0000_0000_0000);
       conv_reads++;
     end
@@ -384,11 +421,21 @@ module tce_solver_tb #(
     end
   end
 
-  // Requests change only after their grant.
+  // Requests change only after their grant. A row fetch reads the noticed row in column
+  // order, as the converter does, and random reads favour that row.
   always @(posedge clk) begin
     if (!conv_state_req || conv_state_gnt) begin
-      conv_state_req <= traffic_on && $urandom_range(99) < 40;
-      conv_state_index <= 11'($urandom_range(2047));
+      if (traffic_on && fetch_next < fetch_end) begin
+        conv_state_req <= 1'b1;
+        conv_state_index <= 11'(fetch_next);
+        fetch_next <= fetch_next + 1;
+      end else if (notice_cycle >= 0 && $urandom_range(1) == 0) begin
+        conv_state_req <= traffic_on && $urandom_range(99) < 40;
+        conv_state_index <= 11'(notice_base + $urandom_range(notice_cols - 1));
+      end else begin
+        conv_state_req <= traffic_on && $urandom_range(99) < 40;
+        conv_state_index <= 11'($urandom_range(2047));
+      end
     end
     if (!axi_state_req || axi_state_gnt) begin
       if (sweep_on) begin
@@ -420,6 +467,7 @@ module tce_solver_tb #(
   int     writes_in_row;
   int     longest_row [61];        // rows with the north from the previous-row memory
   int     longest_slow_row [61];   // rows with the north from the banks
+  int     longest_from_beat [61];  // completing beat on pi_* to the last write, any row
 
   always @(posedge clk) begin
     if (dut.write_now) begin
@@ -477,12 +525,44 @@ module tce_solver_tb #(
     end
   endtask
 
+  // The notice comes with the row's outputs in the cycle after the completing beat's first
+  // stage, two cycles after the beat is on pi_*, and row_done seven cycles after the notice.
+  localparam int NOTICE_AFTER_BEAT = 2;
+  localparam int DONE_AFTER_NOTICE = 7;
+
+  task automatic notify_row(input int r, input int cols, input int lines, input bit last);
+    @(negedge clk);
+    row_notice <= 1'b1;
+    row_index <= 6'(r);
+    row_cols <= 7'(cols);
+    row_lines <= 8'(lines);
+    row_last <= last;
+    row_new_frame <= ref_new_frame;
+    ref_new_frame = 0;
+    notice_cycle = int'(cycle);
+    notice_base = 60 * r;
+    notice_cols = cols;
+    for (int c = 0; c < 64; c++)
+      notice_temp[c] = (c < cols) ? ref_state[60*r + c][63:48] : 16'hXXXX;
+    if (traffic_on && $urandom_range(1) == 0) begin
+      fetch_next = 60 * r;
+      fetch_end = 60 * r + cols;
+    end
+    @(negedge clk);
+    row_notice <= 1'b0;
+    repeat (DONE_AFTER_NOTICE - 1) @(negedge clk);
+  endtask
+
   task automatic send_row(input int r, input int cols, input int lines, input bit last,
                           input int kind, input int spacing);
     longint start;
-    if (dut.active)
+    longint beat;
+    if (dut.active || dut.owed)
       fail("solver still busy at the next row");
     check_memory($sformatf("before row %0d", r));
+    // The previous row's reads are done. Its late rewrites of the last entries would
+    // otherwise land on the new sums, which are in place from the notice on.
+    row_done_cols = 0;
     fill_power(cols, lines, kind);
     if (r == hot_row && hot_col < cols)
       power_sum[hot_col] = 28'(longint'(lines) * 1572480);
@@ -490,12 +570,9 @@ module tce_solver_tb #(
     if (last)
       frame_done_expected++;
     writes_in_row = 0;
-    @(negedge clk);
+    notify_row(r, cols, lines, last);
+    beat = longint'(notice_cycle - NOTICE_AFTER_BEAT);
     row_done <= 1'b1;
-    row_index <= 6'(r);
-    row_cols <= 7'(cols);
-    row_lines <= 8'(lines);
-    row_last <= last;
     row_done_cycle = cycle;
     row_done_cols = cols;
     start = cycle;
@@ -505,9 +582,11 @@ module tce_solver_tb #(
     row_cols <= 7'($urandom);
     row_lines <= 8'($urandom);
     row_last <= 1'($urandom);
+    row_new_frame <= 1'($urandom);
     if ($urandom_range(3) == 0)
       random_settings($urandom_range(2));
-    repeat (spacing - 1) @(negedge clk);
+    // Notices are spaced as the row_done pulses, spacing cycles apart.
+    repeat (spacing - 1 - DONE_AFTER_NOTICE) @(negedge clk);
     if (writes_in_row != cols)
       fail($sformatf("row %0d: %0d writes for %0d blocks", r, writes_in_row, cols));
     // Row times count only under the estimator's own refusals.
@@ -515,12 +594,14 @@ module tce_solver_tb #(
       longest_row[cols] = int'(last_write_cycle - start);
     if (dut.slow && int'(last_write_cycle - start) > longest_slow_row[cols])
       longest_slow_row[cols] = int'(last_write_cycle - start);
+    if (refuse_percent <= 3 && int'(last_write_cycle - beat) > longest_from_beat[cols])
+      longest_from_beat[cols] = int'(last_write_cycle - beat);
   endtask
 
-  task automatic send_frame(input int rows, input int cols, input int last_lines, input int stop,
-                            input int skip, input int kind, input bit tight);
+  task automatic send_frame_from(input int first, input int rows, input int cols, input int last_lines,
+                                 input int stop, input int skip, input int kind, input bit tight);
     ref_frame_start();
-    for (int r = 0; r <= stop && r < rows; r++) begin
+    for (int r = first; r <= stop && r < rows; r++) begin
       int lines;
       int spacing;
       lines = (r == rows - 1) ? last_lines : 128;
@@ -530,10 +611,16 @@ module tce_solver_tb #(
     end
   endtask
 
+  task automatic send_frame(input int rows, input int cols, input int last_lines, input int stop,
+                            input int skip, input int kind, input bit tight);
+    send_frame_from(0, rows, cols, last_lines, stop, skip, kind, tight);
+  endtask
+
   // RESET AND SWEEP
   task automatic reset_and_sweep(input int cycles);
     repeat (4) @(negedge clk);
     rst <= 1'b1;
+    notice_cycle = -1;
     repeat (cycles) @(negedge clk);
     rst <= 1'b0;
     init_busy <= 1'b1;
@@ -555,12 +642,15 @@ module tce_solver_tb #(
     for (int c = 0; c <= 60; c++) begin
       longest_row[c] = 0;
       longest_slow_row[c] = 0;
+      longest_from_beat[c] = 0;
     end
 
     rst = 1'b1;
     init_busy = 1'b0;
     init_addr = 8'd0;
+    row_notice = 1'b0;
     row_done = 1'b0;
+    row_new_frame = 1'b0;
     row_index = 6'd0;
     row_cols = 7'd0;
     row_lines = 8'd0;
@@ -618,6 +708,15 @@ module tce_solver_tb #(
     send_frame(8, 60, 128, 7, 0, 0, 1'b1);
     send_frame(8, 60, 64, 7, -1, 0, 1'b1);
 
+    // Rows 0 to 2, then a frame whose first solved row is 3. Its north must come from the
+    // banks, which hold row 2 after its update, not from the copy of row 2 before it.
+    traffic_on = 1;
+    send_frame(8, 60, 128, 2, -1, 0, 1'b1);
+    send_frame_from(3, 8, 60, 128, 7, -1, 0, 1'b1);
+    send_frame(8, 60, 128, 2, -1, 0, 1'b0);
+    send_frame_from(3, 8, 60, 128, 7, 5, 0, 1'b0);
+    traffic_on = 0;
+
     // A power sum beyond its row's limit saturates P.
     send_frame(4, 9, 3, 3, -1, 2, 1'b1);
 
@@ -627,14 +726,10 @@ module tce_solver_tb #(
     check_memory("before the aborted row");
     fill_power(60, 128, 0);
     ref_solve(1, 60, 128, 1'b0);
-    @(negedge clk);
+    notify_row(1, 60, 128, 1'b0);
     row_done_cycle = cycle;
     row_done_cols = 60;
     row_done <= 1'b1;
-    row_index <= 6'd1;
-    row_cols <= 7'd60;
-    row_lines <= 8'd128;
-    row_last <= 1'b0;
     @(negedge clk);
     row_done <= 1'b0;
     repeat (40) @(negedge clk);
@@ -655,6 +750,13 @@ module tce_solver_tb #(
       fail("no request was waiting at the end of a sweep");
     if (conv_reads < 1000 || axi_reads < 1000)
       fail($sformatf("too little port traffic: %0d converter and %0d AXI reads", conv_reads, axi_reads));
+    if (strict_reads < 1000 || held_cycles < 1000)
+      fail($sformatf("too few reads after a notice: %0d reads, %0d cycles held", strict_reads, held_cycles));
+    // The solver writes the last block of a row within 4C + 80 cycles of its completing beat.
+    for (int c = 1; c <= 60; c++)
+      if (longest_from_beat[c] > 4 * c + 80)
+        fail($sformatf("a row of %0d blocks was written %0d cycles after its completing beat",
+                       c, longest_from_beat[c]));
     // A row must finish within one line of 32 beats per block, before the next can complete.
     for (int c = 1; c <= 60; c++)
       if (longest_row[c] >= 32 * c || longest_slow_row[c] >= 32 * c)
@@ -664,6 +766,9 @@ module tce_solver_tb #(
              SOLVER_LANES, blocks_checked, conv_reads, axi_reads);
     $display("tce_solver_tb: longest row of 60 blocks %0d cycles (%0d with the north from the banks), of 1 block %0d cycles",
              longest_row[60], longest_slow_row[60], longest_row[1]);
+    $display("tce_solver_tb: last write after the completing beat at most %0d cycles for 60 blocks, %0d for 2, %0d for 1",
+             longest_from_beat[60], longest_from_beat[2], longest_from_beat[1]);
+    $display("tce_solver_tb: %0d converter reads after a notice, %0d cycles held", strict_reads, held_cycles);
     if (errors == 0)
       $display("tce_solver_tb: PASS");
     else
