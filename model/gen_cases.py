@@ -12,17 +12,10 @@ from tce_model import (  # noqa: E402
     ADDR_IRQ_STATUS, ADDR_LOOP_GAIN, ADDR_POLE, ADDR_SENSOR_ENABLE, ADDR_SENSOR_POSITION, ADDR_SENSOR_VALUE,
     ADDR_STATUS, ADDR_WEIGHTS, ADDR_WIDTH, BLOCK, CONTROL_CURVE_EN, CONTROL_CURVE_LOCK, CURVE_BASE, FLAT,
     GRID_STRIDE, HOT_BLOCK, NOISE, RAMP, STATE_BASE, WORD_MASK, FrameCommand, IdleCommand, ModelError,
-    ReadCommand, ReadWriteCommand, ResetAccessCommand, ResetCommand, Simulation, WriteCommand, fill_expectations,
-    format_command, format_expect, parse_commands)
+    ReadCommand, ReadWriteCommand, ResetAccessCommand, ResetCommand, Simulation, WriteCommand, command_spans,
+    fill_expectations, format_command, format_expect, parse_commands, pixel_timeline)
 
-# BENCH TIMING ESTIMATES
-# Cycles are clk_core cycles, counted from the start of both bench threads. The AXI figures are about twice
-# what the bench master takes, so that the frame-point check keeps its margin on a slow slave.
-TRIGGER_CYCLES = 4
-REGISTER_CYCLES = 20
-WINDOW_CYCLES = 48
-CORE_RESET_RECOVERY = 320                # synchronizer, distribution and the 256-cycle sweep
-AXI_RESET_RECOVERY = 24
+# BENCH TIMING
 MARGIN_LINES = 2
 CYCLE_BUDGET = 1_250_000
 
@@ -88,8 +81,8 @@ class Run:
     def comment(self, text):
         self.lines.append(f"# {text}")
 
-    def frame(self, width, height, hblank=0, vblank=0, gap=0, pattern=NOISE, seed=1, short_line=-1):
-        self.lines.append(FrameCommand(width, height, hblank, vblank, gap, pattern, seed, short_line))
+    def frame(self, width, height, hblank=0, vblank=0, gap=0, pattern=NOISE, seed=1, short_line=-1, beats=()):
+        self.lines.append(FrameCommand(width, height, hblank, vblank, gap, pattern, seed, short_line, tuple(beats)))
         self.frame_count += 1
         return self.frame_count - 1
 
@@ -530,75 +523,7 @@ BENCH_RUNS = [run_workload, run_edges, run_short_row, run_settings, run_curve, r
 OTHER_RUNS = [run_short_lines, run_full8k]             # outside sign-off
 
 
-# TIMELINE AND FRAME-POINT CHECK
-
-@dataclass
-class FrameTiming:
-    start: int
-    period: int
-    busy: int
-    short_line: int = -1
-    saving: int = 0                      # cycles that the short line leaves out
-
-    def line_start(self, line):
-        return self.start + self.period * line - (self.saving if 0 <= self.short_line < line else 0)
-
-    def line_end(self, line):
-        return self.line_start(line) + self.busy - 1
-
-
-def busy_cycles(beats, gap):
-    return beats + ((beats - 1) // gap if gap else 0)
-
-
-def pixel_timeline(commands):
-    timings = []
-    cycle = 0
-    for command in commands:
-        if isinstance(command, IdleCommand):
-            cycle += command.cycles
-        elif isinstance(command, FrameCommand):
-            beats = command.width // 4
-            busy = busy_cycles(beats, command.gap)
-            timing = FrameTiming(cycle, busy + command.hblank, busy)
-            if 0 <= command.short_line < command.height:
-                timing.short_line = command.short_line
-                timing.saving = busy - busy_cycles(beats - 1, command.gap)
-            timings.append(timing)
-            cycle += timing.period * command.height + command.vblank - timing.saving
-    return timings, cycle
-
-
-def command_spans(commands, timings):
-    """Estimated (begin, end) cycle of every AXI command and reset, in the order the bench runs them."""
-    spans = {}
-    free = 0
-    ready = 0
-    for index, command in enumerate(commands):
-        if isinstance(command, (FrameCommand, IdleCommand)):
-            continue
-        trigger = 0 if command.frame < 0 else timings[command.frame].line_start(command.line) + TRIGGER_CYCLES
-        if isinstance(command, ResetCommand):
-            begin = max(trigger, free)
-            recovery = CORE_RESET_RECOVERY if command.domain == "core" else AXI_RESET_RECOVERY
-            end = begin + command.cycles + recovery
-            ready = max(ready, end)
-        elif isinstance(command, ResetAccessCommand):
-            begin = max(trigger, free, ready)
-            end = begin + command.cycles + CORE_RESET_RECOVERY
-            free = begin + WINDOW_CYCLES
-            ready = end
-        else:
-            begin = max(trigger, free, ready)
-            addresses = [command.address]
-            if isinstance(command, ReadWriteCommand):
-                addresses.append(command.write_address)
-            end = begin + sum(WINDOW_CYCLES if address >= CURVE_BASE else REGISTER_CYCLES
-                              for address in addresses)
-            free = end
-        spans[index] = (begin, end)
-    return spans
-
+# FRAME-POINT CHECK
 
 def event_interval(event, timings, spans):
     timing = timings[event.frame]
@@ -664,10 +589,9 @@ def generate(run, folder, workers=1):
     commands = run.commands
     simulation = Simulation(commands, workers).run()
     fill_expectations(commands, simulation.outcomes)
-    timings, pixel_end = pixel_timeline(commands)
-    spans = command_spans(commands, timings)
+    timings, spans = simulation.timings, simulation.spans
     check_frame_points(run, commands, simulation, timings, spans)
-    cycles = max([pixel_end] + [end for _, end in spans.values()])
+    cycles = max([simulation.pixel_end] + [end for _, end in spans.values()])
 
     text = [HEADER, f"# {run.name}: {run.purpose}"]
     text += [line if isinstance(line, str) else format_command(line) for line in run.lines]

@@ -311,6 +311,14 @@ class FrameCommand:
     pattern: int = NOISE
     seed: int = 1
     short_line: int = -1                 # line sent one beat short, -1 for none
+    beats: tuple = ()                    # (first line, last line, beats) ranges, the last one given wins
+
+    def line_beats(self, y):
+        count = self.width // 4 - (y == self.short_line)
+        for first, last, beats in self.beats:
+            if first <= y <= last:
+                count = beats
+        return count
 
 
 @dataclass
@@ -377,8 +385,9 @@ PIXEL_COMMANDS = (FrameCommand, IdleCommand)
 
 def format_command(command):
     if isinstance(command, FrameCommand):
-        text = (f"frame {command.width} {command.height} {command.hblank} {command.vblank} "
-                f"{command.gap} {command.pattern} {command.seed}")
+        text = "".join(f"beats {first} {last} {beats}\n" for first, last, beats in command.beats)
+        text += (f"frame {command.width} {command.height} {command.hblank} {command.vblank} "
+                 f"{command.gap} {command.pattern} {command.seed}")
         return text + (f" {command.short_line}" if command.short_line >= 0 else "")
     if isinstance(command, IdleCommand):
         return f"idle {command.cycles}"
@@ -404,13 +413,23 @@ def format_command(command):
 
 def parse_commands(text):
     commands = []
+    beats = []
     for number, line in enumerate(text.splitlines(), 1):
         fields = line.split()
         if not fields or fields[0].startswith("#"):
             continue
         word, values = fields[0], fields[1:]
-        if word == "frame" and len(values) in (7, 8):
-            commands.append(FrameCommand(*[int(value) for value in values]))
+        if beats and word != "frame" and word != "beats":
+            raise ModelError(f"line {number}: a beats command must be followed by its frame")
+        # Line counts of the next frame: lines FIRST to LAST have COUNT beats.
+        if word == "beats" and len(values) == 3:
+            first, last, count = (int(value) for value in values)
+            if not 0 <= first <= last or count < 1:
+                raise ModelError(f"line {number}: cannot read '{line}'")
+            beats.append((first, last, count))
+        elif word == "frame" and len(values) in (7, 8):
+            commands.append(FrameCommand(*[int(value) for value in values], beats=tuple(beats)))
+            beats = []
         elif word == "idle" and len(values) == 1:
             commands.append(IdleCommand(int(values[0])))
         elif word in ("write", "read") and len(values) == 6:
@@ -433,7 +452,92 @@ def parse_commands(text):
                                                int(values[5], 16), int(values[6], 16)))
         else:
             raise ModelError(f"line {number}: cannot read '{line}'")
+    if beats:
+        raise ModelError("the last beats command has no frame")
     return commands
+
+
+# CYCLE TIMING
+# Cycles are clk_core cycles, counted from the start of both bench threads. The pixel thread gives every
+# beat its exact cycle. The AXI figures are estimates, about twice what the bench master takes, so that
+# the frame-point check of the case generator keeps its margin on a slow slave.
+TRIGGER_CYCLES = 4
+REGISTER_CYCLES = 20
+WINDOW_CYCLES = 48
+CORE_RESET_RECOVERY = 320                # synchronizer, distribution and the 256-cycle sweep
+AXI_RESET_RECOVERY = 24
+
+
+@dataclass
+class FrameTiming:
+    start: int
+    period: int                          # a line of W/4 beats and its blanking
+    gap: int
+    starts: list                         # first beat of every line
+    ends: list                           # last beat of every line
+
+    def line_start(self, line):
+        return self.starts[line]
+
+    def line_end(self, line):
+        return self.ends[line]
+
+    def beat(self, line, x):
+        return self.starts[line] + x + (x // self.gap if self.gap else 0)
+
+
+def busy_cycles(beats, gap):
+    return beats + ((beats - 1) // gap if gap else 0)
+
+
+def pixel_timeline(commands):
+    timings = []
+    cycle = 0
+    for command in commands:
+        if isinstance(command, IdleCommand):
+            cycle += command.cycles
+        elif isinstance(command, FrameCommand):
+            period = busy_cycles(command.width // 4, command.gap) + command.hblank
+            timing = FrameTiming(cycle, period, command.gap, [], [])
+            for y in range(command.height):
+                busy = busy_cycles(command.line_beats(y), command.gap)
+                timing.starts.append(cycle)
+                timing.ends.append(cycle + busy - 1)
+                cycle += busy + command.hblank
+            cycle += command.vblank
+            timings.append(timing)
+    return timings, cycle
+
+
+def command_spans(commands, timings):
+    """Estimated (begin, end) cycle of every AXI command and reset, in the order the bench runs them."""
+    spans = {}
+    free = 0
+    ready = 0
+    for index, command in enumerate(commands):
+        if isinstance(command, (FrameCommand, IdleCommand)):
+            continue
+        trigger = 0 if command.frame < 0 else timings[command.frame].line_start(command.line) + TRIGGER_CYCLES
+        if isinstance(command, ResetCommand):
+            begin = max(trigger, free)
+            recovery = CORE_RESET_RECOVERY if command.domain == "core" else AXI_RESET_RECOVERY
+            end = begin + command.cycles + recovery
+            ready = max(ready, end)
+        elif isinstance(command, ResetAccessCommand):
+            begin = max(trigger, free, ready)
+            end = begin + command.cycles + CORE_RESET_RECOVERY
+            free = begin + WINDOW_CYCLES
+            ready = end
+        else:
+            begin = max(trigger, free, ready)
+            addresses = [command.address]
+            if isinstance(command, ReadWriteCommand):
+                addresses.append(command.write_address)
+            end = begin + sum(WINDOW_CYCLES if address >= CURVE_BASE else REGISTER_CYCLES
+                              for address in addresses)
+            free = end
+        spans[index] = (begin, end)
+    return spans
 
 
 # STATE OF THE BLOCK
@@ -504,6 +608,8 @@ class TceModel:
         self.command_index = None
         self.serial = 0
         self.frame = None
+        self.timing = None                   # FrameTiming of the frame in progress
+        self.spans = {}                      # command index: (begin, end) cycle
         self.pending_fetch = None
         self.reset_axi()
         self.reset_core()
@@ -633,12 +739,13 @@ class TceModel:
         return 0, SLVERR
 
     # FRAME START
-    def frame_start(self, index, image):
+    def frame_start(self, index, image, timing=None):
         self.frame_index = index
         self.line = 0
         self.serial += 1
         self.in_frame = True
         self.image = image
+        self.timing = timing
         if self.pending_fetch is not None:
             raise ModelError("a frame started while a fetch waited for CURVE_LOCK")
         if self.next_fetched == 0:
@@ -820,7 +927,10 @@ class Simulation:
     def __init__(self, commands, workers=1, check_slots=True):
         self.commands = commands
         self.workers = workers
+        self.timings, self.pixel_end = pixel_timeline(commands)
+        self.spans = command_spans(commands, self.timings)
         self.model = TceModel(check_slots)
+        self.model.spans = self.spans
         self.outcomes = {}
         self.frames_done = []
 
@@ -876,15 +986,15 @@ class Simulation:
     def run_frame(self, frame_index, command, queue, pool):
         model = self.model
         image = TestImage(command.pattern, command.seed)
-        record = model.frame_start(frame_index, image)
-        beats = command.width // 4
+        record = model.frame_start(frame_index, image, self.timings[frame_index])
+        beats = max(command.line_beats(y) for y in range(command.height))
         image.precompute(min(command.height, record.height),
                          min(min(beats, record.width // 4) // 32, record.columns), record.weights, pool)
         for y in range(command.height):
             model.line_start(y)
             while queue and (self.commands[queue[-1]].frame, self.commands[queue[-1]].line) == (frame_index, y):
                 self.apply(queue.pop())
-            model.line_pixels(y, beats - (y == command.short_line))
+            model.line_pixels(y, command.line_beats(y))
         if queue and self.commands[queue[-1]].frame == frame_index:
             raise ModelError(f"frame {frame_index} has no line {self.commands[queue[-1]].line}")
         record = model.frame_end()
@@ -941,7 +1051,7 @@ def print_line(commands, frames, frame_index, y):
     record = frames[frame_index]
     if not record.check:
         raise ModelError(f"frame {frame_index} is disturbed by a core reset and has no expected pixels")
-    for x in range(command.width // 4):
+    for x in range(command.line_beats(y)):
         data = beat_data(command.pattern, command.seed, x, y)
         out = correct_beat(data, x, y, record.width, record.height, record.gains)
         print(f"{frame_index} {y} {x} {data:030x} {out:030x}")

@@ -172,6 +172,8 @@ module tce_tb;
     int pattern;
     int seed;
     int short_line;                        // sent one beat short, -1 for none
+    int first_range;                       // line counts in range_first[] and the queues beside it
+    int range_count;
     int cycles;
   } pixel_command_t;
 
@@ -195,12 +197,24 @@ module tce_tb;
   } axi_command_t;
 
   pixel_command_t pixel_commands[$];
+  int             range_first[$];
+  int             range_last[$];
+  int             range_beats[$];
   axi_command_t   axi_commands[$];
   bit             frame_sustained[$];      // no blanking and no gaps
   longint         cycle_limit = 200000;
 
   string test_name;
   string case_folder;
+
+  // A line in several ranges takes the count of the last one given.
+  function automatic int line_beats(input pixel_command_t command, input int y);
+    int beats = command.width / 4 - int'(y == command.short_line);
+    for (int r = command.first_range; r < command.first_range + command.range_count; r++)
+      if (y >= range_first[r] && y <= range_last[r])
+        beats = range_beats[r];
+    return beats;
+  endfunction
 
   function automatic int parse_response(input string word);
     int value;
@@ -221,6 +235,8 @@ module tce_tb;
     pixel_command_t pixel;
     axi_command_t access;
     int frame, line, cycles, delay, short_line;
+    int first, last, beats;
+    int pending_ranges = 0;
     logic [31:0] address, data, mask, write_address, write_data, write_strobes;
     longint pixel_cycles = 0;
     longint other_cycles = 0;
@@ -236,13 +252,30 @@ module tce_tb;
       pixel = '0;
       access = '0;
       access.source_line = number;
-      if (word == "frame") begin
+      if (pending_ranges > 0 && word != "frame" && word != "beats") begin
+        report_error($sformatf("%s line %0d: beats commands must be followed by their frame", path, number));
+        pending_ranges = 0;
+      end
+      // Line counts of the next frame: lines FIRST to LAST have COUNT beats.
+      if (word == "beats") begin
+        if ($sscanf(text, "%s %d %d %d", word, first, last, beats) != 4 || first < 0 || last < first || beats < 1) begin
+          report_error($sformatf("%s line %0d: bad beats command", path, number));
+          continue;
+        end
+        range_first.push_back(first);
+        range_last.push_back(last);
+        range_beats.push_back(beats);
+        pending_ranges++;
+      end else if (word == "frame") begin
         count = $sscanf(text, "%s %d %d %d %d %d %d %d", word, pixel.width, pixel.height, pixel.hblank,
                         pixel.vblank, pixel.gap, pixel.pattern, pixel.seed);
         pixel.short_line = -1;
         if ($sscanf(text, "%s %d %d %d %d %d %d %d %d", word, pixel.width, pixel.height, pixel.hblank,
                     pixel.vblank, pixel.gap, pixel.pattern, pixel.seed, short_line) == 9)
           pixel.short_line = short_line;
+        pixel.first_range = range_first.size() - pending_ranges;
+        pixel.range_count = pending_ranges;
+        pending_ranges = 0;
         if (count != 8 || pixel.width < 4 || pixel.width % 4 != 0 || pixel.height < 1
             || pixel.hblank < 0 || pixel.vblank < 0 || pixel.gap < 0) begin
           report_error($sformatf("%s line %0d: bad frame command", path, number));
@@ -250,8 +283,11 @@ module tce_tb;
         end
         pixel_commands.push_back(pixel);
         frame_sustained.push_back(pixel.hblank == 0 && pixel.vblank == 0 && pixel.gap == 0);
-        pixel_cycles += longint'(pixel.height) * (pixel.width / 4 + pixel.hblank
-                        + (pixel.gap > 0 ? pixel.width / 4 / pixel.gap : 0)) + pixel.vblank;
+        for (int y = 0; y < pixel.height; y++) begin
+          beats = line_beats(pixel, y);
+          pixel_cycles += beats + pixel.hblank + (pixel.gap > 0 ? beats / pixel.gap : 0);
+        end
+        pixel_cycles += pixel.vblank;
       end else if (word == "idle") begin
         pixel.idle = 1'b1;
         if ($sscanf(text, "%s %d", word, pixel.cycles) != 2 || pixel.cycles < 0) begin
@@ -332,7 +368,9 @@ module tce_tb;
       end
     end
     $fclose(file);
-    cycle_limit = 20000 + pixel_cycles + pixel_cycles / 10 + other_cycles;
+    if (pending_ranges > 0)
+      report_error($sformatf("%s: the last beats command has no frame", path));
+    cycle_limit = core_cycle + 20000 + pixel_cycles + pixel_cycles / 10 + other_cycles;
   endtask
 
   // EXPECTED GEOMETRY AND NODE GAINS
@@ -430,7 +468,7 @@ module tce_tb;
   task automatic send_frame(input int index, input pixel_command_t command);
     int beats;
     for (int y = 0; y < command.height; y++) begin
-      beats = command.width / 4 - int'(y == command.short_line);
+      beats = line_beats(command, y);
       for (int x = 0; x < beats; x++) begin
         @(negedge clk_core);
         pi_valid = 1'b1;
@@ -1242,38 +1280,75 @@ module tce_tb;
   end
 
   // MAIN
-  initial begin
-    wait (threads_started);
-    pixel_thread();
-  end
+
+  // A run after the first starts as the bench does, with both domains reset. The curve table keeps its
+  // entries, and the register model keeps them too.
+  task automatic next_run();
+    close_window();
+    pixel_commands.delete();
+    range_first.delete();
+    range_last.delete();
+    range_beats.delete();
+    axi_commands.delete();
+    frame_sustained.delete();
+    expect_width.delete();
+    expect_height.delete();
+    expect_check.delete();
+    expect_offset.delete();
+    node_gains.delete();
+    frame_index = -1;
+    in_frame = 1'b0;
+    frame_uncertain = 1'b0;
+    progress = 0;
+    pixel_done = 1'b0;
+    axi_done = 1'b0;
+    @(posedge clk_core);
+    core_reset_left = 24;
+    axi_reset_left = 24;
+    register_reset();
+  endtask
 
   initial begin
-    wait (threads_started);
-    axi_thread();
-    axi_done = 1'b1;
-  end
-
-  initial begin
+    string names[$];
+    int from = 0;
     if (!$value$plusargs("test=%s", test_name)) begin
       report_error("no +test=NAME given");
       finish_bench();
     end
     if (!$value$plusargs("cases=%s", case_folder))
       case_folder = "tests/cases";
-    load_commands({case_folder, "/", test_name, "/commands.txt"});
-    load_expected({case_folder, "/", test_name, "/expect.txt"});
-    if (errors != 0)
-      finish_bench();
-    $display("run %s: %0d pixel commands, %0d AXI and reset commands, limit %0d core cycles",
-             test_name, pixel_commands.size(), axi_commands.size(), cycle_limit);
 
-    wait_resets();
-    wait_until_ready();
+    // +test=A,B plays the runs one after the other
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name.getc(i) == 8'h2C) begin
+        names.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
 
-    threads_started = 1'b1;
-    wait (pixel_done && axi_done);
-    wait_resets();
-    repeat (2 * LATENCY + 4) @(negedge clk_core);
+    foreach (names[n]) begin
+      if (n > 0)
+        next_run();
+      load_commands({case_folder, "/", names[n], "/commands.txt"});
+      load_expected({case_folder, "/", names[n], "/expect.txt"});
+      if (errors != 0)
+        finish_bench();
+      $display("run %s: %0d pixel commands, %0d AXI and reset commands, limit %0d core cycles",
+               names[n], pixel_commands.size(), axi_commands.size(), cycle_limit);
+
+      wait_resets();
+      wait_until_ready();
+
+      threads_started = 1'b1;
+      fork
+        pixel_thread();
+        begin
+          axi_thread();
+          axi_done = 1'b1;
+        end
+      join
+      wait_resets();
+      repeat (2 * LATENCY + 4) @(negedge clk_core);
+    end
     finish_bench();
   end
 

@@ -139,6 +139,21 @@ def test_short_line_leaves_its_row_unsolved():
     assert tce.north_temperatures(1, [0, 0]) == [after_first[0][3], after_first[1][3]]
 
 
+def test_line_counts_round_trip_and_timeline():
+    command = FrameCommand(256, 10, 3, 0, 0, model.FLAT, 5, 2, ((0, 9, 1), (4, 5, 20)))
+    text = model.format_command(command)
+    assert text == "beats 0 9 1\nbeats 4 5 20\nframe 256 10 3 0 0 0 5 2"
+    assert model.parse_commands(text) == [command]
+    assert [command.line_beats(y) for y in range(10)] == [1, 1, 1, 1, 20, 20, 1, 1, 1, 1]
+    timings, end = model.pixel_timeline([IdleCommand(7), command])
+    assert timings[0].starts == [7, 11, 15, 19, 23, 46, 69, 73, 77, 81]
+    assert end == 85
+    with pytest.raises(model.ModelError):
+        model.parse_commands("beats 0 9 1\nidle 4\nframe 256 10 0 0 0 0 5")
+    with pytest.raises(model.ModelError):
+        model.parse_commands("frame 256 10 0 0 0 0 5\nbeats 0 9 1")
+
+
 def test_short_line_round_trip():
     command = FrameCommand(256, 385, 2, 0, 7, model.NOISE, 5, 127)
     assert model.format_command(command) == "frame 256 385 2 0 7 1 5 127"
