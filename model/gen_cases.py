@@ -482,8 +482,9 @@ def run_gaps():
     run.counters(7, 352)
 
     run.comment("lines of 17 cycles: the node writes of the row-0 fetch meet line starts, one while its")
-    run.comment("gains pass the multiplier")
-    run.frame(68, 193, pattern=NOISE, seed=708)
+    run.comment("gains pass the multiplier. The frame ends two lines after the fetch line, after the latest end")
+    run.comment("of that fetch, so the next frame takes it")
+    run.frame(68, 195, pattern=NOISE, seed=708)
     run.comment("lines of 22 cycles with the row-0 fetch held by CURVE_LOCK, released two cycles before a")
     run.comment("line start")
     run.frame(88, 210, pattern=NOISE, seed=709)

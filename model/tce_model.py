@@ -14,7 +14,7 @@ SLOT_ENTRIES = 64
 SUM_ENTRIES = 64
 CURVE_ENTRIES = 128
 SENSOR_COUNT = 16
-SUM_MASK = (1 << 28) - 1
+SUM_LIMIT = (1 << 28) - 1
 UNITY = 0x4000
 UNITY_WORD = UNITY << 32 | UNITY << 16 | UNITY
 WORD_MASK = 0xFFFFFFFF
@@ -467,6 +467,11 @@ WINDOW_CYCLES = 48
 CORE_RESET_RECOVERY = 320                # synchronizer, distribution and the 256-cycle sweep
 AXI_RESET_RECOVERY = 24
 
+# Bounds of a node-row fetch of C columns, and of a solver row update of C columns.
+FETCH_EARLIEST_END = 4                   # after the first beat of the fetch line, plus 2C
+FETCH_LATEST_END = 40                    # after the fetch starts and its row is written, plus 2C
+SOLVER_LATEST_END = 80                   # after the completing beat, plus 4C
+
 
 @dataclass
 class FrameTiming:
@@ -540,6 +545,15 @@ def command_spans(commands, timings):
     return spans
 
 
+@dataclass
+class FetchTiming:
+    line: int                            # first beat of the fetch line
+    start_min: int
+    start_max: int
+    end_min: int
+    end_max: int
+
+
 # STATE OF THE BLOCK
 
 class ModelError(Exception):
@@ -566,6 +580,7 @@ class FrameRecord:
     curve_enable: int
     weights: int
     base_slot: int
+    fetched: int = 0                     # rows 0 and 1 taken from fetches made for this frame
     check: bool = True
     gains: list = None
     tags: list = None
@@ -622,6 +637,8 @@ class TceModel:
         self.power_sums = [0] * SUM_ENTRIES
         self.previous_row = [0] * SUM_ENTRIES                          # old T of the row solved last
         self.solved_row = None
+        self.frame_since_completion = False
+        self.completions = {}                                          # row: (cycle, columns) of the last one
         self.row_buffer = [[UNITY_WORD] * SLOT_ENTRIES for _ in range(SLOT_COUNT)]
         self.slot_tags = ["sweep"] * SLOT_COUNT
         self.slot_pointer = 0
@@ -637,6 +654,9 @@ class TceModel:
         self.next_tags = [None, None]
         self.next_base = None
         self.pending_fetch = None
+        self.pending_line = None
+        self.last_fetch = None
+        self.row0_fetch = None
 
     def reset_axi(self):
         self.registers = {address: reset for address, (reset, _) in WRITABLE.items()}
@@ -746,14 +766,17 @@ class TceModel:
         self.in_frame = True
         self.image = image
         self.timing = timing
+        self.frame_since_completion = True
         if self.pending_fetch is not None:
             raise ModelError("a frame started while a fetch waited for CURVE_LOCK")
+        if self.next_fetched and not self.row0_fetch_ended(index):
+            self.next_fetched = 0
         if self.next_fetched == 0:
             self.next_copy = self.take_converter_settings()
             self.next_base = self.slot_pointer
         width, height, curve_enable = self.next_copy
         record = FrameRecord(index, self.serial, width, height, curve_enable,
-                             self.setting(ADDR_WEIGHTS), self.next_base)
+                             self.setting(ADDR_WEIGHTS), self.next_base, self.next_fetched)
         record.gains = [None] * record.rows
         record.tags = [None] * record.rows
         for row in range(2):
@@ -767,9 +790,25 @@ class TceModel:
                 self.slot_pointer = (self.slot_pointer + 1) % SLOT_COUNT
         self.next_fetched = 0
         self.next_copy = None
+        self.row0_fetch = None
         self.frame = record
         self.log("pi_frame", 0, "start")
         return record
+
+    def row0_fetch_ended(self, index):
+        """Whether the row-0 fetch made for this frame ended before its pi_frame beat."""
+        fetch = self.row0_fetch
+        if self.timing is None or fetch is None:
+            raise ModelError(f"frame {index}: the cycles of its row-0 fetch are not known")
+        beat = self.timing.start
+        if beat > fetch.end_max:
+            return True
+        if beat > fetch.end_min:
+            raise ModelError(f"frame {index} starts in cycle {beat}, between the earliest ({fetch.end_min}) "
+                             f"and the latest ({fetch.end_max}) end of its row-0 fetch")
+        if self.next_fetched > 1 or self.pending_fetch is not None:
+            raise ModelError(f"frame {index} starts before its row-0 fetch ends, with its row-1 fetch due")
+        return False
 
     # LINE START: FETCH SCHEDULE
     def line_start(self, y):
@@ -782,6 +821,7 @@ class TceModel:
                 if self.pending_fetch is not None:
                     raise ModelError("a second fetch fell due while one waited for CURVE_LOCK")
                 self.pending_fetch = k
+                self.pending_line = y
                 self.log("fetch_due", y, "start")
             else:
                 self.fetch(k)
@@ -793,10 +833,30 @@ class TceModel:
         if self.pending_fetch is not None:
             k = self.pending_fetch
             self.pending_fetch = None
-            self.fetch(k)
+            self.fetch(k, self.pending_line, self.spans.get(self.command_index))
             self.log("fetch", self.line, self.command_index)
 
-    def fetch(self, k):
+    def fetch_timing(self, y, row, columns, release):
+        """Cycle bounds of a fetch that falls due on line y, from the bounds that the converter and solver keep."""
+        if self.timing is None:
+            return None
+        line = self.timing.line_start(y)
+        start_min = start_max = line
+        if self.last_fetch is not None:
+            start_min = max(start_min, self.last_fetch.end_min)
+            start_max = max(start_max, self.last_fetch.end_max)
+        if release is not None:
+            start_min = max(start_min, release[0])
+            start_max = max(start_max, release[1])
+        ready = start_max
+        if row in self.completions:
+            completed, row_columns = self.completions[row]
+            if completed <= start_max + 2 * columns + FETCH_LATEST_END:
+                ready = max(ready, completed + 4 * row_columns + SOLVER_LATEST_END)
+        return FetchTiming(line, start_min, start_max, line + 2 * columns + FETCH_EARLIEST_END,
+                           ready + 2 * columns + FETCH_LATEST_END)
+
+    def fetch(self, k, y=None, release=None):
         frame = self.frame
         if k < frame.rows:
             row, columns, curve_enable = k, frame.columns, frame.curve_enable
@@ -808,6 +868,9 @@ class TceModel:
             width, _, curve_enable = self.next_copy
             row, columns = k - frame.rows, width // BLOCK
             tag = (frame.serial + 1, row)
+        self.last_fetch = self.fetch_timing(self.line if y is None else y, row, columns, release)
+        if k == frame.rows:
+            self.row0_fetch = self.last_fetch
         slot = self.slot_pointer
         self.slot_pointer = (slot + 1) % SLOT_COUNT
         words = [self.node_gain(self.state[GRID_STRIDE * row + column][3], curve_enable)
@@ -848,9 +911,11 @@ class TceModel:
             if y % BLOCK == 0:
                 self.power_sums[column] = segment
             else:
-                self.power_sums[column] = (self.power_sums[column] + segment) & SUM_MASK
+                self.power_sums[column] = min(self.power_sums[column] + segment, SUM_LIMIT)
         if active == frame.width // 4 and (y % BLOCK == BLOCK - 1 or y == frame.height - 1):
             row = y // BLOCK
+            if self.timing is not None:
+                self.completions[row] = (self.timing.beat(y, active - 1), frame.columns)
             self.log("complete", y, "end")
             self.solve_row(row, frame.columns, y % BLOCK + 1, row == frame.rows - 1)
 
@@ -865,7 +930,7 @@ class TceModel:
     def north_temperatures(self, row, own):
         if row == 0:
             return own
-        if self.solved_row == row - 1:
+        if self.solved_row == row - 1 and not self.frame_since_completion:
             return self.previous_row[:len(own)]
         return [self.state[GRID_STRIDE * (row - 1) + column][3] for column in range(len(own))]
 
@@ -895,6 +960,7 @@ class TceModel:
                     self.residual_records[sensor] = settings.sensor_values[sensor] - temperature
         self.previous_row[:columns] = own
         self.solved_row = row
+        self.frame_since_completion = False
         if last:
             self.irq_status |= 1
 

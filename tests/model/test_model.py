@@ -8,9 +8,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 
 import tce_model as model  # noqa: E402
 from tce_model import (  # noqa: E402
-    ADDR_AMBIENT, ADDR_DIFFUSION, ADDR_HEIGHT, ADDR_IRQ_STATUS, ADDR_POLE, ADDR_WEIGHTS, ADDR_WIDTH,
-    GRID_STRIDE, OKAY, SLVERR, FrameCommand, IdleCommand, ReadCommand, ResetAccessCommand, Simulation, TceModel,
-    WriteCommand)
+    ADDR_AMBIENT, ADDR_CONTROL, ADDR_DIFFUSION, ADDR_HEIGHT, ADDR_IRQ_STATUS, ADDR_POLE, ADDR_WEIGHTS, ADDR_WIDTH,
+    CONTROL_CURVE_LOCK, GRID_STRIDE, OKAY, SLVERR, FrameCommand, IdleCommand, ReadCommand, ResetAccessCommand,
+    Simulation, TceModel, WriteCommand)
 
 
 def set_registers(tce, values):
@@ -56,6 +56,19 @@ def test_block_sum_fits_28_bits():
     assert simulation.model.power_sums[0] == exact
     assert 128 * 32 * 12 * 4095 == 201_277_440 < 1 << 28
     assert model.scaled_power(exact, 128) < 1 << 16
+
+
+def test_block_sum_saturates_at_28_bits():
+    # Line 128 of one beat leaves row 0 in entry 0, and lines 129 to 255 add to it.
+    segment = 32 * 12 * model.power_term(255, 1023)
+    assert 255 * segment > 1 << 28
+    settings = {ADDR_WIDTH: 128, ADDR_HEIGHT: 500, ADDR_WEIGHTS: 0xFFFFFF, ADDR_POLE[0]: 0xFFFF0000, ADDR_AMBIENT: 0}
+    commands = [WriteCommand(-1, 0, address, value) for address, value in settings.items()]
+    commands += [FrameCommand(128, 500, pattern=model.FLAT, seed=1023, beats=((128, 128, 1),)),
+                 ReadCommand(0, 300, model.STATE_BASE + 8 * GRID_STRIDE)]
+    simulation = Simulation(commands).run()
+    # P saturates at 65,535, and p0 = 65535 * 65535 >> 16 with no dither in the first frame.
+    assert simulation.outcomes[len(commands) - 1].data == 0xFFFE
 
 
 @pytest.mark.parametrize("code", [64, 300, 600, 1023])
@@ -111,13 +124,20 @@ def test_north_copy_only_after_the_row_above():
     assert tce.state[GRID_STRIDE * 3][0] == 0
 
 
-def test_north_copy_runs_across_frames():
+def test_north_copy_only_within_a_frame():
+    tce = filled_model([0, 4000, 0, 0])
+    tce.solve_row(0, 2, 128, False)
+    tce.solve_row(1, 2, 128, False)
+    tce.solve_row(2, 2, 128, False)
+    assert tce.state[GRID_STRIDE * 2][0] == 2000
+
     tce = filled_model([0, 4000, 0, 0])
     tce.solve_row(0, 2, 128, False)
     tce.solve_row(1, 2, 128, False)
     tce.frame_start(1, model.TestImage(model.FLAT, 0))
+    # A frame started between rows 1 and 2, so row 2 reads the banks, where row 1 has already cooled.
     tce.solve_row(2, 2, 128, False)
-    assert tce.state[GRID_STRIDE * 2][0] == 2000
+    assert tce.state[GRID_STRIDE * 2][0] == 0
 
 
 def test_short_line_leaves_its_row_unsolved():
@@ -212,6 +232,59 @@ def test_slots_after_short_frames():
     for lines in (448, 100, 448, 200, 448, 448):
         commands += [FrameCommand(128, lines, pattern=model.RAMP), IdleCommand(10)]
     Simulation(commands, check_slots=True).run()
+
+
+# ROW-0 FETCH AGAINST A FRAME START
+
+def cut_frame_commands(beats, lines=()):
+    """A frame that ends after BEATS beats of its row-0 fetch line 192, then a frame in the next cycle.
+
+    With C = 2 the fetch ends 8 to 44 cycles after the first beat of its line when it need not wait for the
+    solver. WIDTH is written after the fetch has started, so only a frame without it takes 384."""
+    commands = [WriteCommand(-1, 0, ADDR_WIDTH, 256), WriteCommand(-1, 0, ADDR_HEIGHT, 385)]
+    commands += [FrameCommand(256, 385, pattern=model.FLAT, seed=300),
+                 FrameCommand(256, 193, pattern=model.FLAT, seed=600, beats=tuple(lines) + ((192, 192, beats),)),
+                 WriteCommand(1, 192, ADDR_WIDTH, 384),
+                 FrameCommand(256, 385, pattern=model.FLAT, seed=300)]
+    return commands
+
+
+@pytest.mark.parametrize("beats, fetched, width", [(1, 0, 384), (8, 0, 384), (45, 1, 256), (64, 1, 256)])
+def test_frame_takes_its_row0_fetch_only_when_it_has_ended(beats, fetched, width):
+    simulation = Simulation(cut_frame_commands(beats)).run()
+    before, record = simulation.frames_done[1:]
+    assert (record.fetched, record.width) == (fetched, width)
+    # A frame without the fetch skips the slot that the fetch writes, and the two slots of its rows 0 and 1.
+    assert record.base_slot == (before.base_slot + 4 + (fetched == 0)) % model.SLOT_COUNT
+
+
+@pytest.mark.parametrize("beats", [9, 44])
+def test_frame_start_while_the_fetch_may_run_is_refused(beats):
+    with pytest.raises(model.ModelError, match="between the earliest"):
+        Simulation(cut_frame_commands(beats)).run()
+
+
+def test_row0_fetch_waits_for_the_solver():
+    # Lines 128 to 191 of one beat: line 192 starts 65 cycles after row 0 completes, and the solver may
+    # write the row until 88 cycles after, so the fetch may end until 67 + 44 cycles after its line starts.
+    lines = ((128, 191, 1),)
+    with pytest.raises(model.ModelError, match="between the earliest"):
+        Simulation(cut_frame_commands(60, lines)).run()
+    simulation = Simulation(cut_frame_commands(68, lines)).run()
+    assert simulation.frames_done[2].fetched == 1
+
+
+def test_fetch_held_by_the_lock_starts_at_the_release():
+    commands = [WriteCommand(-1, 0, ADDR_WIDTH, 256), WriteCommand(-1, 0, ADDR_HEIGHT, 385),
+                FrameCommand(256, 385, pattern=model.FLAT, seed=300),
+                WriteCommand(0, 150, ADDR_CONTROL, CONTROL_CURVE_LOCK),
+                WriteCommand(0, 200, ADDR_CONTROL, 0)]
+    simulation = Simulation(commands).run()
+    fetch = simulation.model.row0_fetch
+    begin, end = simulation.spans[4]
+    assert fetch.line == simulation.timings[0].line_start(192)
+    assert (fetch.start_min, fetch.start_max) == (begin, end)
+    assert (fetch.end_min, fetch.end_max) == (fetch.line + 8, end + 44)
 
 
 # INTERPOLATION
