@@ -59,17 +59,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=edges",
-      "+test=short_row",
+      "+test=edges,north_across_frames",
+      "+test=short_row,power_saturate",
       "+test=settings",
       "+test=curve",
       "+test=tall",
-      "+test=hblank",
+      "+test=hblank,fetch_after_solve",
       "+test=phases",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+2",
       "+test=geometry",
       "+test=sensors",
-      "+test=gaps"
+      "+test=gaps,row0_cut"
     ]
   },
   "spec": "doc/specification.rst",
