@@ -14,7 +14,7 @@ SLOT_ENTRIES = 64
 SUM_ENTRIES = 64
 CURVE_ENTRIES = 128
 SENSOR_COUNT = 16
-SUM_MASK = (1 << 28) - 1
+SUM_LIMIT = (1 << 28) - 1
 UNITY = 0x4000
 UNITY_WORD = UNITY << 32 | UNITY << 16 | UNITY
 WORD_MASK = 0xFFFFFFFF
@@ -311,6 +311,14 @@ class FrameCommand:
     pattern: int = NOISE
     seed: int = 1
     short_line: int = -1                 # line sent one beat short, -1 for none
+    beats: tuple = ()                    # (first line, last line, beats) ranges, the last one given wins
+
+    def line_beats(self, y):
+        count = self.width // 4 - (y == self.short_line)
+        for first, last, beats in self.beats:
+            if first <= y <= last:
+                count = beats
+        return count
 
 
 @dataclass
@@ -377,8 +385,9 @@ PIXEL_COMMANDS = (FrameCommand, IdleCommand)
 
 def format_command(command):
     if isinstance(command, FrameCommand):
-        text = (f"frame {command.width} {command.height} {command.hblank} {command.vblank} "
-                f"{command.gap} {command.pattern} {command.seed}")
+        text = "".join(f"beats {first} {last} {beats}\n" for first, last, beats in command.beats)
+        text += (f"frame {command.width} {command.height} {command.hblank} {command.vblank} "
+                 f"{command.gap} {command.pattern} {command.seed}")
         return text + (f" {command.short_line}" if command.short_line >= 0 else "")
     if isinstance(command, IdleCommand):
         return f"idle {command.cycles}"
@@ -404,13 +413,23 @@ def format_command(command):
 
 def parse_commands(text):
     commands = []
+    beats = []
     for number, line in enumerate(text.splitlines(), 1):
         fields = line.split()
         if not fields or fields[0].startswith("#"):
             continue
         word, values = fields[0], fields[1:]
-        if word == "frame" and len(values) in (7, 8):
-            commands.append(FrameCommand(*[int(value) for value in values]))
+        if beats and word != "frame" and word != "beats":
+            raise ModelError(f"line {number}: a beats command must be followed by its frame")
+        # Line counts of the next frame: lines FIRST to LAST have COUNT beats.
+        if word == "beats" and len(values) == 3:
+            first, last, count = (int(value) for value in values)
+            if not 0 <= first <= last or count < 1:
+                raise ModelError(f"line {number}: cannot read '{line}'")
+            beats.append((first, last, count))
+        elif word == "frame" and len(values) in (7, 8):
+            commands.append(FrameCommand(*[int(value) for value in values], beats=tuple(beats)))
+            beats = []
         elif word == "idle" and len(values) == 1:
             commands.append(IdleCommand(int(values[0])))
         elif word in ("write", "read") and len(values) == 6:
@@ -433,7 +452,106 @@ def parse_commands(text):
                                                int(values[5], 16), int(values[6], 16)))
         else:
             raise ModelError(f"line {number}: cannot read '{line}'")
+    if beats:
+        raise ModelError("the last beats command has no frame")
     return commands
+
+
+# CYCLE TIMING
+# Cycles are clk_core cycles, counted from the start of both bench threads. The pixel thread gives every
+# beat its exact cycle. The AXI figures are estimates, about twice what the bench master takes, so that
+# the frame-point check of the case generator keeps its margin on a slow slave.
+TRIGGER_CYCLES = 4
+REGISTER_CYCLES = 20
+WINDOW_CYCLES = 48
+CORE_RESET_RECOVERY = 320                # synchronizer, distribution and the 256-cycle sweep
+AXI_RESET_RECOVERY = 24
+
+# Bounds of a node-row fetch of C columns, and of a solver row update of C columns.
+FETCH_EARLIEST_END = 4                   # after the first beat of the fetch line, plus 2C
+FETCH_LATEST_END = 40                    # after the fetch starts and its row is written, plus 2C
+SOLVER_LATEST_END = 80                   # after the completing beat, plus 4C
+
+
+@dataclass
+class FrameTiming:
+    start: int
+    period: int                          # a line of W/4 beats and its blanking
+    gap: int
+    starts: list                         # first beat of every line
+    ends: list                           # last beat of every line
+
+    def line_start(self, line):
+        return self.starts[line]
+
+    def line_end(self, line):
+        return self.ends[line]
+
+    def beat(self, line, x):
+        return self.starts[line] + x + (x // self.gap if self.gap else 0)
+
+
+def busy_cycles(beats, gap):
+    return beats + ((beats - 1) // gap if gap else 0)
+
+
+def pixel_timeline(commands):
+    timings = []
+    cycle = 0
+    for command in commands:
+        if isinstance(command, IdleCommand):
+            cycle += command.cycles
+        elif isinstance(command, FrameCommand):
+            period = busy_cycles(command.width // 4, command.gap) + command.hblank
+            timing = FrameTiming(cycle, period, command.gap, [], [])
+            for y in range(command.height):
+                busy = busy_cycles(command.line_beats(y), command.gap)
+                timing.starts.append(cycle)
+                timing.ends.append(cycle + busy - 1)
+                cycle += busy + command.hblank
+            cycle += command.vblank
+            timings.append(timing)
+    return timings, cycle
+
+
+def command_spans(commands, timings):
+    """Estimated (begin, end) cycle of every AXI command and reset, in the order the bench runs them."""
+    spans = {}
+    free = 0
+    ready = 0
+    for index, command in enumerate(commands):
+        if isinstance(command, (FrameCommand, IdleCommand)):
+            continue
+        trigger = 0 if command.frame < 0 else timings[command.frame].line_start(command.line) + TRIGGER_CYCLES
+        if isinstance(command, ResetCommand):
+            begin = max(trigger, free)
+            recovery = CORE_RESET_RECOVERY if command.domain == "core" else AXI_RESET_RECOVERY
+            end = begin + command.cycles + recovery
+            ready = max(ready, end)
+        elif isinstance(command, ResetAccessCommand):
+            begin = max(trigger, free, ready)
+            end = begin + command.cycles + CORE_RESET_RECOVERY
+            free = begin + WINDOW_CYCLES
+            ready = end
+        else:
+            begin = max(trigger, free, ready)
+            addresses = [command.address]
+            if isinstance(command, ReadWriteCommand):
+                addresses.append(command.write_address)
+            end = begin + sum(WINDOW_CYCLES if address >= CURVE_BASE else REGISTER_CYCLES
+                              for address in addresses)
+            free = end
+        spans[index] = (begin, end)
+    return spans
+
+
+@dataclass
+class FetchTiming:
+    line: int                            # first beat of the fetch line
+    start_min: int
+    start_max: int
+    end_min: int
+    end_max: int
 
 
 # STATE OF THE BLOCK
@@ -462,6 +580,7 @@ class FrameRecord:
     curve_enable: int
     weights: int
     base_slot: int
+    fetched: int = 0                     # rows 0 and 1 taken from fetches made for this frame
     check: bool = True
     gains: list = None
     tags: list = None
@@ -504,6 +623,8 @@ class TceModel:
         self.command_index = None
         self.serial = 0
         self.frame = None
+        self.timing = None                   # FrameTiming of the frame in progress
+        self.spans = {}                      # command index: (begin, end) cycle
         self.pending_fetch = None
         self.reset_axi()
         self.reset_core()
@@ -516,6 +637,8 @@ class TceModel:
         self.power_sums = [0] * SUM_ENTRIES
         self.previous_row = [0] * SUM_ENTRIES                          # old T of the row solved last
         self.solved_row = None
+        self.frame_since_completion = False
+        self.completions = {}                                          # row: (cycle, columns) of the last one
         self.row_buffer = [[UNITY_WORD] * SLOT_ENTRIES for _ in range(SLOT_COUNT)]
         self.slot_tags = ["sweep"] * SLOT_COUNT
         self.slot_pointer = 0
@@ -531,6 +654,9 @@ class TceModel:
         self.next_tags = [None, None]
         self.next_base = None
         self.pending_fetch = None
+        self.pending_line = None
+        self.last_fetch = None
+        self.row0_fetch = None
 
     def reset_axi(self):
         self.registers = {address: reset for address, (reset, _) in WRITABLE.items()}
@@ -633,20 +759,24 @@ class TceModel:
         return 0, SLVERR
 
     # FRAME START
-    def frame_start(self, index, image):
+    def frame_start(self, index, image, timing=None):
         self.frame_index = index
         self.line = 0
         self.serial += 1
         self.in_frame = True
         self.image = image
+        self.timing = timing
+        self.frame_since_completion = True
         if self.pending_fetch is not None:
             raise ModelError("a frame started while a fetch waited for CURVE_LOCK")
+        if self.next_fetched and not self.row0_fetch_ended(index):
+            self.next_fetched = 0
         if self.next_fetched == 0:
             self.next_copy = self.take_converter_settings()
             self.next_base = self.slot_pointer
         width, height, curve_enable = self.next_copy
         record = FrameRecord(index, self.serial, width, height, curve_enable,
-                             self.setting(ADDR_WEIGHTS), self.next_base)
+                             self.setting(ADDR_WEIGHTS), self.next_base, self.next_fetched)
         record.gains = [None] * record.rows
         record.tags = [None] * record.rows
         for row in range(2):
@@ -660,9 +790,25 @@ class TceModel:
                 self.slot_pointer = (self.slot_pointer + 1) % SLOT_COUNT
         self.next_fetched = 0
         self.next_copy = None
+        self.row0_fetch = None
         self.frame = record
         self.log("pi_frame", 0, "start")
         return record
+
+    def row0_fetch_ended(self, index):
+        """Whether the row-0 fetch made for this frame ended before its pi_frame beat."""
+        fetch = self.row0_fetch
+        if self.timing is None or fetch is None:
+            raise ModelError(f"frame {index}: the cycles of its row-0 fetch are not known")
+        beat = self.timing.start
+        if beat > fetch.end_max:
+            return True
+        if beat > fetch.end_min:
+            raise ModelError(f"frame {index} starts in cycle {beat}, between the earliest ({fetch.end_min}) "
+                             f"and the latest ({fetch.end_max}) end of its row-0 fetch")
+        if self.next_fetched > 1 or self.pending_fetch is not None:
+            raise ModelError(f"frame {index} starts before its row-0 fetch ends, with its row-1 fetch due")
+        return False
 
     # LINE START: FETCH SCHEDULE
     def line_start(self, y):
@@ -675,6 +821,7 @@ class TceModel:
                 if self.pending_fetch is not None:
                     raise ModelError("a second fetch fell due while one waited for CURVE_LOCK")
                 self.pending_fetch = k
+                self.pending_line = y
                 self.log("fetch_due", y, "start")
             else:
                 self.fetch(k)
@@ -686,10 +833,30 @@ class TceModel:
         if self.pending_fetch is not None:
             k = self.pending_fetch
             self.pending_fetch = None
-            self.fetch(k)
+            self.fetch(k, self.pending_line, self.spans.get(self.command_index))
             self.log("fetch", self.line, self.command_index)
 
-    def fetch(self, k):
+    def fetch_timing(self, y, row, columns, release):
+        """Cycle bounds of a fetch that falls due on line y, from the bounds that the converter and solver keep."""
+        if self.timing is None:
+            return None
+        line = self.timing.line_start(y)
+        start_min = start_max = line
+        if self.last_fetch is not None:
+            start_min = max(start_min, self.last_fetch.end_min)
+            start_max = max(start_max, self.last_fetch.end_max)
+        if release is not None:
+            start_min = max(start_min, release[0])
+            start_max = max(start_max, release[1])
+        ready = start_max
+        if row in self.completions:
+            completed, row_columns = self.completions[row]
+            if completed <= start_max + 2 * columns + FETCH_LATEST_END:
+                ready = max(ready, completed + 4 * row_columns + SOLVER_LATEST_END)
+        return FetchTiming(line, start_min, start_max, line + 2 * columns + FETCH_EARLIEST_END,
+                           ready + 2 * columns + FETCH_LATEST_END)
+
+    def fetch(self, k, y=None, release=None):
         frame = self.frame
         if k < frame.rows:
             row, columns, curve_enable = k, frame.columns, frame.curve_enable
@@ -701,6 +868,9 @@ class TceModel:
             width, _, curve_enable = self.next_copy
             row, columns = k - frame.rows, width // BLOCK
             tag = (frame.serial + 1, row)
+        self.last_fetch = self.fetch_timing(self.line if y is None else y, row, columns, release)
+        if k == frame.rows:
+            self.row0_fetch = self.last_fetch
         slot = self.slot_pointer
         self.slot_pointer = (slot + 1) % SLOT_COUNT
         words = [self.node_gain(self.state[GRID_STRIDE * row + column][3], curve_enable)
@@ -741,9 +911,11 @@ class TceModel:
             if y % BLOCK == 0:
                 self.power_sums[column] = segment
             else:
-                self.power_sums[column] = (self.power_sums[column] + segment) & SUM_MASK
+                self.power_sums[column] = min(self.power_sums[column] + segment, SUM_LIMIT)
         if active == frame.width // 4 and (y % BLOCK == BLOCK - 1 or y == frame.height - 1):
             row = y // BLOCK
+            if self.timing is not None:
+                self.completions[row] = (self.timing.beat(y, active - 1), frame.columns)
             self.log("complete", y, "end")
             self.solve_row(row, frame.columns, y % BLOCK + 1, row == frame.rows - 1)
 
@@ -758,7 +930,7 @@ class TceModel:
     def north_temperatures(self, row, own):
         if row == 0:
             return own
-        if self.solved_row == row - 1:
+        if self.solved_row == row - 1 and not self.frame_since_completion:
             return self.previous_row[:len(own)]
         return [self.state[GRID_STRIDE * (row - 1) + column][3] for column in range(len(own))]
 
@@ -788,6 +960,7 @@ class TceModel:
                     self.residual_records[sensor] = settings.sensor_values[sensor] - temperature
         self.previous_row[:columns] = own
         self.solved_row = row
+        self.frame_since_completion = False
         if last:
             self.irq_status |= 1
 
@@ -820,7 +993,10 @@ class Simulation:
     def __init__(self, commands, workers=1, check_slots=True):
         self.commands = commands
         self.workers = workers
+        self.timings, self.pixel_end = pixel_timeline(commands)
+        self.spans = command_spans(commands, self.timings)
         self.model = TceModel(check_slots)
+        self.model.spans = self.spans
         self.outcomes = {}
         self.frames_done = []
 
@@ -876,15 +1052,15 @@ class Simulation:
     def run_frame(self, frame_index, command, queue, pool):
         model = self.model
         image = TestImage(command.pattern, command.seed)
-        record = model.frame_start(frame_index, image)
-        beats = command.width // 4
+        record = model.frame_start(frame_index, image, self.timings[frame_index])
+        beats = max(command.line_beats(y) for y in range(command.height))
         image.precompute(min(command.height, record.height),
                          min(min(beats, record.width // 4) // 32, record.columns), record.weights, pool)
         for y in range(command.height):
             model.line_start(y)
             while queue and (self.commands[queue[-1]].frame, self.commands[queue[-1]].line) == (frame_index, y):
                 self.apply(queue.pop())
-            model.line_pixels(y, beats - (y == command.short_line))
+            model.line_pixels(y, command.line_beats(y))
         if queue and self.commands[queue[-1]].frame == frame_index:
             raise ModelError(f"frame {frame_index} has no line {self.commands[queue[-1]].line}")
         record = model.frame_end()
@@ -941,7 +1117,7 @@ def print_line(commands, frames, frame_index, y):
     record = frames[frame_index]
     if not record.check:
         raise ModelError(f"frame {frame_index} is disturbed by a core reset and has no expected pixels")
-    for x in range(command.width // 4):
+    for x in range(command.line_beats(y)):
         data = beat_data(command.pattern, command.seed, x, y)
         out = correct_beat(data, x, y, record.width, record.height, record.gains)
         print(f"{frame_index} {y} {x} {data:030x} {out:030x}")
