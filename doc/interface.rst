@@ -151,7 +151,12 @@ curve high-word write and a row fetch        the write waits until the fetch
 curve read and a row fetch                   the fetch goes first, the read
                                              waits
 state read and solver or converter access    solver first, then converter,
-                                             then the AXI read
+                                             then the AXI read. A converter
+                                             read of a block that the
+                                             solver still owes an update
+                                             waits for that write, and an
+                                             AXI read of the same bank
+                                             waits behind it
 row buffer: interpolator, converter, sweep   in that order of priority
 power sums: estimator, solver                in that order of priority
 register write during a frame                taken at the unit's next frame

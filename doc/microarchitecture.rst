@@ -95,17 +95,27 @@ Converter to pixel input
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``next_width_px`` (13) and ``next_height`` (13): the geometry for the next
-frame start. They hold the copy taken at the row-0 fetch, or the live
-setting if no row-0 fetch has been made since the last frame start.
+frame start. They hold the copy taken at the start of the row-0 fetch once
+that fetch has written its last node with no frame start since, and the
+live setting otherwise.
 
 Estimator to solver
 ~~~~~~~~~~~~~~~~~~~
 
 Row completion, a one-cycle pulse given once the row's last segment is in
 the power-sum memory: ``row_done``, ``row_index`` (6), ``row_cols`` (7),
-``row_lines`` (8, 1 to 128), ``row_last``. It comes nine cycles after the
-completing beat is on ``pi_*``, and the estimator's next write to entry c
-comes 32c + 31 cycles after ``row_done`` at the earliest.
+``row_lines`` (8, 1 to 128), ``row_last``, ``row_new_frame``. It comes nine
+cycles after the completing beat is on ``pi_*``, and the estimator's next
+write to entry c comes 32c + 31 cycles after ``row_done`` at the earliest.
+``row_new_frame`` is 1 when a ``pi_frame`` beat came since the previous
+completing beat, or since reset. It is taken at the completing beat, so a
+frame beat in the next cycle counts for the next row.
+
+``row_notice`` is a one-cycle pulse two cycles after the completing beat is
+on ``pi_*``, seven cycles before ``row_done``, with ``row_index`` and
+``row_cols`` valid from then on. From it until its last block write of the
+row, the solver holds a converter read of a block of that row that it has
+not yet written (next section).
 
 Power-sum read port (estimator first): ``ps_req``, ``ps_col`` (6) from the
 solver; ``ps_gnt``, ``ps_rvalid``, ``ps_rdata`` (28) to it.
@@ -114,7 +124,11 @@ State store ports
 ~~~~~~~~~~~~~~~~~
 
 Converter: ``conv_state_req``, ``conv_state_index`` (11); ``conv_state_gnt``,
-``conv_state_rvalid``, ``conv_state_rtemp`` (16, field T).
+``conv_state_rvalid``, ``conv_state_rtemp`` (16, field T). A request stays up
+until granted. It is not granted while the solver owes its block an update
+(``owed`` and ``owed_end`` from the solver), so a node row never takes a
+temperature from before the update. The solver never waits for the
+converter.
 
 AXI bridge: ``axi_state_req``, ``axi_state_index`` (11); ``axi_state_gnt``,
 ``axi_state_rvalid``, ``axi_state_rdata`` (64).

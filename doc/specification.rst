@@ -70,8 +70,10 @@ register ``WEIGHTS``):
 
 The segment sum is written to entry c of the power-sum memory when its 32nd
 beat (x = 32c+31) arrives. On the first line of a block row (y mod 128 = 0)
-it replaces the entry, on every other line it is added to it. A block sum is
-at most 128 x 1,572,480 = 201,277,440, which fits the 28-bit entry, so the
+it replaces the entry, on every other line it is added to it. A block sum of
+128 lines is at most 128 x 1,572,480 = 201,277,440, which fits the 28-bit
+entry. An entry whose first line was cut short keeps adding past 128 lines,
+and an add that would pass 2^28 - 1 leaves the entry at 2^28 - 1, so the
 sum never wraps. The beats of a segment that is cut short by a new line or
 frame are dropped.
 
@@ -112,7 +114,9 @@ Neighbours
 T_N, T_S, T_E and T_W are the temperatures of the four neighbours before
 this frame's update (the solver keeps the old temperature of row r-1 for
 that purpose). The solver uses that copy only when the row it solved before
-was r-1, and otherwise reads T_N from the state banks. A neighbour outside
+was r-1 and no ``pi_frame`` beat came between the completing beats of rows
+r-1 and r. Otherwise it reads T_N from the state banks, which hold row r-1
+after its last update. A neighbour outside
 the grid takes the block's own old temperature T_C: north on row 0, south
 on the last row, west on column 0 and east on column C-1. No heat crosses
 the panel edge, and the grid never wraps to another row.
@@ -177,9 +181,10 @@ cycle and writes results in another, so a block takes at least two cycles.
 With ``SOLVER_LANES`` multiplier lanes the eight products of a block take
 8 / ``SOLVER_LANES`` cycles (two lanes are built, four cycles a block).
 A row whose north neighbours come from the state banks takes four cycles a
-block with either lane count. A
-row of 60 blocks finishes about 260 cycles after its completion, far inside
-a block row's 128 lines. The solver reads power-sum entry c before the
+block with either lane count. The solver writes the last block of a row at
+most 4C + 80 ``clk_core`` cycles after the row's completing beat is on
+``pi_*`` (266 cycles for 60 blocks), while the completions of one frame come
+at least W/4 + 127 cycles apart. The solver reads power-sum entry c before the
 estimator writes the first segment of the next row to it: at zero blanking
 that write comes 32c + 31 beats after the completion.
 
@@ -434,7 +439,7 @@ quantity                 width             rule
 power term               12 bits           (w v^2) >> 16
 beat sum                 16 bits           exact
 segment sum              21 bits           exact
-block sum                28 bits           exact, at most 201,277,440
+block sum                28 bits           exact, saturates at 2^28 - 1
 scaled power P           16 bits           (S floor(2^19/L)) >> 24
 diffusion D              19 bits signed    exact
 residual e               17 bits signed    exact
