@@ -80,7 +80,10 @@ module tce_converter (
 
   // SLOT POINTER AND SETTINGS COPY
 
-  logic        row0_started;          // row 0 of the next frame has started since the last frame start
+  logic        row0_running;          // row-0 fetch for the next frame under way
+  logic        row0_written;          // its last node written, no frame start since it started
+  logic        row0_counts;
+  logic        row0_fetched;          // row0_counts of the cycle before
   logic [1:0]  row0_slot;
   logic [1:0]  slot_pointer;
   logic [1:0]  frame_slot;
@@ -91,10 +94,17 @@ module tce_converter (
   logic        curve_en_frame;
   logic        curve_en_delayed;      // cfg_curve_en as pixel input saw it with the frame beat
 
-  assign next_row0_slot = row0_started ? row0_slot : slot_pointer;
+  // A frame has its row-0 fetch only if the last node write of that fetch
+  // came in a cycle before its pi_frame beat. The pixel input takes the
+  // geometry in the beat cycle and the frame start shows here a cycle later,
+  // so both use row0_counts of the beat cycle. A frame start seen in that
+  // cycle is of the frame before, which either took the fetch or began
+  // while it ran.
+  assign row0_counts = row0_written & ~frame_start;
+  assign next_row0_slot = row0_fetched ? row0_slot : slot_pointer;
   assign frame_row0_slot = frame_slot;
-  assign next_width_px = row0_started ? width_copy : cfg_width_px;
-  assign next_height = row0_started ? height_copy : cfg_height;
+  assign next_width_px = row0_counts ? width_copy : cfg_width_px;
+  assign next_height = row0_counts ? height_copy : cfg_height;
 
   // A frame that starts puts its rows 0 and 1 in the two slots from its
   // row-0 slot, so the row-2 fetch of the frame beat goes two slots on.
@@ -121,6 +131,7 @@ module tce_converter (
   logic [6:0]  receive_count;
   logic [5:0]  write_count;
   logic        grant_last;
+  logic        last_write;
 
   // A fetch that falls due replaces one still waiting. One that starts in
   // the cycle of a due is the older one, and the new one waits behind it.
@@ -167,12 +178,15 @@ module tce_converter (
   logic axi_read_1;
   logic axi_read_2;
 
+  assign last_write = node_wr_gnt & (write_count == 6'(run_cols - 7'd1));
   assign fetch_done = fetch_active & (receive_count == run_cols) & ~temp_valid & ~upper_read & ~low_ready
                       & ~diff_stage & ~product_stage & ~merge_stage & ~sum_stage & ~node_wr_req;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      row0_started <= 1'b0;
+      row0_running <= 1'b0;
+      row0_written <= 1'b0;
+      row0_fetched <= 1'b0;
       row0_slot <= 2'd0;
       slot_pointer <= 2'd0;
       frame_slot <= 2'd0;
@@ -188,11 +202,11 @@ module tce_converter (
       grant_last <= 1'b0;
     end else begin
       curve_en_delayed <= cfg_curve_en;
+      row0_fetched <= row0_counts;
 
       if (frame_start) begin
         frame_slot <= next_row0_slot;
-        row0_started <= 1'b0;
-        curve_en_frame <= row0_started ? curve_en_copy : curve_en_delayed;
+        curve_en_frame <= row0_fetched ? curve_en_copy : curve_en_delayed;
       end
 
       if (fetch_due) begin
@@ -208,14 +222,11 @@ module tce_converter (
       if (conv_state_rvalid)
         receive_count <= receive_count + 7'd1;
 
-      // A row-0 fetch that starts with the frame beat belongs to that frame,
-      // which has already started without it.
       if (fetch_start) begin
         fetch_active <= 1'b1;
         request_count <= 7'd0;
         receive_count <= 7'd0;
         if (pend_kind == ROW_NEXT0) begin
-          row0_started <= ~frame_start;
           row0_slot <= pend_slot;
           width_copy <= cfg_width_px;
           height_copy <= cfg_height;
@@ -223,6 +234,19 @@ module tce_converter (
         end
       end else if (fetch_done) begin
         fetch_active <= 1'b0;
+      end
+
+      // A frame start while the row-0 fetch runs, or in its first or last
+      // cycle, leaves it running into its own slot, which that frame does
+      // not use. The fetch then counts for no frame.
+      if (frame_start) begin
+        row0_running <= 1'b0;
+        row0_written <= 1'b0;
+      end else if (fetch_start & (pend_kind == ROW_NEXT0)) begin
+        row0_running <= 1'b1;
+      end else if (row0_running & last_write) begin
+        row0_running <= 1'b0;
+        row0_written <= 1'b1;
       end
     end
   end
