@@ -87,6 +87,8 @@ module tce_converter (
   logic [1:0]  row0_slot;
   logic [1:0]  slot_pointer;
   logic [1:0]  frame_slot;
+  logic [1:0]  free_slot;             // rows 0 and 1 of a frame without its row-0 fetch
+  logic        pointer_blocked;
   logic [1:0]  pointer_base;
   logic [12:0] width_copy;
   logic [12:0] height_copy;
@@ -95,13 +97,13 @@ module tce_converter (
   logic        curve_en_delayed;      // cfg_curve_en as pixel input saw it with the frame beat
 
   // A frame has its row-0 fetch only if the last node write of that fetch
-  // came in a cycle before its pi_frame beat. The pixel input takes the
-  // geometry in the beat cycle and the frame start shows here a cycle later,
-  // so both use row0_counts of the beat cycle. A frame start seen in that
-  // cycle is of the frame before, which either took the fetch or began
-  // while it ran.
-  assign row0_counts = row0_written & ~frame_start;
-  assign next_row0_slot = row0_fetched ? row0_slot : slot_pointer;
+  // came before the cycle of its pi_frame beat. The pixel input takes the
+  // geometry in that cycle and the frame start is seen here a cycle later,
+  // so both decide on row0_counts of the beat cycle. A stage-1 frame beat in
+  // that cycle belongs to the frame before, which used the fetch or started
+  // while it ran. s1_frame differs from frame_start only while row0_written
+  // is low, and it is the shorter path.
+  assign row0_counts = row0_written & ~s1_frame;
   assign frame_row0_slot = frame_slot;
   assign next_width_px = row0_counts ? width_copy : cfg_width_px;
   assign next_height = row0_counts ? height_copy : cfg_height;
@@ -137,6 +139,13 @@ module tce_converter (
   // the cycle of a due is the older one, and the new one waits behind it.
   assign fetch_start = pend_valid & ~cfg_curve_lock & ~fetch_active & ~init_busy;
   assign fetch_waiting = pend_valid & cfg_curve_lock;
+
+  // When two frames start during one fetch, the pointer can come round to
+  // the slot that the fetch still writes. Rows 0 and 1 of the frame then go
+  // to the two slots after that slot, so that no frame sees it change.
+  assign pointer_blocked = fetch_active & ((run_slot == slot_pointer) | (run_slot == slot_pointer + 2'd1));
+  assign free_slot = pointer_blocked ? run_slot + 2'd1 : slot_pointer;
+  assign next_row0_slot = row0_fetched ? row0_slot : free_slot;
 
   always_comb begin
     case (pend_kind)
@@ -236,9 +245,9 @@ module tce_converter (
         fetch_active <= 1'b0;
       end
 
-      // A frame start while the row-0 fetch runs, or in its first or last
-      // cycle, leaves it running into its own slot, which that frame does
-      // not use. The fetch then counts for no frame.
+      // Every frame start clears the row-0 state. A row-0 fetch that has not
+      // counted for that frame runs on into its own slot, which the frame
+      // does not use, and counts for no later frame.
       if (frame_start) begin
         row0_running <= 1'b0;
         row0_written <= 1'b0;
