@@ -106,13 +106,15 @@ The two means lie 26.4 ps apart at SS and 3.4 ps at FF, against the
 Every register is reached through the same root buffer, centre buffer,
 three trunk levels and one leaf driver or clock gate copy, so the arcs
 of the views below follow these figures. The worst rising slew at a
-register clock pin is 54.8 ps at SS and 41.0 ps at TT, where sign-off's
+register clock pin is 55.3 ps at SS and 41.0 ps at TT, where sign-off's
 limit is 60 ps. The ``clk_core`` sinks include the 12 SRAM
 clock pins.
 
-In shift mode ``scan_en`` is held at 1 and both clocks run at 10 ns
-(100 MHz) with their edges together, as ``constraints/tce_shift.sdc``
-times them. No chain mixes clocks, so ``clk_axi`` may also shift at half
+In shift mode both clocks run at 10 ns (100 MHz) with their edges
+together, as ``constraints/tce_shift.sdc`` times them. ``scan_en`` is
+timed there as a data input with the shift budget of 3,000 ps, to every
+SE pin and clock-gate test enable, so the tester may lower it one shift
+period before the capture edge. No chain mixes clocks, so ``clk_axi`` may also shift at half
 the rate of ``clk_core``, as our shift simulation runs it.
 
 Resets
@@ -183,7 +185,7 @@ points a rail:
 =====  ==============================  ==========================
 rail   x of the straps used (um)       y (um)
 =====  ==============================  ==========================
-VDD    5.212, 48.412, 102.412,         1.071, 50.000, 100.000
+VDD    5.212, 48.412, 102.412,         1.343, 50.000, 100.000
        151.012
 VSS    24.112, 72.712, 126.712,        25.000, 75.000, 125.000
        175.312
