@@ -80,10 +80,15 @@ module tce_converter (
 
   // SLOT POINTER AND SETTINGS COPY
 
-  logic        row0_started;          // row 0 of the next frame has started since the last frame start
+  logic        row0_running;          // row-0 fetch for the next frame under way
+  logic        row0_written;          // its last node written, no frame start since it started
+  logic        row0_counts;
+  logic        row0_fetched;          // row0_counts of the cycle before
   logic [1:0]  row0_slot;
   logic [1:0]  slot_pointer;
   logic [1:0]  frame_slot;
+  logic [1:0]  free_slot;             // rows 0 and 1 of a frame without its row-0 fetch
+  logic        pointer_blocked;
   logic [1:0]  pointer_base;
   logic [12:0] width_copy;
   logic [12:0] height_copy;
@@ -91,10 +96,17 @@ module tce_converter (
   logic        curve_en_frame;
   logic        curve_en_delayed;      // cfg_curve_en as pixel input saw it with the frame beat
 
-  assign next_row0_slot = row0_started ? row0_slot : slot_pointer;
+  // A frame has its row-0 fetch only if the last node write of that fetch
+  // came before the cycle of its pi_frame beat. The pixel input takes the
+  // geometry in that cycle and the frame start is seen here a cycle later,
+  // so both decide on row0_counts of the beat cycle. A stage-1 frame beat in
+  // that cycle belongs to the frame before, which used the fetch or started
+  // while it ran. s1_frame differs from frame_start only while row0_written
+  // is low, and it is the shorter path.
+  assign row0_counts = row0_written & ~s1_frame;
   assign frame_row0_slot = frame_slot;
-  assign next_width_px = row0_started ? width_copy : cfg_width_px;
-  assign next_height = row0_started ? height_copy : cfg_height;
+  assign next_width_px = row0_counts ? width_copy : cfg_width_px;
+  assign next_height = row0_counts ? height_copy : cfg_height;
 
   // A frame that starts puts its rows 0 and 1 in the two slots from its
   // row-0 slot, so the row-2 fetch of the frame beat goes two slots on.
@@ -114,6 +126,7 @@ module tce_converter (
   logic        start_curve_en;
   logic [10:0] start_index;
   logic [1:0]  run_slot;
+  logic        run_row1;
   logic [6:0]  run_cols;
   logic        run_curve_en;
   logic [10:0] run_index;
@@ -121,11 +134,21 @@ module tce_converter (
   logic [6:0]  receive_count;
   logic [5:0]  write_count;
   logic        grant_last;
+  logic        last_write;
+  logic        keep_running;
+  logic        fetch_stopped;         // no more reads, drain the granted ones
 
   // A fetch that falls due replaces one still waiting. One that starts in
   // the cycle of a due is the older one, and the new one waits behind it.
   assign fetch_start = pend_valid & ~cfg_curve_lock & ~fetch_active & ~init_busy;
   assign fetch_waiting = pend_valid & cfg_curve_lock;
+
+  // When two frames start during one fetch, the pointer can come round to
+  // the slot that the fetch still writes. Rows 0 and 1 of the frame then go
+  // to the two slots after that slot, so that no frame sees it change.
+  assign pointer_blocked = fetch_active & ((run_slot == slot_pointer) | (run_slot == slot_pointer + 2'd1));
+  assign free_slot = pointer_blocked ? run_slot + 2'd1 : slot_pointer;
+  assign next_row0_slot = row0_fetched ? row0_slot : free_slot;
 
   always_comb begin
     case (pend_kind)
@@ -152,7 +175,7 @@ module tce_converter (
 
   // Requests are spaced by a cycle, so temperatures arrive at most every
   // second cycle and each node gets two free curve-table cycles.
-  assign conv_state_req = fetch_active & (request_count != run_cols) & ~grant_last;
+  assign conv_state_req = fetch_active & (request_count != run_cols) & ~grant_last & ~fetch_stopped;
   assign conv_state_index = run_index;
 
   // CURVE PIPELINE CONTROL
@@ -167,12 +190,25 @@ module tce_converter (
   logic axi_read_1;
   logic axi_read_2;
 
-  assign fetch_done = fetch_active & (receive_count == run_cols) & ~temp_valid & ~upper_read & ~low_ready
-                      & ~diff_stage & ~product_stage & ~merge_stage & ~sum_stage & ~node_wr_req;
+  assign last_write = node_wr_gnt & (write_count == 6'(run_cols - 7'd1));
+  assign fetch_done = fetch_active & (receive_count == (fetch_stopped ? request_count : run_cols)) & ~temp_valid
+                      & ~upper_read & ~low_ready & ~diff_stage & ~product_stage & ~merge_stage & ~sum_stage
+                      & ~node_wr_req;
+
+  // A frame start stops every fetch except the row-1 fetch of a frame that
+  // has its row-0 fetch, so that the row-2 fetch of the new frame is not
+  // held behind a fetch of the frame that ended. A fetch that starts in the
+  // frame-start cycle counts as running. A request still held is dropped,
+  // and granted reads finish into the fetch's own slot, which the new frame
+  // does not use. The stop is registered to keep the frame mark off the
+  // request path.
+  assign keep_running = row0_fetched & (fetch_start ? (pend_kind == ROW_NEXT1) : run_row1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      row0_started <= 1'b0;
+      row0_running <= 1'b0;
+      row0_written <= 1'b0;
+      row0_fetched <= 1'b0;
       row0_slot <= 2'd0;
       slot_pointer <= 2'd0;
       frame_slot <= 2'd0;
@@ -183,16 +219,17 @@ module tce_converter (
       curve_en_delayed <= 1'b0;
       pend_valid <= 1'b0;
       fetch_active <= 1'b0;
+      fetch_stopped <= 1'b0;
       request_count <= 7'd0;
       receive_count <= 7'd0;
       grant_last <= 1'b0;
     end else begin
       curve_en_delayed <= cfg_curve_en;
+      row0_fetched <= row0_counts;
 
       if (frame_start) begin
         frame_slot <= next_row0_slot;
-        row0_started <= 1'b0;
-        curve_en_frame <= row0_started ? curve_en_copy : curve_en_delayed;
+        curve_en_frame <= row0_fetched ? curve_en_copy : curve_en_delayed;
       end
 
       if (fetch_due) begin
@@ -208,14 +245,11 @@ module tce_converter (
       if (conv_state_rvalid)
         receive_count <= receive_count + 7'd1;
 
-      // A row-0 fetch that starts with the frame beat belongs to that frame,
-      // which has already started without it.
       if (fetch_start) begin
         fetch_active <= 1'b1;
         request_count <= 7'd0;
         receive_count <= 7'd0;
         if (pend_kind == ROW_NEXT0) begin
-          row0_started <= ~frame_start;
           row0_slot <= pend_slot;
           width_copy <= cfg_width_px;
           height_copy <= cfg_height;
@@ -223,6 +257,23 @@ module tce_converter (
         end
       end else if (fetch_done) begin
         fetch_active <= 1'b0;
+      end
+
+      if (frame_start & (fetch_active | fetch_start) & ~keep_running)
+        fetch_stopped <= 1'b1;
+      else if (fetch_start)
+        fetch_stopped <= 1'b0;
+
+      // Every frame start clears the row-0 state. A row-0 fetch that has not
+      // counted for that frame is stopped and counts for no later frame.
+      if (frame_start) begin
+        row0_running <= 1'b0;
+        row0_written <= 1'b0;
+      end else if (fetch_start & (pend_kind == ROW_NEXT0)) begin
+        row0_running <= 1'b1;
+      end else if (row0_running & last_write) begin
+        row0_running <= 1'b0;
+        row0_written <= 1'b1;
       end
     end
   end
@@ -236,6 +287,7 @@ module tce_converter (
 
     if (fetch_start) begin
       run_slot <= pend_slot;
+      run_row1 <= (pend_kind == ROW_NEXT1);
       run_cols <= start_cols;
       run_curve_en <= start_curve_en;
       run_index <= start_index;
