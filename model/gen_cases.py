@@ -562,11 +562,29 @@ def run_row0_cut():
     long_lines = [(base + first, base + last) for base in range(0, 512, BLOCK) for first, last in ((0, 4), (123, 127))]
     run.frame(7680, 512, pattern=FLAT, seed=900, beats=one_beat_lines(512, long_lines))
     run.comment("each frame ends N beats into its row-0 fetch line 192, and the next starts in the next cycle.")
-    run.comment("Up to N = 124, the earliest end of that fetch, the next frame goes without it, and after")
+    run.comment("Up to N = 131, the earliest end of that fetch, the next frame goes without it, and after")
     run.comment("N = 1920 it takes it. The old slots that a frame without it uses hold gains of code 900, and")
     run.comment("the fetch brings gains of code 150")
-    for beats in (1, 2, 13, 14, 124, LONG_LINE, 1):
+    for beats in (1, 2, 13, 14, 131, LONG_LINE, 1):
         run.frame(7680, 193, pattern=FLAT, seed=150, beats=one_beat_lines(193, long_lines) + [(192, 192, beats)])
+
+    run.comment("rows 0 to 3 solved from a ramp, so that every node row holds different gains")
+    row_ends = [(line, line) for base in range(0, 512, BLOCK) for line in (base, base + 127)]
+    run.frame(7680, 512, pattern=RAMP, seed=0, beats=one_beat_lines(512, row_ends))
+
+    run.comment("two frames start during the row-1 fetch of line 320. The first has its row-0 fetch, so the")
+    run.comment("row-1 fetch runs on. The second stops it, and its row-2 fetch replaces the waiting one of the")
+    run.comment("first frame. Lines of one beat bring the row-3 fetch due at line 64 of the second frame while")
+    run.comment("the stopped fetch may still drain, so its row-2 fetch must already have started. Lines of four")
+    run.comment("beats from line 64 keep the later fetches apart")
+    run.frame(7680, 321, pattern=FLAT, seed=150, beats=[(0, 320, 4)])
+    run.frame(7680, 1, pattern=FLAT, seed=150, beats=[(0, 0, 8)])
+    run.frame(7680, 512, pattern=FLAT, seed=150, beats=[(0, 63, 1), (64, 511, 4)])
+
+    run.comment("a frame of one line of eight beats ends while its row-2 fetch runs, and the next frame has")
+    run.comment("one-beat lines, so its row-2 fetch must start before the row-3 fetch falls due at line 64")
+    run.frame(7680, 1, pattern=FLAT, seed=150, beats=[(0, 0, 8)])
+    run.frame(7680, 512, pattern=FLAT, seed=150, beats=[(0, 63, 1), (64, 511, 4)])
     return run
 
 

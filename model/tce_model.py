@@ -468,9 +468,11 @@ CORE_RESET_RECOVERY = 320                # synchronizer, distribution and the 25
 AXI_RESET_RECOVERY = 24
 
 # Bounds of a node-row fetch of C columns, and of a solver row update of C columns.
-FETCH_EARLIEST_END = 4                   # after the first beat of the fetch line, plus 2C
+FETCH_START_DELAY = 2                    # after its line, the fetch before it or the lock release
+FETCH_EARLIEST_END = 11                  # after the first beat of the fetch line, plus 2C
 FETCH_LATEST_END = 40                    # after the fetch starts and its row is written, plus 2C
 SOLVER_LATEST_END = 80                   # after the completing beat, plus 4C
+STOP_LATEST_END = 16                     # after the frame beat that stops a fetch
 
 
 @dataclass
@@ -552,6 +554,25 @@ class FetchTiming:
     start_max: int
     end_min: int
     end_max: int
+    slot: int = None
+    tag: tuple = None
+    record: object = None                # frame record of an own row, None for the next frame
+    row: int = None
+    next_row1: bool = False              # row 1 of the next frame
+    saved: tuple = None                  # slot words and tag before the fetch
+    replaced: bool = False
+
+    def running(self, cycle):
+        """True or False where the bounds decide whether the fetch runs in that cycle, else None."""
+        if self.replaced or self.start_min > cycle or self.end_max < cycle:
+            return False
+        if self.start_max <= cycle <= self.end_min:
+            return True
+        return None
+
+
+def partial(tag):
+    return isinstance(tag, tuple) and tag[:1] == ("partial",)
 
 
 # STATE OF THE BLOCK
@@ -598,7 +619,7 @@ class FrameRecord:
 class Event:
     frame: int
     line: int
-    kind: str                            # pi_frame, fetch, fetch_due, complete
+    kind: str                            # pi_frame, fetch, fetch_due, fetch_stop, fetch_replaced, complete
     place: object                        # "start", "end" or the index of the command that caused it
 
 
@@ -657,6 +678,7 @@ class TceModel:
         self.pending_line = None
         self.last_fetch = None
         self.row0_fetch = None
+        self.fetches = []                                              # recent FetchTiming records
 
     def reset_axi(self):
         self.registers = {address: reset for address, (reset, _) in WRITABLE.items()}
@@ -773,7 +795,8 @@ class TceModel:
             self.next_fetched = 0
         if self.next_fetched == 0:
             self.next_copy = self.take_converter_settings()
-            self.next_base = self.slot_pointer
+            self.next_base = self.free_slot(index)
+        self.stop_fetches(index)
         width, height, curve_enable = self.next_copy
         record = FrameRecord(index, self.serial, width, height, curve_enable,
                              self.setting(ADDR_WEIGHTS), self.next_base, self.next_fetched)
@@ -785,15 +808,56 @@ class TceModel:
                 record.tags[row] = self.next_tags[row]
             else:
                 slot = (record.base_slot + row) % SLOT_COUNT
+                if partial(self.slot_tags[slot]):
+                    raise ModelError(f"frame {index}: row {row} would take slot {slot}, which holds part of a "
+                                     f"stopped fetch")
                 record.gains[row] = self.row_buffer[slot][:record.columns]
                 record.tags[row] = self.slot_tags[slot]
-                self.slot_pointer = (self.slot_pointer + 1) % SLOT_COUNT
+        self.slot_pointer = (record.base_slot + 2) % SLOT_COUNT
         self.next_fetched = 0
         self.next_copy = None
         self.row0_fetch = None
         self.frame = record
         self.log("pi_frame", 0, "start")
         return record
+
+    def free_slot(self, index):
+        """Row-0 slot of a frame without its row-0 fetch: the pointer, or the slot after a running fetch
+        that the frame would otherwise skip."""
+        skipped = (self.slot_pointer, (self.slot_pointer + 1) % SLOT_COUNT)
+        beat = None if self.timing is None else self.timing.start
+        for fetch in self.fetches:
+            if fetch.slot not in skipped or fetch.replaced:
+                continue
+            if beat is None:
+                raise ModelError(f"frame {index}: the cycles of the fetch in slot {fetch.slot} are not known")
+            running = fetch.running(beat)
+            if running is None:
+                raise ModelError(f"frame {index} starts in cycle {beat}, when the fetch in slot {fetch.slot} "
+                                 f"may or may not run (cycles {fetch.start_min} to {fetch.end_max})")
+            if running:
+                return (fetch.slot + 1) % SLOT_COUNT
+        return self.slot_pointer
+
+    def stop_fetches(self, index):
+        """A fetch that may run at the frame beat stops there, except the row-1 fetch of a frame with its
+        row-0 fetch. Its slot then holds an unknown part of the row."""
+        if self.timing is None:
+            return
+        beat = self.timing.start
+        for fetch in self.fetches:
+            if fetch.replaced or fetch.end_max < beat or fetch.start_min > beat:
+                continue
+            if fetch.next_row1 and self.next_fetched:
+                continue
+            if fetch.start_max > beat:
+                raise ModelError(f"frame {index} starts in cycle {beat}, when the fetch in slot {fetch.slot} "
+                                 f"may or may not have started ({fetch.start_min} to {fetch.start_max})")
+            fetch.end_min = min(fetch.end_min, beat)
+            fetch.end_max = min(fetch.end_max, beat + STOP_LATEST_END)
+            if self.slot_tags[fetch.slot] == fetch.tag:
+                self.slot_tags[fetch.slot] = ("partial", fetch.tag)
+            self.log("fetch_stop", 0, "start")
 
     def row0_fetch_ended(self, index):
         """Whether the row-0 fetch made for this frame ended before its pi_frame beat."""
@@ -819,15 +883,50 @@ class TceModel:
         if k is not None:
             if self.setting(ADDR_CONTROL) & CONTROL_CURVE_LOCK:
                 if self.pending_fetch is not None:
-                    raise ModelError("a second fetch fell due while one waited for CURVE_LOCK")
+                    self.skip_pending()
                 self.pending_fetch = k
                 self.pending_line = y
                 self.log("fetch_due", y, "start")
             else:
+                self.replace_waiting(y)
                 self.fetch(k)
                 self.log("fetch", y, "start")
         if self.check_slots and y < self.frame.height:
             self.check_rows_in_place(y)
+
+    def skip_pending(self):
+        """A fetch falls due while the one before waits for CURVE_LOCK. The waiting fetch never starts and
+        its slot, already passed by the pointer, keeps its contents."""
+        k = self.pending_fetch
+        if k >= self.frame.rows:
+            raise ModelError("a fetch of the next frame's rows was replaced while it waited for CURVE_LOCK")
+        slot = self.slot_pointer
+        self.slot_pointer = (slot + 1) % SLOT_COUNT
+        self.frame.gains[k] = self.row_buffer[slot][:self.frame.columns]
+        self.frame.tags[k] = self.slot_tags[slot]
+        self.pending_fetch = None
+        self.log("fetch_replaced", self.line, "start")
+
+    def replace_waiting(self, y):
+        """A fetch that falls due on line y replaces the fetch before it if that one has not started."""
+        fetch = self.last_fetch
+        if fetch is None or fetch.replaced or self.timing is None:
+            return
+        line = self.timing.line_start(y)
+        if fetch.start_max <= line + 1:
+            return
+        if fetch.start_min < line + FETCH_START_DELAY:
+            raise ModelError(f"the fetch due in cycle {line} may or may not replace the fetch before it, "
+                             f"which starts in cycles {fetch.start_min} to {fetch.start_max}")
+        if fetch.record is None:
+            raise ModelError("a fetch of the next frame's rows was replaced while it waited")
+        words, tag = fetch.saved
+        fetch.replaced = True
+        self.row_buffer[fetch.slot] = words
+        self.slot_tags[fetch.slot] = tag
+        fetch.record.gains[fetch.row] = words[:fetch.record.columns]
+        fetch.record.tags[fetch.row] = tag
+        self.log("fetch_replaced", y, "start")
 
     def release_lock(self):
         if self.pending_fetch is not None:
@@ -841,10 +940,11 @@ class TceModel:
         if self.timing is None:
             return None
         line = self.timing.line_start(y)
-        start_min = start_max = line
-        if self.last_fetch is not None:
-            start_min = max(start_min, self.last_fetch.end_min)
-            start_max = max(start_max, self.last_fetch.end_max)
+        start_min = start_max = line + FETCH_START_DELAY
+        previous = next((fetch for fetch in reversed(self.fetches) if not fetch.replaced), None)
+        if previous is not None:
+            start_min = max(start_min, previous.end_min + FETCH_START_DELAY)
+            start_max = max(start_max, previous.end_max + FETCH_START_DELAY)
         if release is not None:
             start_min = max(start_min, release[0])
             start_max = max(start_max, release[1])
@@ -868,11 +968,20 @@ class TceModel:
             width, _, curve_enable = self.next_copy
             row, columns = k - frame.rows, width // BLOCK
             tag = (frame.serial + 1, row)
-        self.last_fetch = self.fetch_timing(self.line if y is None else y, row, columns, release)
-        if k == frame.rows:
-            self.row0_fetch = self.last_fetch
+        timing = self.fetch_timing(self.line if y is None else y, row, columns, release)
         slot = self.slot_pointer
         self.slot_pointer = (slot + 1) % SLOT_COUNT
+        if timing is not None:
+            timing.slot = slot
+            timing.tag = tag
+            timing.record = frame if k < frame.rows else None
+            timing.row = row
+            timing.next_row1 = k == frame.rows + 1
+            timing.saved = (list(self.row_buffer[slot]), self.slot_tags[slot])
+            self.fetches = self.fetches[-2:] + [timing]
+        self.last_fetch = timing
+        if k == frame.rows:
+            self.row0_fetch = self.last_fetch
         words = [self.node_gain(self.state[GRID_STRIDE * row + column][3], curve_enable)
                  for column in range(columns)]
         self.row_buffer[slot][:columns] = words
@@ -895,6 +1004,9 @@ class TceModel:
         n0, fv = node_position(y, frame.rows)
         for row in (n0, n0 + 1) if fv else (n0,):
             slot = (frame.base_slot + row) % SLOT_COUNT
+            if partial(self.slot_tags[slot]):
+                raise ModelError(f"frame {frame.index} line {y}: node row {row} is in slot {slot}, which holds "
+                                 f"part of a stopped fetch")
             if frame.tags[row] is None or self.slot_tags[slot] != frame.tags[row]:
                 raise ModelError(f"frame {frame.index} line {y}: node row {row} is not in slot {slot} "
                                  f"(slot holds {self.slot_tags[slot]})")

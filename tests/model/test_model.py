@@ -239,7 +239,7 @@ def test_slots_after_short_frames():
 def cut_frame_commands(beats, lines=()):
     """A frame that ends after BEATS beats of its row-0 fetch line 192, then a frame in the next cycle.
 
-    With C = 2 the fetch ends 8 to 44 cycles after the first beat of its line when it need not wait for the
+    With C = 2 the fetch ends 15 to 46 cycles after the first beat of its line when it need not wait for the
     solver. WIDTH is written after the fetch has started, so only a frame without it takes 384."""
     commands = [WriteCommand(-1, 0, ADDR_WIDTH, 256), WriteCommand(-1, 0, ADDR_HEIGHT, 385)]
     commands += [FrameCommand(256, 385, pattern=model.FLAT, seed=300),
@@ -249,7 +249,7 @@ def cut_frame_commands(beats, lines=()):
     return commands
 
 
-@pytest.mark.parametrize("beats, fetched, width", [(1, 0, 384), (8, 0, 384), (45, 1, 256), (64, 1, 256)])
+@pytest.mark.parametrize("beats, fetched, width", [(1, 0, 384), (15, 0, 384), (47, 1, 256), (64, 1, 256)])
 def test_frame_takes_its_row0_fetch_only_when_it_has_ended(beats, fetched, width):
     simulation = Simulation(cut_frame_commands(beats)).run()
     before, record = simulation.frames_done[1:]
@@ -258,7 +258,7 @@ def test_frame_takes_its_row0_fetch_only_when_it_has_ended(beats, fetched, width
     assert record.base_slot == (before.base_slot + 4 + (fetched == 0)) % model.SLOT_COUNT
 
 
-@pytest.mark.parametrize("beats", [9, 44])
+@pytest.mark.parametrize("beats", [16, 46])
 def test_frame_start_while_the_fetch_may_run_is_refused(beats):
     with pytest.raises(model.ModelError, match="between the earliest"):
         Simulation(cut_frame_commands(beats)).run()
@@ -266,7 +266,7 @@ def test_frame_start_while_the_fetch_may_run_is_refused(beats):
 
 def test_row0_fetch_waits_for_the_solver():
     # Lines 128 to 191 of one beat: line 192 starts 65 cycles after row 0 completes, and the solver may
-    # write the row until 88 cycles after, so the fetch may end until 67 + 44 cycles after its line starts.
+    # write the row until 88 cycles after, so the fetch may end until 23 + 44 cycles after its line starts.
     lines = ((128, 191, 1),)
     with pytest.raises(model.ModelError, match="between the earliest"):
         Simulation(cut_frame_commands(60, lines)).run()
@@ -284,7 +284,102 @@ def test_fetch_held_by_the_lock_starts_at_the_release():
     begin, end = simulation.spans[4]
     assert fetch.line == simulation.timings[0].line_start(192)
     assert (fetch.start_min, fetch.start_max) == (begin, end)
-    assert (fetch.end_min, fetch.end_max) == (fetch.line + 8, end + 44)
+    assert (fetch.end_min, fetch.end_max) == (fetch.line + 15, end + 44)
+
+
+# FETCH STOPPED OR REPLACED
+
+def short_frames_commands(*beats):
+    """A 7680 x 512 frame, then one frame of one line for every count of beats, then a long frame."""
+    commands = [WriteCommand(-1, 0, ADDR_WIDTH, 7680), WriteCommand(-1, 0, ADDR_HEIGHT, 512),
+                FrameCommand(7680, 512, pattern=model.FLAT, seed=300, beats=((0, 511, 4),))]
+    commands += [FrameCommand(7680, 1, pattern=model.FLAT, seed=300, beats=((0, 0, count),)) for count in beats]
+    commands.append(FrameCommand(7680, 512, pattern=model.FLAT, seed=300, beats=((0, 511, 4),)))
+    return commands
+
+
+def test_frame_beat_stops_a_running_fetch():
+    simulation = Simulation(short_frames_commands(8))
+    fetches = {}
+    for record in simulation.frames():
+        fetches[record.index] = simulation.model.last_fetch
+    beat = simulation.timings[2].start
+    stopped = fetches[1]
+    assert stopped.line == simulation.timings[1].start and stopped.slot == 2
+    assert (stopped.end_min, stopped.end_max) == (beat, beat + 16)
+    assert simulation.frames_done[2].fetched == 0
+    # Slot 2 is written again by row 3 of frame 2.
+    assert simulation.frames_done[2].tags[3] == simulation.model.slot_tags[2] == (3, 3)
+
+
+def test_slot_of_a_stopped_fetch_is_never_used():
+    # The row-2 fetch of frame 1 stops in slot 2. Frame 2 runs long enough for it to end, so frame 3
+    # skips that slot for its row 0.
+    with pytest.raises(model.ModelError, match="part of a stopped fetch"):
+        Simulation(short_frames_commands(8, 40)).run()
+
+
+def test_stopped_fetch_that_may_still_run_keeps_the_pointer_undecided():
+    with pytest.raises(model.ModelError, match="may or may not run"):
+        Simulation(short_frames_commands(8, 4)).run()
+
+
+def running_fetch(slot, start, end):
+    return model.FetchTiming(start - 2, start, start, end, end, slot=slot)
+
+
+@pytest.mark.parametrize("slot, end, base", [(0, 200, 1), (1, 200, 2), (2, 200, 0), (0, 90, 0)])
+def test_rows_0_and_1_step_over_a_running_fetch(slot, end, base):
+    tce = TceModel()
+    tce.timing = model.FrameTiming(100, 4, 0, [100], [100])
+    tce.fetches = [running_fetch(slot, 50, end)]
+    assert tce.free_slot(0) == base
+
+
+def test_running_fetch_that_may_have_ended_leaves_the_pointer_undecided():
+    tce = TceModel()
+    tce.timing = model.FrameTiming(100, 4, 0, [100], [100])
+    tce.fetches = [model.FetchTiming(48, 50, 50, 90, 120, slot=1)]
+    with pytest.raises(model.ModelError, match="may or may not run"):
+        tce.free_slot(0)
+
+
+def row1_fetch_commands(gap):
+    """A frame ends 4 beats into its row-1 fetch line 320, then a frame of one line of GAP beats."""
+    commands = [WriteCommand(-1, 0, ADDR_WIDTH, 7680), WriteCommand(-1, 0, ADDR_HEIGHT, 512),
+                FrameCommand(7680, 512, pattern=model.FLAT, seed=300, beats=((0, 511, 4),)),
+                FrameCommand(7680, 321, pattern=model.FLAT, seed=300, beats=((0, 320, 4),)),
+                FrameCommand(7680, 1, pattern=model.FLAT, seed=300, beats=((0, 0, gap),)),
+                FrameCommand(7680, 512, pattern=model.FLAT, seed=300, beats=((0, 511, 4),))]
+    return commands
+
+
+def test_waiting_fetch_is_replaced_and_its_slot_keeps_its_contents():
+    simulation = Simulation(row1_fetch_commands(8)).run()
+    kinds = [(event.frame, event.kind) for event in simulation.model.events if event.kind.startswith("fetch_")]
+    # The row-1 fetch runs on at the beat of frame 2, which has its row 0, and stops at the beat of frame 3.
+    assert kinds == [(3, "fetch_stop"), (3, "fetch_replaced")]
+    first, second = simulation.frames_done[2:]
+    assert first.fetched == 2 and second.fetched == 0
+    assert first.tags[2] == simulation.frames_done[1].tags[2]
+
+
+def test_replacement_that_the_bounds_cannot_decide_is_refused():
+    # Frame 3 starts when the row-1 fetch may have ended, so the row-2 fetch of frame 2 may have started.
+    with pytest.raises(model.ModelError, match="may or may not"):
+        Simulation(row1_fetch_commands(140)).run()
+
+
+def test_fetch_due_while_one_waits_for_the_lock_replaces_it():
+    commands = [WriteCommand(-1, 0, ADDR_WIDTH, 256), WriteCommand(-1, 0, ADDR_HEIGHT, 385),
+                FrameCommand(256, 385, pattern=model.FLAT, seed=300),
+                WriteCommand(0, 10, ADDR_CONTROL, CONTROL_CURVE_LOCK),
+                WriteCommand(0, 250, ADDR_CONTROL, 0)]
+    simulation = Simulation(commands).run()
+    record = simulation.frames_done[0]
+    assert [event.line for event in simulation.model.events if event.kind == "fetch_replaced"] == [192]
+    assert record.tags[3] == "sweep"
+    assert record.gains[3] == [model.UNITY_WORD] * 2
 
 
 # INTERPOLATION
