@@ -568,9 +568,10 @@ def run_row0_cut():
     for beats in (1, 2, 13, 14, 131, LONG_LINE, 1):
         run.frame(7680, 193, pattern=FLAT, seed=150, beats=one_beat_lines(193, long_lines) + [(192, 192, beats)])
 
-    run.comment("rows 0 to 3 solved from a ramp, so that every node row holds different gains")
+    run.comment("rows 0 to 3 solved with a hot block at row 2, column 0, so that node row 2 stands out in")
+    run.comment("the first pixels of a line, which are all that the short lines below carry")
     row_ends = [(line, line) for base in range(0, 512, BLOCK) for line in (base, base + 127)]
-    run.frame(7680, 512, pattern=RAMP, seed=0, beats=one_beat_lines(512, row_ends))
+    run.frame(7680, 512, pattern=HOT_BLOCK, seed=2 << 6, beats=one_beat_lines(512, row_ends))
 
     run.comment("two frames start during the row-1 fetch of line 320. The first has its row-0 fetch, so the")
     run.comment("row-1 fetch runs on. The second stops it, and its row-2 fetch replaces the waiting one of the")
