@@ -126,6 +126,7 @@ module tce_converter (
   logic        start_curve_en;
   logic [10:0] start_index;
   logic [1:0]  run_slot;
+  logic        run_row1;
   logic [6:0]  run_cols;
   logic        run_curve_en;
   logic [10:0] run_index;
@@ -134,6 +135,8 @@ module tce_converter (
   logic [5:0]  write_count;
   logic        grant_last;
   logic        last_write;
+  logic        keep_running;
+  logic        fetch_stopped;         // no more reads, drain the granted ones
 
   // A fetch that falls due replaces one still waiting. One that starts in
   // the cycle of a due is the older one, and the new one waits behind it.
@@ -172,7 +175,7 @@ module tce_converter (
 
   // Requests are spaced by a cycle, so temperatures arrive at most every
   // second cycle and each node gets two free curve-table cycles.
-  assign conv_state_req = fetch_active & (request_count != run_cols) & ~grant_last;
+  assign conv_state_req = fetch_active & (request_count != run_cols) & ~grant_last & ~fetch_stopped;
   assign conv_state_index = run_index;
 
   // CURVE PIPELINE CONTROL
@@ -188,8 +191,18 @@ module tce_converter (
   logic axi_read_2;
 
   assign last_write = node_wr_gnt & (write_count == 6'(run_cols - 7'd1));
-  assign fetch_done = fetch_active & (receive_count == run_cols) & ~temp_valid & ~upper_read & ~low_ready
-                      & ~diff_stage & ~product_stage & ~merge_stage & ~sum_stage & ~node_wr_req;
+  assign fetch_done = fetch_active & (receive_count == (fetch_stopped ? request_count : run_cols)) & ~temp_valid
+                      & ~upper_read & ~low_ready & ~diff_stage & ~product_stage & ~merge_stage & ~sum_stage
+                      & ~node_wr_req;
+
+  // A frame start stops every fetch except the row-1 fetch of a frame that
+  // has its row-0 fetch, so that the row-2 fetch of the new frame is not
+  // held behind a fetch of the frame that ended. A fetch that starts in the
+  // frame-start cycle counts as running. A request still held is dropped,
+  // and granted reads finish into the fetch's own slot, which the new frame
+  // does not use. The stop is registered to keep the frame mark off the
+  // request path.
+  assign keep_running = row0_fetched & (fetch_start ? (pend_kind == ROW_NEXT1) : run_row1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -206,6 +219,7 @@ module tce_converter (
       curve_en_delayed <= 1'b0;
       pend_valid <= 1'b0;
       fetch_active <= 1'b0;
+      fetch_stopped <= 1'b0;
       request_count <= 7'd0;
       receive_count <= 7'd0;
       grant_last <= 1'b0;
@@ -245,9 +259,13 @@ module tce_converter (
         fetch_active <= 1'b0;
       end
 
+      if (frame_start & (fetch_active | fetch_start) & ~keep_running)
+        fetch_stopped <= 1'b1;
+      else if (fetch_start)
+        fetch_stopped <= 1'b0;
+
       // Every frame start clears the row-0 state. A row-0 fetch that has not
-      // counted for that frame runs on into its own slot, which the frame
-      // does not use, and counts for no later frame.
+      // counted for that frame is stopped and counts for no later frame.
       if (frame_start) begin
         row0_running <= 1'b0;
         row0_written <= 1'b0;
@@ -269,6 +287,7 @@ module tce_converter (
 
     if (fetch_start) begin
       run_slot <= pend_slot;
+      run_row1 <= (pend_kind == ROW_NEXT1);
       run_cols <= start_cols;
       run_curve_en <= start_curve_en;
       run_index <= start_index;

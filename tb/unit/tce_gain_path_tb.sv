@@ -177,11 +177,15 @@ module tce_gain_path_tb;
   // REFERENCE
 
   logic [47:0]  row_buffer [4][64];
+  logic [47:0]  fetched_row [4][64];  // latest fetch of each slot, entered at its node writes
   logic [63:0]  curve_table [128];
   int           pointer;
   int           row0_slot;
+  int           row0_columns;
   int           frame_slot;
-  bit           row0_started;
+  bit           row0_running;
+  bit           row0_written;
+  int           row0_write_cycle;
   int           width_copy;
   int           height_copy;
   bit           curve_en_copy;
@@ -193,6 +197,11 @@ module tce_gain_path_tb;
   int           pend_slot;
   int           fetches = 0;
   int           fetched_nodes = 0;
+  int           node_writes = 0;
+  int           row0_cuts = 0;          // frame starts during their row-0 fetch
+  bit           stop_open;
+  bit           stop_row1;
+  int           stop_deadline;
   logic [191:0] expected_gain;
   int           expected_x;
   int           expected_y;
@@ -288,8 +297,10 @@ module tce_gain_path_tb;
         width_copy = int'(cfg_width_px);
         height_copy = int'(cfg_height);
         curve_en_copy = cfg_curve_en;
-        row0_started = ~frame_start;
+        row0_running = ~frame_start;
+        row0_written = 1'b0;
         row0_slot = pend_slot;
+        row0_columns = columns;
       end
       ROW_NEXT1: begin
         row = 1;
@@ -303,7 +314,7 @@ module tce_gain_path_tb;
       end
     endcase
     for (int column = 0; column < columns; column++)
-      row_buffer[pend_slot][column] = node_from_curve(row, column, enable);
+      fetched_row[pend_slot][column] = node_from_curve(row, column, enable);
     fetches++;
     fetched_nodes += columns;
   endtask
@@ -311,14 +322,22 @@ module tce_gain_path_tb;
   always @(posedge clk) begin
     bit line_start;
     bit frame_start;
+    bit has_row0;
     bit due;
     int due_kind;
     int due_row;
+    int write_slot;
+    int write_column;
     if (rst) begin
       pointer = 0;
       row0_slot = 0;
+      row0_columns = 0;
       frame_slot = 0;
-      row0_started = 1'b0;
+      row0_running = 1'b0;
+      row0_written = 1'b0;
+      row0_write_cycle = 0;
+      stop_open = 1'b0;
+      stop_deadline = -1;
       width_copy = 0;
       height_copy = 0;
       curve_en_copy = 1'b0;
@@ -345,11 +364,57 @@ module tce_gain_path_tb;
       due = 1'b0;
       due_kind = ROW_CURRENT;
       due_row = 2;
+
+      // From the cycle after a frame start, the fetch that ran at the beat
+      // makes no more reads, unless it fetches row 1 of a frame that has its
+      // row-0 fetch. The window closes with the first read of node row 2.
+      if (stop_open && conv_state_req && conv_state_gnt) begin
+        if ((conv_state_index >= 11'd120) && (conv_state_index < 11'd180))
+          stop_open = 1'b0;
+        else if (!(stop_row1 && (conv_state_index >= 11'd60) && (conv_state_index < 11'd120)))
+          report($sformatf("state read of block %0d after the frame start", conv_state_index));
+      end
+
+      // The stopped fetch ends within 16 cycles of the beat and the row-2
+      // fetch starts two cycles later, unless the lock holds it.
+      if (stop_deadline >= 0) begin
+        if (cfg_curve_lock || (conv_state_req && (conv_state_index == 11'd120)))
+          stop_deadline = -1;
+        else if (cycle >= stop_deadline) begin
+          report("no row-2 request within 18 cycles of the frame start");
+          stop_deadline = -1;
+        end
+      end
+
+      // A frame has its row-0 fetch only if the last node write of that
+      // fetch came in a cycle before the one of its pi_frame beat, which is
+      // the cycle before frame_start.
       if (frame_start) begin
-        frame_slot = row0_started ? row0_slot : pointer;
-        curve_en_frame = row0_started ? curve_en_copy : curve_en_last;
-        row0_started = 1'b0;
+        has_row0 = row0_written && (row0_write_cycle <= cycle - 2);
+        if (row0_running || (row0_written && !has_row0))
+          row0_cuts++;
+        frame_slot = has_row0 ? row0_slot : pointer;
+        curve_en_frame = has_row0 ? curve_en_copy : curve_en_last;
+        row0_running = 1'b0;
+        row0_written = 1'b0;
         pointer = (frame_slot + 2) % 4;
+        stop_open = 1'b1;
+        stop_row1 = has_row0;
+        stop_deadline = has_row0 ? -1 : cycle + 18;
+      end
+
+      // Fetched values enter the row buffer with their node writes, so a
+      // stopped fetch leaves the rest of its slot as it was.
+      if (u_dut.node_wr_gnt) begin
+        write_slot = int'(u_dut.node_wr_addr[7:6]);
+        write_column = int'(u_dut.node_wr_addr[5:0]);
+        row_buffer[write_slot][write_column] = fetched_row[write_slot][write_column];
+        node_writes++;
+        if (row0_running && (write_slot == row0_slot) && (write_column == row0_columns - 1)) begin
+          row0_running = 1'b0;
+          row0_written = 1'b1;
+          row0_write_cycle = cycle;
+        end
       end
       if (line_start) begin
         if (s1_y == 13'd0) begin
@@ -369,6 +434,8 @@ module tce_gain_path_tb;
         pend_valid = 1'b0;
       end
       if (due) begin
+        if (!frame_start)
+          stop_open = 1'b0;
         pend_valid = 1'b1;
         pend_kind = due_kind;
         pend_row = due_row;
@@ -411,9 +478,9 @@ module tce_gain_path_tb;
       if (fetch_waiting)
         waiting_cycles++;
 
-      if (next_width_px !== 13'(row0_started ? width_copy : int'(cfg_width_px)))
+      if (next_width_px !== 13'((row0_written && !s1_frame) ? width_copy : int'(cfg_width_px)))
         report($sformatf("next_width_px %0d", next_width_px));
-      if (next_height !== 13'(row0_started ? height_copy : int'(cfg_height)))
+      if (next_height !== 13'((row0_written && !s1_frame) ? height_copy : int'(cfg_height)))
         report($sformatf("next_height %0d", next_height));
 
       if (axi_curve_rvalid) begin
@@ -496,6 +563,8 @@ module tce_gain_path_tb;
     send_frame(128, 448, 0, 0, 0, -1, 0, 0);
     send_frame(32, 250, 0, 0, 0, -1, 0, 0);
     send_frame(1920, 385, 0, 0, 0, -1, 0, 0);
+    send_frame(64, 193, 0, 0, 0, 192, 4, 1);
+    send_frame(128, 448, 0, 0, 0, -1, 0, 0);
     repeat (50) @(negedge clk);
     pixels_done = 1'b1;
   endtask
@@ -524,6 +593,9 @@ module tce_gain_path_tb;
       cfg_curve_lock = 1'b0;
     end
   end
+
+  // Frame 11 ends four beats into its row-0 fetch line, two cycles after
+  // that fetch has started, so frame 12 starts without its row-0 fetch.
 
   // AXI THREAD
 
@@ -696,13 +768,15 @@ module tce_gain_path_tb;
       axi_thread();
     join
 
-    $display("beats %0d, active %0d, fetches %0d, nodes %0d, state reads %0d, curve reads %0d", beats_checked,
-             active_beats, fetches, fetched_nodes, state_reads, reads_checked);
+    $display("beats %0d, active %0d, fetches %0d, nodes %0d, node writes %0d, state reads %0d, curve reads %0d",
+             beats_checked, active_beats, fetches, fetched_nodes, node_writes, state_reads, reads_checked);
     $display("fetch waiting for %0d cycles, longest curve access wait %0d cycles", waiting_cycles, longest_wait);
-    if (fetches != 39)
-      report($sformatf("%0d fetches, expected 39", fetches));
-    if (state_reads != fetched_nodes)
-      report($sformatf("%0d state reads for %0d nodes", state_reads, fetched_nodes));
+    if (fetches != 46)
+      report($sformatf("%0d fetches, expected 46", fetches));
+    if (row0_cuts != 1)
+      report($sformatf("%0d frame starts during a row-0 fetch, expected 1", row0_cuts));
+    if (state_reads != node_writes)
+      report($sformatf("%0d state reads for %0d node writes", state_reads, node_writes));
     if (waiting_cycles == 0)
       report("no fetch waited for the lock");
     if (errors == 0)
