@@ -230,26 +230,64 @@ n >= 3 of frame f      line 128(n - 3) + 64 of frame f
 1 of frame f+1         line 128(R - 2) + 64 of frame f
 =====================  ==================================================
 
-R is the row count of frame f. One fetch runs at a time, one every 128
-lines. A fetch writes slot P, the running slot pointer, which then advances
-by one, so rows of consecutive frames follow each other around the four
-slots although R need not be a multiple of four. Every slot is rewritten
-only after its last use, and every row is in place at least 127 lines before
-its first use.
+R is the row count of frame f. A fetch writes slot P, the running slot
+pointer, which then advances by one, so rows of consecutive frames follow
+each other around the four slots although R need not be a multiple of four.
+Every slot is rewritten only after its last use. Node row 0 of frame f+1 is
+fetched after row 0 of frame f has completed, because R is at least 4
+(``HEIGHT`` of at least 385).
+
+One fetch runs at a time. A fetch that falls due while one runs waits, and
+one that falls due while another waits replaces it. The replaced fetch's
+slot keeps its contents. Counted in ``clk_core`` cycles from the cycle in
+which a beat is on the ``pi_*`` ports, a fetch starts at the latest of three
+times: 2 cycles after the first beat of its fetch line, 2 cycles after the
+last node write of the fetch before it, and the first cycle in which the
+core copy of ``CURVE_LOCK`` is 0. Its last node write comes no earlier than
+2C + 11 cycles after the first beat of its fetch line. It comes no later
+than 2C + 40 cycles after its start, or after the solver's last write of
+the row that it reads if that is later.
+
+A fetch reads each block only after the solver has written that block's
+update for every completion that has arrived before the read. From the third
+cycle after a row's completing beat is on ``pi_*`` until the solver has
+written the row's last block, a read of a block of that row that the solver
+has not yet written waits for that write. The solver writes the last block
+at most 4C + 80 cycles after the completing beat and never waits for the
+converter. The solver and the fetch both go in column order, and a line
+needs node column c only about 32c beats after it starts, so a row is in
+place before its first use even when it completes a few cycles before its
+fetch line. For example, after a frame cut at the completion of row 2 with
+``WIDTH`` 7680 and lines of one beat, node (2, 0) is first needed by line
+193, about 190 cycles after the completion, while the solver writes block
+(2, 0) about 30 cycles after it.
 
 When the fetch of row 0 of frame f+1 starts, the converter takes
 ``CONTROL.CURVE_EN`` and the geometry of frame f+1 (``WIDTH`` and
-``HEIGHT``) at once. Rows 0 to R-1 of frame f+1 are then fetched with that
-width, and the pixel path uses that geometry from the ``pi_frame`` of frame
-f+1. If a frame starts before its row-0 fetch has happened (the first frame
-after the initialization sweep, or after a frame that ended early), the
-geometry and ``CURVE_EN`` are taken at its ``pi_frame`` beat, rows 0 and 1
-of the frame are not fetched, and the slot pointer skips their two slots,
-which keep their earlier contents (unity gains after the sweep). If row 0
-was fetched but row 1 was not, the pointer skips one slot.
+``HEIGHT``) at once. A frame has its row-0 fetch only if the last node write
+of that fetch comes in a cycle before the one in which the frame's
+``pi_frame`` beat is on the ``pi_*`` ports. Rows 0 to R-1 of the frame are
+then fetched with that width, and the pixel path uses that geometry from
+the frame's ``pi_frame``.
 
-Node row 0 of frame f+1 needs row 0 of frame f solved, which holds because R
-is at least 4 (``HEIGHT`` of at least 385).
+Any other frame is a frame without its row-0 fetch: the first frame after
+the initialization sweep, a frame after one that ended early, and a frame
+whose row-0 fetch still waits (also for ``CURVE_LOCK``) or runs when it
+begins. Its geometry and ``CURVE_EN`` are taken at its ``pi_frame`` beat,
+rows 0 and 1 of the frame are not fetched, and the slot pointer skips two
+slots from where it stands. These keep their earlier contents (unity gains
+after the sweep). If one of them is the slot of a fetch still running at
+the beat, which can happen when two frames start during one fetch, rows 0
+and 1 take the two slots after that fetch's slot instead. If row 0 was
+fetched but row 1 was not, the pointer skips one slot.
+
+A frame start stops the running fetch, or one that starts in the next
+cycle, unless it fetches row 1 of the frame that starts. That happens only
+when the frame has its row-0 fetch. A stopped fetch makes no further reads.
+The reads already granted still write its slot, which the new frame does
+not use, and the fetch ends at most 16 cycles after the beat. A stopped
+row-0 fetch counts for no frame. The frame's row-2 fetch then starts at
+once, so the row-3 fetch due at line 64 cannot replace it.
 
 Table updates
 ~~~~~~~~~~~~~
@@ -344,14 +382,20 @@ frame point:
 ==========================================  =================================
 settings                                    taken at
 ==========================================  =================================
-``WIDTH``, ``HEIGHT``, ``CURVE_EN``         start of the row-0 fetch of the
-                                            frame, or its ``pi_frame`` if
-                                            that fetch did not happen
+``WIDTH``, ``HEIGHT``, ``CURVE_EN``         start of the row-0 fetch, if the
+                                            frame has its row-0 fetch,
+                                            otherwise its ``pi_frame``
 ``WEIGHTS``                                 ``pi_frame``
 ``POLE0`` to ``AMBIENT``, sensor registers  solver start of row 0
 ==========================================  =================================
 
-A setting written during a frame therefore never changes part of a frame.
+A write whose last handshake comes 4 or more ``clk_core`` cycles before a
+frame point (the ``pi_frame`` beat, the first beat of the row-0 fetch line
+or, for a fetch that waits, the cycle in which it starts, and the completing
+beat of row 0) is taken there. One whose last handshake comes 4 or more
+cycles after it (16 after the completing beat, for the solver's settings)
+is not. In between, either may happen. A setting written during a frame
+therefore never changes part of a frame.
 After a reset of the AXI domain alone, the register reset values are taken
 at the next frame points unless software writes the registers first.
 
