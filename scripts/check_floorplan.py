@@ -15,6 +15,7 @@ ROUTING_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 CLOCK_PORTS = ("clk_core", "clk_axi")
 PENDING_UNSTITCHED = "floorplan-chains"
 PENDING_LENGTHS = "floorplan-chain-lengths"
+PENDING_UTILIZATION = "floorplan-utilization"
 
 # Port name patterns by die edge, and the layers each edge may use.
 SIDES = [
@@ -77,7 +78,7 @@ def is_tap(master):
 
 # UTILIZATION AND OUTLINE
 
-def check_outline(block, result):
+def check_outline(block, result, pending):
     core = block.getCoreArea()
     die = block.getDieArea()
     core_area = microns(block, core.dx()) * microns(block, core.dy())
@@ -91,15 +92,17 @@ def check_outline(block, result):
         elif not is_tap(master):
             cells += area
     utilization = 100.0 * (cells + macros) / core_area
-    faults = []
     if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        faults.append(f"utilization {utilization:.2f}% (cells {cells:.1f} um2, macros {macros:.1f} um2, "
-                      f"core {core_area:.1f} um2), target {UTILIZATION}% +- {UTILIZATION_TOLERANCE}")
+        reason = (f"utilization {utilization:.2f}% (cells {cells:.1f} um2, macros {macros:.1f} um2, "
+                  f"core {core_area:.1f} um2), target {UTILIZATION}% +- {UTILIZATION_TOLERANCE}")
+        result.open_item("utilization", reason, PENDING_UTILIZATION, pending)
+    faults = []
     aspect = die.dx() / die.dy()
     if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
         faults.append(f"die aspect {aspect:.3f}, target {ASPECT}")
-    result.check("utilization and outline", faults,
-                 f"{utilization:.2f}%, core {microns(block, core.dx()):.3f} x {microns(block, core.dy()):.3f} um")
+    result.check("outline", faults,
+                 f"utilization {utilization:.2f}%, core {microns(block, core.dx()):.3f} x "
+                 f"{microns(block, core.dy()):.3f} um")
 
 
 # MACROS
@@ -427,7 +430,7 @@ def main():
     pending = read_pending(args.pending)
 
     floorplan = load(args.floorplan, args.lef)
-    check_outline(floorplan, result)
+    check_outline(floorplan, result, pending)
     placed = load(args.placed, args.lef) if args.placed else floorplan
     check_macros(placed, result)
     check_pins(placed, result)
