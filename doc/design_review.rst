@@ -466,3 +466,98 @@ column.
      - ``make formal-settings-gate`` (k-induction against the release 1.1
        pair, with a bad enable that must fail); bench runs; floorplan
        check
+
+Repairs after release 1.2
+-------------------------
+
+Five faults were shown in release 1.2 with legal input, four in the RTL
+and one in the constraints. Each failing case below is a bench run that
+failed on the release 1.2 RTL (``8f68fef``) and passes on the repaired
+RTL. The fetch and stop rules that came with them were then worked
+through by a reviewer who had no part in them (rows P6 on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - An entry whose first line of a block row was cut short keeps row 0's
+       128 lines and adds 127 more, 398,730,240 at code 1023, which
+       wrapped at 2^28: block 60 read p0 = 31,810 instead of 65,535.
+     - medium
+     - The upper half of the split add saturates the entry at 2^28 - 1 on a
+       carry out of bit 27.
+     - bench run ``power_saturate``; unit bench of the estimator
+   * - P2
+     - A frame that starts in the cycle after the beat that completes row 2
+       makes the row-2 fetch due at once. The converter read blocks 120 to
+       122 4 to 8 cycles after that beat, and the solver wrote them 29 to
+       38 cycles after it, so node row 2 kept the older gains.
+     - high
+     - From two cycles after a completing beat until its last write of the
+       row, the solver holds every converter read of a block of that row
+       that it has not yet written. The solver never waits, and both go in
+       column order, so the fetch follows it block by block.
+     - bench run ``fetch_after_solve`` (widths 384 and 7680); unit bench of
+       the solver
+   * - P3
+     - A frame that starts 2 to 13 beats into its row-0 fetch line counted
+       the fetch that had just started, whose node c is written about
+       11 + 2c cycles later, so its first pixels mixed old and new row-0
+       gains.
+     - high
+     - A frame takes its row-0 fetch only if the fetch's last node write
+       came before its ``pi_frame`` beat. A frame start stops a running
+       fetch other than the row-1 fetch of the frame that starts, and rows
+       0 and 1 of a frame without its row-0 fetch move past the slot of a
+       fetch still running.
+     - bench run ``row0_cut``; unit bench of the gain path
+   * - P4
+     - Row 3 solved in the frame after the one that solved row 2 took T_N
+       from the solver's copy of row 2 as it stood before row 2's last
+       update.
+     - medium
+     - Each completion carries whether a ``pi_frame`` beat came since the
+       previous completing beat, taken at the beat itself, and the copy
+       serves only when it did not.
+     - bench run ``north_across_frames``; unit bench of the solver
+   * - P5
+     - ``scan_en`` was held by case analysis in both modes, so no path from
+       it to the SE pins or the clock-gate test enables was timed at all.
+     - medium
+     - The shift mode times ``scan_en`` as a data input with its 3,000 ps
+       shift budget, which covers the end of a load.
+     - sign-off ``slack`` in the shift mode
+   * - P6
+     - ``WIDTH`` 7680, ``HEIGHT`` 385, a frame cut just after its row-1
+       fetch line starts and the next frame with one-beat lines. The next
+       frame has its row-0 fetch, so the row-1 fetch runs on, about 133
+       cycles. The row-2 fetch waits behind it, and the row-3 fetch due at
+       line 64 replaces it, so node row 2 keeps the slot's earlier gains
+       (with the ``CURVE_EN`` of the frame before).
+     - medium
+     - None yet. The specification states the replacement, as release 1.2
+       already did. A second waiting entry for the row-3 fetch would keep
+       row 2.
+     - open; the model predicts the replacement, no bench run
+   * - P7
+     - Frame geometry said that every frame after a short frame goes
+       without its row-0 fetch, while the fetch schedule decides by the
+       end of that fetch.
+     - low
+     - Frame geometry now refers to the fetch schedule's rule.
+     - the specification
+   * - P8
+     - The specification gave completions of one frame at least W/4 + 127
+       cycles apart, but a last row of one line completes W/4 cycles after
+       the row before it, 32 cycles at ``WIDTH`` 128, against about 30
+       cycles that the solver takes for one block.
+     - low
+     - The specification gives W/4 + L - 1 and the measured 4C + 26.
+     - scratch runs of ``WIDTH`` 128 and 256 with ``HEIGHT`` 385 passed
+       with the solver's assertions on; no bench run

@@ -183,8 +183,11 @@ With ``SOLVER_LANES`` multiplier lanes the eight products of a block take
 A row whose north neighbours come from the state banks takes four cycles a
 block with either lane count. The solver writes the last block of a row at
 most 4C + 80 ``clk_core`` cycles after the row's completing beat is on
-``pi_*`` (266 cycles for 60 blocks), while the completions of one frame come
-at least W/4 + 127 cycles apart. The solver reads power-sum entry c before the
+``pi_*``. In the bench runs it took 4C + 26 cycles (266 for 60 blocks). Two
+completions of one frame come at least W/4 + L - 1 cycles apart, where L is
+the line count of the later row, which is 32 cycles for ``WIDTH`` 128 and a
+last row of one line, so a row is written before the next row of its frame
+completes. The solver reads power-sum entry c before the
 estimator writes the first segment of the next row to it: at zero blanking
 that write comes 32c + 31 beats after the completion.
 
@@ -271,9 +274,9 @@ then fetched with that width, and the pixel path uses that geometry from
 the frame's ``pi_frame``.
 
 Any other frame is a frame without its row-0 fetch: the first frame after
-the initialization sweep, a frame after one that ended early, and a frame
-whose row-0 fetch still waits (also for ``CURVE_LOCK``) or runs when it
-begins. Its geometry and ``CURVE_EN`` are taken at its ``pi_frame`` beat,
+the initialization sweep, a frame after one that ended before its row-0
+fetch had ended, and a frame whose row-0 fetch still waits (also for
+``CURVE_LOCK``) or runs when it begins. Its geometry and ``CURVE_EN`` are taken at its ``pi_frame`` beat,
 rows 0 and 1 of the frame are not fetched, and the slot pointer skips two
 slots from where it stands. These keep their earlier contents (unity gains
 after the sweep). If one of them is the slot of a fetch still running at
@@ -287,7 +290,11 @@ when the frame has its row-0 fetch. A stopped fetch makes no further reads.
 The reads already granted still write its slot, which the new frame does
 not use, and the fetch ends at most 16 cycles after the beat. A stopped
 row-0 fetch counts for no frame. The frame's row-2 fetch then starts at
-once, so the row-3 fetch due at line 64 cannot replace it.
+most 18 cycles after the beat. A row-1 fetch that runs on into its frame
+holds the row-2 fetch until it ends, about 2C + 13 cycles after its fetch
+line. If line 64 begins before then, the row-3 fetch that falls due there
+replaces the waiting row-2 fetch, and node row 2 of that frame keeps its
+slot's earlier contents.
 
 Table updates
 ~~~~~~~~~~~~~
@@ -365,8 +372,9 @@ schedule needs for the one-frame lag.
 - Lines longer than W/4 beats and lines beyond H pass unchanged.
 - A short line drops its unfinished segment. If it is a row's last line, the
   row is not solved in that frame.
-- A short frame completes no further rows, and the next frame starts with
-  the rule for a frame without its row-0 fetch.
+- A short frame completes no further rows. The next frame has its row-0
+  fetch only if that fetch ended before the frame's ``pi_frame`` beat (Fetch
+  schedule).
 - A valid gap (``pi_valid`` low inside a line) holds the position.
 - Beats before the first ``pi_frame`` after the initialization sweep pass
   unchanged.
@@ -395,7 +403,8 @@ or, for a fetch that waits, the cycle in which it starts, and the completing
 beat of row 0) is taken there. One whose last handshake comes 4 or more
 cycles after it (16 after the completing beat, for the solver's settings)
 is not. In between, either may happen. A setting written during a frame
-therefore never changes part of a frame.
+therefore never changes part of a frame, except where a node row keeps a
+slot's earlier contents (Fetch schedule).
 After a reset of the AXI domain alone, the register reset values are taken
 at the next frame points unless software writes the registers first.
 

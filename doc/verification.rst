@@ -46,6 +46,11 @@ command                                                       action
                                                               ``pi_frame`` and ``pi_line`` mark the first
                                                               beat, ``pi_line`` the first beat of each line.
                                                               Line SHORT, if given, leaves out its last beat.
+``beats FIRST LAST COUNT``                                    pixel thread: lines FIRST to LAST of the next
+                                                              ``frame`` have COUNT beats (at least 1)
+                                                              instead of W/4. A line given in several ranges
+                                                              takes the last. A frame ends part-way into a
+                                                              line when its last line has fewer beats.
 ``idle N``                                                    pixel thread: N idle cycles
 ``write F Y ADDR DATA STRB RESP``                             AXI thread: once line Y of frame F has begun,
                                                               write DATA with strobes STRB, expect RESP
@@ -72,6 +77,11 @@ run in file order, each waiting for its trigger, while the pixel thread runs
 the ``frame`` and ``idle`` commands in file order. The bench first resets
 both domains, waits for ``STATUS.READY`` and then starts both threads.
 
+A plusarg ``+test=A,B`` plays runs A and B one after the other in one
+simulation. Before each run after the first, the bench resets both domains
+for 24 cycles, as it does at the start, and waits for ``STATUS.READY``. The
+curve table keeps its entries through these resets.
+
 A read or write that meets a core reset is presented at the ``clk_core``
 falling edge after a ``clk_axi`` edge, and DELAY is 0 or 1. The access is
 then still at the core when the reset reaches it, so the interface gives
@@ -84,24 +94,36 @@ The model takes a write triggered on line Y as effective after the first
 beat of line Y and before its last beat. The generator keeps AXI commands
 and resets at least two lines away from every frame point of the
 specification (``pi_frame``, the fetch lines, row completions), so the
-outcome does not depend on the exact cycle. The model runs a ``readwrite``
+outcome does not depend on the exact cycle.
+
+The model knows the cycle of every beat from the pixel commands, and takes
+the AXI times from the generator's estimates. For every node-row fetch it
+keeps the earliest and latest cycle in which it can start and end, by the
+bounds of the Fetch schedule. From them it decides whether a frame takes
+its row-0 fetch, whether a fetch runs at a frame beat (and is stopped there,
+or moves rows 0 and 1 past its slot), and whether a waiting fetch has
+started when the next one falls due or is replaced. Where the bounds cannot
+decide, the model raises an error and the generator refuses the case. The
+slot of a stopped fetch holds part of a row, and a frame that would show it
+is refused too. The model runs a ``readwrite``
 command as its read followed by its write, which is the order the interface
 gives for a read and a write accepted in one cycle.
 
 Three places in ``gaps`` are timed to the cycle on purpose:
 
 - Frame 0 has one-beat lines and ends on its row-0 fetch line, so that fetch
-  starts with the first beat of frame 1. The specification does not say
-  which frame counts such a fetch, so every gain is kept at unity until
-  frame 2, which starts without a row-0 fetch and must take ``CURVE_EN`` at
-  its own first beat.
+  starts with the first beat of frame 1. Frame 1 starts before the fetch can
+  end and goes without it. Every gain is kept at unity until frame 2, which
+  starts without a row-0 fetch and must take ``CURVE_EN`` at its own first
+  beat.
 - Frame 3 has lines of 25 cycles and ends on its row-1 fetch line, so frame 4
   starts in the cycle in which that fetch forms its last node. The row-2
   fetch then waits behind it, and the last node write meets the first
   row-buffer read of the frame.
-- Frames 8 and 9 have lines of 17 and 22 cycles. Frame 8 has its row-0
-  fetch, and frame 9 a row-0 fetch held by ``CURVE_LOCK`` until the
-  release. The first beat of the next frame shows node (0,0) as the
+- Frames 8 and 9 have lines of 17 and 22 cycles. Frame 8 ends two lines
+  after its row-0 fetch line, 51 cycles after that fetch starts and after
+  its latest end, so frame 9 has its row-0 fetch. Frame 9's row-0 fetch is
+  held by ``CURVE_LOCK`` until the release. The first beat of the next frame shows node (0,0) as the
   interpolator copied it from the fetch's node write.
 
 A change to the converter or interpolator pipeline, or to the latency of an
@@ -128,42 +150,61 @@ Bench runs
 
 The runs take under 40 s together, and each has a watchdog.
 
-=================  =============================================================
-run                purpose
-=================  =============================================================
-``workload``       sustained input every cycle, prints ``FIGURE pixels_per_cycle``
-                   and ``FIGURE latency_cycles``, activity for power
-``edges``          hot blocks at each corner and edge (review R3), hot nodes above
-                   127 degC, which take the last curve entry for both ends
-``short_row``      height not a multiple of 128, uniform image (R4)
-``settings``       settings written mid-frame, ``rst_axi_n`` pulse mid-frame (R5),
-                   ``IRQ_ENABLE`` kept through writes to other registers
-``curve``          table written in halves, partial strobes, lock during fetch (R6),
-                   reads accepted together with writes
-``tall``           two frames of full height, slot wrap (R7)
-``hblank``         zero horizontal blanking while the converter fetches (R8), a
-                   last-row sum whose scaled power lies just above a whole value
-``phases``         frame starts, core-memory reads and register writes in both
-                   ``clk_axi`` phases (R2)
-``resets``         each reset alone mid-traffic, at the least length, together,
-                   access in the first cycle after each reset (R1), core resets
-                   that meet window reads and curve writes, registers restored
-                   by byte lanes, all from random register contents
-                   (Verilator's ``+verilator+rand+reset+2``, seed 2), which the
-                   assertions must not judge before the reset has acted
-``geometry``       out-of-range width and height, size change with no vertical
-                   blanking (R3, size change), a line longer than the x counter
-``sensors``        sensor residuals and regions, sensor registers written with
-                   partial strobes and read back
-``gaps``           valid gaps, long, short and one-beat lines, short frames,
-                   fetches back to back, row-0 slots of both parities, a row-0
-                   line cut short so that row 1 reads its north neighbours from
-                   the state banks, row-0 node writes close to line starts,
-                   frames of lines of 16, 8 and 1 cycles with the curves on
-=================  =============================================================
+=========================  =============================================================
+run                        purpose
+=========================  =============================================================
+``workload``               sustained input every cycle, prints ``FIGURE pixels_per_cycle``
+                           and ``FIGURE latency_cycles``, activity for power
+``edges``                  hot blocks at each corner and edge (review R3), hot nodes above
+                           127 degC, which take the last curve entry for both ends
+``short_row``              height not a multiple of 128, uniform image (R4)
+``settings``               settings written mid-frame, ``rst_axi_n`` pulse mid-frame (R5),
+                           ``IRQ_ENABLE`` kept through writes to other registers
+``curve``                  table written in halves, partial strobes, lock during fetch (R6),
+                           reads accepted together with writes
+``tall``                   two frames of full height, slot wrap (R7)
+``hblank``                 zero horizontal blanking while the converter fetches (R8), a
+                           last-row sum whose scaled power lies just above a whole value
+``phases``                 frame starts, core-memory reads and register writes in both
+                           ``clk_axi`` phases (R2)
+``resets``                 each reset alone mid-traffic, at the least length, together,
+                           access in the first cycle after each reset (R1), core resets
+                           that meet window reads and curve writes, registers restored
+                           by byte lanes, all from random register contents
+                           (Verilator's ``+verilator+rand+reset+2``, seed 2), which the
+                           assertions must not judge before the reset has acted
+``geometry``               out-of-range width and height, size change with no vertical
+                           blanking (R3, size change), a line longer than the x counter
+``sensors``                sensor residuals and regions, sensor registers written with
+                           partial strobes and read back
+``gaps``                   valid gaps, long, short and one-beat lines, short frames,
+                           fetches back to back, row-0 slots of both parities, a row-0
+                           line cut short so that row 1 reads its north neighbours from
+                           the state banks, row-0 node writes close to line starts,
+                           frames of lines of 16, 8 and 1 cycles with the curves on
+``power_saturate``         block sum above 2^28 - 1 in an entry whose first line was cut
+                           short, read back as P = 65,535 (after ``short_row``)
+``fetch_after_solve``      node rows fetched a few cycles after their row completes, at
+                           widths 384 and 7680, wait for the solver (after ``hblank``)
+``row0_cut``               frames ending 1 to 1920 beats into their row-0 fetch line and
+                           followed at once by the next, which takes the fetch only after
+                           its latest end. Two frames during one row-1 fetch, and a frame
+                           cut during its own row-2 fetch, each followed by one-beat lines
+                           up to line 64 (after ``gaps``)
+``north_across_frames``    row 3 solved in the frame after the one that solved row 2
+                           takes T_N from the state banks (after ``edges``)
+=========================  =============================================================
 
 The sign-off command takes twelve runs at most, so the random start is part
-of ``resets`` and the short lines are part of ``gaps``. The extended
+of ``resets``, the short lines are part of ``gaps``, and the four later runs
+follow ``edges``, ``short_row``, ``hblank`` and ``gaps`` in their entries
+(``+test=gaps,row0_cut``). Each of the four failed on the RTL of release 1.2
+(``8f68fef``) with its new model and passes on the repaired RTL: block 60
+read 0x00007C42 where 0x0001FFFE is expected (``power_saturate``), line 193
+of a frame after a cut at row 2's completion showed gains of the frame
+before (``fetch_after_solve``), frames cut 2 to 124 beats into line 192
+mixed old and new row-0 gains (``row0_cut``), and block 182 read
+0x3FD1711E where 0x3FD196A3 is expected (``north_across_frames``). The extended
 ``gaps`` run fails on the interpolator before its column-0 copy (frame 10,
 line 66) and passes after it. Two runs stand outside sign-off and are run
 with ``scripts/run_bench.sh RUN``: ``full8k`` (two 7680 x 4320 frames,
@@ -180,7 +221,7 @@ at 8191 in ``tce_pixel_in``. It needs a frame of more than 8192 lines,
 which no run sends.
 
 Known misses and weaknesses
---------------------------
+---------------------------
 
 - The immediate assertions of the solver and the state store are checked
   in every cycle after the synchronized reset has been seen high, and not
@@ -190,12 +231,37 @@ Known misses and weaknesses
   the ``resets`` run). The guard is a register that only the assertions
   read, so synthesis removes it. ``resets`` runs from a random start with
   seed 2, which fails on the unguarded RTL and passes on the guarded one.
-- A short frame that ends within about 11 cycles of its row-0 fetch line
-  gets stale gains on its lines 0 and 1 when the curves are on, because
-  node column 0 is written about 11 cycles after the fetch starts while
-  the model applies the fetch at once. The specification does not say
-  when such a frame takes its new row 0, and no run covers it with the
-  curves on (the one frame of ``gaps`` that meets it runs at unity gain).
+- No run starts a frame between the earliest and the latest end of its
+  row-0 fetch, or while a stopped fetch may still drain, because the model
+  cannot tell the outcome there. The RTL's choice in those windows is not
+  checked by the top-level bench. The move of rows 0 and 1 past the slot of
+  a running fetch (two frames during one fetch) is covered by the model's
+  unit tests and by reasoning on the RTL, not by a bench run.
+- The runs after the first in an entry start from the state that the
+  resets leave, not from a random start.
+- With ``WIDTH`` 7680 and lines of one beat for many block rows, fetches
+  fall behind: a fetch of 60 nodes takes 2C + 13 = 133 cycles from its
+  line, the fetch lines come every 128 lines, and rows 2 and 3 are only 64
+  lines apart. The delay grows by about 5 cycles a row, so from about row
+  17 on node column 0 of a row comes after its first use, and from about
+  row 22 on a fetch still waits when the next falls due and is replaced.
+  Such a frame completes no row, so it shows the stale slot's gains there.
+  The model follows the same bounds, and no run sends such a frame. This
+  was found by reasoning and has not been run.
+- A row-1 fetch that runs on into its frame holds that frame's row-2 fetch
+  for up to about 133 cycles at ``WIDTH`` 7680. With one-beat lines, line
+  64 begins before then, and the row-3 fetch that falls due there replaces
+  the waiting row-2 fetch, so node row 2 keeps its slot's earlier gains
+  (design review P6). The specification states this, and the model
+  predicts it, so the bench would pass such a run. It is a fault of the
+  design that no run covers.
+- A frame that starts just after the completion of a row of 60 blocks,
+  with ``WIDTH`` of 512 or less and one-beat lines, completes its row 0
+  about 127 + 32C cycles after its start, before the solver has finished
+  the earlier row (about 266 cycles). The solver's assertions then fire,
+  and the later row is not solved correctly. Completions of one frame are
+  always far enough apart. This was found by reasoning on the solver's
+  unit bench and has not been run at the top level.
 - The interpolator steps a line's first gain from the one before, on the
   rule that a node row stays unchanged while it is in use, which the fetch
   schedule gives. A column-0 write into a row in use would leave the step
