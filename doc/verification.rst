@@ -199,12 +199,13 @@ The sign-off command takes twelve runs at most, so the random start is part
 of ``resets``, the short lines are part of ``gaps``, and the four later runs
 follow ``edges``, ``short_row``, ``hblank`` and ``gaps`` in their entries
 (``+test=gaps,row0_cut``). Each of the four failed on the RTL of release 1.2
-(``8f68fef``) with its new model and passes on the repaired RTL: block 60
-read 0x00007C42 where 0x0001FFFE is expected (``power_saturate``), line 193
-of a frame after a cut at row 2's completion showed gains of the frame
-before (``fetch_after_solve``), frames cut 2 to 124 beats into line 192
-mixed old and new row-0 gains (``row0_cut``), and block 182 read
-0x3FD1711E where 0x3FD196A3 is expected (``north_across_frames``). The extended
+(``8f68fef``) with the current bench and model, and passes on the repaired
+RTL. Block 60 read 0x00007C42 where 0x0001FFFE is expected
+(``power_saturate``). Line 193 of the frame after a cut at row 2's
+completion showed the gains of the frame before (``fetch_after_solve``).
+After a frame cut 2 beats into line 192, line 0 of the next frame left the
+stale row-0 gains from pixel 193 on (``row0_cut``). Block 182 read
+0x3F556D28 where 0x3F5591EF is expected (``north_across_frames``). The extended
 ``gaps`` run fails on the interpolator before its column-0 copy (frame 10,
 line 66) and passes after it. Two runs stand outside sign-off and are run
 with ``scripts/run_bench.sh RUN``: ``full8k`` (two 7680 x 4320 frames,
