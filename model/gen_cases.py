@@ -586,6 +586,13 @@ def run_row0_cut():
     run.comment("one-beat lines, so its row-2 fetch must start before the row-3 fetch falls due at line 64")
     run.frame(7680, 1, pattern=FLAT, seed=150, beats=[(0, 0, 8)])
     run.frame(7680, 512, pattern=FLAT, seed=150, beats=[(0, 63, 1), (64, 511, 4)])
+
+    run.comment("row 1 solved again with code 1000 at line 255, and the frame ends eight beats into its row-1")
+    run.comment("fetch line. The next frame has its row-0 fetch, so the row-1 fetch runs on, and the full line")
+    run.comment("192 shows node row 1 across the width. Lines of eight beats let the row-1 fetch end before")
+    run.comment("the row-3 fetch falls due, so the row-2 fetch that waits behind it is not replaced")
+    run.frame(7680, 321, pattern=FLAT, seed=1000, beats=[(0, 320, 1), (255, 255, LONG_LINE), (320, 320, 8)])
+    run.frame(7680, 193, pattern=FLAT, seed=1000, beats=[(0, 63, 8), (64, 191, 1), (192, 192, LONG_LINE)])
     return run
 
 
