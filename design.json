@@ -64,7 +64,7 @@
       "+test=settings",
       "+test=curve",
       "+test=tall",
-      "+test=hblank,fetch_after_solve",
+      "+test=hblank,fetch_after_solve,last_row_chase",
       "+test=phases",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+2",
       "+test=geometry",

@@ -596,6 +596,23 @@ def run_row0_cut():
     return run
 
 
+def run_last_row_chase():
+    run = Run("last_row_chase", "a fetch of the last row catches up with the solver and waits for its writes")
+    run.comment("geometry and the curve entries in use. No row 0 completes, so the solver keeps the reset")
+    run.comment("settings and every row it solves takes the reset AMBIENT of 12800, entry 25, against 0 before")
+    run.settings(-1, 0, {ADDR_WIDTH: 3840, ADDR_HEIGHT: 512})
+    run.load_curve(-1, 0, (0, 1, 25, 26), rising_curve_entry)
+    run.write(-1, 0, ADDR_CONTROL, CONTROL_CURVE_EN)
+
+    run.comment("rows 2 and 3 solved in one frame, row 3 with the last beat. The solver makes no side reads")
+    run.comment("in the last row, so the row-3 fetch of the next frame, which starts about 45 cycles after the")
+    run.comment("first write of the row, gains on the solver and waits for it from about column 24 on. The")
+    run.comment("full line 448 shows node row 3")
+    run.frame(3840, 512, pattern=FLAT, seed=900, beats=[(0, 511, 1), (383, 383, 960), (511, 511, 960)])
+    run.frame(3840, 449, pattern=FLAT, seed=1000, beats=[(0, 447, 1)])
+    return run
+
+
 def run_north_across_frames():
     run = Run("north_across_frames", "a row solved after row r-1 of an earlier frame takes its north neighbours from the banks")
     run.direct_setup(384, 768, {ADDR_POLE[0]: 0x8000FF00, ADDR_POLE[1]: 0xFFFF0000, ADDR_DIFFUSION: 0xFFFF,
@@ -636,7 +653,7 @@ def run_full8k():
 
 BENCH_RUNS = [run_workload, run_edges, run_short_row, run_settings, run_curve, run_tall, run_hblank,
               run_phases, run_resets, run_geometry, run_sensors, run_gaps, run_power_saturate,
-              run_fetch_after_solve, run_row0_cut, run_north_across_frames]
+              run_fetch_after_solve, run_row0_cut, run_last_row_chase, run_north_across_frames]
 OTHER_RUNS = [run_short_lines, run_full8k]             # outside sign-off
 
 
