@@ -586,6 +586,30 @@ def run_row0_cut():
     run.comment("one-beat lines, so its row-2 fetch must start before the row-3 fetch falls due at line 64")
     run.frame(7680, 1, pattern=FLAT, seed=150, beats=[(0, 0, 8)])
     run.frame(7680, 512, pattern=FLAT, seed=150, beats=[(0, 63, 1), (64, 511, 4)])
+
+    run.comment("row 1 solved again with code 1000 at line 255, and the frame ends eight beats into its row-1")
+    run.comment("fetch line. The next frame has its row-0 fetch, so the row-1 fetch runs on, and the full line")
+    run.comment("192 shows node row 1 across the width. Lines of eight beats let the row-1 fetch end before")
+    run.comment("the row-3 fetch falls due, so the row-2 fetch that waits behind it is not replaced")
+    run.frame(7680, 321, pattern=FLAT, seed=1000, beats=[(0, 320, 1), (255, 255, LONG_LINE), (320, 320, 8)])
+    run.frame(7680, 193, pattern=FLAT, seed=1000, beats=[(0, 63, 8), (64, 191, 1), (192, 192, LONG_LINE)])
+    return run
+
+
+def run_last_row_chase():
+    run = Run("last_row_chase", "a fetch of the last row catches up with the solver and waits for its writes")
+    run.comment("geometry and the curve entries in use. No row 0 completes, so the solver keeps the reset")
+    run.comment("settings and every row it solves takes the reset AMBIENT of 12800, entry 25, against 0 before")
+    run.settings(-1, 0, {ADDR_WIDTH: 3840, ADDR_HEIGHT: 512})
+    run.load_curve(-1, 0, (0, 1, 25, 26), rising_curve_entry)
+    run.write(-1, 0, ADDR_CONTROL, CONTROL_CURVE_EN)
+
+    run.comment("rows 2 and 3 solved in one frame, row 3 with the last beat. The solver makes no side reads")
+    run.comment("in the last row, so the row-3 fetch of the next frame, which starts about 45 cycles after the")
+    run.comment("first write of the row, gains on the solver and waits for it from about column 24 on. The")
+    run.comment("full line 448 shows node row 3")
+    run.frame(3840, 512, pattern=FLAT, seed=900, beats=[(0, 511, 1), (383, 383, 960), (511, 511, 960)])
+    run.frame(3840, 449, pattern=FLAT, seed=1000, beats=[(0, 447, 1)])
     return run
 
 
@@ -629,7 +653,7 @@ def run_full8k():
 
 BENCH_RUNS = [run_workload, run_edges, run_short_row, run_settings, run_curve, run_tall, run_hblank,
               run_phases, run_resets, run_geometry, run_sensors, run_gaps, run_power_saturate,
-              run_fetch_after_solve, run_row0_cut, run_north_across_frames]
+              run_fetch_after_solve, run_row0_cut, run_last_row_chase, run_north_across_frames]
 OTHER_RUNS = [run_short_lines, run_full8k]             # outside sign-off
 
 
