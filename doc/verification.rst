@@ -190,15 +190,22 @@ run                        purpose
                            followed at once by the next, which takes the fetch only after
                            its latest end. Two frames during one row-1 fetch, and a frame
                            cut during its own row-2 fetch, each followed by one-beat lines
-                           up to line 64 (after ``gaps``)
+                           up to line 64. A frame that ends eight beats into its row-1
+                           fetch line after row 1 is solved again, and a next frame that
+                           shows node row 1 across the width (after ``gaps``)
 ``north_across_frames``    row 3 solved in the frame after the one that solved row 2
                            takes T_N from the state banks (after ``edges``)
+``last_row_chase``         the row-3 fetch of a 30-column frame catches up with the solver
+                           in the last row, where the solver makes no side reads, and
+                           waits for its writes from column 24 (after
+                           ``fetch_after_solve``)
 =========================  =============================================================
 
 The sign-off command takes twelve runs at most, so the random start is part
 of ``resets``, the short lines are part of ``gaps``, and the four later runs
 follow ``edges``, ``short_row``, ``hblank`` and ``gaps`` in their entries
-(``+test=gaps,row0_cut``). Each of the four failed on the RTL of release 1.2
+(``+test=gaps,row0_cut``), as ``last_row_chase`` follows
+``fetch_after_solve``. Each of the four failed on the RTL of release 1.2
 (``8f68fef``) with the current bench and model, and passes on the repaired
 RTL. Block 60 read 0x00007C42 where 0x0001FFFE is expected
 (``power_saturate``). Line 193 of the frame after a cut at row 2's
@@ -215,9 +222,9 @@ full frames).
 Coverage
 --------
 
-The twelve runs reach 100% of the RTL's lines (1096 of 1096) and 99.8% of
-its branches (460 of 461) in the coverage check of the sign-off command,
-with no exclusion. The branch left is the saturation of the line counter y
+The twelve entries reach 100% of the RTL's lines (1148 of 1148) and 99.8%
+of its branches (490 of 491) in the coverage check of the sign-off command,
+with no exclusion (commit ``84bd1d3``). The branch left is the saturation of the line counter y
 at 8191 in ``tce_pixel_in``. It needs a frame of more than 8192 lines,
 which no run sends.
 
@@ -295,6 +302,12 @@ last node stage missing from the fetch-done        row-2 fetch waiting behind th
 condition                                          frame start in the cycle of its last node
 row-0 fetch that starts with a frame beat counted  ``CURVE_EN`` written in the short frame that  ``gaps``
 for the frame after it                             begins with such a fetch
+row-1 flag of the running fetch inverted where a   frame ends eight beats into its row-1 fetch   ``row0_cut``
+frame start stops it                               line after row 1 is solved again, and full
+                                                   line 192 of the next frame shows node row 1
+bit 5 of the solver's write index inverted in the  row-3 fetch catches up with the solver in     ``last_row_``
+owed compare                                       the last row and waits from column 24, and    ``chase``
+                                                   full line 448 shows node row 3
 =================================================  ============================================  ===========
 
 With the SRAM clock gates and the interpolator's column-0 copy, a clean
@@ -304,6 +317,18 @@ open-in-reset term of state bank 1's clock gate. The bank's ``ce`` holds
 ``init_busy``, which is 1 throughout a core reset, so the gate is open in
 reset with or without that term and no stimulus can tell the two apart.
 The survivor stays listed here.
+
+In a row that is not the last, the solver's side reads and same-bank
+writes keep a chasing fetch about eight blocks behind it, so only a
+last-row chase can show an owed compare that releases reads early.
+``last_row_chase`` catches the write-index mutant about 12 columns inside
+the range where it misbehaves. With ``SOLVER_LANES`` at 4 the solver runs
+ahead of the fetch and the run would no longer catch it, so it is checked
+again after a change to the fetch start or the solver's pace.
+
+On the repaired RTL (commit ``84bd1d3``) the mutant check passes with 29
+of 30 in the general draw, one more proved equivalent, and 19 of 20 in
+control. The survivors are the two described below.
 
 With the settings copy clocked once per register write, the control draw
 of run ``signoff_07`` (commit ``1be0ff7``) caught 19 of 20. The survivor
