@@ -278,12 +278,11 @@ Known misses and weaknesses
 Mutants
 -------
 
-The mutant check of the sign-off command passes with 30 of the 30 mutants
-of the general draw caught and 20 of 20 in control logic, and the bench
-runs take about 10 s of simulation together. The command proved one more
-mutant of each draw equivalent (an inverted reset condition of the
-converter's delayed ``CURVE_EN`` copy, and the interpolator's clock-gate
-enable held open). The mutants below survived the first bench and are now
+On the repaired RTL (commit ``84bd1d3``) the mutant check of the sign-off
+command passes with 29 of 30 mutants of the general draw caught, one more
+proved equivalent, and 19 of 20 in control logic. The bench runs take about
+8 s of simulation together. The two survivors are described below the
+table. The mutants in the table survived an earlier bench and are now
 caught by stimulus aimed at them:
 
 =================================================  ============================================  ===========
@@ -310,14 +309,6 @@ owed compare                                       the last row and waits from c
                                                    full line 448 shows node row 3
 =================================================  ============================================  ===========
 
-With the SRAM clock gates and the interpolator's column-0 copy, a clean
-checkout's ``make test`` (commit ``e2488c4``) gave the mutant check a pass
-with one survivor in the general draw: the core reset held at 0 in the
-open-in-reset term of state bank 1's clock gate. The bank's ``ce`` holds
-``init_busy``, which is 1 throughout a core reset, so the gate is open in
-reset with or without that term and no stimulus can tell the two apart.
-The survivor stays listed here.
-
 In a row that is not the last, the solver's side reads and same-bank
 writes keep a chasing fetch about eight blocks behind it, so only a
 last-row chase can show an owed compare that releases reads early.
@@ -326,18 +317,16 @@ the range where it misbehaves. With ``SOLVER_LANES`` at 4 the solver runs
 ahead of the fetch and the run would no longer catch it, so it is checked
 again after a change to the fetch start or the solver's pace.
 
-On the repaired RTL (commit ``84bd1d3``) the mutant check passes with 29
-of 30 in the general draw, one more proved equivalent, and 19 of 20 in
-control. The survivors are the two described below.
+The survivor of the general draw holds the core reset at 0 in the
+open-in-reset term of state bank 1's clock gate. The bank's ``ce`` holds
+``init_busy``, which is 1 throughout a core reset, so the gate is open in
+reset with or without that term and no stimulus can tell the two apart.
 
-With the settings copy clocked once per register write, the control draw
-of run ``signoff_07`` (commit ``1be0ff7``) caught 19 of 20. The survivor
-holds ``init_busy | line_event`` at 1 in the interpolator's vertical
-enable (``rtl/tce_interp.sv``, line 199). No stimulus aimed at it has been
-written yet, so it stays listed here as a miss of the bench, although the
-draw passes its 70% floor. The release 1.2 run ``signoff_08`` (commit
-``8f68fef``) gave the same result with the same two survivors: 29 of 30, and 19
-of 20 in control.
+The survivor of the control draw holds ``init_busy | line_event`` at 1 in
+the interpolator's vertical enable (``rtl/tce_interp.sv``, line 199). No
+stimulus aimed at it has been written yet, so it stays listed here as a
+miss of the bench, although the draw passes its 70% floor. Both survivors
+were the same in release 1.2 (run ``signoff_08``).
 
 Netlists
 --------
