@@ -524,6 +524,17 @@ copy of node column 0                  (run ``short_lines``), against lines of a
 settings copy clocked once per         658 flops reloaded unchanged values in every
 register write and after each reset    cycle, 1.67 mW of 18.66 mW of standard cells
                                        in run ``signoff_06`` (run record ``power_01``)
+saturating power sums                  a block sum past 2^28 wrapped (bench run
+                                       ``power_saturate``)
+converter reads held while the solver  a node row fetched a few cycles after its row
+owes the block                         completed took the older temperatures (bench
+                                       run ``fetch_after_solve``)
+row-0 fetch counted once it has        frames that start just after their row-0 fetch
+ended, fetches stopped at a frame      started mixed old and new gains (bench run
+start                                  ``row0_cut``)
+north copy only within a frame         a row solved in the frame after its north row
+                                       took that row's older temperature (bench run
+                                       ``north_across_frames``)
 =====================================  ==============================================
 
 The planned size was about 50,000 cells. The first two-lane synthesis gave
@@ -533,7 +544,8 @@ gain path (10,435 against 7,000 for converter and interpolator), the solver
 planned size is corrected to about 60,500 cells at two lanes, with nothing
 added or removed. Synthesis that maps register arrays a word at a time gave
 60,399 cells. The SRAM clock gates and the interpolator's copy of node
-column 0 bring it to 62,521 (run ``signoff_03``).
+column 0 bring it to 62,521 (run ``signoff_03``), and the repairs of the
+power sums, the fetch order and the north copy to 62,965 (8,150.7 um2).
 
 The outline is fixed with the freeze and stands as literals in
 ``flow/floorplan.tcl``. It was sized for 56% utilization at aspect 1.4 from
@@ -547,5 +559,7 @@ core            195.372 x 139.590 um       27,272 um2
 die             198.396 x 141.750 um       28,123 um2
 ==============  =========================  ===========
 
-The utilization at the floorplan is 55.98%. The die adds four rows
+The utilization at the floorplan was 55.98% at the freeze and is 57.10%
+with the changes above, 0.1 point over the 56% +- 1 that the floorplan
+check holds, which is listed as open. The die adds four rows
 (1.080 um) above and below the core and 1.512 um on each side.
