@@ -64,6 +64,13 @@ from = ["rst_core_n", "rst_axi_n"]
 modes = ["func"]
 reason = "asynchronous chip resets, each into the two-flop synchronizer of its own domain"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axi_n"]
+to = ["u_rst_core.sync_first", "u_rst_axi.sync_first"]
+modes = ["shift"]
+reason = "the shift mode times scan_en as data, so its capture cycles reach each reset's first synchronizer flop through the scan flop's functional input, as in the function mode"
+
 # PORTS THAT CARRY NO INFORMATION
 
 [[allow]]
