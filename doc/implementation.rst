@@ -423,15 +423,19 @@ Clock tree, routing and ECO settings:
   ``build/pnr/reports/ecoN_changes.txt`` records round N's endpoints,
   pins, cells, nets and seconds, and each attempt's violations after its
   first iteration
-- the ECO runs in two rounds. The second starts from the first round's
-  routed database and extraction, with the same targets and margins. The
+- the ECO runs in three rounds. Each round after the first starts from
+  the previous round's routed database and extraction, with the same
+  targets and margins. The
   first round routes the nets of a few hundred cells and their neighbours
   again, several thousand nets, and those new wires move hold at FF by a
   few ps on endpoints that it did not touch: on the ``signoff_07`` route
   database the three worst endpoints after the ECO had held 12.2 to
   13.3 ps before it and ended at 8.9 to 9.2 ps (``runs/eco_03.rst``). The
-  second round has only those endpoints to repair. With nothing under
-  the targets it saves the database unchanged
+  second round has only those endpoints to repair. Its own rerouting can
+  leave a slew miss in turn: in ``signoff_09`` one scan-enable net kept 17
+  pins at up to 334 ps against 320 ps after the second round, and a third
+  round split it on the same database. A round with nothing under the
+  targets and no pin over a limit saves the database unchanged
 
 Ports are buffered in the place stage, after the chains are stitched, with
 ``scan_en`` released from its case analysis, since ``buffer_ports`` skips

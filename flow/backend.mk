@@ -13,9 +13,11 @@ CTS_STAMP := $(call stamp,cts,$(CTS_INPUTS),)
 ROUTE_INPUTS := flow/route.tcl constraints/tce_func.sdc $(PNR_SETUP) $(CTS_STAMP)
 ROUTE_STAMP := $(call stamp,route,$(ROUTE_INPUTS),)
 
-# The ECO runs in two rounds. The second repairs what the first round's
-# new wires left under the targets, and changes nothing when none is.
-ECO_ROUNDS := 2
+# The ECO runs in three rounds. Each repairs what the previous round's new
+# wires left under the targets or over a slew limit, and changes nothing
+# when none is. In signoff_09 the second round's rerouting left one scan
+# enable net with 17 pins at up to 334 ps of slew against 320 ps.
+ECO_ROUNDS := 3
 ECO_INPUTS := flow/eco.tcl flow/eco_route.tcl flow/useful_skew.tcl constraints/tce_func.sdc $(PNR_SETUP) $(ROUTE_STAMP)
 ECO_STAMP := $(call stamp,eco,$(ECO_INPUTS),ECO_ROUNDS=$(ECO_ROUNDS))
 
