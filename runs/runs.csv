@@ -60,3 +60,10 @@ signoff_08_route,2026-12-27,8f68fef,route,0.0066,0.000,0.0039,0,0,8979.2,63425,2
 signoff_08_eco1,2026-12-27,8f68fef,eco,0.0203,0.000,0.0093,0,0,8996.0,63581,round 1; 23 endpoints and 24 slew pins; 176 cells; 5870 nets in one attempt; as eco_03_round1; 37 min
 signoff_08_eco2,2026-12-27,8f68fef,eco,0.0265,0.000,0.0107,0,0,9002.9,63649,round 2; 1 endpoint; 69 cells; 2806 nets in one attempt; 905 hold cells in all; as eco_03_round2; 37 min
 signoff_08,2026-12-27,8f68fef,signoff,0.026521,0.000,0.010082,0,0,9002.9,63649,release 1.2; SIGNOFF PASS; 28 checks; 38.64 mW; clock 3.27 mW; ir VDD 2.50% VSS 1.77%; 202 hold cells on scan links (target 100 missed); all own checks pass; 3 h 13 min
+signoff_09_place,2026-12-27,a35fdac,place,-0.0130,-0.023,-0.0132,0,,,,clean clone; repaired RTL; 62953 cells after synthesis; utilization 57.10%; 7 min
+signoff_09_cts,2026-12-27,a35fdac,cts,0.0025,0.000,-0.0001,,,8998.4,63647,500 hold cells; 4 min
+signoff_09_route,2026-12-27,a35fdac,route,0.0065,0.000,0.0008,0,0,9054.0,64161,425 hold cells added (925); 21 min
+signoff_09_eco1,2026-12-27,a35fdac,eco,0.0227,0.000,0.0092,0,0,9070.4,64317,round 1; 29 endpoints and 28 slew pins; 160 cells; 5756 nets in one attempt; 13 min
+signoff_09_eco2,2026-12-27,a35fdac,eco,0.0237,0.000,0.0114,0,0,9074.1,64353,round 2; 2 endpoints; 36 cells; 1750 nets in one attempt; 11 min
+signoff_09,2026-12-27,a35fdac,signoff,0.023672,0.000,0.011228,0,0,9074.1,64353,SIGNOFF FAIL; 26 checks; crossings (resets unlisted in shift mode) and electrical (17 SE pins of one scan_en net at up to 334 ps against 320 ps); 1115 hold cells; 1 h 24 min
+eco_04_round3,2026-12-27,a35fdac,eco,0.0235,0.000,0.0119,0,0,9075.1,64360,trial third round on signoff_09 6_eco; 27 slew pins; 7 cells; 426 nets in one attempt; no slew miss on its own extraction; 11 min
