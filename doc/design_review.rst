@@ -474,7 +474,8 @@ Five faults were shown in release 1.2 with legal input, four in the RTL
 and one in the constraints. Each failing case below is a bench run that
 failed on the release 1.2 RTL (``8f68fef``) and passes on the repaired
 RTL. The fetch and stop rules that came with them were then worked
-through by a reviewer who had no part in them (rows P6 on).
+through with concrete cases by a review that had no part in them, which
+gave rows P6 on.
 
 .. list-table::
    :header-rows: 1
