@@ -67,3 +67,10 @@ signoff_09_eco1,2026-12-27,a35fdac,eco,0.0227,0.000,0.0092,0,0,9070.4,64317,roun
 signoff_09_eco2,2026-12-27,a35fdac,eco,0.0237,0.000,0.0114,0,0,9074.1,64353,round 2; 2 endpoints; 36 cells; 1750 nets in one attempt; 11 min
 signoff_09,2026-12-27,a35fdac,signoff,0.023672,0.000,0.011228,0,0,9074.1,64353,SIGNOFF FAIL; 26 checks; crossings (resets unlisted in shift mode) and electrical (17 SE pins of one scan_en net at up to 334 ps against 320 ps); 1115 hold cells; 1 h 24 min
 eco_04_round3,2026-12-27,a35fdac,eco,0.0235,0.000,0.0119,0,0,9075.1,64360,trial third round on signoff_09 6_eco; 27 slew pins; 7 cells; 426 nets in one attempt; no slew miss on its own extraction; 11 min
+signoff_10_place,2026-12-27,5e3dadb,place,-0.0130,-0.023,-0.0132,0,,,,clean clone; as signoff_09; 62953 cells after synthesis; utilization 57.10%; 7 min
+signoff_10_cts,2026-12-27,5e3dadb,cts,0.0025,0.000,-0.0001,,,8998.4,63647,as signoff_09; 500 hold cells; 3 min
+signoff_10_route,2026-12-27,5e3dadb,route,0.0065,0.000,0.0008,0,0,9054.0,64161,as signoff_09; 925 hold cells; 19 min
+signoff_10_eco1,2026-12-27,5e3dadb,eco,0.0227,0.000,0.0092,0,0,9070.4,64317,round 1 as signoff_09; 12 min
+signoff_10_eco2,2026-12-27,5e3dadb,eco,0.0237,0.000,0.0114,0,0,9074.1,64353,round 2 as signoff_09; 11 min
+signoff_10_eco3,2026-12-27,5e3dadb,eco,0.0235,0.000,0.0119,0,0,9075.1,64360,round 3 as eco_04_round3; 27 slew pins; 7 cells; 426 nets; 9 min
+signoff_10,2026-12-27,5e3dadb,signoff,0.023538,0.000,0.011331,0,0,9075.1,64360,SIGNOFF PASS; 28 checks; 38.62 mW; clock 3.24 mW; ir VDD 2.53% VSS 1.80%; 1121 hold cells (204 on scan links); own checks pass but utilization 57.10% (listed); 1 h 26 min

@@ -1,18 +1,18 @@
 name,figure,value
 tce,bench_latency_cycles,5
 tce,bench_pixels_per_cycle,4
-tce,cell_area_um2,9002.93
+tce,cell_area_um2,9075.12
 tce,core_area_um2,27272
 tce,die_area_um2,28122.6
 tce,die_aspect,1.39962
 tce,excepted_endpoints,8
-tce,exceptions,10
-tce,hold_slack_ns,0.010082
+tce,exceptions,9
+tce,hold_slack_ns,0.011331
 tce,max_delays_ns,5.284
 tce,period_ns,0.952
 tce,pixel_rate_gpix_s,4.20168
-tce,power_mw,38.6429
-tce,setup_slack_ns,0.026521
-tce,synth_cells,62532
-tce,timed_endpoints,35238
-tce,wire_length_um,340782
+tce,power_mw,38.6222
+tce,setup_slack_ns,0.023538
+tce,synth_cells,62953
+tce,timed_endpoints,43861
+tce,wire_length_um,344334
