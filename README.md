@@ -9,21 +9,28 @@ and multiplies every subpixel by a bilinearly interpolated gain. It is one
 flat block, `tce`, with 12 SRAM macros, closed on ASAP7 with the metal stack
 cut to M1 through M7.
 
-**Release 1.2 is commit `8f68fef`.** Its run, `signoff_08`
-(`runs/signoff_08.rst`), took a clean clone with an empty `build/` through
+**The layout is that of commit `5e3dadb`, run `signoff_10`**
+(`runs/signoff_10.rst`). A clean clone with an empty `build/` went through
 `make signoff` to a routed GDS and the hand-off views. Sign-off gave
-**SIGNOFF PASS** (28 checks passed, `signoff/pending` empty), every own
-check passed, and `signoff run signoff/tce.toml --release` on the same
-build passed too, with the run's figures compared to `runs/signoff.csv`.
-The figures below come from that run. Release 1.2 builds the clock tree
-from the floorplan, clocks the settings copy once per register write and
-runs the ECO in two rounds. It misses one target of the release, the
-hold cells on scan links (below). Where it changed a figure of release 1.1
-(`4dea02f`, run `signoff_06`), that figure stands beside it. The tree
-trials are in `runs/cts_05.rst`, and the first full run of the new tree,
-`signoff_07`, in `runs/signoff_07.rst`.
+**SIGNOFF PASS** (28 checks passed), and every own check passed but one:
+the utilization at the floorplan is 57.10%, 0.1 point over the 56% +- 1
+that the floorplan check holds, and `signoff/pending` lists it. Under the
+project's rule the block is therefore not signed off until that check
+passes. The figures below come from that run, with release 1.2 (`8f68fef`,
+run `signoff_08`) beside those that changed.
 
-![Routed layout of release 1.2](runs/signoff_08.png)
+This layout carries four RTL repairs made after release 1.2, each with a
+bench run that failed on release 1.2 and passes now: power sums that
+saturate instead of wrapping, converter reads that wait for the solver's
+pending update of their block, a row-0 fetch that counts for a frame only
+once it has ended (with fetches of an ended frame stopped at the next frame
+start), and a north-neighbour copy used only within a frame. The shift
+mode now times `scan_en` as a data input, and the ECO runs in three
+rounds. The first layout of the repairs, `signoff_09`
+(`runs/signoff_09.rst`), failed the crossings and slew checks, which led
+to the last two changes.
+
+![Routed layout of commit 5e3dadb](runs/signoff_10.png)
 
 South to north: the eight state banks in face-to-face pairs, the solver band
 with the row buffer and curve table, and the pixel band from the west input
@@ -32,80 +39,82 @@ east of the solver band, next to the state-bank read path.
 
 | target | specification | measured | how |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 952 ps (1.05 GHz) | setup +26.5 ps, hold +26.9 ps (func); extracted, 5% derates, 30 ps uncertainty | sign-off `slack` |
-| setup margin at SS, `func` | at least +20 ps | +26.5 ps (release 1.1: +26.3 ps) | sign-off `slack` |
-| hold at FF, `func` and `shift` | at least +10 ps | +10.1 ps (release 1.1: +3.6 ps) | sign-off `slack` |
+| core clock at SS, 0.63 V, 100 C | 952 ps (1.05 GHz) | setup +23.5 ps, hold +30.1 ps (func); extracted, 5% derates, 30 ps uncertainty | sign-off `slack` |
+| setup margin at SS, `func` | at least +20 ps | +23.5 ps (release 1.2: +26.5 ps) | sign-off `slack` |
+| hold at FF, `func` and `shift` | at least +10 ps | +11.3 ps (release 1.2: +10.1 ps) | sign-off `slack` |
 | AXI clock | 1,904 ps, synchronous | timed in the same run | sign-off `slack` |
-| scan shift at 100 MHz | no violation | setup +621.1 ps at SS | sign-off `slack` |
-| slew, capacitance | Liberty's limits | 287.4 ps worst against 320 ps; 10.7 fF against 23.0 fF | sign-off `electrical` |
-| clock-pin slew | 60 ps at TT | 41.0 ps at TT (release 1.1: 34.4 ps); 55.3 ps worst at SS | sign-off `clocks`; `make check-port-skew` |
+| scan shift at 100 MHz, `scan_en` timed | no violation | setup +635.0 ps at SS; `scan_en` setup +5,132.8 ps, hold +15.0 ps | sign-off `slack`; OpenSTA reading (`runs/signoff_10.rst`) |
+| slew, capacitance | Liberty's limits | 263.9 ps worst against 320 ps; 9.0 fF against 23.0 fF | sign-off `electrical` |
+| clock-pin slew | 60 ps at TT | 41.8 ps at TT (release 1.2: 41.0 ps); 54.6 ps worst at SS (`clk_core`; 53.7 ps on `clk_axi`) | sign-off `clocks`; `make check-port-skew` |
 | pixels per clock | 4 | 4.0 (`bench_pixels_per_cycle`) | bench `workload` |
 | pixel rate | 4.14 Gpixel/s | 4.20 Gpixel/s (4 / 0.952 ns) | bench `workload` |
 | pixel latency | at most 7 cycles | 5 cycles | bench `workload` |
-| cells | about 60,500 (planned 50,000, corrected) | 62,532 after synthesis, 63,649 after routing | sign-off `size`, `placement` |
-| hold delay cells | at most 1,000, at most 100 on scan links | 905; **202 on scan links, missed** (release 1.1: 1,938 and 715; 53 in `signoff_07`) | `scripts/hold_buffers.tcl` |
+| cells | about 60,500 (planned 50,000, corrected) | 62,953 after synthesis, 64,360 after routing (release 1.2: 62,532 and 63,649) | sign-off `size`, `placement` |
+| hold delay cells | at most 1,000, at most 100 on scan links | **1,121 and 204, both missed** (release 1.2: 905 and 202) | `scripts/hold_buffers.tcl` |
 | SRAM macros | 12 | 12, each clocked through its own clock gate | sign-off `macros` |
-| utilization | 56% at the floorplan | 56.93% at the floorplan, 58.06% after routing (58.54% in sign-off's count with taps) | `make check-utilization` |
+| utilization | 56% at the floorplan | **57.10% at the floorplan, missed by 0.1 point** (release 1.2: 56.93%), 58.32% after routing | `make check-utilization`, `check-floorplan` |
 | outline | 1.4:1, fixed at RTL freeze | die 198.396 x 141.750 um, core 195.372 x 139.590 um | sign-off `lock`, `goals` |
-| static IR drop | 3% a rail | VDD 2.50% (17.5 mV), VSS 1.77% (12.4 mV) | sign-off `ir` |
-| clock network power at TT | at most 4.0 mW | 3.27 mW (release 1.1: 5.33 mW) | sign-off `power` (`clock_power_mw`) |
-| power at TT | at most 40.0 mW | 38.64 mW (release 1.1: 41.62 mW), 22.96 mW of it in the macros (typical-only SRAM views) | sign-off `power` |
+| static IR drop | 3% a rail | VDD 2.53% (17.7 mV), VSS 1.80% (12.6 mV) | sign-off `ir` |
+| clock network power at TT | at most 4.0 mW | 3.24 mW (release 1.2: 3.27 mW) | sign-off `power` (`clock_power_mw`) |
+| power at TT | at most 40.0 mW | 38.62 mW (release 1.2: 38.64 mW), 22.96 mW of it in the macros (typical-only SRAM views) | sign-off `power` |
 | DRC, LVS | clean | 0 judged DRC markers; LVS pass, SRAMs as their LEF pins | sign-off `drc`, `lvs` |
 | SLVT share | at most 28% | 0% (LVT and RVT only) | `make check-slvt` |
 | grid tracks on M6 and M7 | at most 30% each | 26.8% and 26.5% (0.544 um straps, 5.4 um a pair) | `make check-grid-tracks` |
 | metal layers | M1 to M7 | no shape on M8, M9 or V7 to V9 in the GDS | `make check-gds-layers` |
-| scan chains | 8, one clock each; a clock's chains within 10% | 4 x 1,040 and 3 x 1,041 on `clk_core`, 1 x 853 on `clk_axi`; all shift through in 10,395 cycles | `make check-floorplan`, `check-scan-shift` |
-| clock insertion, mean at SS | at most 300 ps each, within 30 ps | `clk_core` 254.6 ps, `clk_axi` 280.9 ps, 26.4 ps apart; 3.4 ps apart at FF (release 1.1: 418.0 and 443.3 ps, 25.3 ps apart) | `make check-port-skew` |
+| scan chains | 8, one clock each; a clock's chains within 10% | 1 x 1,042 and 6 x 1,043 on `clk_core`, 1 x 853 on `clk_axi`; all shift through in 10,395 cycles | `make check-floorplan`, `check-scan-shift` |
+| clock insertion, mean at SS | at most 300 ps each, within 30 ps | `clk_core` 253.2 ps, `clk_axi` 273.2 ps, 19.9 ps apart; 0.7 ps apart at FF (release 1.2: 254.6 and 280.9 ps, 26.4 ps apart) | `make check-port-skew` |
 | reset | no unknown control output after reset | 0 of 6,942 samples | `make check-reset-x` |
-| mutants | at least 85% (70% in control) | 29 of 30, 19 of 20 in control | sign-off `mutants` |
+| mutants | at least 85% (70% in control) | 29 of 30, 20 of 20 in control | sign-off `mutants` |
 
-Closed: every sign-off check and every own check in this run, and every
-target of release 1.2 but one.
+Closed: every sign-off check, and every own check but the utilization.
 
-Missed: at most 100 hold cells on scan links. The release has 202. Three
-full attempts at the hold targets each missed one of them: `signoff_07`
-had 53 scan-link cells but +6.5 ps of hold at FF, the ECO trial `eco_02`
-reached +8.9 ps with 1,130 hold cells, and this run meets hold and the
-total count with 202 on scan links. The route stage left 74 of them and
-the two ECO rounds added 128, because the ECO now repairs every endpoint
-under 12 ps at FF and scan links are the shortest paths. 114 of the 202
-sit on the 589 links that join two leaves of the tree. The tree stage
-joins the leaves of a chain in falling order of their mean clock arrival,
-but such a link shares less of the tree than a link within a leaf, so
-less pessimism is removed and the derated skew across it is larger. The
-88 others lie within a leaf, whose flops follow each other by location
-(`runs/signoff_08.rst`).
+Missed:
+
+- Utilization at the floorplan, 57.10% against 56% +- 1. The outline was
+  sized for 56% from the netlist at the RTL freeze (55.98%) and stays
+  fixed. The changes after the freeze raised it to 56.93% in release 1.2,
+  and the four repairs add 47 um2 of cells. No cell can be removed without
+  removing a function, so the miss stands in `signoff/pending`.
+- Hold cells: 1,121 against 1,000, and 204 on scan links against 100
+  (release 1.2: 905 and 202). The scan-link count has the causes given for
+  release 1.2 (`runs/signoff_08.rst`). The increase sits on the inputs
+  of the settings copies from the AXI register file (505 cells between the
+  clocks, against 278): the layout of the changed RTL placed those copies
+  differently, and the tree stage that clocks them one trunk level early
+  was not retuned. The hold cells draw 0.03 mW.
 
 Open and thin:
 
-- The `clk_core` and `clk_axi` means lie 26.4 ps apart at SS, against the
-  check's 30 ps (release 1.1: 25.3 ps). The tree stage balances the roots
-  at FF, where they lie 3.4 ps apart.
-- Hold at FF is 0.1 ps over its target, on a path from the `scan_in[4]`
-  input. The ECO's second round repaired to 12 ps above zero on its own
-  estimate before routing.
-- Each pixel input still carries about one hold cell (`runs/signoff_08.rst`).
+- A row-1 fetch that runs on into its frame can hold that frame's row-2
+  fetch past line 64 when the lines are short, and the row-3 fetch due
+  there then replaces it, so node row 2 keeps its slot's earlier gains
+  (design review P6). Release 1.2 behaves the same. The specification
+  states it, and no bench run covers it.
+- With `WIDTH` 7680 and one-beat lines for many block rows, fetches fall
+  behind by about 5 cycles a row and are replaced from about row 22 on,
+  and a width change between frames can complete a row while the solver
+  still works on the one before. Both were found by reasoning and have not
+  been run (`doc/verification.rst`).
+- Hold at FF is 1.3 ps over its target, on an AXI address input.
+- Each pixel input still carries about one hold cell.
 - The SRAMs are the kit's fakeram views, typical only. Their timing,
   power and drop are estimates.
-- Two mutants survive. One holds the core reset at 0 in a state bank's
-  clock gate, which its access enable already holds open in reset. The
-  other, in the control draw, holds `init_busy | line_event` at 1 in the
-  interpolator's vertical enable (`rtl/tce_interp.sv` line 199), which
-  clocks the vertical stage on every cycle. Neither has a better test
-  yet (`doc/verification.rst`).
-- Detailed routing repeats at a fixed thread count: the route stage and
-  both ECO rounds of this run repeated the trials on the same inputs to
-  the last digit (`runs/route_repeat.rst`, `runs/eco_03.rst`). A
-  different result from the same commit, seen once for release 1.1, has
-  not been reproduced here.
+- One mutant survives in the general draw: the core reset held at 0 in a
+  state bank's clock gate, which its access enable already holds open in
+  reset. A draw on `84bd1d3` also left the interpolator's vertical enable
+  held at 1 (`rtl/tce_interp.sv` line 199) in control. Neither has a better
+  test (`doc/verification.rst`).
+- Detailed routing repeats at a fixed thread count: `signoff_10` repeated
+  `signoff_09` to the last digit up to the second ECO round, and the trial
+  of the third round.
 
-The RTL changed four times after the freeze at `eced038`, each with its
+The RTL changed eight times after the freeze at `eced038`, each with its
 reason in the specification (RTL freeze and outline). The outline stayed
-fixed. Utilization at the floorplan moved from 55.98% to 56.93%, mostly
-because the interpolator's column-0 copy added 2,117 cells.
+fixed.
 
-Release 1.1 (`4dea02f`, `signoff_06`) and release 1.0 (`2f2a40e`,
-`signoff_04`) also passed sign-off. Their records are in `runs/`.
+Release 1.2 (`8f68fef`, `signoff_08`), release 1.1 (`4dea02f`,
+`signoff_06`) and release 1.0 (`2f2a40e`, `signoff_04`) passed sign-off.
+Their records are in `runs/`.
 
 ## Tools
 
@@ -128,19 +137,15 @@ the placed database, holds the placed design to the floorplan and scan
 targets with `scripts/check_floorplan.py`, which is first seen to fail on a
 bad input, and proves the settings copy's gate against release 1.1
 (`make formal-settings-gate`, after its bad enable fails). A clean clone of
-`1be0ff7` with an empty HOME passed it (7 passed, 0 failed) in 19 min 16 s
-while a full run shared the machine, and one of `8f68fef`, the release 1.2
-commit, in 31 min 35 s while the release run built its first stages beside
-it. One of `e2e2d0e` took 37 min 15 s on an otherwise idle machine. The
-settings gate proof runs beside the other tests and took 2,221 s of that,
-so it sets CI's time, well over the 20 minutes that CI aims at.
+`79b47d4` with an empty HOME passed it (7 passed, 0 failed) in 16 min 46 s
+while the `signoff_09` run shared the machine. The settings gate proof
+runs beside the other tests and took 999 s of that, the bench, coverage
+and mutant checks about as long.
 
-`make signoff` took 2 h 15 min alone for release 1.0 (`signoff_04`), with
-the stages after placement on eight threads. For release 1.1
-(`signoff_06`) it took 3 h 4 min on seven cores while another full run
-shared the machine, of which the ECO took 50 min, and for release 1.2
-(`signoff_08`) 3 h 13 min, of which the two ECO rounds took 74 min.
-Routing takes 46 min and sign-off half an hour. It runs outside CI.
+`make signoff` runs the stages after placement on eight threads. It took
+1 h 26 min for `signoff_10`, of which routing took 19 min, the three ECO
+rounds 32 min and sign-off 19 min. Release 1.2's run took 3 h 13 min on
+an earlier, slower machine. It runs outside CI.
 
 ## Layout of the repository
 
