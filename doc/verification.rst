@@ -282,7 +282,9 @@ On the repaired RTL (commit ``84bd1d3``) the mutant check of the sign-off
 command passes with 29 of 30 mutants of the general draw caught, one more
 proved equivalent, and 19 of 20 in control logic. The bench runs take about
 8 s of simulation together. The two survivors are described below the
-table. The mutants in the table survived an earlier bench and are now
+table. In run ``signoff_10`` (commit ``5e3dadb``, the same RTL and bench)
+the check gave 29 of 30 and 20 of 20, with only the survivor of the
+general draw. The mutants in the table survived an earlier bench and are now
 caught by stimulus aimed at them:
 
 =================================================  ============================================  ===========
