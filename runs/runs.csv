@@ -74,3 +74,4 @@ signoff_10_eco1,2026-12-27,5e3dadb,eco,0.0227,0.000,0.0092,0,0,9070.4,64317,roun
 signoff_10_eco2,2026-12-27,5e3dadb,eco,0.0237,0.000,0.0114,0,0,9074.1,64353,round 2 as signoff_09; 11 min
 signoff_10_eco3,2026-12-27,5e3dadb,eco,0.0235,0.000,0.0119,0,0,9075.1,64360,round 3 as eco_04_round3; 27 slew pins; 7 cells; 426 nets; 9 min
 signoff_10,2026-12-27,5e3dadb,signoff,0.023538,0.000,0.011331,0,0,9075.1,64360,SIGNOFF PASS; 28 checks; 38.62 mW; clock 3.24 mW; ir VDD 2.53% VSS 1.80%; 1121 hold cells (204 on scan links); own checks pass but utilization 57.10% (listed); 1 h 26 min
+signoff_10_check,2026-12-27,56e1424,signoff,0.023538,0.000,0.011331,0,0,9075.1,64360,signoff run on the signoff_10 build from the landing commit; SIGNOFF PASS; 29 checks with record (19 figures within 2%); 19 min

@@ -137,6 +137,16 @@ The macros draw 22.96 mW on top, an estimate from their typical-only
 views. The VDD drop peaks at 17.7 mV (2.53%) and the VSS drop at 12.6 mV
 (1.80%).
 
+Sign-off again at the landing commit
+------------------------------------
+
+``signoff run signoff/tce.toml -j 8`` on this build, from commit
+``56e1424`` (its commits after ``5e3dadb`` change documents and run
+records only), compared the run with the recorded figures::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS tce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not run or not checked
 ----------------------
 

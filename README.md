@@ -16,8 +16,11 @@ cut to M1 through M7.
 the utilization at the floorplan is 57.10%, 0.1 point over the 56% +- 1
 that the floorplan check holds, and `signoff/pending` lists it. Under the
 project's rule the block is therefore not signed off until that check
-passes. The figures below come from that run, with release 1.2 (`8f68fef`,
-run `signoff_08`) beside those that changed.
+passes. `signoff run signoff/tce.toml` on the same build from commit
+`56e1424`, whose later commits change only documents, gave SIGNOFF PASS
+with 29 checks, its figures within 2% of those recorded in
+`runs/signoff.csv`. The figures below come from `signoff_10`, with release
+1.2 (`8f68fef`, run `signoff_08`) beside those that changed.
 
 This layout carries four RTL repairs made after release 1.2, each with a
 bench run that failed on release 1.2 and passes now: power sums that
@@ -137,10 +140,10 @@ the placed database, holds the placed design to the floorplan and scan
 targets with `scripts/check_floorplan.py`, which is first seen to fail on a
 bad input, and proves the settings copy's gate against release 1.1
 (`make formal-settings-gate`, after its bad enable fails). A clean clone of
-`79b47d4` with an empty HOME passed it (7 passed, 0 failed) in 16 min 46 s
-while the `signoff_09` run shared the machine. The settings gate proof
-runs beside the other tests and took 999 s of that, the bench, coverage
-and mutant checks about as long.
+`56e1424` with an empty HOME passed it (7 passed, 0 failed) in 7 min 57 s
+while a sign-off run shared the machine. One of `79b47d4` took 16 min 46 s
+beside the `signoff_09` run. The settings gate proof and the bench,
+coverage and mutant checks run beside the flow and set the time.
 
 `make signoff` runs the stages after placement on eight threads. It took
 1 h 26 min for `signoff_10`, of which routing took 19 min, the three ECO
