@@ -60,8 +60,9 @@ out when both are in. A register write takes effect at the ``clk_axi`` edge
 after both its channels are in, and ``irq`` follows
 ``IRQ_STATUS & IRQ_ENABLE`` in the same cycle. ``s_axi_awready`` and ``s_axi_wready`` are each high
 while that channel has nothing held, and ``s_axi_arready`` while no read is
-outstanding. No channel accepts a transfer while either reset is asserted or
-the initialization sweep runs.
+outstanding. No channel accepts a transfer once either reset has passed its
+synchronizer (see the specification, Resets and clocks), or while the
+initialization sweep runs.
 
 Byte strobes apply to every register: a byte whose strobe is 0 keeps its
 value, and the register's rule (such as the geometry range) is applied to
