@@ -43,9 +43,6 @@ module tce_converter (
   output logic [1:0]  next_row0_slot
 );
 
-  localparam logic [1:0]  ROW_CURRENT = 2'd0;
-  localparam logic [1:0]  ROW_NEXT0 = 2'd1;
-  localparam logic [1:0]  ROW_NEXT1 = 2'd2;
   localparam logic [15:0] UNITY = 16'h4000;
 
   // FETCH SCHEDULE
@@ -55,7 +52,6 @@ module tce_converter (
   logic [5:0] block_row;
   logic       mid_due;
   logic       fetch_due;
-  logic [1:0] due_kind;
   logic [5:0] due_row;
 
   assign line_start = s1_valid & s1_active & (s1_x == 11'd0);
@@ -65,22 +61,21 @@ module tce_converter (
   assign fetch_due = mid_due | (line_start & (s1_y == 13'd0));
 
   // Line 128m+64 fetches row m+3, which is row 0 or 1 of the next frame
-  // once it passes the last row of this one.
+  // once it passes the last row of this one. Rows 0 and 1 of the current
+  // frame are never fetched, so those two row numbers mark the next frame.
   always_comb begin
-    due_kind = ROW_CURRENT;
     due_row = 6'd2;
     if (mid_due) begin
       due_row = block_row + 6'd3;
       if (block_row + 6'd3 == cur_rows)
-        due_kind = ROW_NEXT0;
+        due_row = 6'd0;
       if (block_row + 6'd2 == cur_rows)
-        due_kind = ROW_NEXT1;
+        due_row = 6'd1;
     end
   end
 
   // SLOT POINTER AND SETTINGS COPY
 
-  logic        row0_running;          // row-0 fetch for the next frame under way
   logic        row0_written;          // its last node written, no frame start since it started
   logic        row0_counts;
   logic        row0_fetched;          // row0_counts of the cycle before
@@ -112,58 +107,118 @@ module tce_converter (
   // row-0 slot, so the row-2 fetch of the frame beat goes two slots on.
   assign pointer_base = frame_start ? next_row0_slot + 2'd2 : slot_pointer;
 
-  // PENDING AND RUNNING FETCH
+  // WAITING FETCHES
 
-  logic        pend_valid;
-  logic [1:0]  pend_kind;
-  logic [5:0]  pend_row;
-  logic [1:0]  pend_slot;
-  logic        fetch_active;
-  logic        fetch_start;
-  logic        fetch_done;
-  logic [5:0]  start_row;
+  logic [2:0][5:0] wait_row;          // oldest in entry 0
+  logic [2:0][5:0] wait_row_next;
+  logic [1:0]      wait_count;
+  logic [1:0]      wait_count_next;
+  logic [1:0]      wait_slot;         // slot of the oldest
+  logic            keep_waiting;
+  logic            fetch_start;
+
+  // Every waiting fetch took the pointer in turn, and only the oldest ever
+  // leaves, so the slots of the waiting fetches run up to the pointer.
+  assign wait_slot = slot_pointer - wait_count;
+  assign fetch_waiting = (wait_count != 2'd0) & cfg_curve_lock;
+
+  // A frame start drops every waiting fetch but a row-1 fetch of a frame
+  // that has its row-0 fetch. That one is the newest, due last in the frame.
+  assign keep_waiting = row0_fetched & (wait_count > 2'(fetch_start)) & (wait_row[wait_count - 2'd1] == 6'd1);
+
+  always_comb begin
+    logic [1:0] remaining;
+    wait_row_next = wait_row;
+    remaining = wait_count;
+
+    if (fetch_start) begin
+      wait_row_next[0] = wait_row[1];
+      wait_row_next[1] = wait_row[2];
+      remaining = wait_count - 2'd1;
+    end
+
+    if (frame_start) begin
+      wait_row_next[0] = 6'd1;
+      remaining = {1'b0, keep_waiting};
+    end
+
+    // With three waiting, a new fetch drops the oldest, whose slot keeps
+    // its contents.
+    wait_count_next = remaining;
+    if (fetch_due) begin
+      if (remaining == 2'd3) begin
+        wait_row_next[0] = wait_row_next[1];
+        wait_row_next[1] = wait_row_next[2];
+      end
+      for (int entry = 0; entry < 3; entry++) begin
+        if ((remaining == 2'(entry)) | ((remaining == 2'd3) & (entry == 2)))
+          wait_row_next[entry] = due_row;
+      end
+      if (remaining != 2'd3)
+        wait_count_next = remaining + 2'd1;
+    end
+  end
+
+  // RUNNING FETCHES
+
+  logic        fetch_active;          // newest fetch in flight
   logic [6:0]  start_cols;
   logic        start_curve_en;
   logic [10:0] start_index;
   logic [1:0]  run_slot;
+  logic        run_row0;              // a row-0 fetch that can still count
   logic        run_row1;
   logic [6:0]  run_cols;
   logic        run_curve_en;
   logic [10:0] run_index;
   logic [6:0]  request_count;
-  logic [6:0]  receive_count;
-  logic [5:0]  write_count;
   logic        grant_last;
-  logic        last_write;
-  logic        keep_running;
   logic        fetch_stopped;         // no more reads, drain the granted ones
+  logic        requests_done;
+  logic        keep_running;
+  logic        older_valid;           // fetch before it, still writing
+  logic [1:0]  older_slot;
+  logic        older_row0;
+  logic        older_curve_en;
+  logic [5:0]  older_count;
+  logic [1:0]  write_slot;
+  logic        write_row0;
+  logic        write_curve_en;
+  logic [5:0]  write_total;
+  logic        write_final;
+  logic [5:0]  write_count;
+  logic        fetch_end;
 
-  // A fetch that falls due replaces one still waiting. One that starts in
-  // the cycle of a due is the older one, and the new one waits behind it.
-  assign fetch_start = pend_valid & ~cfg_curve_lock & ~fetch_active & ~init_busy;
-  assign fetch_waiting = pend_valid & cfg_curve_lock;
+  // A fetch starts once the one before has made its last request and no
+  // older fetch still writes, so its first request comes two cycles after
+  // that last request and at most two fetches are in flight. Back-to-back
+  // fetches keep the curve table busy in every cycle, so a fetch does not
+  // follow on while an AXI access to the table waits. That access then
+  // waits for one fetch at most.
+  assign requests_done = (request_count == run_cols) | fetch_stopped;
+  assign fetch_start = (wait_count != 2'd0) & ~cfg_curve_lock & ~init_busy
+                       & (~fetch_active | (requests_done & ~older_valid & ~axi_curve_req));
 
   // When two frames start during one fetch, the pointer can come round to
-  // the slot that the fetch still writes. Rows 0 and 1 of the frame then go
-  // to the two slots after that slot, so that no frame sees it change.
-  assign pointer_blocked = fetch_active & ((run_slot == slot_pointer) | (run_slot == slot_pointer + 2'd1));
+  // a slot that a fetch in flight still writes. Rows 0 and 1 of the frame
+  // then go to the two slots after the newest fetch, so that no frame sees
+  // them change.
+  assign pointer_blocked = (fetch_active & ((run_slot == slot_pointer) | (run_slot == slot_pointer + 2'd1)))
+                           | (older_valid & ((older_slot == slot_pointer) | (older_slot == slot_pointer + 2'd1)));
   assign free_slot = pointer_blocked ? run_slot + 2'd1 : slot_pointer;
   assign next_row0_slot = row0_fetched ? row0_slot : free_slot;
 
   always_comb begin
-    case (pend_kind)
-      ROW_NEXT0: begin
-        start_row = 6'd0;
+    case (wait_row[0])
+      6'd0: begin
         start_cols = {1'b0, cfg_width_px[12:7]};
         start_curve_en = cfg_curve_en;
       end
-      ROW_NEXT1: begin
-        start_row = 6'd1;
+      6'd1: begin
         start_cols = {1'b0, width_copy[12:7]};
         start_curve_en = curve_en_copy;
       end
       default: begin
-        start_row = pend_row;
         start_cols = cur_cols;
         start_curve_en = curve_en_frame;
       end
@@ -171,12 +226,134 @@ module tce_converter (
   end
 
   // 60 x row, taken modulo 2048 since it stays below 1,980
-  assign start_index = 11'({start_row, 6'd0}) - {3'd0, start_row, 2'd0};
+  assign start_index = 11'({wait_row[0], 6'd0}) - {3'd0, wait_row[0], 2'd0};
 
   // Requests are spaced by a cycle, so temperatures arrive at most every
   // second cycle and each node gets two free curve-table cycles.
   assign conv_state_req = fetch_active & (request_count != run_cols) & ~grant_last & ~fetch_stopped;
   assign conv_state_index = run_index;
+
+  // Nodes are written in column order, those of the older fetch first.
+  assign write_slot = older_valid ? older_slot : run_slot;
+  assign write_row0 = older_valid ? older_row0 : run_row0;
+  assign write_curve_en = older_valid ? older_curve_en : run_curve_en;
+  assign write_total = older_valid ? older_count : request_count[5:0];
+  assign write_final = older_valid | requests_done;
+  assign node_wr_addr = {write_slot, write_count};
+
+  // A fetch ends with its last granted node. One stopped before its first
+  // grant ends as soon as it is the oldest.
+  assign fetch_end = fetch_active & write_final
+                     & ((write_count == write_total) | (node_wr_gnt & (write_count + 6'd1 == write_total)));
+
+  // A frame start stops every fetch except the row-1 fetch of a frame that
+  // has its row-0 fetch, so that the row-2 fetch of the new frame is not
+  // held behind a fetch of the frame that ended. A fetch that starts in the
+  // frame-start cycle counts as running. A request still held is dropped,
+  // and granted reads finish into the fetch's own slot, which the new frame
+  // does not use. The stop is registered to keep the frame mark off the
+  // request path.
+  assign keep_running = row0_fetched & (fetch_start ? (wait_row[0] == 6'd1) : run_row1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row0_written <= 1'b0;
+      row0_fetched <= 1'b0;
+      row0_slot <= 2'd0;
+      slot_pointer <= 2'd0;
+      frame_slot <= 2'd0;
+      width_copy <= 13'd0;
+      height_copy <= 13'd0;
+      curve_en_copy <= 1'b0;
+      curve_en_frame <= 1'b0;
+      curve_en_delayed <= 1'b0;
+      wait_count <= 2'd0;
+      fetch_active <= 1'b0;
+      fetch_stopped <= 1'b0;
+      run_row0 <= 1'b0;
+      older_valid <= 1'b0;
+      older_row0 <= 1'b0;
+      request_count <= 7'd0;
+      write_count <= 6'd0;
+      grant_last <= 1'b0;
+    end else begin
+      curve_en_delayed <= cfg_curve_en;
+      row0_fetched <= row0_counts;
+      wait_count <= wait_count_next;
+
+      if (frame_start) begin
+        frame_slot <= next_row0_slot;
+        curve_en_frame <= row0_fetched ? curve_en_copy : curve_en_delayed;
+      end
+
+      if (fetch_due)
+        slot_pointer <= pointer_base + 2'd1;
+
+      grant_last <= conv_state_req & conv_state_gnt;
+      if (fetch_start)
+        request_count <= 7'd0;
+      else if (conv_state_req & conv_state_gnt)
+        request_count <= request_count + 7'd1;
+
+      if (fetch_end)
+        write_count <= 6'd0;
+      else if (node_wr_gnt)
+        write_count <= write_count + 6'd1;
+
+      // The fetch before moves to the older place unless it ends now.
+      if (fetch_start) begin
+        fetch_active <= 1'b1;
+        older_valid <= fetch_active & ~fetch_end;
+        older_row0 <= run_row0;
+        if (wait_row[0] == 6'd0) begin
+          row0_slot <= wait_slot;
+          width_copy <= cfg_width_px;
+          height_copy <= cfg_height;
+          curve_en_copy <= cfg_curve_en;
+        end
+      end else if (fetch_end) begin
+        if (older_valid)
+          older_valid <= 1'b0;
+        else
+          fetch_active <= 1'b0;
+      end
+
+      if (frame_start & (fetch_active | fetch_start) & ~keep_running)
+        fetch_stopped <= 1'b1;
+      else if (fetch_start)
+        fetch_stopped <= 1'b0;
+
+      // Every frame start clears the row-0 state. A row-0 fetch that has not
+      // counted for that frame is stopped and counts for no later frame.
+      if (frame_start) begin
+        row0_written <= 1'b0;
+        run_row0 <= 1'b0;
+        older_row0 <= 1'b0;
+      end else begin
+        if (fetch_start)
+          run_row0 <= (wait_row[0] == 6'd0);
+        if (fetch_end & write_row0)
+          row0_written <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wait_row <= wait_row_next;
+
+    if (fetch_start) begin
+      older_slot <= run_slot;
+      older_curve_en <= run_curve_en;
+      older_count <= request_count[5:0];
+      run_slot <= wait_slot;
+      run_row1 <= (wait_row[0] == 6'd1);
+      run_cols <= start_cols;
+      run_curve_en <= start_curve_en;
+      run_index <= start_index;
+    end else if (conv_state_req & conv_state_gnt) begin
+      run_index <= run_index + 11'd1;
+    end
+  end
 
   // CURVE PIPELINE CONTROL
 
@@ -190,112 +367,6 @@ module tce_converter (
   logic axi_read_1;
   logic axi_read_2;
 
-  assign last_write = node_wr_gnt & (write_count == 6'(run_cols - 7'd1));
-  assign fetch_done = fetch_active & (receive_count == (fetch_stopped ? request_count : run_cols)) & ~temp_valid
-                      & ~upper_read & ~low_ready & ~diff_stage & ~product_stage & ~merge_stage & ~sum_stage
-                      & ~node_wr_req;
-
-  // A frame start stops every fetch except the row-1 fetch of a frame that
-  // has its row-0 fetch, so that the row-2 fetch of the new frame is not
-  // held behind a fetch of the frame that ended. A fetch that starts in the
-  // frame-start cycle counts as running. A request still held is dropped,
-  // and granted reads finish into the fetch's own slot, which the new frame
-  // does not use. The stop is registered to keep the frame mark off the
-  // request path.
-  assign keep_running = row0_fetched & (fetch_start ? (pend_kind == ROW_NEXT1) : run_row1);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      row0_running <= 1'b0;
-      row0_written <= 1'b0;
-      row0_fetched <= 1'b0;
-      row0_slot <= 2'd0;
-      slot_pointer <= 2'd0;
-      frame_slot <= 2'd0;
-      width_copy <= 13'd0;
-      height_copy <= 13'd0;
-      curve_en_copy <= 1'b0;
-      curve_en_frame <= 1'b0;
-      curve_en_delayed <= 1'b0;
-      pend_valid <= 1'b0;
-      fetch_active <= 1'b0;
-      fetch_stopped <= 1'b0;
-      request_count <= 7'd0;
-      receive_count <= 7'd0;
-      grant_last <= 1'b0;
-    end else begin
-      curve_en_delayed <= cfg_curve_en;
-      row0_fetched <= row0_counts;
-
-      if (frame_start) begin
-        frame_slot <= next_row0_slot;
-        curve_en_frame <= row0_fetched ? curve_en_copy : curve_en_delayed;
-      end
-
-      if (fetch_due) begin
-        pend_valid <= 1'b1;
-        slot_pointer <= pointer_base + 2'd1;
-      end else if (fetch_start) begin
-        pend_valid <= 1'b0;
-      end
-
-      grant_last <= conv_state_req & conv_state_gnt;
-      if (conv_state_req & conv_state_gnt)
-        request_count <= request_count + 7'd1;
-      if (conv_state_rvalid)
-        receive_count <= receive_count + 7'd1;
-
-      if (fetch_start) begin
-        fetch_active <= 1'b1;
-        request_count <= 7'd0;
-        receive_count <= 7'd0;
-        if (pend_kind == ROW_NEXT0) begin
-          row0_slot <= pend_slot;
-          width_copy <= cfg_width_px;
-          height_copy <= cfg_height;
-          curve_en_copy <= cfg_curve_en;
-        end
-      end else if (fetch_done) begin
-        fetch_active <= 1'b0;
-      end
-
-      if (frame_start & (fetch_active | fetch_start) & ~keep_running)
-        fetch_stopped <= 1'b1;
-      else if (fetch_start)
-        fetch_stopped <= 1'b0;
-
-      // Every frame start clears the row-0 state. A row-0 fetch that has not
-      // counted for that frame is stopped and counts for no later frame.
-      if (frame_start) begin
-        row0_running <= 1'b0;
-        row0_written <= 1'b0;
-      end else if (fetch_start & (pend_kind == ROW_NEXT0)) begin
-        row0_running <= 1'b1;
-      end else if (row0_running & last_write) begin
-        row0_running <= 1'b0;
-        row0_written <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (fetch_due) begin
-      pend_kind <= due_kind;
-      pend_row <= due_row;
-      pend_slot <= pointer_base;
-    end
-
-    if (fetch_start) begin
-      run_slot <= pend_slot;
-      run_row1 <= (pend_kind == ROW_NEXT1);
-      run_cols <= start_cols;
-      run_curve_en <= start_curve_en;
-      run_index <= start_index;
-    end else if (conv_state_req & conv_state_gnt) begin
-      run_index <= run_index + 11'd1;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       temp_valid <= 1'b0;
@@ -308,7 +379,6 @@ module tce_converter (
       node_wr_req <= 1'b0;
       axi_read_1 <= 1'b0;
       axi_read_2 <= 1'b0;
-      write_count <= 6'd0;
     end else begin
       temp_valid <= conv_state_rvalid;
       upper_read <= temp_valid;
@@ -321,10 +391,6 @@ module tce_converter (
         node_wr_req <= 1'b1;
       else if (node_wr_gnt)
         node_wr_req <= 1'b0;
-      if (fetch_start)
-        write_count <= 6'd0;
-      else if (node_wr_gnt)
-        write_count <= write_count + 6'd1;
       axi_read_1 <= axi_curve_gnt & ~axi_curve_we;
       axi_read_2 <= axi_read_1;
     end
@@ -378,6 +444,7 @@ module tce_converter (
   logic [26:0] merge_low;             // three 9-bit quotients
   logic [47:0] merge_high;
   logic [47:0] node_gain;
+  logic [47:0] node_value;
 
   assign data_enable = conv_state_rvalid | upper_read | low_ready | diff_stage | product_stage | merge_stage
                        | sum_stage | axi_read_1;
@@ -410,7 +477,6 @@ module tce_converter (
       logic [17:0] low_sum;
       logic [8:0]  unused_low;
       logic [15:0] hl_wide;
-      logic [15:0] sum;
       diff_low = diff_e[17*color +: 9];
       diff_high = diff_e[17*color+9 +: 8];
       ll_next[14*color +: 14] = diff_low * frac_e[4:0];
@@ -423,8 +489,14 @@ module tce_converter (
       hl_wide = {{3{part_hl[13*color+12]}}, part_hl[13*color +: 13]};
       high_next[16*color +: 16] = base_f[16*color +: 16] + hl_wide + {part_hh[11*color +: 11], 5'd0};
 
-      sum = merge_high[16*color +: 16] + {7'd0, merge_low[9*color +: 9]};
-      node_gain[16*color +: 16] = run_curve_en ? sum : UNITY;
+      node_gain[16*color +: 16] = merge_high[16*color +: 16] + {7'd0, merge_low[9*color +: 9]};
+    end
+  end
+
+  // CURVE_EN is applied at the write, where the fetch of the node is known.
+  always_comb begin
+    for (int color = 0; color < 3; color++) begin
+      node_wr_data[16*color +: 16] = write_curve_en ? node_value[16*color +: 16] : UNITY;
     end
   end
 
@@ -453,10 +525,7 @@ module tce_converter (
     merge_high <= high_next;
 
     if (sum_stage)
-      node_wr_data <= node_gain;
+      node_value <= node_gain;
   end
-
-  // Nodes are written in column order.
-  assign node_wr_addr = {run_slot, write_count};
 
 endmodule

@@ -140,7 +140,13 @@ module tce_gain_path_tb;
   endfunction
 
   // Grants come in random cycles with long stalls, as when the solver
-  // holds the banks. Read data is valid only with rvalid.
+  // holds the banks. Read data is valid only with rvalid. Each row reads
+  // the temperature set of the frame in which its fetch started, as a row
+  // that runs on into the next frame still reads what the solver wrote
+  // before. The directed frames from frame 13 on are never refused, so
+  // that their fetch timing can be checked to the cycle.
+  int          row_epoch [34];
+  bit          store_free = 1'b0;
   logic        store_ready = 1'b0;
   int          stall_left = 0;
   logic        grant_1 = 1'b0;
@@ -157,13 +163,15 @@ module tce_gain_path_tb;
     if (conv_state_req & conv_state_gnt) begin
       if (conv_state_index >= 11'd2040)
         report($sformatf("state read of block %0d", conv_state_index));
-      temp_1 <= temperature(epoch, int'(conv_state_index));
+      temp_1 <= temperature(row_epoch[int'(conv_state_index) / 60], int'(conv_state_index));
       state_reads++;
     end
     grant_1 <= conv_state_req & conv_state_gnt & ~rst;
     grant_2 <= grant_1 & ~rst;
     temp_2 <= temp_1;
-    if (stall_left > 0) begin
+    if (store_free) begin
+      store_ready <= 1'b1;
+    end else if (stall_left > 0) begin
       stall_left--;
       store_ready <= 1'b0;
     end else if ($urandom_range(0, 999) < 5) begin
@@ -176,14 +184,32 @@ module tce_gain_path_tb;
 
   // REFERENCE
 
+  typedef struct packed {
+    int kind;
+    int row;
+    int slot;
+    int columns;
+    bit row0;                         // a row-0 fetch that can still count
+    bit stopped;
+    int grants;
+    int refused;
+    int writes;
+    int due;                          // cycle of the first beat of its fetch line
+    int due_frame;
+    int start;
+    int first_request;
+    int last_request;
+    int first_write;
+    int last_write;
+    int stop_beat;
+  } fetch_t;
+
   logic [47:0]  row_buffer [4][64];
   logic [47:0]  fetched_row [4][64];  // latest fetch of each slot, entered at its node writes
   logic [63:0]  curve_table [128];
   int           pointer;
   int           row0_slot;
-  int           row0_columns;
   int           frame_slot;
-  bit           row0_running;
   bit           row0_written;
   int           row0_write_cycle;
   int           width_copy;
@@ -191,13 +217,16 @@ module tce_gain_path_tb;
   bit           curve_en_copy;
   bit           curve_en_frame;
   bit           curve_en_last;
-  bit           pend_valid;
-  int           pend_kind;
-  int           pend_row;
-  int           pend_slot;
+  fetch_t       waiting [$];          // oldest first
+  fetch_t       flight [$];           // fetches in flight, oldest first
+  bit           granted_before;
   int           fetches = 0;
   int           fetched_nodes = 0;
   int           node_writes = 0;
+  int           dropped = 0;
+  int           overlaps = 0;         // fetches started while the one before still wrote
+  int           follow_ons = 0;       // directed fetches that start right after the one before
+  int           previous_last_request = -1000;
   int           row0_cuts = 0;          // frame starts during their row-0 fetch
   bit           stop_open;
   bit           stop_row1;
@@ -216,7 +245,7 @@ module tce_gain_path_tb;
     logic [47:0] node;
     if (!enable)
       return UNITY_NODE;
-    temp = temperature(epoch, 60 * row + column);
+    temp = temperature(row_epoch[row], 60 * row + column);
     entry = int'(temp) >> 9;
     frac = int'(temp) % 512;
     for (int color = 0; color < 3; color++) begin
@@ -285,55 +314,66 @@ module tce_gain_path_tb;
     return gains;
   endfunction
 
+  // The oldest waiting fetch starts: settings of its kind are taken now.
   task automatic model_fetch(bit frame_start);
-    int  row;
-    int  columns;
-    bit  enable;
-    case (pend_kind)
+    fetch_t fetch;
+    bit     enable;
+    fetch = waiting.pop_front();
+    case (fetch.kind)
       ROW_NEXT0: begin
-        row = 0;
-        columns = int'(cfg_width_px) / 128;
+        fetch.row = 0;
+        fetch.columns = int'(cfg_width_px) / 128;
         enable = cfg_curve_en;
         width_copy = int'(cfg_width_px);
         height_copy = int'(cfg_height);
         curve_en_copy = cfg_curve_en;
-        row0_running = ~frame_start;
-        row0_written = 1'b0;
-        row0_slot = pend_slot;
-        row0_columns = columns;
+        fetch.row0 = ~frame_start;
+        row0_slot = fetch.slot;
       end
       ROW_NEXT1: begin
-        row = 1;
-        columns = width_copy / 128;
+        fetch.row = 1;
+        fetch.columns = width_copy / 128;
         enable = curve_en_copy;
       end
       default: begin
-        row = pend_row;
-        columns = int'(cur_cols);
+        fetch.columns = int'(cur_cols);
         enable = curve_en_frame;
       end
     endcase
-    for (int column = 0; column < columns; column++)
-      fetched_row[pend_slot][column] = node_from_curve(row, column, enable);
+    row_epoch[fetch.row] = epoch;
+    for (int column = 0; column < fetch.columns; column++)
+      fetched_row[fetch.slot][column] = node_from_curve(fetch.row, column, enable);
+    fetch.start = cycle;
+    fetch.first_request = -1;
+    fetch.first_write = -1;
+    if (flight.size() != 0)
+      overlaps++;
+    flight.push_back(fetch);
     fetches++;
-    fetched_nodes += columns;
+    fetched_nodes += fetch.columns;
   endtask
+
+  function automatic bit requests_done(fetch_t fetch);
+    return fetch.stopped || (fetch.grants == fetch.columns);
+  endfunction
 
   always @(posedge clk) begin
     bit line_start;
     bit frame_start;
     bit has_row0;
     bit due;
+    bit may_start;
+    bit request_expected;
+    bit keep;
     int due_kind;
     int due_row;
     int write_slot;
     int write_column;
+    int newest;
     if (rst) begin
       pointer = 0;
       row0_slot = 0;
-      row0_columns = 0;
       frame_slot = 0;
-      row0_running = 1'b0;
       row0_written = 1'b0;
       row0_write_cycle = 0;
       stop_open = 1'b0;
@@ -343,13 +383,19 @@ module tce_gain_path_tb;
       curve_en_copy = 1'b0;
       curve_en_frame = 1'b0;
       curve_en_last = 1'b0;
-      pend_valid = 1'b0;
+      waiting.delete();
+      flight.delete();
+      granted_before = 1'b0;
+      for (int row = 0; row < 34; row++)
+        row_epoch[row] = 0;
       expected_gain <= UNITY_BEAT;
     end else begin
       // Table port first, so that a fetch starting in this cycle sees the write.
       if (axi_curve_req & axi_curve_gnt) begin
         if (axi_curve_we) begin
           curve_table[axi_curve_index] = axi_curve_wdata;
+          if (flight.size() != 0)
+            report("curve table write with a fetch in flight");
         end else begin
           read_cycle.push_back(cycle + 2);
           read_data.push_back(curve_table[axi_curve_index]);
@@ -364,6 +410,13 @@ module tce_gain_path_tb;
       due = 1'b0;
       due_kind = ROW_CURRENT;
       due_row = 2;
+
+      // The oldest waiting fetch starts once the one before has made its
+      // last request and no older fetch still writes, and it does not follow
+      // on while a curve access waits. The state is that of the start of
+      // this cycle.
+      may_start = (waiting.size() != 0) && !cfg_curve_lock && !init_busy
+                  && ((flight.size() == 0) || ((flight.size() == 1) && requests_done(flight[0]) && !axi_curve_req));
 
       // From the cycle after a frame start, the fetch that ran at the beat
       // makes no more reads, unless it fetches row 1 of a frame that has its
@@ -388,14 +441,31 @@ module tce_gain_path_tb;
 
       // A frame has its row-0 fetch only if the last node write of that
       // fetch came in a cycle before the one of its pi_frame beat, which is
-      // the cycle before frame_start.
+      // the cycle before frame_start. Without it, rows 0 and 1 go to the two
+      // slots from the pointer, or after the newest fetch in flight if a
+      // fetch in flight writes one of those two.
       if (frame_start) begin
+        bit blocked;
+        bit row0_running;
         has_row0 = row0_written && (row0_write_cycle <= cycle - 2);
+        row0_running = 1'b0;
+        blocked = 1'b0;
+        foreach (flight[index]) begin
+          row0_running |= flight[index].row0;
+          if ((flight[index].slot == pointer) || (flight[index].slot == (pointer + 1) % 4))
+            blocked = 1'b1;
+        end
         if (row0_running || (row0_written && !has_row0))
           row0_cuts++;
-        frame_slot = has_row0 ? row0_slot : pointer;
+        if (has_row0)
+          frame_slot = row0_slot;
+        else if (blocked)
+          frame_slot = (flight[flight.size() - 1].slot + 1) % 4;
+        else
+          frame_slot = pointer;
         curve_en_frame = has_row0 ? curve_en_copy : curve_en_last;
-        row0_running = 1'b0;
+        foreach (flight[index])
+          flight[index].row0 = 1'b0;
         row0_written = 1'b0;
         pointer = (frame_slot + 2) % 4;
         stop_open = 1'b1;
@@ -403,19 +473,103 @@ module tce_gain_path_tb;
         stop_deadline = has_row0 ? -1 : cycle + 18;
       end
 
-      // Fetched values enter the row buffer with their node writes, so a
-      // stopped fetch leaves the rest of its slot as it was.
+      // Requests go one every second cycle, for the newest fetch only, and
+      // read its row in column order.
+      request_expected = 1'b0;
+      newest = flight.size() - 1;
+      if (flight.size() != 0)
+        request_expected = !flight[newest].stopped && (flight[newest].grants < flight[newest].columns)
+                           && !granted_before;
+      if (conv_state_req !== request_expected) begin
+        report($sformatf("state request %b, expected %b", conv_state_req, request_expected));
+      end else if (request_expected) begin
+        if (conv_state_index !== 11'(60 * flight[newest].row + flight[newest].grants))
+          report($sformatf("state request of block %0d, expected %0d", conv_state_index,
+                           60 * flight[newest].row + flight[newest].grants));
+        if (flight[newest].first_request < 0)
+          flight[newest].first_request = cycle;
+        if (conv_state_gnt) begin
+          flight[newest].grants++;
+          flight[newest].last_request = cycle;
+        end else begin
+          flight[newest].refused++;
+        end
+      end
+      granted_before = conv_state_req & conv_state_gnt;
+
+      // Every node write goes to the slot of the oldest fetch in flight, in
+      // column order, with the gains of that fetch. Fetched values enter the
+      // row buffer with their node writes, so a stopped fetch leaves the rest
+      // of its slot as it was.
       if (u_dut.node_wr_gnt) begin
         write_slot = int'(u_dut.node_wr_addr[7:6]);
         write_column = int'(u_dut.node_wr_addr[5:0]);
+        if (flight.size() == 0) begin
+          report($sformatf("node write to slot %0d column %0d with no fetch in flight", write_slot, write_column));
+        end else begin
+          if ((write_slot != flight[0].slot) || (write_column != flight[0].writes))
+            report($sformatf("node write to slot %0d column %0d, expected slot %0d column %0d", write_slot,
+                             write_column, flight[0].slot, flight[0].writes));
+          else if (u_dut.node_wr_data !== fetched_row[write_slot][write_column])
+            report($sformatf("node write to slot %0d column %0d: %h, expected %h", write_slot, write_column,
+                             u_dut.node_wr_data, fetched_row[write_slot][write_column]));
+          if (flight[0].first_write < 0)
+            flight[0].first_write = cycle;
+          flight[0].last_write = cycle;
+          flight[0].writes++;
+        end
         row_buffer[write_slot][write_column] = fetched_row[write_slot][write_column];
         node_writes++;
-        if (row0_running && (write_slot == row0_slot) && (write_column == row0_columns - 1)) begin
-          row0_running = 1'b0;
+      end
+
+      // A fetch ends with its last granted node. A row-0 fetch that ends
+      // with no frame start since it started counts for the next frame.
+      while ((flight.size() != 0) && requests_done(flight[0]) && (flight[0].writes == flight[0].grants)) begin
+        fetch_t fetch;
+        fetch = flight.pop_front();
+        if (fetch.row0) begin
           row0_written = 1'b1;
           row0_write_cycle = cycle;
         end
+        // In frame 13 nothing refuses or holds a fetch, so each one makes
+        // its first request 3 cycles after its fetch line begins or 2 cycles
+        // after the last request of the one before, whichever is later.
+        if (fetch.due_frame == 13) begin
+          int expected_first;
+          expected_first = (fetch.due + 3 > previous_last_request + 2) ? fetch.due + 3 : previous_last_request + 2;
+          if (fetch.first_request != expected_first)
+            report($sformatf("row %0d fetch: first request in cycle %0d, expected %0d", fetch.row, fetch.first_request,
+                             expected_first));
+          if (fetch.last_request != fetch.first_request + 2 * fetch.columns - 2)
+            report($sformatf("row %0d fetch: last request %0d cycles after the first", fetch.row,
+                             fetch.last_request - fetch.first_request));
+          if (fetch.first_request == previous_last_request + 2)
+            follow_ons++;
+        end
+        previous_last_request = fetch.last_request;
+        $display("FETCH row %0d slot %0d columns %0d due %0d start %0d requests %0d..%0d refused %0d writes %0d..%0d stopped %0d beat %0d",
+                 fetch.row, fetch.slot, fetch.columns, fetch.due, fetch.start, fetch.first_request, fetch.last_request,
+                 fetch.refused, fetch.first_write, fetch.last_write, fetch.stopped, fetch.stop_beat);
       end
+
+      if (may_start)
+        model_fetch(frame_start);
+
+      // A frame start stops the requesting fetch and drops every waiting
+      // one, except a row-1 fetch of a frame that has its row-0 fetch.
+      if (frame_start) begin
+        newest = flight.size() - 1;
+        if ((flight.size() != 0) && !(has_row0 && (flight[newest].kind == ROW_NEXT1)) && !requests_done(flight[newest])) begin
+          flight[newest].stopped = 1'b1;
+          flight[newest].stop_beat = cycle - 1;
+        end
+        keep = has_row0 && (waiting.size() != 0) && (waiting[waiting.size() - 1].kind == ROW_NEXT1);
+        while (waiting.size() > (keep ? 1 : 0)) begin
+          void'(waiting.pop_front());
+          dropped++;
+        end
+      end
+
       if (line_start) begin
         if (s1_y == 13'd0) begin
           due = 1'b1;
@@ -429,17 +583,24 @@ module tce_gain_path_tb;
         end
       end
 
-      if (pend_valid & ~cfg_curve_lock) begin
-        model_fetch(frame_start);
-        pend_valid = 1'b0;
-      end
+      // A fetch that falls due waits behind the others. With three waiting,
+      // the oldest is dropped and its slot keeps its contents.
       if (due) begin
+        fetch_t fetch;
         if (!frame_start)
           stop_open = 1'b0;
-        pend_valid = 1'b1;
-        pend_kind = due_kind;
-        pend_row = due_row;
-        pend_slot = pointer;
+        if (waiting.size() == 3) begin
+          void'(waiting.pop_front());
+          dropped++;
+        end
+        fetch = '0;
+        fetch.kind = due_kind;
+        fetch.row = due_row;
+        fetch.slot = pointer;
+        fetch.due = cycle - 1;
+        fetch.due_frame = frame_number;
+        fetch.stop_beat = -1;
+        waiting.push_back(fetch);
         pointer = (pointer + 1) % 4;
       end
 
@@ -473,8 +634,8 @@ module tce_gain_path_tb;
       if (expected_gain !== UNITY_BEAT)
         active_beats++;
 
-      if (fetch_waiting !== (pend_valid & cfg_curve_lock))
-        report($sformatf("fetch_waiting %b, expected %b", fetch_waiting, pend_valid & cfg_curve_lock));
+      if (fetch_waiting !== ((waiting.size() != 0) & cfg_curve_lock))
+        report($sformatf("fetch_waiting %b, expected %b", fetch_waiting, (waiting.size() != 0) & cfg_curve_lock));
       if (fetch_waiting)
         waiting_cycles++;
 
@@ -565,6 +726,12 @@ module tce_gain_path_tb;
     send_frame(1920, 385, 0, 0, 0, -1, 0, 0);
     send_frame(64, 193, 0, 0, 0, 192, 4, 1);
     send_frame(128, 448, 0, 0, 0, -1, 0, 0);
+    store_free = 1'b1;
+    send_frame(1, 420, 0, 0, 0, -1, 0, 0);
+    send_frame(1, 500, 0, 0, 0, 330, 1920, 1);
+    send_frame(1, 385, 0, 0, 0, 100, 1920, 1);
+    send_frame(1, 321, 0, 0, 0, 320, 20, 1);
+    send_frame(1, 600, 0, 0, 0, 200, 1920, 1);
     repeat (50) @(negedge clk);
     pixels_done = 1'b1;
   endtask
@@ -596,6 +763,18 @@ module tce_gain_path_tb;
 
   // Frame 11 ends four beats into its row-0 fetch line, two cycles after
   // that fetch has started, so frame 12 starts without its row-0 fetch.
+
+  // Frames 13 to 15 are 7680 x 385 with lines of one beat. In frame 13 the
+  // fetches of rows 2 and 3 fall due 64 cycles apart and the row-0 fetch
+  // 128 cycles after that, so each waits for the one before. Frame 13 ends
+  // while its row-1 fetch runs, and in frame 14 rows 2 and 3 wait behind
+  // it. Line 330 of frame 14 and line 100 of frame 15 cover the whole width.
+  // CURVE_LOCK is held from line 30 of frame 15 into line 320 of frame 16.
+  // Frame 16 starts with three fetches waiting and drops them, and its own
+  // row-1 fetch drops its waiting row-2 fetch. Frame 16 ends 20 beats into
+  // line 320, so frame 17 starts while the row-3 fetch makes its requests,
+  // and it drops the two fetches behind that one. No frame uses a row that
+  // lands late, because the interpolator takes line-start gains ahead.
 
   // AXI THREAD
 
@@ -736,6 +915,27 @@ module tce_gain_path_tb;
     reads_until(10, 100);
     cfg_width_px = 13'd512;
     cfg_height = 13'd448;
+
+    // Frames 13 on, copied at the row-0 fetch on line 192 of frame 12
+    reads_until(12, 100);
+    cfg_width_px = 13'd7680;
+    cfg_height = 13'd385;
+
+    // No curve access during frame 13, whose fetch timing is checked
+    reads_until(12, 440);
+    while (!reached(14, 0))
+      @(negedge clk);
+
+    // Lock across three fetch lines and a frame start
+    reads_until(14, 400);
+    while (!reached(15, 30))
+      @(negedge clk);
+    cfg_curve_lock = 1'b1;
+    reads_until(16, 300);
+    while (!reached(16, 320))
+      @(negedge clk);
+    repeat (6) @(negedge clk);
+    cfg_curve_lock = 1'b0;
     reads_until(99, 0);
   endtask
 
@@ -771,8 +971,14 @@ module tce_gain_path_tb;
     $display("beats %0d, active %0d, fetches %0d, nodes %0d, node writes %0d, state reads %0d, curve reads %0d",
              beats_checked, active_beats, fetches, fetched_nodes, node_writes, state_reads, reads_checked);
     $display("fetch waiting for %0d cycles, longest curve access wait %0d cycles", waiting_cycles, longest_wait);
-    if (fetches != 46)
-      report($sformatf("%0d fetches, expected 46", fetches));
+    $display("dropped %0d, started while the one before wrote %0d, directed follow-ons %0d", dropped, overlaps,
+             follow_ons);
+    if (fetches != 61)
+      report($sformatf("%0d fetches, expected 61", fetches));
+    if (dropped != 6)
+      report($sformatf("%0d waiting fetches dropped, expected 6", dropped));
+    if (follow_ons != 3)
+      report($sformatf("%0d fetches of frame 13 follow on, expected 3", follow_ons));
     if (row0_cuts != 1)
       report($sformatf("%0d frame starts during a row-0 fetch, expected 1", row0_cuts));
     if (state_reads != node_writes)
