@@ -82,8 +82,6 @@ module tce_converter (
   logic [1:0]  row0_slot;
   logic [1:0]  slot_pointer;
   logic [1:0]  frame_slot;
-  logic [1:0]  free_slot;             // rows 0 and 1 of a frame without its row-0 fetch
-  logic        pointer_blocked;
   logic [1:0]  pointer_base;
   logic [12:0] width_copy;
   logic [12:0] height_copy;
@@ -173,10 +171,11 @@ module tce_converter (
   logic [10:0] run_index;
   logic [6:0]  request_count;
   logic        grant_last;
-  logic        fetch_stopped;         // no more reads, drain the granted ones
+  logic        fetch_stopped;         // no more reads, granted ones not written
   logic        requests_done;
   logic        keep_running;
   logic        older_valid;           // fetch before it, still writing
+  logic        older_stopped;
   logic [1:0]  older_slot;
   logic        older_row0;
   logic        older_curve_en;
@@ -186,6 +185,9 @@ module tce_converter (
   logic        write_curve_en;
   logic [5:0]  write_total;
   logic        write_final;
+  logic        write_discard;
+  logic        write_take;
+  logic        node_ready;            // node formed, not yet written or discarded
   logic [5:0]  write_count;
   logic        fetch_end;
 
@@ -199,14 +201,9 @@ module tce_converter (
   assign fetch_start = (wait_count != 2'd0) & ~cfg_curve_lock & ~init_busy
                        & (~fetch_active | (requests_done & ~older_valid & ~axi_curve_req));
 
-  // When two frames start during one fetch, the pointer can come round to
-  // a slot that a fetch in flight still writes. Rows 0 and 1 of the frame
-  // then go to the two slots after the newest fetch, so that no frame sees
-  // them change.
-  assign pointer_blocked = (fetch_active & ((run_slot == slot_pointer) | (run_slot == slot_pointer + 2'd1)))
-                           | (older_valid & ((older_slot == slot_pointer) | (older_slot == slot_pointer + 2'd1)));
-  assign free_slot = pointer_blocked ? run_slot + 2'd1 : slot_pointer;
-  assign next_row0_slot = row0_fetched ? row0_slot : free_slot;
+  // A stopped fetch writes no node, so the slots from the pointer never
+  // change under a frame that has no row-0 fetch.
+  assign next_row0_slot = row0_fetched ? row0_slot : slot_pointer;
 
   always_comb begin
     case (wait_row[0])
@@ -241,18 +238,24 @@ module tce_converter (
   assign write_final = older_valid | requests_done;
   assign node_wr_addr = {write_slot, write_count};
 
+  // Nodes of a stopped fetch pass the pipeline and are counted, but never
+  // reach the row buffer.
+  assign write_discard = older_valid ? older_stopped : fetch_stopped;
+  assign node_wr_req = node_ready & ~write_discard;
+  assign write_take = node_ready & (write_discard | node_wr_gnt);
+
   // A fetch ends with its last granted node. One stopped before its first
   // grant ends as soon as it is the oldest.
   assign fetch_end = fetch_active & write_final
-                     & ((write_count == write_total) | (node_wr_gnt & (write_count + 6'd1 == write_total)));
+                     & ((write_count == write_total) | (write_take & (write_count + 6'd1 == write_total)));
 
   // A frame start stops every fetch except the row-1 fetch of a frame that
   // has its row-0 fetch, so that the row-2 fetch of the new frame is not
   // held behind a fetch of the frame that ended. A fetch that starts in the
   // frame-start cycle counts as running. A request still held is dropped,
-  // and granted reads finish into the fetch's own slot, which the new frame
-  // does not use. The stop is registered to keep the frame mark off the
-  // request path.
+  // and no further node of a stopped fetch is written, so that no slot
+  // changes under the new frame. The stop is registered to keep the frame
+  // mark off the request and write paths.
   assign keep_running = row0_fetched & (fetch_start ? (wait_row[0] == 6'd1) : run_row1);
 
   always_ff @(posedge clk) begin
@@ -272,6 +275,7 @@ module tce_converter (
       fetch_stopped <= 1'b0;
       run_row0 <= 1'b0;
       older_valid <= 1'b0;
+      older_stopped <= 1'b0;
       older_row0 <= 1'b0;
       request_count <= 7'd0;
       write_count <= 6'd0;
@@ -297,7 +301,7 @@ module tce_converter (
 
       if (fetch_end)
         write_count <= 6'd0;
-      else if (node_wr_gnt)
+      else if (write_take)
         write_count <= write_count + 6'd1;
 
       // The fetch before moves to the older place unless it ends now.
@@ -322,6 +326,13 @@ module tce_converter (
         fetch_stopped <= 1'b1;
       else if (fetch_start)
         fetch_stopped <= 1'b0;
+
+      // The fetch before is never the kept row-1 fetch, except when it
+      // moves to the older place in the frame-start cycle itself.
+      if (fetch_start)
+        older_stopped <= fetch_stopped | (frame_start & ~(row0_fetched & run_row1));
+      else if (frame_start)
+        older_stopped <= 1'b1;
 
       // Every frame start clears the row-0 state. A row-0 fetch that has not
       // counted for that frame is stopped and counts for no later frame.
@@ -376,7 +387,7 @@ module tce_converter (
       product_stage <= 1'b0;
       merge_stage <= 1'b0;
       sum_stage <= 1'b0;
-      node_wr_req <= 1'b0;
+      node_ready <= 1'b0;
       axi_read_1 <= 1'b0;
       axi_read_2 <= 1'b0;
     end else begin
@@ -388,9 +399,9 @@ module tce_converter (
       merge_stage <= product_stage;
       sum_stage <= merge_stage;
       if (sum_stage)
-        node_wr_req <= 1'b1;
-      else if (node_wr_gnt)
-        node_wr_req <= 1'b0;
+        node_ready <= 1'b1;
+      else if (write_take)
+        node_ready <= 1'b0;
       axi_read_1 <= axi_curve_gnt & ~axi_curve_we;
       axi_read_2 <= axi_read_1;
     end

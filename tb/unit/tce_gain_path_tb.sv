@@ -191,6 +191,7 @@ module tce_gain_path_tb;
     int columns;
     bit row0;                         // a row-0 fetch that can still count
     bit stopped;
+    bit discard;                      // nodes no longer written after a frame start
     int grants;
     int refused;
     int writes;
@@ -224,6 +225,7 @@ module tce_gain_path_tb;
   int           fetched_nodes = 0;
   int           node_writes = 0;
   int           dropped = 0;
+  int           discarded_nodes = 0;
   int           overlaps = 0;         // fetches started while the one before still wrote
   int           follow_ons = 0;       // directed fetches that start right after the one before
   int           previous_last_request = -1000;
@@ -442,25 +444,17 @@ module tce_gain_path_tb;
       // A frame has its row-0 fetch only if the last node write of that
       // fetch came in a cycle before the one of its pi_frame beat, which is
       // the cycle before frame_start. Without it, rows 0 and 1 go to the two
-      // slots from the pointer, or after the newest fetch in flight if a
-      // fetch in flight writes one of those two.
+      // slots from the pointer.
       if (frame_start) begin
-        bit blocked;
         bit row0_running;
         has_row0 = row0_written && (row0_write_cycle <= cycle - 2);
         row0_running = 1'b0;
-        blocked = 1'b0;
-        foreach (flight[index]) begin
+        foreach (flight[index])
           row0_running |= flight[index].row0;
-          if ((flight[index].slot == pointer) || (flight[index].slot == (pointer + 1) % 4))
-            blocked = 1'b1;
-        end
         if (row0_running || (row0_written && !has_row0))
           row0_cuts++;
         if (has_row0)
           frame_slot = row0_slot;
-        else if (blocked)
-          frame_slot = (flight[flight.size() - 1].slot + 1) % 4;
         else
           frame_slot = pointer;
         curve_en_frame = has_row0 ? curve_en_copy : curve_en_last;
@@ -501,6 +495,17 @@ module tce_gain_path_tb;
       // column order, with the gains of that fetch. Fetched values enter the
       // row buffer with their node writes, so a stopped fetch leaves the rest
       // of its slot as it was.
+      // From the cycle after frame_start, nodes of a fetch that the new
+      // frame does not use are counted but never written.
+      if (u_dut.u_converter.write_take && !u_dut.node_wr_gnt) begin
+        if ((flight.size() == 0) || !flight[0].discard)
+          report("node dropped for a fetch that should write it");
+        else
+          flight[0].writes++;
+        discarded_nodes++;
+      end
+      if (u_dut.node_wr_gnt && (flight.size() != 0) && flight[0].discard)
+        report($sformatf("node write to slot %0d after a frame start stopped its fetch", flight[0].slot));
       if (u_dut.node_wr_gnt) begin
         write_slot = int'(u_dut.node_wr_addr[7:6]);
         write_column = int'(u_dut.node_wr_addr[5:0]);
@@ -563,6 +568,9 @@ module tce_gain_path_tb;
           flight[newest].stopped = 1'b1;
           flight[newest].stop_beat = cycle - 1;
         end
+        foreach (flight[index])
+          if (!(has_row0 && (flight[index].kind == ROW_NEXT1)))
+            flight[index].discard = 1'b1;
         keep = has_row0 && (waiting.size() != 0) && (waiting[waiting.size() - 1].kind == ROW_NEXT1);
         while (waiting.size() > (keep ? 1 : 0)) begin
           void'(waiting.pop_front());
@@ -971,8 +979,8 @@ module tce_gain_path_tb;
     $display("beats %0d, active %0d, fetches %0d, nodes %0d, node writes %0d, state reads %0d, curve reads %0d",
              beats_checked, active_beats, fetches, fetched_nodes, node_writes, state_reads, reads_checked);
     $display("fetch waiting for %0d cycles, longest curve access wait %0d cycles", waiting_cycles, longest_wait);
-    $display("dropped %0d, started while the one before wrote %0d, directed follow-ons %0d", dropped, overlaps,
-             follow_ons);
+    $display("dropped %0d, nodes dropped %0d, started while the one before wrote %0d, directed follow-ons %0d",
+             dropped, discarded_nodes, overlaps, follow_ons);
     if (fetches != 61)
       report($sformatf("%0d fetches, expected 61", fetches));
     if (dropped != 6)
@@ -981,8 +989,11 @@ module tce_gain_path_tb;
       report($sformatf("%0d fetches of frame 13 follow on, expected 3", follow_ons));
     if (row0_cuts != 1)
       report($sformatf("%0d frame starts during a row-0 fetch, expected 1", row0_cuts));
-    if (state_reads != node_writes)
-      report($sformatf("%0d state reads for %0d node writes", state_reads, node_writes));
+    if (state_reads != node_writes + discarded_nodes)
+      report($sformatf("%0d state reads for %0d node writes and %0d dropped nodes", state_reads, node_writes,
+                       discarded_nodes));
+    if (discarded_nodes == 0)
+      report("no node of a stopped fetch was dropped");
     if (waiting_cycles == 0)
       report("no fetch waited for the lock");
     if (errors == 0)
