@@ -295,6 +295,7 @@ module tce #(
   logic [7:0]    row_lines;
   logic          row_last;
   logic          row_new_frame;
+  logic          row_sums_high;
   logic          ps_req;
   logic [5:0]    ps_col;
   logic          ps_gnt;
@@ -324,6 +325,7 @@ module tce #(
     .row_lines       (row_lines),
     .row_last        (row_last),
     .row_new_frame   (row_new_frame),
+    .row_sums_high   (row_sums_high),
     .ps_req          (ps_req),
     .ps_col          (ps_col),
     .ps_gnt          (ps_gnt),
@@ -354,6 +356,7 @@ module tce #(
     .row_lines           (row_lines),
     .row_last            (row_last),
     .row_new_frame       (row_new_frame),
+    .row_sums_high       (row_sums_high),
     .ps_req              (ps_req),
     .ps_col              (ps_col),
     .ps_gnt              (ps_gnt),

@@ -22,6 +22,7 @@ module tce_power_est (
   output logic [7:0]   row_lines,
   output logic         row_last,
   output logic         row_new_frame,
+  output logic         row_sums_high,     // sums in entries 60 + c
   input  logic         ps_req,
   input  logic [5:0]   ps_col,
   output logic         ps_gnt,
@@ -72,15 +73,35 @@ module tce_power_est (
   assign bottom1_d = s1_y == last_y;
   assign complete1_d = s1_active & (s1_x == last_x) & ((s1_y[6:0] == 7'd127) | bottom1_d);
 
+  // SUM-ENTRY SET
+  // Rows of a grid of up to four columns take entries c and 60 + c in turn, so that the
+  // sums of a row whose solve waits behind a long row are not replaced by the next row.
+  // The set flips at the first beat of every block row, whatever the width.
+  logic sum_set;
+  logic narrow;
+  logic entry_high;
+
+  assign narrow = cur_cols <= 7'd4;
+  assign entry_high = sum_set & narrow;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst)
+      sum_set <= 1'b0;
+    else if (s1_active & (s1_x == 11'd0) & (s1_y[6:0] == 7'd0))
+      sum_set <= ~sum_set;
+  end
+
   // Segment and row of the update in flight. A new segment ends 32 beats
   // later at the earliest, after the update has finished with them.
   logic [5:0] segment_col;
+  logic       segment_high;
   logic       replace_entry;
   logic       frame_since_row;   // frame beat since the last completion
 
   always_ff @(posedge gated_clk) begin
     if (s1_active & last1_d) begin
       segment_col <= s1_x[10:5];
+      segment_high <= entry_high;
       replace_entry <= s1_y[6:0] == 7'd0;
     end
     if (complete1_d) begin
@@ -89,6 +110,7 @@ module tce_power_est (
       row_lines <= {1'b0, s1_y[6:0]} + 8'd1;
       row_last <= bottom1_d;
       row_new_frame <= frame_since_row;
+      row_sums_high <= entry_high;
     end
   end
 
@@ -297,11 +319,12 @@ module tce_power_est (
   assign mem_we = init_busy | write7;
   assign mem_wdata = init_busy ? 28'd0 : update_sum;
 
+  // A narrow row has columns 0 to 3 only, so entry 60 + c is c with the top four bits set.
   always_comb begin
     if (init_busy)
       mem_addr = init_addr[5:0];
     else if (entry_read | write7)
-      mem_addr = segment_col;
+      mem_addr = {segment_col[5:2] | {4{segment_high}}, segment_col[1:0]};
     else
       mem_addr = ps_col;
   end

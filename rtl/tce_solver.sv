@@ -15,6 +15,7 @@ module tce_solver #(
   input  logic [7:0]   row_lines,
   input  logic         row_last,
   input  logic         row_new_frame,        // frame beat since the previous completion
+  input  logic         row_sums_high,        // power sums in entries 60 + c
 
   output logic         ps_req,
   output logic [5:0]   ps_col,
@@ -70,6 +71,7 @@ module tce_solver #(
   logic        last_row;
   logic        first_row;
   logic        slow;          // north from the banks, four-cycle slots
+  logic        sums_high;
   logic [1:0]  row_region;
   logic [5:0]  solved_row;
   logic [10:0] row_base;
@@ -88,9 +90,66 @@ module tce_solver #(
   logic        write_now;
   logic [5:0]  write_col;
   logic        write_last_col;
+  logic        last_write;
 
-  assign row_start = row_done;
+  // WAITING COMPLETION
+  // A completion that arrives while a row is being solved waits, and starts in the cycle
+  // after the last write of that row. Only a first row of a frame of up to four columns can
+  // arrive that early, and it is written long before the next completion, so one is enough.
+  logic        waiting;
+  logic [5:0]  waiting_row;
+  logic [6:0]  waiting_cols;
+  logic [7:0]  waiting_lines;
+  logic        waiting_last;
+  logic        waiting_new_frame;
+  logic        waiting_sums_high;
+
+  always_ff @(posedge clk)
+    if (rst)
+      waiting <= 1'b0;
+    else if (row_done & active)
+      waiting <= 1'b1;
+    else if (row_start)
+      waiting <= 1'b0;
+
+  always_ff @(posedge gated_clk)
+    if (row_done & active) begin
+      waiting_row <= row_index;
+      waiting_cols <= row_cols;
+      waiting_lines <= row_lines;
+      waiting_last <= row_last;
+      waiting_new_frame <= row_new_frame;
+      waiting_sums_high <= row_sums_high;
+    end
+
+  // ROW START
+  logic [5:0]  start_row;
+  logic [6:0]  start_cols;
+  logic [7:0]  start_lines;
+  logic        start_last;
+  logic        start_new_frame;
+  logic        start_sums_high;
+
+  assign row_start = ~active & (row_done | waiting);
   assign row_base = 11'({row_index, 6'b0} - {row_index, 2'b0});
+
+  always_comb begin
+    if (waiting) begin
+      start_row = waiting_row;
+      start_cols = waiting_cols;
+      start_lines = waiting_lines;
+      start_last = waiting_last;
+      start_new_frame = waiting_new_frame;
+      start_sums_high = waiting_sums_high;
+    end else begin
+      start_row = row_index;
+      start_cols = row_cols;
+      start_lines = row_lines;
+      start_last = row_last;
+      start_new_frame = row_new_frame;
+      start_sums_high = row_sums_high;
+    end
+  end
 
   // The copy of row r-1 serves as the north of row r only if no frame beat came between
   // the two completions. The mark is set for the first completion after a reset.
@@ -99,22 +158,24 @@ module tce_solver #(
       active <= 1'b0;
       solved_row <= 6'd0;
       slow <= 1'b0;
+      sums_high <= 1'b0;
     end else if (row_start) begin
       active <= 1'b1;
-      solved_row <= row_index;
-      slow <= (row_index != 6'd0) & ~(~row_new_frame & (solved_row + 6'd1 == row_index));
-    end else if (write_now & write_last_col) begin
+      solved_row <= start_row;
+      slow <= (start_row != 6'd0) & ~(~start_new_frame & (solved_row + 6'd1 == start_row));
+      sums_high <= start_sums_high;
+    end else if (last_write) begin
       active <= 1'b0;
     end
 
   always_ff @(posedge clk)
     if (row_start) begin
-      row <= row_index;
-      cols <= row_cols;
-      lines <= row_lines;
-      last_row <= row_last;
-      first_row <= row_index == 6'd0;
-      row_region <= (row_index[5:3] > 3'd3) ? 2'd3 : row_index[4:3];
+      row <= start_row;
+      cols <= start_cols;
+      lines <= start_lines;
+      last_row <= start_last;
+      first_row <= start_row == 6'd0;
+      row_region <= (start_row[5:3] > 3'd3) ? 2'd3 : start_row[4:3];
     end
 
   // STEP LAUNCH
@@ -154,7 +215,7 @@ module tce_solver #(
 
   // The scaler takes a sum every second cycle, so no request follows a grant directly.
   assign ps_req = active & ~granted_last & (request_count < cols) & (credits_used != 3'(POWER_DEPTH));
-  assign ps_col = request_count[5:0];
+  assign ps_col = {request_count[5:2] | {4{sums_high}}, request_count[1:0]};
   assign request_granted = ps_req & ps_gnt;
 
   // The credit comes back when the step launches, three cycles before its entry is read at the
@@ -197,25 +258,50 @@ module tce_solver #(
     .gated_clk (gated_clk)
   );
 
-  // OWED ROW
+  // OWED ROWS
   // From the notice at the completing beat until its last write, the row's blocks from
   // write_index on still owe their update, and the state store holds converter reads of
-  // them. One row is enough, because the completions of a frame are at least 32C cycles
-  // apart and a row is written within 4C + 24 cycles of its notice.
+  // them. The completions of a frame are at least 32C cycles apart and a row is written
+  // within 4C + 24 cycles of its notice. A notice that comes while a row is still owed is
+  // a waiting row, whose whole range is held until it takes over at that row's last write.
   logic        owed;
   logic [10:0] owed_end;
+  logic        waiting_owed;
+  logic [10:0] waiting_base;
+  logic [10:0] waiting_end;
+  logic [10:0] notice_end;
+  logic        notice_waits;
+
+  assign notice_end = row_base + {4'd0, row_cols};
+  assign notice_waits = row_notice & owed & ~last_write;
 
   always_ff @(posedge clk)
-    if (rst)
+    if (rst) begin
       owed <= 1'b0;
-    else if (row_notice)
-      owed <= 1'b1;
-    else if (write_now & write_last_col)
-      owed <= 1'b0;
+      waiting_owed <= 1'b0;
+    end else begin
+      if (row_notice)
+        owed <= 1'b1;
+      else if (last_write)
+        owed <= waiting_owed;
 
-  always_ff @(posedge gated_clk)
-    if (row_notice)
-      owed_end <= row_base + {4'd0, row_cols};
+      if (notice_waits)
+        waiting_owed <= 1'b1;
+      else if (last_write)
+        waiting_owed <= 1'b0;
+    end
+
+  always_ff @(posedge gated_clk) begin
+    if (notice_waits) begin
+      waiting_base <= row_base;
+      waiting_end <= notice_end;
+    end
+
+    if (row_notice & ~notice_waits)
+      owed_end <= notice_end;
+    else if (last_write & waiting_owed)
+      owed_end <= waiting_end;
+  end
 
   // STATE ACCESS
   logic [10:0] read_index;
@@ -232,6 +318,7 @@ module tce_solver #(
   assign own_read = read_age[1];
   assign write_now = compute_age[WRITE_AGE];
   assign write_last_col = write_col == 6'(cols - 7'd1);
+  assign last_write = write_now & write_last_col;
 
   // The side read is a register of its own, since it selects bank addresses.
   always_ff @(posedge clk)
@@ -240,9 +327,11 @@ module tce_solver #(
     else
       side_read <= (launch_read & ~last_row) | (read_age[2] & slow);
 
+  // At a row start the write index already holds the row's first block, loaded at its
+  // notice or at the last write of the row before, so it serves as the base.
   always_ff @(posedge gated_clk) begin
     if (row_start)
-      read_index <= row_base;
+      read_index <= write_index;
     else if (launch_read)
       read_index <= read_index + 11'd1;
 
@@ -255,8 +344,11 @@ module tce_solver #(
     end
 
     // The write index is loaded at the notice, because it is also the first owed block.
-    if (row_notice)
+    // A waiting row's notice leaves it to the running row until that row's last write.
+    if (row_notice & ~notice_waits)
       write_index <= row_base;
+    else if (last_write & waiting_owed)
+      write_index <= waiting_base;
     else if (write_now)
       write_index <= write_index + 11'd1;
 
@@ -281,6 +373,9 @@ module tce_solver #(
     .solver_write_data  (result_word),
     .owed               (owed),
     .owed_end           (owed_end),
+    .waiting_owed       (waiting_owed),
+    .waiting_base       (waiting_base),
+    .waiting_end        (waiting_end),
     .solver_read_word   (own_word),
     .solver_side_temp   (side_temp),
     .conv_state_req     (conv_state_req),
@@ -409,7 +504,7 @@ module tce_solver #(
   logic               frame_start;
   logic [15:0]        new_temp;
 
-  assign frame_start = row_start & (row_index == 6'd0);
+  assign frame_start = row_start & (start_row == 6'd0);
 
   always_comb
     for (int bit_index = 0; bit_index < 16; bit_index++)
@@ -652,7 +747,7 @@ module tce_solver #(
     if (rst)
       frame_done <= 1'b0;
     else
-      frame_done <= write_now & write_last_col & last_row;
+      frame_done <= last_write & last_row;
 
   // CHECKS
 
@@ -666,8 +761,12 @@ module tce_solver #(
 
   always_ff @(posedge clk)
     if (checking && !rst) begin
-      assert (!(row_done && active));
-      assert (!(row_notice && owed));
+      assert (!(row_done && waiting));
+      assert (!(waiting && waiting_cols > 7'd4));
+      assert (!(row_notice && waiting_owed));
+      assert (!(waiting_owed && !owed));
+      assert (!(row_done && active && !waiting_owed));
+      assert (!(row_start && write_index != 11'({start_row, 6'b0} - {start_row, 2'b0})));
       assert (!(row_done && !owed));
       assert (!(row_done && init_busy));
       assert (!row_done || (row_cols >= 7'd1 && row_cols <= 7'd60));

@@ -15,6 +15,9 @@ module tce_state_store (
   input  logic [63:0] solver_write_data,
   input  logic        owed,                  // blocks from solver_write_index to owed_end - 1
   input  logic [10:0] owed_end,
+  input  logic        waiting_owed,          // blocks from waiting_base to waiting_end - 1
+  input  logic [10:0] waiting_base,
+  input  logic [10:0] waiting_end,
   output logic [63:0] solver_read_word,      // two cycles after solver_read
   output logic [15:0] solver_side_temp,      // two cycles after solver_side_read
 
@@ -61,8 +64,14 @@ module tce_state_store (
 
   // A converter read of a block that the solver has yet to write for a completed row waits
   // for that write, so that a node row never takes a temperature from before the update.
-  // The solver never waits for the converter, so the wait ends.
-  assign conv_owed = owed & (conv_state_index >= solver_write_index) & (conv_state_index < owed_end);
+  // The solver never waits for the converter, so the wait ends. Every bound is a register,
+  // and the two ranges are compared side by side.
+  logic running_hold;
+  logic waiting_hold;
+
+  assign running_hold = owed & (conv_state_index >= solver_write_index) & (conv_state_index < owed_end);
+  assign waiting_hold = waiting_owed & (conv_state_index >= waiting_base) & (conv_state_index < waiting_end);
+  assign conv_owed = running_hold | waiting_hold;
 
   assign ports_open = ~rst & ~init_busy;
   assign conv_free = ports_open & ~solver_side_read & ~solver_banks[conv_bank] & ~conv_owed;

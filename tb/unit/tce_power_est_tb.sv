@@ -31,6 +31,7 @@ module tce_power_est_tb;
   logic [7:0]   row_lines;
   logic         row_last;
   logic         row_new_frame;
+  logic         row_sums_high;
   logic         ps_req = 1'b0;
   logic [5:0]   ps_col = '0;
   logic         ps_gnt;
@@ -68,10 +69,11 @@ module tce_power_est_tb;
   int          ref_cols;
   bit [23:0]   ref_weights;
   int unsigned ref_segment;
-  int unsigned ref_sum [64];
+  int unsigned ref_sum [64];        // by entry
   int unsigned ref_previous [64];
   int          ref_updated [64];
   bit          ref_frame_since_row;
+  bit          ref_set;             // sum-entry set of the current block row
 
   // Expected row completions
   typedef struct {
@@ -81,6 +83,7 @@ module tce_power_est_tb;
     int          lines;
     bit          last;
     bit          new_frame;
+    bit          high;
     bit          noticed;
     int unsigned sums [64];
   } row_t;
@@ -123,6 +126,12 @@ module tce_power_est_tb;
   int rows_cancelled = 0;
   int saturated_reads = 0;
   int new_frame_rows = 0;
+  int narrow_rows [2];              // by set
+  int wide_rows = 0;
+  int set_changes_at_frame = 0;     // narrow row 0 in the other set from the row before
+  int set_repeats_at_frame = 0;     // narrow row 0 in the same set, after a row start without completion
+  bit last_row_high;
+  int last_row_pushed = -1;
 
   always @(posedge clk)
     clock_edges++;
@@ -152,6 +161,7 @@ module tce_power_est_tb;
     if (rst) begin
       ref_in_frame = 1'b0;
       ref_frame_since_row = 1'b1;
+      ref_set = 1'b0;
       for (int c = 0; c < 64; c++) begin
         ref_sum[c] = 0;
         ref_previous[c] = 0;
@@ -184,20 +194,22 @@ module tce_power_est_tb;
     active = ref_in_frame && ref_x < ref_width_beats && ref_y < ref_height;
     if (!active)
       return;
+    if (ref_x == 0 && ref_y % 128 == 0)
+      ref_set = !ref_set;
     if (ref_x % 32 == 0)
       ref_segment = 0;
     ref_segment += beat_power(pi_data, ref_weights);
     if (ref_x % 32 == 31) begin
-      int c;
-      c = ref_x / 32;
-      ref_previous[c] = ref_sum[c];
+      int entry;
+      entry = ref_x / 32 + ((ref_set && ref_cols <= 4) ? 60 : 0);
+      ref_previous[entry] = ref_sum[entry];
       if (ref_y % 128 == 0)
-        ref_sum[c] = ref_segment;
-      else if (longint'(ref_sum[c]) + longint'(ref_segment) > longint'(SUM_LIMIT))
-        ref_sum[c] = SUM_LIMIT;
+        ref_sum[entry] = ref_segment;
+      else if (longint'(ref_sum[entry]) + longint'(ref_segment) > longint'(SUM_LIMIT))
+        ref_sum[entry] = SUM_LIMIT;
       else
-        ref_sum[c] = ref_sum[c] + ref_segment;
-      ref_updated[c] = cycle;
+        ref_sum[entry] = ref_sum[entry] + ref_segment;
+      ref_updated[entry] = cycle;
       segments_written++;
     end
     if (ref_x == ref_width_beats - 1 && (ref_y % 128 == 127 || ref_y == ref_height - 1)) begin
@@ -208,6 +220,7 @@ module tce_power_est_tb;
       row.lines = ref_y % 128 + 1;
       row.last = ref_y == ref_height - 1;
       row.new_frame = ref_frame_since_row;
+      row.high = ref_set && ref_cols <= 4;
       row.noticed = 1'b0;
       row.sums = ref_sum;
       ref_frame_since_row = 1'b0;
@@ -249,16 +262,31 @@ module tce_power_est_tb;
         rows_seen++;
         done_latency = cycle - row.pi_cycle;
         if (int'(row_index) != row.index || int'(row_cols) != row.cols || int'(row_lines) != row.lines
-            || row_last !== row.last || row_new_frame !== row.new_frame || !row.noticed) begin
+            || row_last !== row.last || row_new_frame !== row.new_frame || row_sums_high !== row.high
+            || !row.noticed) begin
           errors++;
-          $display("ERROR cycle %0d: row %0d cols %0d lines %0d last %b new frame %b, expected %0d %0d %0d %b %b%s",
-                   cycle, row_index, row_cols, row_lines, row_last, row_new_frame, row.index, row.cols,
-                   row.lines, row.last, row.new_frame, row.noticed ? "" : ", no notice");
+          $display("ERROR cycle %0d: row %0d cols %0d lines %0d last %b new frame %b high %b, expected %0d %0d %0d %b %b %b%s",
+                   cycle, row_index, row_cols, row_lines, row_last, row_new_frame, row_sums_high, row.index,
+                   row.cols, row.lines, row.last, row.new_frame, row.high, row.noticed ? "" : ", no notice");
         end
         if (row.new_frame)
           new_frame_rows++;
+        if (row.cols > 4)
+          wide_rows++;
+        else
+          narrow_rows[row.high]++;
+        // Narrow rows alternate sets. Row 0 of a frame takes the other set from the row
+        // completed before it unless a row started in between without completing.
+        if (row.cols <= 4 && row.index == 0 && last_row_pushed >= 0) begin
+          if (row.high != last_row_high)
+            set_changes_at_frame++;
+          else
+            set_repeats_at_frame++;
+        end
+        last_row_high = row.high;
+        last_row_pushed = row.index;
         for (int c = 0; c < row.cols; c++)
-          reads_queued.push_back('{col: c, from_row: 1'b1, value: row.sums[c]});
+          reads_queued.push_back('{col: (row.high ? 60 : 0) + c, from_row: 1'b1, value: row.sums[(row.high ? 60 : 0) + c]});
       end
     end else if (row_done !== 1'b0) begin
       errors++;
@@ -456,14 +484,15 @@ module tce_power_est_tb;
     blank_max = 0;
     send_frame(plan_height + 3, -1, -1);
 
-    // Line 128 too short to replace entry 1, so that entry adds 255 full
-    // lines and saturates. Then frames that follow each other with no
-    // cycle between the last completing beat and the frame beat.
+    // Line 256 too short to replace the entry of column 1, which row 2
+    // shares with row 0 in a grid of two columns, so that entry adds 255
+    // full lines and saturates. Then frames that follow each other with no cycle between
+    // the last completing beat and the frame beat.
     plan_width = 256;
     plan_height = 385;
     plan_weights = 24'hFFFFFF;
     bright_percent = 100;
-    send_frame(plan_height, 128, -1);
+    send_frame(plan_height, 256, -1);
     bright_percent = 5;
     plan_weights = 24'($urandom);
     send_frame(plan_height, -1, -1);
@@ -471,6 +500,13 @@ module tce_power_est_tb;
     send_frame(plan_height, -1, -1);
     send_frame(plan_height, -1, -1);
     frame_gap = 3;
+
+    // Five block columns use entries c only, while the set still flips at every block
+    // row. The narrow frame after it takes the set that follows from those row starts.
+    plan_width = 640;
+    send_frame(plan_height, -1, -1);
+    plan_width = 512;
+    send_frame(plan_height, -1, -1);
 
     // Reset in mid-frame, then a full frame again
     plan_width = 256;
@@ -485,21 +521,31 @@ module tce_power_est_tb;
     random_reads = 1'b0;
     idle(4);
 
-    // 41 rows complete in the frames above, none of them near the reset.
-    // The first row of each of the 12 frames that complete one is marked.
-    if (rows_pushed != 41 || rows_seen != rows_pushed || rows_cancelled != 0 || reads_flying.size() != 0
-        || row_reads < 40 || gated_edges >= clock_edges || saturated_reads == 0 || new_frame_rows != 12) begin
+    // 49 rows complete in the frames above, none of them near the reset.
+    // The first row of each of the 14 frames that complete one is marked.
+    if (rows_pushed != 49 || rows_seen != rows_pushed || rows_cancelled != 0 || reads_flying.size() != 0
+        || row_reads < 40 || gated_edges >= clock_edges || saturated_reads == 0 || new_frame_rows != 14) begin
       errors++;
       $display("ERROR coverage: %0d rows completed, %0d seen, %0d cancelled, %0d reads in flight, %0d row reads",
                rows_pushed, rows_seen, rows_cancelled, reads_flying.size(), row_reads);
       $display("ERROR coverage: %0d saturated sums read, %0d rows marked with a new frame",
                saturated_reads, new_frame_rows);
     end
+    if (narrow_rows[0] < 10 || narrow_rows[1] < 10 || wide_rows != 4 || set_changes_at_frame < 3
+        || set_repeats_at_frame < 1) begin
+      errors++;
+      $display("ERROR coverage: narrow rows %0d in entries c and %0d in entries 60 + c, %0d wide rows",
+               narrow_rows[0], narrow_rows[1], wide_rows);
+      $display("ERROR coverage: row 0 in the other set %0d times, in the same set %0d times",
+               set_changes_at_frame, set_repeats_at_frame);
+    end
     $display("tce_power_est_tb: %0d cycles, %0d segments, %0d rows, row_done %0d cycles after the beat",
              cycle, segments_written, rows_seen, done_latency);
     $display("tce_power_est_tb: %0d of %0d clock edges passed the gate", gated_edges, clock_edges);
     $display("tce_power_est_tb: %0d saturated sums read, %0d rows marked with a new frame",
              saturated_reads, new_frame_rows);
+    $display("tce_power_est_tb: narrow rows %0d in entries c, %0d in entries 60 + c, %0d wide rows; row 0 changed set %0d times, kept it %0d times",
+             narrow_rows[0], narrow_rows[1], wide_rows, set_changes_at_frame, set_repeats_at_frame);
     $display("tce_power_est_tb: %0d requests, %0d grants (%0d for rows, %0d random), %0d cycles waited",
              requests, grants, row_reads, random_read_count, wait_cycles);
     if (errors != 0)

@@ -17,6 +17,7 @@ module tce_solver_tb #(
   logic [7:0]   row_lines;
   logic         row_last;
   logic         row_new_frame;
+  logic         row_sums_high;
   logic         ps_req;
   logic [5:0]   ps_col;
   logic         ps_gnt;
@@ -57,6 +58,7 @@ module tce_solver_tb #(
     .row_lines           (row_lines),
     .row_last            (row_last),
     .row_new_frame       (row_new_frame),
+    .row_sums_high       (row_sums_high),
     .ps_req              (ps_req),
     .ps_col              (ps_col),
     .ps_gnt              (ps_gnt),
@@ -100,9 +102,11 @@ module tce_solver_tb #(
   // POWER-SUM MEMORY AND ESTIMATOR
   // The estimator takes the port on random cycles and rewrites entry c at 32c + 30 and
   // 32c + 31 cycles after row_done, as it does at zero blanking. A late read gets junk.
+  // The rewrite goes to the row's own set of entries, which is stricter than the estimator.
   logic [27:0] power_sum [64];
   longint      row_done_cycle = -1000000;
   int          row_done_cols = 0;
+  int          row_done_base = 0;
   int          refuse_percent = 3;
   logic        estimator_busy;
   logic [27:0] ps_pipe;
@@ -129,7 +133,7 @@ module tce_solver_tb #(
     ps_rvalid <= ps_pipe_valid;
     ps_rdata <= ps_pipe_valid ? ps_pipe : 28'hBADBAD;
     if (deadline_cycle(cycle, column) && (cycle - row_done_cycle) % 32 == 31)
-      power_sum[column] = 28'h0F0F0F0 ^ 28'(column);
+      power_sum[row_done_base + column] = 28'h0F0F0F0 ^ 28'(column);
   end
 
   // The request must hold its column until granted.
@@ -209,7 +213,7 @@ module tce_solver_tb #(
     ref_new_frame = 1;
   endtask
 
-  task automatic ref_solve(input int r, input int cols, input int lines, input bit last);
+  task automatic ref_solve(input int r, input int cols, input int lines, input bit last, input bit high);
     longint old_temp [64];
     longint power;
     longint north;
@@ -255,7 +259,7 @@ module tce_solver_tb #(
     for (int c = 0; c < cols; c++) begin
       index = 60*r + c;
       centre = old_temp[c];
-      power = (longint'(power_sum[c]) * longint'(524288 / lines)) >> 24;
+      power = (longint'(power_sum[(high ? 60 : 0) + c]) * longint'(524288 / lines)) >> 24;
       if (power > 65535)
         power = 65535;
       if (r == 0)
@@ -511,18 +515,24 @@ module tce_solver_tb #(
   int hot_row = -1;
   int hot_col = -1;
 
-  task automatic fill_power(input int cols, input int lines, input int kind);
+  // Sums of a row in its own entries only, c or 60 + c.
+  task automatic place_power(input int cols, input int lines, input int kind, input bit high);
     longint limit;
     limit = longint'(lines) * 1572480;
-    for (int c = 0; c < 64; c++) begin
+    for (int c = 0; c < cols; c++) begin
       case (kind)
-        0: power_sum[c] = 28'($urandom_range(int'(limit)));
-        1: power_sum[c] = 28'($urandom_range(int'(limit / 16)));
-        default: power_sum[c] = 28'($urandom);   // beyond the row's limit, for saturation
+        0: power_sum[(high ? 60 : 0) + c] = 28'($urandom_range(int'(limit)));
+        1: power_sum[(high ? 60 : 0) + c] = 28'($urandom_range(int'(limit / 16)));
+        default: power_sum[(high ? 60 : 0) + c] = 28'($urandom);   // beyond the row's limit, for saturation
       endcase
-      if (c >= cols)
-        power_sum[c] = 28'hABCDEF0;
     end
+  endtask
+
+  // Every other entry holds junk, so that a read of the wrong set shows.
+  task automatic fill_power(input int cols, input int lines, input int kind, input bit high);
+    for (int c = 0; c < 64; c++)
+      power_sum[c] = 28'hABCDEF0;
+    place_power(cols, lines, kind, high);
   endtask
 
   // The notice comes with the row's outputs in the cycle after the completing beat's first
@@ -530,7 +540,17 @@ module tce_solver_tb #(
   localparam int NOTICE_AFTER_BEAT = 2;
   localparam int DONE_AFTER_NOTICE = 7;
 
-  task automatic notify_row(input int r, input int cols, input int lines, input bit last);
+  // After row_done the row outputs hold junk, so that the solver must keep what it needs.
+  task automatic scramble_row_outputs();
+    row_index <= 6'($urandom);
+    row_cols <= 7'($urandom);
+    row_lines <= 8'($urandom);
+    row_last <= 1'($urandom);
+    row_new_frame <= 1'($urandom);
+    row_sums_high <= 1'($urandom);
+  endtask
+
+  task automatic notify_row(input int r, input int cols, input int lines, input bit last, input bit high);
     @(negedge clk);
     row_notice <= 1'b1;
     row_index <= 6'(r);
@@ -538,6 +558,7 @@ module tce_solver_tb #(
     row_lines <= 8'(lines);
     row_last <= last;
     row_new_frame <= ref_new_frame;
+    row_sums_high <= high;
     ref_new_frame = 0;
     notice_cycle = int'(cycle);
     notice_base = 60 * r;
@@ -557,32 +578,31 @@ module tce_solver_tb #(
                           input int kind, input int spacing);
     longint start;
     longint beat;
+    bit     high;
     if (dut.active || dut.owed)
       fail("solver still busy at the next row");
     check_memory($sformatf("before row %0d", r));
     // The previous row's reads are done. Its late rewrites of the last entries would
     // otherwise land on the new sums, which are in place from the notice on.
     row_done_cols = 0;
-    fill_power(cols, lines, kind);
+    high = cols <= 4 && $urandom_range(1) == 1;
+    fill_power(cols, lines, kind, high);
     if (r == hot_row && hot_col < cols)
-      power_sum[hot_col] = 28'(longint'(lines) * 1572480);
-    ref_solve(r, cols, lines, last);
+      power_sum[(high ? 60 : 0) + hot_col] = 28'(longint'(lines) * 1572480);
+    ref_solve(r, cols, lines, last, high);
     if (last)
       frame_done_expected++;
     writes_in_row = 0;
-    notify_row(r, cols, lines, last);
+    notify_row(r, cols, lines, last, high);
     beat = longint'(notice_cycle - NOTICE_AFTER_BEAT);
     row_done <= 1'b1;
     row_done_cycle = cycle;
     row_done_cols = cols;
+    row_done_base = high ? 60 : 0;
     start = cycle;
     @(negedge clk);
     row_done <= 1'b0;
-    row_index <= 6'($urandom);
-    row_cols <= 7'($urandom);
-    row_lines <= 8'($urandom);
-    row_last <= 1'($urandom);
-    row_new_frame <= 1'($urandom);
+    scramble_row_outputs();
     if ($urandom_range(3) == 0)
       random_settings($urandom_range(2));
     // Notices are spaced as the row_done pulses, spacing cycles apart.
@@ -614,6 +634,178 @@ module tce_solver_tb #(
   task automatic send_frame(input int rows, input int cols, input int last_lines, input int stop,
                             input int skip, input int kind, input bit tight);
     send_frame_from(0, rows, cols, last_lines, stop, skip, kind, tight);
+  endtask
+
+  // WAITING ROW
+  // Row 3 of 60 blocks ends a frame, and row 0 of a frame of up to four columns completes
+  // while row 3 is being solved. Row 0 waits and starts in the cycle after the last write
+  // of row 3. Converter reads of a block of either row, made after the second notice, must
+  // wait for the block's write, and row 0 must take the settings at its start.
+  longint block_write_cycle [2048];
+  longint start_cycle = 0;
+  longint frame_start_cycle = 0;
+  bit     directed_on = 0;
+  int     directed_grants = 0;
+  int     directed_checked = 0;
+  longint waiting_notice_cycle = 0;
+  int     directed_index [$];
+  longint directed_granted [$];
+  int     waited_rows = 0;
+  int     waited_at_last_write = 0;
+  int     started_after_last_write = 0;
+  int     waiting_start_gap = -1;            // waiting start after the last write of the row before
+  int     waiting_row_cycles [5];            // start to last write, by column count
+  int     waiting_settings_after_beat = -1;  // completing beat to the row-0 start that loads settings
+  int     direct_settings_after_beat = -1;
+  int     long_row_cycles = 0;               // row_done to the last write of row 3
+
+  always @(posedge clk) begin
+    if (dut.write_now)
+      block_write_cycle[dut.write_index] <= cycle;
+    if (dut.row_start)
+      start_cycle <= cycle;
+    if (dut.frame_start)
+      frame_start_cycle <= cycle;
+  end
+
+  always @(posedge clk)
+    if (directed_on && !rst) begin
+      if (conv_state_req && conv_state_gnt) begin
+        directed_index.push_back(int'(conv_state_index));
+        directed_granted.push_back(cycle);
+        directed_grants++;
+      end
+      if (conv_state_rvalid) begin
+        int     index;
+        longint granted;
+        index = directed_index.pop_front();
+        granted = directed_granted.pop_front();
+        if (block_write_cycle[index] <= waiting_notice_cycle || granted <= block_write_cycle[index])
+          fail($sformatf("converter read of block %0d granted in cycle %0d, its write in cycle %0d",
+                         index, granted, block_write_cycle[index]));
+        if (conv_state_rtemp !== ref_state[index][63:48])
+          fail($sformatf("converter read of block %0d returned %h, expected %h", index,
+                         conv_state_rtemp, ref_state[index][63:48]));
+        directed_checked++;
+      end
+    end
+
+  task automatic directed_read(input int index);
+    int grants;
+    grants = directed_grants;
+    @(negedge clk);
+    conv_state_req <= 1'b1;
+    conv_state_index <= 11'(index);
+    while (directed_grants == grants)
+      @(negedge clk);
+  endtask
+
+  // With waiting_first the read of the row-0 block goes first, while row 3 is still being
+  // solved, otherwise after the read of the last block of row 3.
+  task automatic send_waiting_pair(input int cols, input bit high, input bit slow_north, input int delay,
+                                   input bit waiting_first);
+    longint old_done;
+    longint beat;
+    longint done;
+    bit     waited;
+    int     block;
+    int     row_cycles;
+
+    send_frame(4, 60, 128, 2, slow_north ? 2 : -1, 0, 1'b1);
+    check_memory("before the long row");
+
+    // Row 3, the last row of the frame
+    row_done_cols = 0;
+    fill_power(60, 128, 0, 1'b0);
+    ref_solve(3, 60, 128, 1'b1, 1'b0);
+    frame_done_expected++;
+    notify_row(3, 60, 128, 1'b1, 1'b0);
+    row_done <= 1'b1;
+    row_done_cycle = cycle;
+    row_done_cols = 60;
+    row_done_base = 0;
+    old_done = cycle;
+    @(negedge clk);
+    row_done <= 1'b0;
+    scramble_row_outputs();
+    while (cycle < old_done + longint'(delay))
+      @(negedge clk);
+    if (dut.slow != slow_north)
+      fail("setup: long row not solved with the intended north");
+
+    // Row 0 of the next frame
+    ref_frame_start();
+    place_power(cols, 128, 0, high);
+    row_notice <= 1'b1;
+    row_index <= 6'd0;
+    row_cols <= 7'(cols);
+    row_lines <= 8'd128;
+    row_last <= 1'b0;
+    row_new_frame <= 1'b1;
+    row_sums_high <= high;
+    ref_new_frame = 0;
+    waiting_notice_cycle = cycle;
+    beat = cycle - longint'(NOTICE_AFTER_BEAT);
+    directed_on = 1;
+    block = $urandom_range(cols - 1);
+    @(negedge clk);
+    row_notice <= 1'b0;
+    conv_state_req <= 1'b1;
+    conv_state_index <= 11'(waiting_first ? block : 60 * 3 + 59);
+    repeat (DONE_AFTER_NOTICE - 1) @(negedge clk);
+    row_done <= 1'b1;
+    done = cycle;
+    @(negedge clk);
+    row_done <= 1'b0;
+    scramble_row_outputs();
+    waited = dut.waiting;
+    if (waited)
+      random_settings(1);
+    @(negedge clk);
+    ref_solve(0, cols, 128, 1'b0, high);
+
+    // The other read
+    while (directed_grants == 0)
+      @(negedge clk);
+    directed_read(waiting_first ? 60 * 3 + 59 : block);
+    while (dut.active || dut.owed || directed_checked < 2)
+      @(negedge clk);
+    repeat (4) @(negedge clk);
+    directed_on = 0;
+    directed_grants = 0;
+    directed_checked = 0;
+
+    // Start and timing
+    long_row_cycles = int'(block_write_cycle[60 * 3 + 59] - old_done);
+    if (waited != (done <= block_write_cycle[60 * 3 + 59]))
+      fail($sformatf("row 0 with row_done in cycle %0d, last write of row 3 in cycle %0d, waited %0d",
+                     done, block_write_cycle[60 * 3 + 59], waited));
+    if (waited) begin
+      waited_rows++;
+      waiting_start_gap = int'(start_cycle - block_write_cycle[60 * 3 + 59]);
+      if (waiting_start_gap != 1)
+        fail($sformatf("waiting row started %0d cycles after the last write of row 3", waiting_start_gap));
+      if (done == block_write_cycle[60 * 3 + 59])
+        waited_at_last_write++;
+      if (int'(frame_start_cycle - beat) > waiting_settings_after_beat)
+        waiting_settings_after_beat = int'(frame_start_cycle - beat);
+    end else begin
+      if (done == block_write_cycle[60 * 3 + 59] + 1)
+        started_after_last_write++;
+      if (start_cycle != done)
+        fail("row 0 did not start at its row_done");
+      direct_settings_after_beat = int'(frame_start_cycle - beat);
+    end
+    if (frame_start_cycle != start_cycle)
+      fail("settings not loaded at the start of row 0");
+    row_cycles = int'(block_write_cycle[cols - 1] - start_cycle);
+    if (waited && row_cycles > waiting_row_cycles[cols])
+      waiting_row_cycles[cols] = row_cycles;
+    check_memory($sformatf("after the waiting row of %0d blocks", cols));
+
+    // The rest of the narrow frame
+    for (int r = 1; r < 4; r++)
+      send_row(r, cols, 128, r == 3, 0, 32 * cols);
   endtask
 
   // RESET AND SWEEP
@@ -651,6 +843,7 @@ module tce_solver_tb #(
     row_notice = 1'b0;
     row_done = 1'b0;
     row_new_frame = 1'b0;
+    row_sums_high = 1'b0;
     row_index = 6'd0;
     row_cols = 7'd0;
     row_lines = 8'd0;
@@ -717,6 +910,35 @@ module tce_solver_tb #(
     send_frame_from(3, 8, 60, 128, 7, 5, 0, 1'b0);
     traffic_on = 0;
 
+    // A completion that waits behind a row of 60 blocks, with the north of that row from
+    // the banks and from the copy. Row time is measured first, then row_done is placed one
+    // cycle before, in and one cycle after the last write of the long row.
+    begin
+      int slow_time;
+      int fast_time;
+      refuse_percent = 0;
+      for (int c = 0; c <= 4; c++)
+        waiting_row_cycles[c] = 0;
+      send_waiting_pair(1, 1'b1, 1'b1, 40, 1'b0);
+      slow_time = long_row_cycles;
+      send_waiting_pair(2, 1'b0, 1'b1, slow_time - DONE_AFTER_NOTICE - 1, 1'b1);
+      send_waiting_pair(3, 1'b1, 1'b1, slow_time - DONE_AFTER_NOTICE, 1'b0);
+      send_waiting_pair(4, 1'b0, 1'b1, slow_time - DONE_AFTER_NOTICE + 1, 1'b1);
+      send_waiting_pair(4, 1'b1, 1'b1, 150, 1'b1);
+      send_waiting_pair(4, 1'b1, 1'b0, 40, 1'b0);
+      fast_time = long_row_cycles;
+      send_waiting_pair(1, 1'b0, 1'b0, fast_time - DONE_AFTER_NOTICE, 1'b1);
+      send_waiting_pair(2, 1'b1, 1'b0, fast_time - DONE_AFTER_NOTICE - 3, 1'b0);
+      send_waiting_pair(3, 1'b0, 1'b0, fast_time - DONE_AFTER_NOTICE - 1, 1'b1);
+      send_waiting_pair(2, 1'b1, 1'b0, 60, 1'b1);
+      refuse_percent = 3;
+      if (waited_rows < 7 || waited_at_last_write < 2 || started_after_last_write < 1)
+        fail($sformatf("waiting rows: %0d waited, %0d with row_done at the last write, %0d started after it",
+                       waited_rows, waited_at_last_write, started_after_last_write));
+      $display("tce_solver_tb: long row %0d cycles from row_done to its last write (%0d with the north from the banks)",
+               fast_time, slow_time);
+    end
+
     // A power sum beyond its row's limit saturates P.
     send_frame(4, 9, 3, 3, -1, 2, 1'b1);
 
@@ -724,11 +946,12 @@ module tce_solver_tb #(
     traffic_on = 1;
     send_row(0, 60, 128, 1'b0, 0, 32 * 60);
     check_memory("before the aborted row");
-    fill_power(60, 128, 0);
-    ref_solve(1, 60, 128, 1'b0);
-    notify_row(1, 60, 128, 1'b0);
+    fill_power(60, 128, 0, 1'b0);
+    ref_solve(1, 60, 128, 1'b0, 1'b0);
+    notify_row(1, 60, 128, 1'b0, 1'b0);
     row_done_cycle = cycle;
     row_done_cols = 60;
+    row_done_base = 0;
     row_done <= 1'b1;
     @(negedge clk);
     row_done <= 1'b0;
@@ -769,6 +992,10 @@ module tce_solver_tb #(
     $display("tce_solver_tb: last write after the completing beat at most %0d cycles for 60 blocks, %0d for 2, %0d for 1",
              longest_from_beat[60], longest_from_beat[2], longest_from_beat[1]);
     $display("tce_solver_tb: %0d converter reads after a notice, %0d cycles held", strict_reads, held_cycles);
+    $display("tce_solver_tb: waiting row started %0d cycle after the last write before it, took %0d to %0d cycles for 1 to 4 blocks",
+             waiting_start_gap, waiting_row_cycles[1], waiting_row_cycles[4]);
+    $display("tce_solver_tb: row 0 settings taken %0d cycles after the completing beat, %0d when it waits at most",
+             direct_settings_after_beat, waiting_settings_after_beat);
     if (errors == 0)
       $display("tce_solver_tb: PASS");
     else
