@@ -759,8 +759,19 @@ module tce_solver #(
     if (rst)
       checking <= 1'b1;
 
+  // Row time from the start to the last write, which bounds the rows that
+  // can wait for the solver to four columns.
+  logic [9:0] row_age;
+
+  always_ff @(posedge clk)
+    if (rst | row_start)
+      row_age <= 10'd0;
+    else if (row_age != 10'h3FF)
+      row_age <= row_age + 10'd1;
+
   always_ff @(posedge clk)
     if (checking && !rst) begin
+      assert (!(write_now && write_last_col && active && row_age > 10'({cols, 2'b00}) + 10'd32));
       assert (!(row_done && waiting));
       assert (!(waiting && waiting_cols > 7'd4));
       assert (!(row_notice && waiting_owed));
