@@ -104,9 +104,14 @@ Estimator to solver
 
 Row completion, a one-cycle pulse given once the row's last segment is in
 the power-sum memory: ``row_done``, ``row_index`` (6), ``row_cols`` (7),
-``row_lines`` (8, 1 to 128), ``row_last``, ``row_new_frame``. It comes nine
-cycles after the completing beat is on ``pi_*``, and the estimator's next
-write to entry c comes 32c + 31 cycles after ``row_done`` at the earliest.
+``row_lines`` (8, 1 to 128), ``row_last``, ``row_new_frame``,
+``row_sums_high``. It comes nine cycles after the completing beat is on
+``pi_*``, and the estimator's next write to entry c of the same set comes
+32c + 31 cycles after ``row_done`` at the earliest. ``row_sums_high`` is 1
+when the row's sums are in entries 60 to 63 (a row of four columns or fewer
+in the second set). A completion that comes while the solver works on a row
+is held in the solver's waiting copy and started in the cycle after the
+row's last write.
 ``row_new_frame`` is 1 when a ``pi_frame`` beat came since the previous
 completing beat, or since reset. It is taken at the completing beat, so a
 frame beat in the next cycle counts for the next row.
@@ -115,7 +120,9 @@ frame beat in the next cycle counts for the next row.
 on ``pi_*``, seven cycles before ``row_done``, with ``row_index`` and
 ``row_cols`` valid from then on. From it until its last block write of the
 row, the solver holds a converter read of a block of that row that it has
-not yet written (next section).
+not yet written (next section). A notice that comes while the solver still
+owes a row sets a second range, the whole waiting row, which takes over
+when the running row's last block is written.
 
 Power-sum read port (estimator first): ``ps_req``, ``ps_col`` (6) from the
 solver; ``ps_gnt``, ``ps_rvalid``, ``ps_rdata`` (28) to it.
@@ -126,8 +133,10 @@ State store ports
 Converter: ``conv_state_req``, ``conv_state_index`` (11); ``conv_state_gnt``,
 ``conv_state_rvalid``, ``conv_state_rtemp`` (16, field T). A request stays up
 until granted. It is not granted while the solver owes its block an update
-(``owed`` and ``owed_end`` from the solver), so a node row never takes a
-temperature from before the update. The solver never waits for the
+(``owed`` and ``owed_end`` for the running row, ``waiting_owed``,
+``waiting_base`` and ``waiting_end`` for a waiting row, all registered in
+the solver), so a node row never takes a temperature from before the
+update. The solver never waits for the
 converter.
 
 AXI bridge: ``axi_state_req``, ``axi_state_index`` (11); ``axi_state_gnt``,
@@ -141,9 +150,11 @@ Curve table port of the converter
 
 ``axi_curve_req``, ``axi_curve_we``, ``axi_curve_index`` (7),
 ``axi_curve_wdata`` (64); ``axi_curve_gnt``, ``axi_curve_rvalid``,
-``axi_curve_rdata`` (64). The converter grants no write while a fetch runs
-and grants reads only in cycles its fetch leaves free. A write is made in
-its grant cycle and gives no ``axi_curve_rvalid``.
+``axi_curve_rdata`` (64). The converter grants no write while a fetch is in
+flight and grants reads only in cycles its fetches leave free. While an AXI
+request waits, no fetch starts behind one in flight, so the request waits
+for at most two fetches. A write is made in its grant cycle and gives no
+``axi_curve_rvalid``.
 
 Converter to interpolator
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -77,6 +77,16 @@ and an add that would pass 2^28 - 1 leaves the entry at 2^28 - 1, so the
 sum never wraps. The beats of a segment that is cut short by a new line or
 frame are dropped.
 
+Block rows of four columns or fewer (``WIDTH`` up to 512) use two sets of
+entries in turn: entry c in the first set and entry 60 + c in the second.
+The set changes at the first beat of every active line with
+y mod 128 = 0, the ``pi_frame`` beat included, whatever the width. It is
+the first set after the initialization sweep, so row 0 of the first frame
+uses the second. The completion of a row tells the solver which set holds
+its sums. Such a row can wait for the solver (Schedule), and the next block
+row, of its own frame or of the next, adds into the other set meanwhile. An
+entry whose first line was cut short adds to whatever was last left in it.
+
 Block row completion
 --------------------
 
@@ -182,14 +192,27 @@ With ``SOLVER_LANES`` multiplier lanes the eight products of a block take
 8 / ``SOLVER_LANES`` cycles (two lanes are built, four cycles a block).
 A row whose north neighbours come from the state banks takes four cycles a
 block with either lane count. The solver writes the last block of a row at
-most 4C + 80 ``clk_core`` cycles after the row's completing beat is on
-``pi_*``. In the bench runs it took 4C + 26 cycles (266 for 60 blocks). Two
-completions of one frame come at least W/4 + L - 1 cycles apart, where L is
-the line count of the later row, which is 32 cycles for ``WIDTH`` 128 and a
-last row of one line, so a row is written before the next row of its frame
-completes. The solver reads power-sum entry c before the
-estimator writes the first segment of the next row to it: at zero blanking
-that write comes 32c + 31 beats after the completion.
+most 4C + 32 ``clk_core`` cycles after it starts the row. It starts a row
+9 cycles after the row's completing beat is on ``pi_*``, or in the cycle
+after its last write of the row before if that is later. In the bench runs
+a row took 4C + 26 cycles from its completing beat (266 for 60 blocks). Two completions of one frame come at least W/4 + L - 1
+cycles apart, where L is the line count of the later row, which is 32
+cycles for ``WIDTH`` 128 and a last row of one line, so a row is written
+before the next row of its frame completes.
+
+Across a frame start, completions can come closer. The first row of a frame
+completes at least 126 + W/4 cycles after the frame's ``pi_frame`` beat,
+while the last row completed in the frame before can still be in the
+solver. A completion that arrives while the solver works on a row waits.
+Only a row of four columns or fewer can wait: a row of five columns
+completes at least 287 cycles after the last beat of the frame before, and
+a row of 60 columns is written at most 9 + 240 + 32 = 281 cycles after its
+completing beat. A waiting row is written before the next completion, so
+at most one row waits. The solver reads power-sum entry c of
+a row that has not waited before the estimator writes the first segment of
+the next row to it: at zero blanking that write comes 32c + 31 beats after
+the completion. A row that waits keeps its sums in its own set of entries
+(Power estimator).
 
 When the last row of a frame has been written, the solver sets
 ``IRQ_STATUS.FRAME_DONE``.
@@ -233,30 +256,45 @@ n >= 3 of frame f      line 128(n - 3) + 64 of frame f
 1 of frame f+1         line 128(R - 2) + 64 of frame f
 =====================  ==================================================
 
-R is the row count of frame f. A fetch writes slot P, the running slot
-pointer, which then advances by one, so rows of consecutive frames follow
+R is the row count of frame f. A fetch takes slot P, the running slot
+pointer, when it falls due, and the pointer then advances by one, whether
+the fetch later runs, is stopped or is dropped. Rows of consecutive frames follow
 each other around the four slots although R need not be a multiple of four.
 Every slot is rewritten only after its last use. Node row 0 of frame f+1 is
 fetched after row 0 of frame f has completed, because R is at least 4
 (``HEIGHT`` of at least 385).
 
-One fetch runs at a time. A fetch that falls due while one runs waits, and
-one that falls due while another waits replaces it. The replaced fetch's
-slot keeps its contents. Counted in ``clk_core`` cycles from the cycle in
-which a beat is on the ``pi_*`` ports, a fetch starts at the latest of three
-times: 2 cycles after the first beat of its fetch line, 2 cycles after the
-last node write of the fetch before it, and the first cycle in which the
-core copy of ``CURVE_LOCK`` is 0. Its last node write comes no earlier than
+Fetches run in the order in which they fall due. A fetch that falls due
+while others run or wait joins a queue of at most three waiting fetches.
+Counted in ``clk_core`` cycles from the cycle in which a beat is on the
+``pi_*`` ports, a fetch starts at the latest of four times: 2 cycles after
+the first beat of its fetch line, 1 cycle after the last temperature
+request of the fetch before it, 1 cycle after the last node write of the
+fetch two before it, and the first cycle in which the core copy of
+``CURVE_LOCK`` is 0. Its first request comes in the cycle after its start.
+A fetch requests one temperature every second cycle, because each node
+takes two curve-table reads, so fetches of six nodes or more that follow
+each other start 2C cycles apart, and the last node writes of one overlap
+the first requests of the next. While an AXI access to the curve table
+waits, no fetch starts behind another fetch that is still in flight, so
+that back-to-back fetches cannot hold the table from software. The last node write of a fetch comes no earlier than
 2C + 11 cycles after the first beat of its fetch line. It comes no later
-than 2C + 40 cycles after its start, or after the solver's last write of
-the row that it reads if that is later.
+than 2C + 40 cycles after its start, or 12 cycles after the solver's last
+write of the row that it reads if that is later.
+
+A frame needs 2C cycles of fetch for each of its R node rows. Every node
+row of a frame is in place before its first use, for lines of any length,
+when every frame lasts at least FRAME_LIMIT. Real frames are far longer (an
+8K frame at 120 Hz lasts about 8.7 million cycles), but a frame of mostly
+one-beat lines can be shorter. A fetch can then still wait when its row is
+first used, and when a fetch falls due while three wait, the oldest waiting
+fetch is dropped and its slot keeps its contents.
 
 A fetch reads each block only after the solver has written that block's
 update for every completion that has arrived before the read. From the third
 cycle after a row's completing beat is on ``pi_*`` until the solver has
 written the row's last block, a read of a block of that row that the solver
-has not yet written waits for that write. The solver writes the last block
-at most 4C + 80 cycles after the completing beat and never waits for the
+has not yet written waits for that write. The solver never waits for the
 converter. The solver and the fetch both go in column order, and a line
 needs node column c only about 32c beats after it starts, so a row is in
 place before its first use even when it completes a few cycles before its
@@ -276,25 +314,24 @@ the frame's ``pi_frame``.
 Any other frame is a frame without its row-0 fetch: the first frame after
 the initialization sweep, a frame after one that ended before its row-0
 fetch had ended, and a frame whose row-0 fetch still waits (also for
-``CURVE_LOCK``) or runs when it begins. Its geometry and ``CURVE_EN`` are taken at its ``pi_frame`` beat,
-rows 0 and 1 of the frame are not fetched, and the slot pointer skips two
-slots from where it stands. These keep their earlier contents (unity gains
-after the sweep). If one of them is the slot of a fetch still running at
-the beat, which can happen when two frames start during one fetch, rows 0
-and 1 take the two slots after that fetch's slot instead. If row 0 was
-fetched but row 1 was not, the pointer skips one slot.
+``CURVE_LOCK``) or runs when it begins. Its geometry and ``CURVE_EN`` are
+taken at its ``pi_frame`` beat, rows 0 and 1 of the frame are not fetched,
+and the slot pointer skips two slots from where it stands. These keep their
+contents at the beat (unity gains after the sweep). If row 0 was fetched
+but row 1 was not, the pointer skips one slot.
 
-A frame start stops the running fetch, or one that starts in the next
-cycle, unless it fetches row 1 of the frame that starts. That happens only
-when the frame has its row-0 fetch. A stopped fetch makes no further reads.
-The reads already granted still write its slot, which the new frame does
-not use, and the fetch ends at most 16 cycles after the beat. A stopped
-row-0 fetch counts for no frame. The frame's row-2 fetch then starts at
-most 18 cycles after the beat. A row-1 fetch that runs on into its frame
-holds the row-2 fetch until it ends, about 2C + 13 cycles after its fetch
-line. If line 64 begins before then, the row-3 fetch that falls due there
-replaces the waiting row-2 fetch, and node row 2 of that frame keeps its
-slot's earlier contents.
+A frame start drops every waiting fetch except the row-1 fetch of the
+frame that starts, which is kept when the frame has its row-0 fetch. It
+stops the fetch that is making requests, or one that starts in the next
+cycle, unless that fetch is the row-1 fetch that is kept. A stopped fetch
+makes no further reads, and from the beat on no fetch other than the kept
+row-1 fetch writes a node, so no slot changes after a frame beat except by
+a fetch that the new frame uses. A stopped fetch ends at most 16 cycles
+after the beat, when its granted reads have passed the curve pipeline. A
+stopped or dropped row-0 fetch counts for no frame. Unless ``CURVE_LOCK``
+holds it, the frame's row-2 fetch then starts at most 18 cycles after the
+beat. A row-1 fetch that runs on into its frame is followed by the row-2
+and row-3 fetches in turn.
 
 Table updates
 ~~~~~~~~~~~~~
@@ -302,12 +339,12 @@ Table updates
 A full table load takes at least 512 core cycles, longer than a fetch, so a
 fetch could otherwise mix old and new entries. While ``CONTROL.CURVE_LOCK``
 is 1 no fetch starts: a fetch that falls due waits, and starts when the lock
-is cleared. A table write waits while a fetch is running. Software sets the
-lock, loads the table and clears the lock within 127 lines, so the waiting
-fetch still lands before its row is used. A lock held past the next fetch
-line lets that fetch replace the waiting one, whose slot keeps its
-contents. Without the lock, a load that
-overlaps a fetch gives that one node row a mix of entries.
+is cleared. A table write waits while a fetch is running. Software sets the lock, loads the table
+and clears the lock within 127 lines, so with lines of W/4 beats the waiting
+fetch still lands before its row is used. A lock held over three more
+fetch lines drops the oldest waiting fetch, whose slot keeps its contents.
+Without the lock, a load that overlaps a fetch gives that one node row a
+mix of entries.
 
 Interpolator
 ------------
@@ -400,11 +437,13 @@ settings                                    taken at
 A write whose last handshake comes 4 or more ``clk_core`` cycles before a
 frame point (the ``pi_frame`` beat, the first beat of the row-0 fetch line
 or, for a fetch that waits, the cycle in which it starts, and the completing
-beat of row 0) is taken there. One whose last handshake comes 4 or more
-cycles after it (16 after the completing beat, for the solver's settings)
-is not. In between, either may happen. A setting written during a frame
-therefore never changes part of a frame, except where a node row keeps a
-slot's earlier contents (Fetch schedule).
+beat of row 0, or for a row 0 that waits for the solver, the cycle after
+the solver's last write of the row before) is taken there. One whose last
+handshake comes 4 or more cycles after it (16 after the completing beat,
+or 7 after that last write, for the solver's settings) is not. In between,
+either may happen. A setting written during a frame therefore never changes
+part of a frame, except where a node row keeps a slot's earlier contents
+(Fetch schedule).
 After a reset of the AXI domain alone, the register reset values are taken
 at the next frame points unless software writes the registers first.
 
