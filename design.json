@@ -61,13 +61,13 @@
       "+test=workload",
       "+test=edges,north_across_frames",
       "+test=short_row,power_saturate",
-      "+test=settings",
-      "+test=curve",
+      "+test=settings,row1_into_frame",
+      "+test=curve,width_overlap",
       "+test=tall",
       "+test=hblank,fetch_after_solve,last_row_chase",
-      "+test=phases",
+      "+test=phases,width_overlap_sums",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=geometry",
+      "+test=geometry,onebeat_rows",
       "+test=sensors",
       "+test=gaps,row0_cut"
     ]

@@ -26,6 +26,8 @@ pattern  name       code
 2        hot block  1023 inside block (seed[11:6], seed[5:0]) as (row, column),
                     64 elsewhere
 3        ramp       (px + 2y + 341j) & 0x3FF
+4        blocks     (150 + 131(y >> 7) + 17(px >> 7) + 389 seed) & 0x3FF, so every
+                    block of a frame has its own code
 =======  =========  ===========================================================
 
 Command file
@@ -98,14 +100,37 @@ outcome does not depend on the exact cycle.
 
 The model knows the cycle of every beat from the pixel commands, and takes
 the AXI times from the generator's estimates. For every node-row fetch it
-keeps the earliest and latest cycle in which it can start and end, by the
-bounds of the Fetch schedule. From them it decides whether a frame takes
-its row-0 fetch, whether a fetch runs at a frame beat (and is stopped there,
-or moves rows 0 and 1 past its slot), and whether a waiting fetch has
-started when the next one falls due or is replaced. Where the bounds cannot
-decide, the model raises an error and the generator refuses the case. The
-slot of a stopped fetch holds part of a row, and a frame that would show it
-is refused too. The model runs a ``readwrite``
+keeps the earliest and latest cycle of its first state request, its last
+request and its last node write, by the bounds of the Fetch schedule. A
+fetch starts 2 cycles after the last request of the fetch before it, and
+after the last node write of the one before that. The latest cycles take 40
+cycles of refused grants while the solver may be busy. A fetch that starts
+after the solver's last write is taken to run at its own pace (last node
+write at most 2C + 11 cycles after its first request), and a row completion
+while such a fetch may still request is refused. From the bounds the model
+decides whether a frame takes its row-0 fetch, whether a fetch waits, runs
+or has made all its requests at a frame beat (and is dropped, stopped or
+left to finish), whether a frame's rows 0 and 1 move past a fetch in flight,
+and whether three fetches wait when a fourth falls due. A fetch that may or
+may not have started at a frame beat is taken as stopped. Where the bounds
+cannot decide, the model raises an error and the generator refuses the case.
+The slot of a stopped fetch holds part of a row, and a frame that would show
+it is refused too.
+
+The model also refuses a case in which a node row may not be in place in
+time. The interpolator takes node column 0 of the rows of line y at the
+start of line y - 2, and reads column 1 from the cycle after the first beat
+of line y (column c from beat 32c - 47 on). Row n (n >= 1) is first used on
+line 128(n - 1) + 65, so its fetch must certainly have written column 0
+before line 128(n - 1) + 63 begins and column 1 before the first beat of
+line 128(n - 1) + 65. Later columns follow at least every second cycle and
+are needed 32 beats apart. It refuses a row that completes while a fetch of
+the same row may still read it, a row of more than four columns that may
+complete while the solver writes the row before, and a second row that
+would wait for the solver. The solver start of row 0, where its settings
+are taken, lies between the completing beat + 9 and the latest last write
+of the row before + 1, which is at most 4C + 80 cycles after that row's
+completing beat. The model runs a ``readwrite``
 command as its read followed by its write, which is the order the interface
 gives for a read and a write accepted in one cycle.
 
@@ -199,6 +224,18 @@ run                        purpose
                            in the last row, where the solver makes no side reads, and
                            waits for its writes from column 24 (after
                            ``fetch_after_solve``)
+``row1_into_frame``        a frame that ends on its row-1 fetch line at 60 columns, so the
+                           row-1 fetch runs on and the row-2 and row-3 fetches queue behind
+                           it, with full lines where node rows 1 to 3 are used (after
+                           ``settings``)
+``onebeat_rows``           two 4352-line frames of one-beat lines at 60 columns, where the
+                           fetches run back to back (after ``geometry``)
+``width_overlap``          a frame of 128 pixels starts after one whose last beat completes
+                           row 3 of 60 blocks, so its row 0 completes 159 cycles later and
+                           waits for the solver (after ``curve``)
+``width_overlap_sums``     the same with full lines from line 128, which fill the other
+                           power-sum set before the waiting row reads its own, and block
+                           (0, 0) read back (after ``phases``)
 =========================  =============================================================
 
 The sign-off command takes twelve runs at most, so the random start is part
@@ -214,7 +251,19 @@ After a frame cut 2 beats into line 192, line 0 of the next frame left the
 stale row-0 gains from pixel 193 on (``row0_cut``). Block 182 read
 0x3F556D28 where 0x3F5591EF is expected (``north_across_frames``). The extended
 ``gaps`` run fails on the interpolator before its column-0 copy (frame 10,
-line 66) and passes after it. Two runs stand outside sign-off and are run
+line 66) and passes after it.
+
+The last four runs are added at the end of the ``settings``, ``geometry``,
+``curve`` and ``phases`` entries, since each loads the whole curve table.
+Each fails on the RTL of commit ``dee71f5``, which has a single waiting
+fetch that a later one replaces, fetches of 2C + 13 cycles that do not
+overlap, and a solver that restarts on a completion in mid-row. In
+``row1_into_frame`` the row-2 fetch is replaced by the row-3 fetch, and
+frame 2 first differs on line 193 (beat 441, one code). In
+``onebeat_rows`` the fetches fall behind and are replaced, and frame 2
+first differs on line 2114 (beat 0). Both widths of ``width_overlap`` stop
+on the solver assertion that no row notice comes while a row is owed
+(``tce_solver.sv``, line 670). Two runs stand outside sign-off and are run
 with ``scripts/run_bench.sh RUN``: ``full8k`` (two 7680 x 4320 frames,
 ``make full8k``) and ``short_lines`` (a frame of 64-pixel lines between two
 full frames).
@@ -247,29 +296,19 @@ Known misses and weaknesses
   unit tests and by reasoning on the RTL, not by a bench run.
 - The runs after the first in an entry start from the state that the
   resets leave, not from a random start.
-- With ``WIDTH`` 7680 and lines of one beat for many block rows, fetches
-  fall behind: a fetch of 60 nodes takes 2C + 13 = 133 cycles from its
-  line, the fetch lines come every 128 lines, and rows 2 and 3 are only 64
-  lines apart. The delay grows by about 5 cycles a row, so from about row
-  17 on node column 0 of a row comes after its first use, and from about
-  row 22 on a fetch still waits when the next falls due and is replaced.
-  Such a frame completes no row, so it shows the stale slot's gains there.
-  The model follows the same bounds, and no run sends such a frame. This
-  was found by reasoning and has not been run.
-- A row-1 fetch that runs on into its frame holds that frame's row-2 fetch
-  for up to about 133 cycles at ``WIDTH`` 7680. With one-beat lines, line
-  64 begins before then, and the row-3 fetch that falls due there replaces
-  the waiting row-2 fetch, so node row 2 keeps its slot's earlier gains
-  (design review P6). The specification states this, and the model
-  predicts it, so the bench would pass such a run. It is a fault of the
-  design that no run covers.
-- A frame that starts just after the completion of a row of 60 blocks,
-  with ``WIDTH`` of 512 or less and one-beat lines, completes its row 0
-  about 127 + 32C cycles after its start, before the solver has finished
-  the earlier row (about 266 cycles). The solver's assertions then fire,
-  and the later row is not solved correctly. Completions of one frame are
-  always far enough apart. This was found by reasoning on the solver's
-  unit bench and has not been run at the top level.
+- Three faults of the RTL of commit ``dee71f5`` were found by reasoning and
+  are now covered by runs: fetches that fall behind with one-beat lines at
+  ``WIDTH`` 7680 (``onebeat_rows``), a row-1 fetch that runs on into its
+  frame while the row-3 fetch replaces the waiting row-2 fetch
+  (``row1_into_frame``), and a narrow frame whose row 0 completes while the
+  solver still writes a row of 60 blocks (``width_overlap`` and
+  ``width_overlap_sums``). The fetch queue, overlapping fetches, the waiting
+  completion and the two power-sum sets repair them. Until the repaired RTL
+  lands, these four runs fail.
+- The model bounds a fetch that starts while the solver is idle by its own
+  pace, on the reading of the state store that only the solver refuses the
+  converter. A change that lets another requester refuse it must widen that
+  bound.
 - The interpolator steps a line's first gain from the one before, on the
   rule that a node row stays unchanged while it is in use, which the fetch
   schedule gives. A column-0 write into a row in use would leave the step

@@ -71,6 +71,7 @@ FLAT = 0
 NOISE = 1
 HOT_BLOCK = 2
 RAMP = 3
+BLOCKS = 4
 
 NOISE_PIXEL = 0x9E3779B1
 NOISE_LINE = 0x85EBCA77
@@ -218,7 +219,13 @@ def pixel_code(pattern, seed, px, y, color):
         return 1023 if inside else 64
     if pattern == RAMP:
         return (px + 2 * y + 341 * color) & 0x3FF
+    if pattern == BLOCKS:
+        return block_code(seed, y >> 7, px >> 7)
     raise ModelError(f"unknown pattern {pattern}")
+
+
+def block_code(seed, row, column):
+    return (150 + 131 * row + 17 * column + 389 * seed) & 0x3FF
 
 
 def beat_data(pattern, seed, x, y):
@@ -290,6 +297,9 @@ class TestImage:
             windows = [ramp_windows(weight) for weight in color_weights(weights)]
             return [sum(windows[color][(BLOCK * column + 2 * y + 341 * color) & 0x3FF]
                         for color in range(3))
+                    for column in range(count)]
+        if self.pattern == BLOCKS:
+            return [BLOCK * sum(table[block_code(self.seed, y >> 7, column)] for table in tables)
                     for column in range(count)]
         raise ModelError(f"unknown pattern {self.pattern}")
 
@@ -468,11 +478,18 @@ CORE_RESET_RECOVERY = 320                # synchronizer, distribution and the 25
 AXI_RESET_RECOVERY = 24
 
 # Bounds of a node-row fetch of C columns, and of a solver row update of C columns.
-FETCH_START_DELAY = 2                    # after its line, the fetch before it or the lock release
-FETCH_EARLIEST_END = 11                  # after the first beat of the fetch line, plus 2C
+FETCH_START_DELAY = 2                    # after its line, the last request before it or the lock release
+FETCH_QUEUE = 3                          # fetches that can wait
+FETCH_EARLIEST_END = 9                   # after the fetch starts, plus 2C
 FETCH_LATEST_END = 40                    # after the fetch starts and its row is written, plus 2C
-SOLVER_LATEST_END = 80                   # after the completing beat, plus 4C
+REQUEST_TO_WRITE = 10                    # least cycles from a state request to its node write
+QUIET_END = 13                           # most cycles from the first state request to a node write,
+                                         # less 2C, while the solver is idle
+SOLVER_START_DELAY = 9                   # from the completing beat to the start of an idle solver
+SOLVER_LATEST_END = 80                   # after the completing beat, or the row before, plus 4C
+SETTINGS_HOLD = 7                        # after the row-0 start, a settings write may still be taken
 STOP_LATEST_END = 16                     # after the frame beat that stops a fetch
+STOP_LAST_REQUEST = 2                    # after the frame beat that stops a fetch
 
 
 @dataclass
@@ -547,28 +564,54 @@ def command_spans(commands, timings):
     return spans
 
 
-@dataclass
+@dataclass(eq=False)
 class FetchTiming:
     line: int                            # first beat of the fetch line
-    start_min: int
+    start_min: int                       # first state request
     start_max: int
-    end_min: int
+    end_min: int                         # last node write
     end_max: int
+    request_min: int = None              # last state request
+    request_max: int = None
+    columns: int = 1
+    release: tuple = None                # cycles of the CURVE_LOCK release that it waited for
+    owed: int = None                     # solver start of its row, while the solver may owe blocks
+    quiet: bool = False                  # the solver is idle from its start, so no grant is refused
     slot: int = None
     tag: tuple = None
     record: object = None                # frame record of an own row, None for the next frame
     row: int = None
     next_row1: bool = False              # row 1 of the next frame
     saved: tuple = None                  # slot words and tag before the fetch
-    replaced: bool = False
+    dropped: bool = False
+    stopped: bool = False
 
     def running(self, cycle):
         """True or False where the bounds decide whether the fetch runs in that cycle, else None."""
-        if self.replaced or self.start_min > cycle or self.end_max < cycle:
+        if self.dropped or self.start_min > cycle or self.end_max < cycle:
             return False
         if self.start_max <= cycle <= self.end_min:
             return True
         return None
+
+    def waiting(self, cycle):
+        """Whether the fetch has yet to start in that cycle. One that starts in it counts as started."""
+        if self.dropped or self.start_max <= cycle:
+            return False
+        if self.start_min > cycle:
+            return True
+        return None
+
+    def column_written(self, column):
+        """Latest cycle of the node write of a column."""
+        column = min(column, self.columns - 1)
+        latest = self.end_max - 2 * (self.columns - 1 - column) + 1
+        read = self.start_max + 2 * column
+        if self.quiet:
+            return min(latest, read + QUIET_END)
+        if self.owed is not None:
+            read = max(read, self.owed - SOLVER_START_DELAY + 4 * (column + 1) + SOLVER_LATEST_END + 1)
+        return min(latest, read + FETCH_LATEST_END)
 
 
 def partial(tag):
@@ -605,6 +648,7 @@ class FrameRecord:
     check: bool = True
     gains: list = None
     tags: list = None
+    fetches: list = None                 # FetchTiming of every row fetched for this frame
 
     @property
     def columns(self):
@@ -619,8 +663,10 @@ class FrameRecord:
 class Event:
     frame: int
     line: int
-    kind: str                            # pi_frame, fetch, fetch_due, fetch_stop, fetch_replaced, complete
-    place: object                        # "start", "end" or the index of the command that caused it
+    kind: str                            # pi_frame, fetch, fetch_due, fetch_stop, fetch_dropped, complete,
+                                         # solver_start
+    place: object                        # "start", "end", a (first, last) cycle pair or the index of the
+                                         # command that caused it
 
 
 def fetch_due(y, rows):
@@ -646,7 +692,7 @@ class TceModel:
         self.frame = None
         self.timing = None                   # FrameTiming of the frame in progress
         self.spans = {}                      # command index: (begin, end) cycle
-        self.pending_fetch = None
+        self.locked = []
         self.reset_axi()
         self.reset_core()
 
@@ -659,7 +705,11 @@ class TceModel:
         self.previous_row = [0] * SUM_ENTRIES                          # old T of the row solved last
         self.solved_row = None
         self.frame_since_completion = False
-        self.completions = {}                                          # row: (cycle, columns) of the last one
+        self.completions = {}                                          # row: (cycle, columns, solver start
+                                                                       # and end bounds) of the last one
+        self.solver_end = None                                         # last block write of the row before
+        self.solver_waiting = None                                     # latest start of a waiting row
+        self.sum_set = 0
         self.row_buffer = [[UNITY_WORD] * SLOT_ENTRIES for _ in range(SLOT_COUNT)]
         self.slot_tags = ["sweep"] * SLOT_COUNT
         self.slot_pointer = 0
@@ -673,9 +723,9 @@ class TceModel:
         self.next_fetched = 0
         self.next_gains = [None, None]
         self.next_tags = [None, None]
+        self.next_fetches = [None, None]
         self.next_base = None
-        self.pending_fetch = None
-        self.pending_line = None
+        self.locked = []                                               # (k, line) of fetches held by CURVE_LOCK
         self.last_fetch = None
         self.row0_fetch = None
         self.fetches = []                                              # recent FetchTiming records
@@ -725,7 +775,10 @@ class TceModel:
             return OKAY
         if address == ADDR_HEIGHT and not height_valid(value):
             return OKAY
+        locked = self.registers[address] & CONTROL_CURVE_LOCK if address == ADDR_CONTROL else 0
         self.registers[address] = value
+        if address == ADDR_CONTROL and value & CONTROL_CURVE_LOCK and not locked:
+            self.check_lock_set()
         if address == ADDR_CONTROL and not value & CONTROL_CURVE_LOCK:
             self.release_lock()
         return OKAY
@@ -761,7 +814,7 @@ class TceModel:
         if address == ADDR_ID:
             return ID_VALUE, OKAY
         if address == ADDR_STATUS:
-            return 1 | (self.pending_fetch is not None) << 1, OKAY
+            return 1 | bool(self.locked) << 1, OKAY
         if address == ADDR_IRQ_STATUS:
             return self.irq_status, OKAY
         if address == ADDR_FRAME_COUNT:
@@ -789,7 +842,7 @@ class TceModel:
         self.image = image
         self.timing = timing
         self.frame_since_completion = True
-        if self.pending_fetch is not None:
+        if self.locked:
             raise ModelError("a frame started while a fetch waited for CURVE_LOCK")
         if self.next_fetched and not self.row0_fetch_ended(index):
             self.next_fetched = 0
@@ -802,10 +855,12 @@ class TceModel:
                              self.setting(ADDR_WEIGHTS), self.next_base, self.next_fetched)
         record.gains = [None] * record.rows
         record.tags = [None] * record.rows
+        record.fetches = [None] * record.rows
         for row in range(2):
             if row < self.next_fetched:
                 record.gains[row] = self.next_gains[row]
                 record.tags[row] = self.next_tags[row]
+                record.fetches[row] = self.next_fetches[row]
             else:
                 slot = (record.base_slot + row) % SLOT_COUNT
                 if partial(self.slot_tags[slot]):
@@ -822,42 +877,61 @@ class TceModel:
         return record
 
     def free_slot(self, index):
-        """Row-0 slot of a frame without its row-0 fetch: the pointer, or the slot after a running fetch
-        that the frame would otherwise skip."""
+        """Row-0 slot of a frame without its row-0 fetch: the pointer, or the slot after the newest fetch in
+        flight when one in flight writes a slot that the frame would otherwise take."""
         skipped = (self.slot_pointer, (self.slot_pointer + 1) % SLOT_COUNT)
         beat = None if self.timing is None else self.timing.start
+        states = []
         for fetch in self.fetches:
-            if fetch.slot not in skipped or fetch.replaced:
+            if fetch.dropped:
                 continue
             if beat is None:
-                raise ModelError(f"frame {index}: the cycles of the fetch in slot {fetch.slot} are not known")
-            running = fetch.running(beat)
-            if running is None:
+                if fetch.slot in skipped:
+                    raise ModelError(f"frame {index}: the cycles of the fetch in slot {fetch.slot} are not known")
+                continue
+            states.append((fetch, fetch.running(beat)))
+        for fetch, running in states:
+            if running is None and fetch.slot in skipped:
                 raise ModelError(f"frame {index} starts in cycle {beat}, when the fetch in slot {fetch.slot} "
                                  f"may or may not run (cycles {fetch.start_min} to {fetch.end_max})")
-            if running:
-                return (fetch.slot + 1) % SLOT_COUNT
-        return self.slot_pointer
+        if not any(running and fetch.slot in skipped for fetch, running in states):
+            return self.slot_pointer
+        if any(running is None for _, running in states):
+            raise ModelError(f"frame {index} starts in cycle {beat}, when the newest fetch in flight is not known")
+        newest = [fetch for fetch, running in states if running][-1]
+        return (newest.slot + 1) % SLOT_COUNT
 
     def stop_fetches(self, index):
-        """A fetch that may run at the frame beat stops there, except the row-1 fetch of a frame with its
-        row-0 fetch. Its slot then holds an unknown part of the row."""
+        """At the frame beat every waiting fetch is dropped and the requesting one stops, except the row-1
+        fetch of a frame with its row-0 fetch. A stopped fetch leaves an unknown part of the row in its slot.
+        One that has made all its requests writes the rest of its nodes."""
         if self.timing is None:
             return
         beat = self.timing.start
+        seen = beat + 1
         for fetch in self.fetches:
-            if fetch.replaced or fetch.end_max < beat or fetch.start_min > beat:
+            if fetch.dropped or fetch.stopped or fetch.end_max < beat:
                 continue
             if fetch.next_row1 and self.next_fetched:
                 continue
-            if fetch.start_max > beat:
-                raise ModelError(f"frame {index} starts in cycle {beat}, when the fetch in slot {fetch.slot} "
-                                 f"may or may not have started ({fetch.start_min} to {fetch.start_max})")
+            waiting = fetch.waiting(seen)
+            if waiting:
+                self.drop(fetch)
+                self.log("fetch_dropped", 0, "start")
+                continue
+            if waiting is False and fetch.request_max <= seen:
+                continue
+            fetch.stopped = True
             fetch.end_min = min(fetch.end_min, beat)
             fetch.end_max = min(fetch.end_max, beat + STOP_LATEST_END)
+            fetch.request_min = min(fetch.request_min, beat)
+            fetch.request_max = min(fetch.request_max, beat + STOP_LAST_REQUEST)
             if self.slot_tags[fetch.slot] == fetch.tag:
                 self.slot_tags[fetch.slot] = ("partial", fetch.tag)
             self.log("fetch_stop", 0, "start")
+        for fetch in self.fetches:
+            if fetch.waiting(seen):
+                self.schedule(fetch)
 
     def row0_fetch_ended(self, index):
         """Whether the row-0 fetch made for this frame ended before its pi_frame beat."""
@@ -870,8 +944,6 @@ class TceModel:
         if beat > fetch.end_min:
             raise ModelError(f"frame {index} starts in cycle {beat}, between the earliest ({fetch.end_min}) "
                              f"and the latest ({fetch.end_max}) end of its row-0 fetch")
-        if self.next_fetched > 1 or self.pending_fetch is not None:
-            raise ModelError(f"frame {index} starts before its row-0 fetch ends, with its row-1 fetch due")
         return False
 
     # LINE START: FETCH SCHEDULE
@@ -882,79 +954,110 @@ class TceModel:
         k = fetch_due(y, self.frame.rows)
         if k is not None:
             if self.setting(ADDR_CONTROL) & CONTROL_CURVE_LOCK:
-                if self.pending_fetch is not None:
-                    self.skip_pending()
-                self.pending_fetch = k
-                self.pending_line = y
+                if len(self.locked) == FETCH_QUEUE:
+                    self.skip_locked()
+                self.locked.append((k, y))
                 self.log("fetch_due", y, "start")
             else:
-                self.replace_waiting(y)
+                self.drop_oldest(y)
                 self.fetch(k)
-                self.log("fetch", y, "start")
+                fetch = self.last_fetch
+                self.log("fetch", y, "start" if fetch is None else (fetch.line, fetch.start_max))
+        if y < self.frame.height and y % BLOCK == 0:
+            self.sum_set ^= 1
         if self.check_slots and y < self.frame.height:
             self.check_rows_in_place(y)
 
-    def skip_pending(self):
-        """A fetch falls due while the one before waits for CURVE_LOCK. The waiting fetch never starts and
-        its slot, already passed by the pointer, keeps its contents."""
-        k = self.pending_fetch
+    def skip_locked(self):
+        """A fetch falls due while three wait for CURVE_LOCK. The oldest never starts and its slot keeps its
+        contents."""
+        k, _ = self.locked.pop(0)
         if k >= self.frame.rows:
-            raise ModelError("a fetch of the next frame's rows was replaced while it waited for CURVE_LOCK")
+            raise ModelError("a fetch of the next frame's rows was dropped while it waited for CURVE_LOCK")
         slot = self.slot_pointer
         self.slot_pointer = (slot + 1) % SLOT_COUNT
         self.frame.gains[k] = self.row_buffer[slot][:self.frame.columns]
         self.frame.tags[k] = self.slot_tags[slot]
-        self.pending_fetch = None
-        self.log("fetch_replaced", self.line, "start")
+        self.frame.fetches[k] = None
+        self.log("fetch_dropped", self.line, "start")
 
-    def replace_waiting(self, y):
-        """A fetch that falls due on line y replaces the fetch before it if that one has not started."""
-        fetch = self.last_fetch
-        if fetch is None or fetch.replaced or self.timing is None:
+    def drop_oldest(self, y):
+        """A fetch that falls due while three wait drops the oldest of them."""
+        if self.timing is None:
             return
-        line = self.timing.line_start(y)
-        if fetch.start_max <= line + 1:
+        seen = self.timing.line_start(y) + 1
+        states = [(fetch, fetch.waiting(seen)) for fetch in self.fetches if not fetch.dropped and not fetch.stopped]
+        if sum(waiting is not False for _, waiting in states) < FETCH_QUEUE:
             return
-        if fetch.start_min < line + FETCH_START_DELAY:
-            raise ModelError(f"the fetch due in cycle {line} may or may not replace the fetch before it, "
-                             f"which starts in cycles {fetch.start_min} to {fetch.start_max}")
-        if fetch.record is None:
-            raise ModelError("a fetch of the next frame's rows was replaced while it waited")
+        waiting = [fetch for fetch, state in states if state]
+        if len(waiting) < FETCH_QUEUE:
+            raise ModelError(f"the fetch due in cycle {seen - 1} may or may not find {FETCH_QUEUE} fetches waiting")
+        if waiting[0].record is None:
+            raise ModelError("a fetch of the next frame's rows was dropped while it waited")
+        self.drop(waiting[0])
+        self.log("fetch_dropped", y, "start")
+        for fetch in waiting[1:]:
+            self.schedule(fetch)
+
+    def drop(self, fetch):
+        """A dropped fetch never starts, and its slot keeps its contents."""
         words, tag = fetch.saved
-        fetch.replaced = True
-        self.row_buffer[fetch.slot] = words
+        fetch.dropped = True
+        self.row_buffer[fetch.slot] = list(words)
         self.slot_tags[fetch.slot] = tag
-        fetch.record.gains[fetch.row] = words[:fetch.record.columns]
-        fetch.record.tags[fetch.row] = tag
-        self.log("fetch_replaced", y, "start")
+        if fetch.record is not None:
+            fetch.record.gains[fetch.row] = words[:fetch.record.columns]
+            fetch.record.tags[fetch.row] = tag
+            fetch.record.fetches[fetch.row] = None
+
+    def check_lock_set(self):
+        span = self.spans.get(self.command_index)
+        if span is None:
+            return
+        for fetch in self.fetches:
+            if not fetch.dropped and fetch.start_max + 4 >= span[0]:
+                raise ModelError(f"CURVE_LOCK set in cycles {span[0]} to {span[1]}, when the fetch of cycle "
+                                 f"{fetch.line} may not have started")
 
     def release_lock(self):
-        if self.pending_fetch is not None:
-            k = self.pending_fetch
-            self.pending_fetch = None
-            self.fetch(k, self.pending_line, self.spans.get(self.command_index))
+        locked, self.locked = self.locked, []
+        for k, y in locked:
+            self.fetch(k, y, self.spans.get(self.command_index))
             self.log("fetch", self.line, self.command_index)
 
-    def fetch_timing(self, y, row, columns, release):
-        """Cycle bounds of a fetch that falls due on line y, from the bounds that the converter and solver keep."""
-        if self.timing is None:
-            return None
-        line = self.timing.line_start(y)
-        start_min = start_max = line + FETCH_START_DELAY
-        previous = next((fetch for fetch in reversed(self.fetches) if not fetch.replaced), None)
-        if previous is not None:
-            start_min = max(start_min, previous.end_min + FETCH_START_DELAY)
-            start_max = max(start_max, previous.end_max + FETCH_START_DELAY)
-        if release is not None:
-            start_min = max(start_min, release[0])
-            start_max = max(start_max, release[1])
+    def schedule(self, fetch):
+        """Start, last-request and last-write bounds of a fetch, from the two fetches ahead of it, the lock
+        release and the solver."""
+        position = next(index for index, other in enumerate(self.fetches) if other is fetch)
+        ahead = [other for other in self.fetches[:position] if not other.dropped][-2:]
+        start_min = start_max = fetch.line + FETCH_START_DELAY
+        if ahead:
+            start_min = max(start_min, ahead[-1].request_min + FETCH_START_DELAY)
+            start_max = max(start_max, ahead[-1].request_max + FETCH_START_DELAY)
+        if len(ahead) == 2:
+            start_min = max(start_min, ahead[0].end_min + FETCH_START_DELAY)
+            start_max = max(start_max, ahead[0].end_max + FETCH_START_DELAY)
+        if fetch.release is not None:
+            start_min = max(start_min, fetch.release[0])
+            start_max = max(start_max, fetch.release[1])
         ready = start_max
-        if row in self.completions:
-            completed, row_columns = self.completions[row]
-            if completed <= start_max + 2 * columns + FETCH_LATEST_END:
-                ready = max(ready, completed + 4 * row_columns + SOLVER_LATEST_END)
-        return FetchTiming(line, start_min, start_max, line + 2 * columns + FETCH_EARLIEST_END,
-                           ready + 2 * columns + FETCH_LATEST_END)
+        fetch.owed = None
+        if fetch.row in self.completions:
+            _, _, solver_start, solver_end = self.completions[fetch.row]
+            if solver_end >= start_min:
+                fetch.owed = solver_start
+            ready = max(ready, solver_end)
+        fetch.start_min, fetch.start_max = start_min, start_max
+        fetch.request_min = start_min + 2 * fetch.columns - 2
+        fetch.end_min = start_min + 2 * fetch.columns + FETCH_EARLIEST_END
+        # The state store refuses the converter only for the solver, so a fetch that starts after the
+        # solver's last write runs at its own pace until the next completion.
+        fetch.quiet = self.solver_end is None or self.solver_end[1] < start_min
+        if fetch.quiet:
+            fetch.end_max = start_max + 2 * fetch.columns + QUIET_END - 2
+        else:
+            fetch.end_max = ready + 2 * fetch.columns + FETCH_LATEST_END
+        fetch.request_max = fetch.end_max - REQUEST_TO_WRITE
 
     def fetch(self, k, y=None, release=None):
         frame = self.frame
@@ -968,17 +1071,17 @@ class TceModel:
             width, _, curve_enable = self.next_copy
             row, columns = k - frame.rows, width // BLOCK
             tag = (frame.serial + 1, row)
-        timing = self.fetch_timing(self.line if y is None else y, row, columns, release)
         slot = self.slot_pointer
         self.slot_pointer = (slot + 1) % SLOT_COUNT
-        if timing is not None:
-            timing.slot = slot
-            timing.tag = tag
-            timing.record = frame if k < frame.rows else None
-            timing.row = row
-            timing.next_row1 = k == frame.rows + 1
-            timing.saved = (list(self.row_buffer[slot]), self.slot_tags[slot])
-            self.fetches = self.fetches[-2:] + [timing]
+        timing = None
+        if self.timing is not None:
+            line = self.timing.line_start(self.line if y is None else y)
+            timing = FetchTiming(line, line, line, line, line, columns=columns, release=release, slot=slot,
+                                 tag=tag, record=frame if k < frame.rows else None, row=row,
+                                 next_row1=k == frame.rows + 1,
+                                 saved=(list(self.row_buffer[slot]), self.slot_tags[slot]))
+            self.fetches = self.fetches[-5:] + [timing]
+            self.schedule(timing)
         self.last_fetch = timing
         if k == frame.rows:
             self.row0_fetch = self.last_fetch
@@ -989,9 +1092,11 @@ class TceModel:
         if k < frame.rows:
             frame.gains[row] = words
             frame.tags[row] = tag
+            frame.fetches[row] = timing
         else:
             self.next_gains[row] = words
             self.next_tags[row] = tag
+            self.next_fetches[row] = timing
             self.next_fetched = row + 1
 
     def node_gain(self, temperature, curve_enable):
@@ -1010,6 +1115,24 @@ class TceModel:
             if frame.tags[row] is None or self.slot_tags[slot] != frame.tags[row]:
                 raise ModelError(f"frame {frame.index} line {y}: node row {row} is not in slot {slot} "
                                  f"(slot holds {self.slot_tags[slot]})")
+        self.check_rows_in_time(y)
+
+    def check_rows_in_time(self, y):
+        """The interpolator takes node column 0 of a row at the start of the line two lines before the row's
+        first use, and reads column 1 from the cycle after the first beat of that line."""
+        frame = self.frame
+        if self.timing is None or y < BLOCK // 2 + 1 or (y - NODE_OFFSET - 1) % BLOCK:
+            return
+        row = (y - NODE_OFFSET - 1) // BLOCK + 1
+        fetch = frame.fetches[row] if row < frame.rows else None
+        if fetch is None or fetch.dropped:
+            return
+        column_0 = fetch.column_written(0)
+        column_1 = fetch.column_written(1)
+        if column_0 >= self.timing.line_start(y - 2) or column_1 >= self.timing.line_start(y):
+            raise ModelError(f"frame {frame.index} line {y}: node row {row} may not be in place, its columns 0 "
+                             f"and 1 are written by cycles {column_0} and {column_1}, lines {y - 2} and {y} "
+                             f"start in cycles {self.timing.line_start(y - 2)} and {self.timing.line_start(y)}")
 
     # PIXELS OF A LINE: ESTIMATOR AND ROW COMPLETION
     def line_pixels(self, y, beats):
@@ -1019,17 +1142,53 @@ class TceModel:
         active = min(beats, frame.width // 4)
         count = min(active // 32, frame.columns)
         sums = self.image.segment_sums(y, count, frame.weights)
+        base = self.sum_base(frame.columns)
         for column, segment in enumerate(sums):
             if y % BLOCK == 0:
-                self.power_sums[column] = segment
+                self.power_sums[base + column] = segment
             else:
-                self.power_sums[column] = min(self.power_sums[column] + segment, SUM_LIMIT)
+                self.power_sums[base + column] = min(self.power_sums[base + column] + segment, SUM_LIMIT)
         if active == frame.width // 4 and (y % BLOCK == BLOCK - 1 or y == frame.height - 1):
             row = y // BLOCK
             if self.timing is not None:
-                self.completions[row] = (self.timing.beat(y, active - 1), frame.columns)
+                self.solver_timing(row, self.timing.beat(y, active - 1), frame.columns, y)
             self.log("complete", y, "end")
-            self.solve_row(row, frame.columns, y % BLOCK + 1, row == frame.rows - 1)
+            self.solve_row(row, frame.columns, y % BLOCK + 1, row == frame.rows - 1, base)
+
+    def sum_base(self, columns):
+        """First power-sum entry of a row. Rows of four columns or fewer take entries 60 to 63 in every
+        second row, so a row that waits for the solver keeps its sums."""
+        return GRID_STRIDE if self.sum_set and columns <= 4 else 0
+
+    def solver_timing(self, row, cycle, columns, y):
+        """Solver bounds of a row that completes in a cycle. A row that completes while the solver works on
+        the row before waits for it."""
+        start_min = start_max = cycle + SOLVER_START_DELAY
+        waits = False
+        if self.solver_end is not None:
+            busy_min, busy_max = self.solver_end
+            start_min = max(start_min, busy_min + 1)
+            start_max = max(start_max, busy_max + 1)
+            waits = busy_max >= cycle
+        if waits and columns > 4:
+            raise ModelError(f"frame {self.frame.index} line {y}: row {row} of {columns} columns may complete "
+                             f"while the solver writes the row before, until cycle {self.solver_end[1]}")
+        if waits and self.solver_waiting is not None and self.solver_waiting >= cycle:
+            raise ModelError(f"frame {self.frame.index} line {y}: row {row} completes while another row waits "
+                             f"for the solver")
+        self.solver_waiting = start_max if waits else None
+        end_max = start_max - SOLVER_START_DELAY + 4 * columns + SOLVER_LATEST_END
+        self.solver_end = (start_min + 2 * columns, end_max)
+        self.completions[row] = (cycle, columns, start_max, end_max)
+        for fetch in self.fetches:
+            if fetch.quiet and not fetch.dropped and not fetch.stopped and fetch.request_max >= cycle:
+                raise ModelError(f"frame {self.frame.index} line {y}: row {row} completes while the fetch of "
+                                 f"cycle {fetch.line} may still request, until cycle {fetch.request_max}")
+            if fetch.row == row and not fetch.dropped and not fetch.stopped and fetch.request_max >= cycle + 3:
+                raise ModelError(f"frame {self.frame.index} line {y}: row {row} completes while the fetch of "
+                                 f"cycle {fetch.line} may still read it, until cycle {fetch.request_max}")
+        if row == 0:
+            self.log("solver_start", y, (start_min, start_max + SETTINGS_HOLD))
 
     # THERMAL SOLVER
     def start_solver_frame(self):
@@ -1046,7 +1205,7 @@ class TceModel:
             return self.previous_row[:len(own)]
         return [self.state[GRID_STRIDE * (row - 1) + column][3] for column in range(len(own))]
 
-    def solve_row(self, row, columns, lines, last):
+    def solve_row(self, row, columns, lines, last, base=0):
         if row == 0:
             self.start_solver_frame()
         settings = self.solver_settings
@@ -1056,7 +1215,7 @@ class TceModel:
         for column in range(columns):
             index = GRID_STRIDE * row + column
             p0, p1, p2, centre = self.state[index]
-            power = scaled_power(self.power_sums[column], lines)
+            power = scaled_power(self.power_sums[base + column], lines)
             south = centre if last else self.state[index + GRID_STRIDE][3]
             east = own[column + 1] if column + 1 < columns else centre
             west = own[column - 1] if column > 0 else centre

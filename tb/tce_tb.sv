@@ -435,6 +435,7 @@ module tce_tb;
         return 10'(h);
       end
       2: return ((y >> 7) == ((seed >> 6) & 63) && (px >> 7) == (seed & 63)) ? 10'd1023 : 10'd64;
+      4: return 10'(150 + 131 * (y >> 7) + 17 * (px >> 7) + 389 * seed);
       default: return 10'(px + 2 * y + 341 * j);
     endcase
   endfunction

@@ -53,19 +53,21 @@ def test_block_sum_fits_28_bits():
                 WriteCommand(-1, 0, ADDR_WEIGHTS, 0xFFFFFF), FrameCommand(128, 128, pattern=model.FLAT, seed=1023)]
     simulation = Simulation(commands).run()
     exact = 128 * 128 * 3 * model.power_term(255, 1023)
-    assert simulation.model.power_sums[0] == exact
+    # Row 0 of the first frame after reset takes the second entry set, since the set flips at the frame beat.
+    assert simulation.model.power_sums[GRID_STRIDE] == exact
     assert 128 * 32 * 12 * 4095 == 201_277_440 < 1 << 28
     assert model.scaled_power(exact, 128) < 1 << 16
 
 
 def test_block_sum_saturates_at_28_bits():
-    # Line 128 of one beat leaves row 0 in entry 0, and lines 129 to 255 add to it.
+    # Line 256 of one beat leaves row 0 in entry 60, since rows of one column use the entry sets in turn,
+    # and lines 257 to 383 add to it.
     segment = 32 * 12 * model.power_term(255, 1023)
     assert 255 * segment > 1 << 28
     settings = {ADDR_WIDTH: 128, ADDR_HEIGHT: 500, ADDR_WEIGHTS: 0xFFFFFF, ADDR_POLE[0]: 0xFFFF0000, ADDR_AMBIENT: 0}
     commands = [WriteCommand(-1, 0, address, value) for address, value in settings.items()]
-    commands += [FrameCommand(128, 500, pattern=model.FLAT, seed=1023, beats=((128, 128, 1),)),
-                 ReadCommand(0, 300, model.STATE_BASE + 8 * GRID_STRIDE)]
+    commands += [FrameCommand(128, 500, pattern=model.FLAT, seed=1023, beats=((256, 256, 1),)),
+                 ReadCommand(0, 420, model.STATE_BASE + 8 * 2 * GRID_STRIDE)]
     simulation = Simulation(commands).run()
     # P saturates at 65,535, and p0 = 65535 * 65535 >> 16 with no dither in the first frame.
     assert simulation.outcomes[len(commands) - 1].data == 0xFFFE
@@ -239,8 +241,7 @@ def test_slots_after_short_frames():
 def cut_frame_commands(beats, lines=()):
     """A frame that ends after BEATS beats of its row-0 fetch line 192, then a frame in the next cycle.
 
-    With C = 2 the fetch ends 15 to 46 cycles after the first beat of its line when it need not wait for the
-    solver. WIDTH is written after the fetch has started, so only a frame without it takes 384."""
+    With C = 2 the fetch ends 15 to 17 cycles after the first beat of its line when the solver is idle. WIDTH is written after the fetch has started, so only a frame without it takes 384."""
     commands = [WriteCommand(-1, 0, ADDR_WIDTH, 256), WriteCommand(-1, 0, ADDR_HEIGHT, 385)]
     commands += [FrameCommand(256, 385, pattern=model.FLAT, seed=300),
                  FrameCommand(256, 193, pattern=model.FLAT, seed=600, beats=tuple(lines) + ((192, 192, beats),)),
@@ -258,7 +259,7 @@ def test_frame_takes_its_row0_fetch_only_when_it_has_ended(beats, fetched, width
     assert record.base_slot == (before.base_slot + 4 + (fetched == 0)) % model.SLOT_COUNT
 
 
-@pytest.mark.parametrize("beats", [16, 46])
+@pytest.mark.parametrize("beats", [16, 17])
 def test_frame_start_while_the_fetch_may_run_is_refused(beats):
     with pytest.raises(model.ModelError, match="between the earliest"):
         Simulation(cut_frame_commands(beats)).run()
@@ -284,7 +285,7 @@ def test_fetch_held_by_the_lock_starts_at_the_release():
     begin, end = simulation.spans[4]
     assert fetch.line == simulation.timings[0].line_start(192)
     assert (fetch.start_min, fetch.start_max) == (begin, end)
-    assert (fetch.end_min, fetch.end_max) == (fetch.line + 15, end + 44)
+    assert (fetch.end_min, fetch.end_max) == (begin + 13, end + 15)
 
 
 # FETCH STOPPED OR REPLACED
@@ -354,32 +355,53 @@ def row1_fetch_commands(gap):
     return commands
 
 
-def test_waiting_fetch_is_replaced_and_its_slot_keeps_its_contents():
+def test_waiting_fetch_is_dropped_at_the_frame_beat_and_its_slot_keeps_its_contents():
     simulation = Simulation(row1_fetch_commands(8)).run()
     kinds = [(event.frame, event.kind) for event in simulation.model.events if event.kind.startswith("fetch_")]
-    # The row-1 fetch runs on at the beat of frame 2, which has its row 0, and stops at the beat of frame 3.
-    assert kinds == [(3, "fetch_stop"), (3, "fetch_replaced")]
+    # The row-1 fetch runs on at the beat of frame 2, which has its row 0, and stops at the beat of frame 3,
+    # where the row-2 fetch of frame 2 still waits behind it.
+    assert kinds == [(3, "fetch_stop"), (3, "fetch_dropped")]
     first, second = simulation.frames_done[2:]
     assert first.fetched == 2 and second.fetched == 0
     assert first.tags[2] == simulation.frames_done[1].tags[2]
 
 
-def test_replacement_that_the_bounds_cannot_decide_is_refused():
-    # Frame 3 starts when the row-1 fetch may have ended, so the row-2 fetch of frame 2 may have started.
-    with pytest.raises(model.ModelError, match="may or may not"):
-        Simulation(row1_fetch_commands(140)).run()
+def test_fetch_that_may_have_started_at_the_frame_beat_is_taken_as_stopped():
+    # Frame 3 starts when the row-2 fetch of frame 2 may have started behind the row-1 fetch, so its slot
+    # holds part of a row either way.
+    simulation = Simulation(row1_fetch_commands(117)).run()
+    kinds = [(event.frame, event.kind) for event in simulation.model.events if event.kind.startswith("fetch_")]
+    assert kinds == [(3, "fetch_stop"), (3, "fetch_stop")]
+    stopped = [fetch for fetch in simulation.model.fetches if fetch.stopped]
+    assert [(fetch.slot, fetch.row) for fetch in stopped] == [(1, 1), (2, 2)]
+    assert simulation.frames_done[3].fetched == 0
 
 
-def test_fetch_due_while_one_waits_for_the_lock_replaces_it():
+def test_fetches_held_by_the_lock_start_in_order_at_the_release():
     commands = [WriteCommand(-1, 0, ADDR_WIDTH, 256), WriteCommand(-1, 0, ADDR_HEIGHT, 385),
                 FrameCommand(256, 385, pattern=model.FLAT, seed=300),
                 WriteCommand(0, 10, ADDR_CONTROL, CONTROL_CURVE_LOCK),
                 WriteCommand(0, 250, ADDR_CONTROL, 0)]
     simulation = Simulation(commands).run()
     record = simulation.frames_done[0]
-    assert [event.line for event in simulation.model.events if event.kind == "fetch_replaced"] == [192]
+    assert not [event for event in simulation.model.events if event.kind == "fetch_dropped"]
+    row3, row0 = simulation.model.fetches[-3:-1]
+    assert (row3.row, row0.row) == (3, 0)
+    assert row0.start_min == row3.request_min + 2
+    assert record.tags[3] == (record.serial, 3)
+
+
+def test_fetch_due_while_three_wait_for_the_lock_drops_the_oldest():
+    commands = [WriteCommand(-1, 0, ADDR_WIDTH, 256), WriteCommand(-1, 0, ADDR_HEIGHT, 640),
+                FrameCommand(256, 640, pattern=model.FLAT, seed=300),
+                WriteCommand(0, 10, ADDR_CONTROL, CONTROL_CURVE_LOCK),
+                WriteCommand(0, 460, ADDR_CONTROL, 0)]
+    simulation = Simulation(commands, check_slots=False).run()
+    record = simulation.frames_done[0]
+    assert [event.line for event in simulation.model.events if event.kind == "fetch_dropped"] == [448]
     assert record.tags[3] == "sweep"
     assert record.gains[3] == [model.UNITY_WORD] * 2
+    assert record.tags[4] == (record.serial, 4)
 
 
 # INTERPOLATION
@@ -423,7 +445,7 @@ def test_corrected_beat_rounds_and_clamps():
 # TEST IMAGES AND REGISTERS
 
 @pytest.mark.parametrize("pattern, seed", [(model.FLAT, 333), (model.NOISE, 5), (model.HOT_BLOCK, 1 << 6 | 1),
-                                           (model.RAMP, 0)])
+                                           (model.RAMP, 0), (model.BLOCKS, 3)])
 def test_segment_sums_follow_pixel_codes(pattern, seed):
     weights = 0x40C0FF
     image = model.TestImage(pattern, seed)
@@ -476,3 +498,74 @@ def test_register_rules():
     tce.axi_write(ADDR_IRQ_STATUS, 1, 0x1)
     assert tce.axi_read(ADDR_IRQ_STATUS) == (0, OKAY)
 
+
+
+# FETCH QUEUE, SOLVER WAITS AND POWER-SUM SETS
+
+def test_row_fetched_after_the_interpolator_needs_it_is_refused():
+    # Rows 3 and 4 wait for CURVE_LOCK until line 318, and node column 0 of row 3 is needed from line 319.
+    commands = [WriteCommand(-1, 0, ADDR_WIDTH, 7680), WriteCommand(-1, 0, ADDR_HEIGHT, 512),
+                FrameCommand(7680, 512, pattern=model.FLAT, seed=300, beats=((0, 511, 1),)),
+                WriteCommand(0, 10, ADDR_CONTROL, CONTROL_CURVE_LOCK),
+                WriteCommand(0, 318, ADDR_CONTROL, 0)]
+    with pytest.raises(model.ModelError, match="line 321: node row 3 may not be in place"):
+        Simulation(commands).run()
+
+
+def test_fetches_run_back_to_back_with_one_beat_lines():
+    commands = [WriteCommand(-1, 0, ADDR_WIDTH, 7680), WriteCommand(-1, 0, ADDR_HEIGHT, 4352),
+                FrameCommand(7680, 4352, pattern=model.FLAT, seed=300, beats=((0, 4351, 1),))]
+    simulation = Simulation(commands).run()
+    fetches = simulation.model.fetches
+    # A fetch of 60 nodes makes its last request 118 cycles after its first, and the next starts 2 later.
+    assert all(later.start_min - earlier.start_min in (120, 128) for earlier, later in zip(fetches, fetches[1:]))
+    assert not [event for event in simulation.model.events if event.kind == "fetch_dropped"]
+
+
+def width_change_commands(width, last_line):
+    """Row 3 of 60 blocks completes with the last beat of a frame, and row 0 of the next, narrower frame
+    completes LAST_LINE beats later."""
+    commands = [WriteCommand(-1, 0, ADDR_WIDTH, 7680), WriteCommand(-1, 0, ADDR_HEIGHT, 768),
+                FrameCommand(7680, 512, pattern=model.FLAT, seed=300,
+                             beats=((0, 511, 1), (127, 127, 1920), (255, 255, 1920), (511, 511, 1920))),
+                FrameCommand(7680, 512, pattern=model.FLAT, seed=300,
+                             beats=((0, 511, 4), (296, 300, 1920), (511, 511, 1920))),
+                WriteCommand(1, 298, ADDR_WIDTH, width),
+                FrameCommand(width, 128, pattern=model.FLAT, seed=300,
+                             beats=((0, 126, 1), (127, 127, last_line)))]
+    return commands
+
+
+def test_narrow_row_0_waits_for_the_solver_and_takes_its_settings_then():
+    simulation = Simulation(width_change_commands(128, 32)).run()
+    starts = [event.place for event in simulation.model.events if event.kind == "solver_start"]
+    assert simulation.frames_done[2].width == 128
+    completed, _, start, _ = simulation.model.completions[0]
+    row3_end = simulation.model.completions[3][3]
+    assert completed - simulation.model.completions[3][0] == 159
+    assert start == row3_end + 1 > completed + model.SOLVER_START_DELAY
+    assert starts[-1] == (completed + model.SOLVER_START_DELAY, start + model.SETTINGS_HOLD)
+
+
+def test_row_of_five_columns_that_may_wait_for_the_solver_is_refused():
+    with pytest.raises(model.ModelError, match="row 0 of 5 columns may complete while the solver"):
+        Simulation(width_change_commands(640, 160)).run()
+
+
+def test_narrow_rows_use_the_two_sum_sets_in_turn():
+    commands = [WriteCommand(-1, 0, ADDR_WIDTH, 256), WriteCommand(-1, 0, ADDR_HEIGHT, 385),
+                WriteCommand(-1, 0, ADDR_WEIGHTS, 0xFFFFFF), FrameCommand(256, 385, pattern=model.FLAT, seed=1023)]
+    simulation = Simulation(commands).run()
+    line = 2 * 128 * 3 * model.power_term(255, 1023)
+    # The set flips on lines 0, 128, 256 and 384, so rows 2 and 3 end in entries 60 and 0.
+    assert simulation.model.power_sums[GRID_STRIDE:GRID_STRIDE + 2] == [128 * line // 2] * 2
+    assert simulation.model.power_sums[:2] == [line // 2] * 2
+    assert simulation.model.sum_set == 0
+
+
+def test_wide_rows_keep_entry_c():
+    commands = [WriteCommand(-1, 0, ADDR_WIDTH, 640), WriteCommand(-1, 0, ADDR_HEIGHT, 385),
+                FrameCommand(640, 385, pattern=model.FLAT, seed=1023)]
+    simulation = Simulation(commands).run()
+    assert simulation.model.power_sums[GRID_STRIDE:] == [0] * 4
+    assert all(simulation.model.power_sums[:5])
