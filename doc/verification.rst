@@ -103,19 +103,24 @@ the AXI times from the generator's estimates. For every node-row fetch it
 keeps the earliest and latest cycle of its first state request, its last
 request and its last node write, by the bounds of the Fetch schedule. A
 fetch starts 2 cycles after the last request of the fetch before it, and
-after the last node write of the one before that. The latest cycles take 40
-cycles of refused grants while the solver may be busy. A fetch that starts
-after the solver's last write is taken to run at its own pace (last node
-write at most 2C + 11 cycles after its first request), and a row completion
-while such a fetch may still request is refused. From the bounds the model
-decides whether a frame takes its row-0 fetch, whether a fetch waits, runs
-or has made all its requests at a frame beat (and is dropped, stopped or
-left to finish), whether a frame's rows 0 and 1 move past a fetch in flight,
-and whether three fetches wait when a fourth falls due. A fetch that may or
-may not have started at a frame beat is taken as stopped. Where the bounds
-cannot decide, the model raises an error and the generator refuses the case.
-The slot of a stopped fetch holds part of a row, and a frame that would show
-it is refused too.
+after the last node write of the one before that. Its last node write comes
+at most 2C + 40 cycles after its start, or 12 cycles after the solver's
+last write of its row if that is later, and node column c at most 2c + 40
+cycles after the start or 12 cycles after the solver writes block c. A
+fetch that starts after the solver's last write is taken to run at its own
+pace (last node write at most 2C + 11 cycles after its first request), and
+a row completion while such a fetch may still request is refused. From the
+bounds the model decides whether a frame takes its row-0 fetch, whether a
+fetch waits or has started at a frame beat (and is dropped or stopped), and
+whether three fetches wait when a fourth falls due. A fetch that may or may
+not have started at a frame beat is taken as stopped. A stopped fetch
+writes no node after the beat, so its slot holds part of a row unless its
+last write came before the beat. Rows 0 and 1 of a frame without its row-0
+fetch take the two slots from the pointer, and a frame that would show part
+of a row is refused. A curve-table write that may meet a fetch in flight is
+refused too, because it waits for the fetch and holds back the next one.
+Where the bounds cannot decide, the model raises an error and the generator
+refuses the case.
 
 The model also refuses a case in which a node row may not be in place in
 time. The interpolator takes node column 0 of the rows of line y at the
@@ -127,10 +132,11 @@ line 128(n - 1) + 65. Later columns follow at least every second cycle and
 are needed 32 beats apart. It refuses a row that completes while a fetch of
 the same row may still read it, a row of more than four columns that may
 complete while the solver writes the row before, and a second row that
-would wait for the solver. The solver start of row 0, where its settings
-are taken, lies between the completing beat + 9 and the latest last write
-of the row before + 1, which is at most 4C + 80 cycles after that row's
-completing beat. The model runs a ``readwrite``
+would wait for the solver. The solver starts a row 9 cycles after its
+completing beat, or in the cycle after the last write of the row before if
+that is later, and writes its last block at most 4C + 24 cycles after the
+start (block c at most 4(c + 1) + 24). Row 0 takes its settings at that
+start. The model runs a ``readwrite``
 command as its read followed by its write, which is the order the interface
 gives for a read and a write accepted in one cycle.
 

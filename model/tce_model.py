@@ -486,7 +486,8 @@ REQUEST_TO_WRITE = 10                    # least cycles from a state request to 
 QUIET_END = 13                           # most cycles from the first state request to a node write,
                                          # less 2C, while the solver is idle
 SOLVER_START_DELAY = 9                   # from the completing beat to the start of an idle solver
-SOLVER_LATEST_END = 80                   # after the completing beat, or the row before, plus 4C
+SOLVER_LATEST_END = 24                   # after the solver starts the row, plus 4C
+OWED_LATEST_WRITE = 12                   # node write after the solver's write of its block
 SETTINGS_HOLD = 7                        # after the row-0 start, a settings write may still be taken
 STOP_LATEST_END = 16                     # after the frame beat that stops a fetch
 STOP_LAST_REQUEST = 2                    # after the frame beat that stops a fetch
@@ -609,9 +610,10 @@ class FetchTiming:
         read = self.start_max + 2 * column
         if self.quiet:
             return min(latest, read + QUIET_END)
+        written = read + FETCH_LATEST_END
         if self.owed is not None:
-            read = max(read, self.owed - SOLVER_START_DELAY + 4 * (column + 1) + SOLVER_LATEST_END + 1)
-        return min(latest, read + FETCH_LATEST_END)
+            written = max(written, self.owed + 4 * (column + 1) + SOLVER_LATEST_END + OWED_LATEST_WRITE)
+        return min(latest, written)
 
 
 def partial(tag):
@@ -786,6 +788,7 @@ class TceModel:
     def curve_write(self, address, data, strobe):
         index = (address - CURVE_BASE) >> 3
         if address & 0x4:
+            self.check_table_write()
             high = merge_bytes(self.staging >> 32, data, strobe)
             self.staging = high << 32 | self.staging & WORD_MASK
             self.curve[index] = self.staging
@@ -848,7 +851,7 @@ class TceModel:
             self.next_fetched = 0
         if self.next_fetched == 0:
             self.next_copy = self.take_converter_settings()
-            self.next_base = self.free_slot(index)
+            self.next_base = self.slot_pointer
         self.stop_fetches(index)
         width, height, curve_enable = self.next_copy
         record = FrameRecord(index, self.serial, width, height, curve_enable,
@@ -876,35 +879,10 @@ class TceModel:
         self.log("pi_frame", 0, "start")
         return record
 
-    def free_slot(self, index):
-        """Row-0 slot of a frame without its row-0 fetch: the pointer, or the slot after the newest fetch in
-        flight when one in flight writes a slot that the frame would otherwise take."""
-        skipped = (self.slot_pointer, (self.slot_pointer + 1) % SLOT_COUNT)
-        beat = None if self.timing is None else self.timing.start
-        states = []
-        for fetch in self.fetches:
-            if fetch.dropped:
-                continue
-            if beat is None:
-                if fetch.slot in skipped:
-                    raise ModelError(f"frame {index}: the cycles of the fetch in slot {fetch.slot} are not known")
-                continue
-            states.append((fetch, fetch.running(beat)))
-        for fetch, running in states:
-            if running is None and fetch.slot in skipped:
-                raise ModelError(f"frame {index} starts in cycle {beat}, when the fetch in slot {fetch.slot} "
-                                 f"may or may not run (cycles {fetch.start_min} to {fetch.end_max})")
-        if not any(running and fetch.slot in skipped for fetch, running in states):
-            return self.slot_pointer
-        if any(running is None for _, running in states):
-            raise ModelError(f"frame {index} starts in cycle {beat}, when the newest fetch in flight is not known")
-        newest = [fetch for fetch, running in states if running][-1]
-        return (newest.slot + 1) % SLOT_COUNT
-
     def stop_fetches(self, index):
-        """At the frame beat every waiting fetch is dropped and the requesting one stops, except the row-1
-        fetch of a frame with its row-0 fetch. A stopped fetch leaves an unknown part of the row in its slot.
-        One that has made all its requests writes the rest of its nodes."""
+        """At the frame beat every waiting fetch is dropped and every other fetch stops and writes no further
+        node, except the row-1 fetch of a frame with its row-0 fetch. A fetch that may still have written a
+        node after the beat leaves an unknown part of the row in its slot."""
         if self.timing is None:
             return
         beat = self.timing.start
@@ -918,8 +896,6 @@ class TceModel:
             if waiting:
                 self.drop(fetch)
                 self.log("fetch_dropped", 0, "start")
-                continue
-            if waiting is False and fetch.request_max <= seen:
                 continue
             fetch.stopped = True
             fetch.end_min = min(fetch.end_min, beat)
@@ -1010,6 +986,17 @@ class TceModel:
             fetch.record.tags[fetch.row] = tag
             fetch.record.fetches[fetch.row] = None
 
+    def check_table_write(self):
+        """A table write waits for the fetches in flight and holds back the next one, so a write that may meet
+        a fetch has no cycle that the model knows."""
+        span = self.spans.get(self.command_index)
+        if span is None:
+            return
+        for fetch in self.fetches:
+            if not fetch.dropped and fetch.start_min <= span[1] and fetch.end_max >= span[0]:
+                raise ModelError(f"a curve-table write in cycles {span[0]} to {span[1]} may meet the fetch of "
+                                 f"cycle {fetch.line} (cycles {fetch.start_min} to {fetch.end_max})")
+
     def check_lock_set(self):
         span = self.spans.get(self.command_index)
         if span is None:
@@ -1040,13 +1027,12 @@ class TceModel:
         if fetch.release is not None:
             start_min = max(start_min, fetch.release[0])
             start_max = max(start_max, fetch.release[1])
-        ready = start_max
         fetch.owed = None
+        solver_end = None
         if fetch.row in self.completions:
             _, _, solver_start, solver_end = self.completions[fetch.row]
             if solver_end >= start_min:
                 fetch.owed = solver_start
-            ready = max(ready, solver_end)
         fetch.start_min, fetch.start_max = start_min, start_max
         fetch.request_min = start_min + 2 * fetch.columns - 2
         fetch.end_min = start_min + 2 * fetch.columns + FETCH_EARLIEST_END
@@ -1056,7 +1042,9 @@ class TceModel:
         if fetch.quiet:
             fetch.end_max = start_max + 2 * fetch.columns + QUIET_END - 2
         else:
-            fetch.end_max = ready + 2 * fetch.columns + FETCH_LATEST_END
+            fetch.end_max = start_max + 2 * fetch.columns + FETCH_LATEST_END
+            if fetch.owed is not None:
+                fetch.end_max = max(fetch.end_max, solver_end + OWED_LATEST_WRITE)
         fetch.request_max = fetch.end_max - REQUEST_TO_WRITE
 
     def fetch(self, k, y=None, release=None):
@@ -1169,7 +1157,7 @@ class TceModel:
             busy_min, busy_max = self.solver_end
             start_min = max(start_min, busy_min + 1)
             start_max = max(start_max, busy_max + 1)
-            waits = busy_max >= cycle
+            waits = busy_max >= cycle + SOLVER_START_DELAY
         if waits and columns > 4:
             raise ModelError(f"frame {self.frame.index} line {y}: row {row} of {columns} columns may complete "
                              f"while the solver writes the row before, until cycle {self.solver_end[1]}")
@@ -1177,7 +1165,7 @@ class TceModel:
             raise ModelError(f"frame {self.frame.index} line {y}: row {row} completes while another row waits "
                              f"for the solver")
         self.solver_waiting = start_max if waits else None
-        end_max = start_max - SOLVER_START_DELAY + 4 * columns + SOLVER_LATEST_END
+        end_max = start_max + 4 * columns + SOLVER_LATEST_END
         self.solver_end = (start_min + 2 * columns, end_max)
         self.completions[row] = (cycle, columns, start_max, end_max)
         for fetch in self.fetches:

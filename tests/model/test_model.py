@@ -265,13 +265,23 @@ def test_frame_start_while_the_fetch_may_run_is_refused(beats):
         Simulation(cut_frame_commands(beats)).run()
 
 
+def wide_cut_commands(beats):
+    """Row 0 of 60 blocks completes at the end of line 127, lines 128 to 191 have one beat, and the frame
+    ends BEATS beats into its row-0 fetch line 192."""
+    commands = [WriteCommand(-1, 0, ADDR_WIDTH, 7680), WriteCommand(-1, 0, ADDR_HEIGHT, 385),
+                FrameCommand(7680, 385, pattern=model.FLAT, seed=300, beats=((0, 384, 4),)),
+                FrameCommand(7680, 193, pattern=model.FLAT, seed=600,
+                             beats=((0, 192, 1), (127, 127, 1920), (192, 192, beats))),
+                FrameCommand(7680, 385, pattern=model.FLAT, seed=300, beats=((0, 384, 4),))]
+    return commands
+
+
 def test_row0_fetch_waits_for_the_solver():
-    # Lines 128 to 191 of one beat: line 192 starts 65 cycles after row 0 completes, and the solver may
-    # write the row until 88 cycles after, so the fetch may end until 23 + 44 cycles after its line starts.
-    lines = ((128, 191, 1),)
+    # The solver may write row 0 until 9 + 240 + 24 cycles after the completion, and line 192 starts 65
+    # cycles after it, so the fetch may end until 12 cycles after that write, 220 cycles after its line.
     with pytest.raises(model.ModelError, match="between the earliest"):
-        Simulation(cut_frame_commands(60, lines)).run()
-    simulation = Simulation(cut_frame_commands(68, lines)).run()
+        Simulation(wide_cut_commands(220)).run()
+    simulation = Simulation(wide_cut_commands(221)).run()
     assert simulation.frames_done[2].fetched == 1
 
 
@@ -320,29 +330,12 @@ def test_slot_of_a_stopped_fetch_is_never_used():
         Simulation(short_frames_commands(8, 40)).run()
 
 
-def test_stopped_fetch_that_may_still_run_keeps_the_pointer_undecided():
-    with pytest.raises(model.ModelError, match="may or may not run"):
+def test_rows_0_and_1_take_the_pointer_slots_even_where_a_fetch_stopped():
+    # Frame 3 starts while the row-2 fetch of frame 1, stopped at the beat of frame 2, may still drain. Its
+    # node writes after that beat are discarded, so frame 3 takes slot 2 from the pointer and would show part
+    # of a row.
+    with pytest.raises(model.ModelError, match="row 0 would take slot 2, which holds part of a stopped fetch"):
         Simulation(short_frames_commands(8, 4)).run()
-
-
-def running_fetch(slot, start, end):
-    return model.FetchTiming(start - 2, start, start, end, end, slot=slot)
-
-
-@pytest.mark.parametrize("slot, end, base", [(0, 200, 1), (1, 200, 2), (2, 200, 0), (0, 90, 0)])
-def test_rows_0_and_1_step_over_a_running_fetch(slot, end, base):
-    tce = TceModel()
-    tce.timing = model.FrameTiming(100, 4, 0, [100], [100])
-    tce.fetches = [running_fetch(slot, 50, end)]
-    assert tce.free_slot(0) == base
-
-
-def test_running_fetch_that_may_have_ended_leaves_the_pointer_undecided():
-    tce = TceModel()
-    tce.timing = model.FrameTiming(100, 4, 0, [100], [100])
-    tce.fetches = [model.FetchTiming(48, 50, 50, 90, 120, slot=1)]
-    with pytest.raises(model.ModelError, match="may or may not run"):
-        tce.free_slot(0)
 
 
 def row1_fetch_commands(gap):
@@ -547,9 +540,19 @@ def test_narrow_row_0_waits_for_the_solver_and_takes_its_settings_then():
     assert starts[-1] == (completed + model.SOLVER_START_DELAY, start + model.SETTINGS_HOLD)
 
 
-def test_row_of_five_columns_that_may_wait_for_the_solver_is_refused():
+def test_row_of_five_columns_never_waits_for_the_solver():
+    # Row 0 of five blocks completes 287 cycles after row 3 of 60 blocks, which is written by 273.
+    simulation = Simulation(width_change_commands(640, 160)).run()
+    completed, _, start, _ = simulation.model.completions[0]
+    assert start == completed + model.SOLVER_START_DELAY
+
+
+def test_wide_row_that_may_wait_for_the_solver_is_refused():
+    tce = TceModel()
+    tce.frame = model.FrameRecord(0, 1, 640, 385, 1, 0, 0)
+    tce.solver_end = (100, 400)
     with pytest.raises(model.ModelError, match="row 0 of 5 columns may complete while the solver"):
-        Simulation(width_change_commands(640, 160)).run()
+        tce.solver_timing(0, 300, 5, 127)
 
 
 def test_narrow_rows_use_the_two_sum_sets_in_turn():
