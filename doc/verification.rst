@@ -134,8 +134,8 @@ the same row may still read it, a row of more than four columns that may
 complete while the solver writes the row before, and a second row that
 would wait for the solver. The solver starts a row 9 cycles after its
 completing beat, or in the cycle after the last write of the row before if
-that is later, and writes its last block at most 4C + 24 cycles after the
-start (block c at most 4(c + 1) + 24). Row 0 takes its settings at that
+that is later, and writes its last block at most 4C + 32 cycles after the
+start (block c at most 4(c + 1) + 32). Row 0 takes its settings at that
 start. The model runs a ``readwrite``
 command as its read followed by its write, which is the order the interface
 gives for a read and a write accepted in one cycle.

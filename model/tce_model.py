@@ -486,7 +486,7 @@ REQUEST_TO_WRITE = 10                    # least cycles from a state request to 
 QUIET_END = 13                           # most cycles from the first state request to a node write,
                                          # less 2C, while the solver is idle
 SOLVER_START_DELAY = 9                   # from the completing beat to the start of an idle solver
-SOLVER_LATEST_END = 24                   # after the solver starts the row, plus 4C
+SOLVER_LATEST_END = 32                   # after the solver starts the row, plus 4C
 OWED_LATEST_WRITE = 12                   # node write after the solver's write of its block
 SETTINGS_HOLD = 7                        # after the row-0 start, a settings write may still be taken
 STOP_LATEST_END = 16                     # after the frame beat that stops a fetch

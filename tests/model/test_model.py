@@ -277,11 +277,11 @@ def wide_cut_commands(beats):
 
 
 def test_row0_fetch_waits_for_the_solver():
-    # The solver may write row 0 until 9 + 240 + 24 cycles after the completion, and line 192 starts 65
-    # cycles after it, so the fetch may end until 12 cycles after that write, 220 cycles after its line.
+    # The solver may write row 0 until 9 + 240 + 32 cycles after the completion, and line 192 starts 65
+    # cycles after it, so the fetch may end until 12 cycles after that write, 228 cycles after its line.
     with pytest.raises(model.ModelError, match="between the earliest"):
-        Simulation(wide_cut_commands(220)).run()
-    simulation = Simulation(wide_cut_commands(221)).run()
+        Simulation(wide_cut_commands(228)).run()
+    simulation = Simulation(wide_cut_commands(229)).run()
     assert simulation.frames_done[2].fetched == 1
 
 
