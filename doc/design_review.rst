@@ -542,10 +542,8 @@ gave rows P6 on.
        line 64 replaces it, so node row 2 keeps the slot's earlier gains
        (with the ``CURVE_EN`` of the frame before).
      - medium
-     - None yet. The specification states the replacement, as release 1.2
-       already did. A second waiting entry for the row-3 fetch would keep
-       row 2.
-     - open; the model predicts the replacement, no bench run
+     - Fetches queue and none is replaced (row Q1).
+     - bench run ``row1_into_frame``
    * - P7
      - Frame geometry said that every frame after a short frame goes
        without its row-0 fetch, while the fetch schedule decides by the
@@ -562,3 +560,107 @@ gave rows P6 on.
      - The specification gives W/4 + L - 1 and the measured 4C + 26.
      - scratch runs of ``WIDTH`` 128 and 256 with ``HEIGHT`` 385 passed
        with the solver's assertions on; no bench run
+
+Repairs after the layout of ``5e3dadb``
+---------------------------------------
+
+Three faults of the RTL were shown with legal input after the layout of
+``5e3dadb`` (run ``signoff_10``). Each failing case is a bench run that
+fails on that RTL and passes on the repaired RTL. The changed rules were
+then worked through with concrete cases by a review that had no part in
+them, which gave rows Q4 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - ``WIDTH`` 7680, ``HEIGHT`` 768, a frame of 577 sparse lines that ends
+       on its row-1 fetch line, and the next frame with one-beat lines up to
+       line 192. The row-1 fetch runs on into the frame, the row-3 fetch at
+       line 64 replaces the waiting row-2 fetch, and node row 2 keeps frame
+       1's node row 4.
+     - high
+     - Up to three fetches wait in due order and none is replaced. A frame
+       start drops only fetches that no frame uses.
+     - bench run ``row1_into_frame``; unit bench of the gain path
+   * - Q2
+     - ``WIDTH`` 7680, ``HEIGHT`` 4352 and frames of 4,352 one-beat lines. A
+       fetch of 60 nodes took 2C + 13 = 133 cycles and fetch lines came
+       every 128, so each fetch started later, until one was replaced and
+       node row 19 kept node row 15's gains.
+     - high
+     - A fetch starts one cycle after the last request of the fetch before
+       it, so fetches follow each other 2C cycles apart with two in flight.
+       The specification gives the frame length for which every node row is
+       in place before its first use.
+     - bench run ``onebeat_rows``; unit bench of the gain path
+   * - Q3
+     - After a frame whose last beat completes a row of 60 blocks, a frame
+       of ``WIDTH`` 128 completes its row 0 159 cycles later, while the
+       solver needs about 266 for the earlier row. ``row_done`` restarted
+       the solver in mid-row and the owed-row hold lost the earlier row.
+     - high
+     - A completion that meets a busy solver waits, with its own owed
+       range. Rows of four columns or fewer, the only ones that can wait,
+       keep their sums in a second set of power-sum entries in turn, so
+       the next row cannot overwrite them. An assertion holds the solver's
+       row time to 4C + 32 cycles, on which that bound rests.
+     - bench runs ``width_overlap`` and ``width_overlap_sums``; unit
+       benches of the solver and the estimator
+   * - Q4
+     - A solver bound of 4C + 80 cycles let rows of five and six columns
+       wait and two rows wait at once, and a waiting row of five columns
+       would have lost its sums.
+     - high
+     - The specification gives 4C + 32 cycles from the row's start, which
+       an assertion checks in every run, and derives from it that only
+       rows of four columns or fewer wait and at most one at a time.
+     - assertion in ``tce_solver``, every bench run
+   * - Q5
+     - Two frames start during one fetch. The rows 0 and 1 of the second
+       were moved past the slot of a fetch in flight, onto the slot of a
+       stopped row-0 fetch whose granted read still wrote it after the
+       frame beat, so node (0,0) changed under the frame.
+     - medium
+     - From the cycle after a frame beat no fetch other than the kept
+       row-1 fetch writes a node, and rows 0 and 1 of a frame without its
+       row-0 fetch always take the two slots from the pointer.
+     - unit bench of the gain path (dropped nodes counted and checked)
+   * - Q6
+     - Back-to-back fetches keep the curve table busy in every cycle, so a
+       table write, which waits for the fetches in flight, could wait for
+       as long as frames of one-beat lines go on.
+     - medium
+     - While an AXI access to the table waits, no fetch starts behind one
+       still in flight.
+     - unit bench of the gain path (longest wait 119 cycles)
+   * - Q7
+     - The text did not say when a fetch takes its slot. Taking it at the
+       start instead of at the fetch line would shift every later row by a
+       slot after a dropped fetch.
+     - medium
+     - The specification says that a fetch takes its slot when it falls
+       due, whether it later runs, is stopped or is dropped.
+     - the specification
+   * - Q8
+     - A lock cleared within 127 lines does not leave a fetch time to land
+       before its row is used when the lines after it are one beat long.
+     - low
+     - The promise is given for lines of W/4 beats.
+     - the specification
+   * - Q9
+     - The fetch end bound said "after the solver's last write" where the
+       last node follows that write by 11 cycles or more, the first row of
+       a frame was said to complete 127 + W/4 cycles after the frame beat
+       where it is 126 + W/4, and a waiting row 0's start was not tied to
+       its own completion.
+     - low
+     - The specification gives 12 cycles after the solver's last write,
+       126 + W/4, and the later of the two starts.
+     - the specification and the model

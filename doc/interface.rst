@@ -115,7 +115,9 @@ range               type  contents
 
 Accesses to both windows reach memories in the ``clk_core`` domain and take
 longer than register accesses. Each completes within 256 ``clk_core``
-cycles after it is accepted.
+cycles after it is accepted, except a curve-table access that meets a row
+fetch held by the solver (specification, Fetch schedule), which completes
+within 384.
 
 Curve table writes. The table memory has no write mask, so an entry is
 built in a 64-bit staging register and written whole:
@@ -131,8 +133,8 @@ built in a 64-bit staging register and written whole:
 - reads return the table memory, never the staging register, so a read
   between the two halves of an update returns the old entry
 
-A table write waits while a row fetch runs. The converter reads only whole
-entries.
+A table write waits while a row fetch runs, and no further fetch starts
+while it waits. The converter reads only whole entries.
 
 Block state reads return the state word of block i as the memory holds it
 when the read is served. A read served while the solver updates that
@@ -147,10 +149,14 @@ requests that meet                           outcome
 ===========================================  ===================================
 AXI read and write accepted in one cycle     the read is served first and
                                              returns the value before the write
-curve high-word write and a row fetch        the write waits until the fetch
-                                             ends
+curve high-word write and a row fetch        the write waits until the
+                                             fetches in flight end, and no
+                                             further fetch starts meanwhile
 curve read and a row fetch                   the fetch goes first, the read
-                                             waits
+                                             takes the next free cycle of
+                                             the table, and no further fetch
+                                             starts behind one in flight
+                                             meanwhile
 state read and solver or converter access    solver first, then converter,
                                              then the AXI read. A converter
                                              read of a block that the

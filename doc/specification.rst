@@ -284,11 +284,17 @@ write of the row that it reads if that is later.
 
 A frame needs 2C cycles of fetch for each of its R node rows. Every node
 row of a frame is in place before its first use, for lines of any length,
-when every frame lasts at least FRAME_LIMIT. Real frames are far longer (an
-8K frame at 120 Hz lasts about 8.7 million cycles), but a frame of mostly
+when every frame lasts at least 2CR + 256 cycles, which is 4,336 cycles at
+``WIDTH`` 7680 and ``HEIGHT`` 4352. A frame that completes rows meets this
+easily, because each completion ends a line of W/4 beats, longer than the
+solver can hold the converter's reads. Real frames are far longer (an 8K
+frame at 120 Hz lasts about 8.7 million cycles), but a frame of mostly
 one-beat lines can be shorter. A fetch can then still wait when its row is
 first used, and when a fetch falls due while three wait, the oldest waiting
-fetch is dropped and its slot keeps its contents.
+fetch is dropped and its slot keeps its contents. At ``WIDTH`` 7680 and
+``HEIGHT`` 385, for example, the four fetches of a frame need 480 cycles,
+and the curve table's single port cannot serve them in a frame of 385
+one-beat lines.
 
 A fetch reads each block only after the solver has written that block's
 update for every completion that has arrived before the read. From the third
@@ -574,6 +580,14 @@ start                                  ``row0_cut``)
 north copy only within a frame         a row solved in the frame after its north row
                                        took that row's older temperature (bench run
                                        ``north_across_frames``)
+fetch queue, fetches back to back      a row-1 fetch that ran into its frame let the
+                                       row-3 fetch replace the row-2 fetch (bench run
+                                       ``row1_into_frame``), and with one-beat lines
+                                       fetches fell behind until one was replaced
+                                       (``onebeat_rows``)
+waiting solver row, two sets of        a completion after a width change restarted
+power-sum entries for narrow rows      the solver in mid-row (bench runs
+                                       ``width_overlap`` and ``width_overlap_sums``)
 =====================================  ==============================================
 
 The planned size was about 50,000 cells. The first two-lane synthesis gave
@@ -583,8 +597,10 @@ gain path (10,435 against 7,000 for converter and interpolator), the solver
 planned size is corrected to about 60,500 cells at two lanes, with nothing
 added or removed. Synthesis that maps register arrays a word at a time gave
 60,399 cells. The SRAM clock gates and the interpolator's copy of node
-column 0 bring it to 62,521 (run ``signoff_03``), and the repairs of the
-power sums, the fetch order and the north copy to 62,965 (8,150.7 um2).
+column 0 bring it to 62,521 (run ``signoff_03``), the repairs of the
+power sums, the fetch order and the north copy to 62,965 (8,150.7 um2), and
+the fetch queue, the waiting solver row and the power-sum sets to 63,327
+(8,206.7 um2).
 
 The outline is fixed with the freeze and stands as literals in
 ``flow/floorplan.tcl``. It was sized for 56% utilization at aspect 1.4 from

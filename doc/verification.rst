@@ -102,8 +102,8 @@ The model knows the cycle of every beat from the pixel commands, and takes
 the AXI times from the generator's estimates. For every node-row fetch it
 keeps the earliest and latest cycle of its first state request, its last
 request and its last node write, by the bounds of the Fetch schedule. A
-fetch starts 2 cycles after the last request of the fetch before it, and
-after the last node write of the one before that. Its last node write comes
+fetch makes its first request 2 cycles after the last request of the fetch
+before it, and after the last node write of the one before that. Its last node write comes
 at most 2C + 40 cycles after its start, or 12 cycles after the solver's
 last write of its row if that is later, and node column c at most 2c + 40
 cycles after the start or 12 cycles after the solver writes block c. A
@@ -261,8 +261,8 @@ line 66) and passes after it.
 
 The last four runs are added at the end of the ``settings``, ``geometry``,
 ``curve`` and ``phases`` entries, since each loads the whole curve table.
-Each fails on the RTL of commit ``dee71f5``, which has a single waiting
-fetch that a later one replaces, fetches of 2C + 13 cycles that do not
+Each fails on the RTL of the layout of commit ``5e3dadb``, which has a
+single waiting fetch that a later one replaces, fetches of 2C + 13 cycles that do not
 overlap, and a solver that restarts on a completion in mid-row. In
 ``row1_into_frame`` the row-2 fetch is replaced by the row-3 fetch, and
 frame 2 first differs on line 193 (beat 441, one code). In
@@ -302,15 +302,20 @@ Known misses and weaknesses
   unit tests and by reasoning on the RTL, not by a bench run.
 - The runs after the first in an entry start from the state that the
   resets leave, not from a random start.
-- Three faults of the RTL of commit ``dee71f5`` were found by reasoning and
-  are now covered by runs: fetches that fall behind with one-beat lines at
-  ``WIDTH`` 7680 (``onebeat_rows``), a row-1 fetch that runs on into its
-  frame while the row-3 fetch replaces the waiting row-2 fetch
-  (``row1_into_frame``), and a narrow frame whose row 0 completes while the
-  solver still writes a row of 60 blocks (``width_overlap`` and
-  ``width_overlap_sums``). The fetch queue, overlapping fetches, the waiting
-  completion and the two power-sum sets repair them. Until the repaired RTL
-  lands, these four runs fail.
+- The drop of the oldest of three waiting fetches, the frame-start drops
+  and the dropped nodes of a stopped fetch are checked by the unit bench of
+  the gain path, cycle by cycle, and not by a top-level run, because the
+  model refuses the frames that would show them.
+- The frame length of 2CR + 256 cycles, above which every node row is in
+  place before its first use, rests on a cycle model of the fetch queue
+  run over one-beat lines with long lines at many places, for 4 to 34 rows
+  and 10 to 60 columns, and on the bench runs. It is not proved.
+- The unit bench of the AXI slave (``scripts/unit_infra.sh``) fails with 40
+  errors where it compares the ``clk_core`` live copy of a register with
+  the written value three core cycles after the write, on this RTL and on
+  that of ``5e3dadb``. It is not part of ``make test``, and its cause has
+  not been looked into. The top-level runs ``settings`` and ``resets``
+  check the copy through its effects.
 - The model bounds a fetch that starts while the solver is idle by its own
   pace, on the reading of the state store that only the solver refuses the
   converter. A change that lets another requester refuse it must widen that
