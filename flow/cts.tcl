@@ -188,13 +188,12 @@ dict for {port pins} $ungated {
 # ungated registers get a buffer at the centre of each of their clusters.
 set leaf_drivers [dict create clk_core {} clk_axi {}]
 
-# The two settings copies take their leaves one trunk level up, like the
-# SRAMs. The core copy loads 660 registers of clk_axi through bare copies,
-# whose hold at FF pays the derate on both whole trees and 30 ps of
-# uncertainty between the clocks. The solver copy loads from the core copy
-# the same way, so it moves with it. On the signoff_07 placement this took
-# the hold cells at the tree stage from 628 to 388, 375 to 128 of them on
-# the crossings.
+# The two settings copies are clocked ahead of the other registers. The
+# core copy loads 660 registers of clk_axi through bare copies, whose hold
+# at FF pays the derate on both whole trees and 30 ps of uncertainty
+# between the clocks. The solver copy loads from the core copy the same
+# way, so it moves with it. Their leaves are collected here and get trunk
+# buffers of their own further down.
 set early_gates {u_core_config.u_settings_gate.u_icg u_solver.u_settings_gate.u_icg}
 set early_leaves {}
 set gates_added 0
@@ -325,13 +324,61 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The settings copy leaves get trunk buffers of their own, at most
+# trunk_leaves each, on the centre buffer's net beside the first trunk
+# level. Their registers are then clocked two trunk levels ahead of the
+# others. Hung on the net one level up, as before, the copy leaves shared
+# it with last-level buffers and spread over 21 ps at FF, and on the
+# signoff_10 placement the crossings into them still took 286 hold cells
+# at the tree stage and 493 after the route stage's repair. With buffers
+# of their own they took 52 and 67 (trial t5 in tce-hold-work), and all
+# hold cells went from 500 to 417 and from 925 to 669. The pixel inputs
+# took 104 cells more and the clk_core register paths 65 more, because
+# the centre net's added load moved the pixel input branch 13 ps later at
+# FF and the copies now launch earlier. Trunk buffers left without a load
+# are removed.
+set copy_groups {}
+set emptied {}
 foreach input $early_leaves {
-    set trunk [[[$input getNet] getFirstOutput] getInst]
-    set upper [[$trunk findITerm A] getNet]
-    $input disconnect
-    $input connect $upper
+    set last [[[$input getNet] getFirstOutput] getInst]
+    set middle [[[[$last findITerm A] getNet] getFirstOutput] getInst]
+    set top [[[[$middle findITerm A] getNet] getFirstOutput] getInst]
+    set branch [[$top findITerm A] getNet]
+    dict lappend copy_groups [$branch getName] [concat [list $input] [center_of $input]]
+    lappend emptied [$last getName] [$middle getName]
 }
-puts "cts: [llength $early_leaves] settings copy leaves one level up"
+set copy_buffers {}
+dict for {branch_name leaves} $copy_groups {
+    set branch [$block findNet $branch_name]
+    set parts [expr {int(ceil(double([llength $leaves]) / $trunk_leaves))}]
+    foreach part [partition $leaves $parts] {
+        set buffer [odb::dbInst_create $block [$db findMaster $trunk_master] "clktrunk_copy_[incr trunk_index]"]
+        [$buffer findITerm A] connect $branch
+        set output [new_net clktrunk]
+        [$buffer findITerm Y] connect $output
+        foreach item $part {
+            set input [lindex $item 0]
+            $input disconnect
+            $input connect $output
+        }
+        place_at $buffer [centroid $part]
+        lappend copy_buffers $buffer
+    }
+}
+set removed 0
+foreach name [concat [lmap {last middle} $emptied {set last}] [lmap {last middle} $emptied {set middle}]] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+    }
+}
+puts "cts: [llength $early_leaves] settings copy leaves on [llength $copy_buffers] trunk buffers of their own, $removed trunk buffers without load removed"
 
 foreach net [$block getNets] {
     if {[regexp {^clk(leaf|gate|trunk|root|centre)_} [$net getName]]} {
@@ -450,8 +497,13 @@ proc subtree_registers {inst} {
     return $pins
 }
 
+# The settings copy buffers are left out, since they are meant to run
+# ahead of the other registers.
 set last_level {}
 foreach inst $trunk_cells {
+    if {[lsearch -exact $copy_buffers $inst] >= 0} {
+        continue
+    }
     set leaves 0
     foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
         if {[$iterm isInputSignal] && [lsearch -exact $leaf_cells [$iterm getInst]] >= 0} {
@@ -547,8 +599,22 @@ source /opt/signoff/sdc.tcl
 # settings copy paths from clk_axi to clk_core are 660 bare copies, so
 # clk_axi is better a little late than a little early: 11 ps early at FF
 # put 591 hold cells on them at the tree stage, 3 ps late 223.
+#
+# A BUFx24 moves a root by about 14 ps at FF but 24 ps at SS, so a last
+# step can part the SS means by more than the 30 ps that the insertion
+# target allows. A buffer that leaves the delayed clock more than 27 ps
+# behind at SS is taken out again, because routing parted the means by
+# another 1.4 ps in signoff_10. In a trial with the copy leaves one level
+# further down, the gap stood at 4.3 ps after three buffers, and a fourth
+# left clk_axi 10.3 ps late at FF with its SS mean at 306.4 ps, 41.9 ps
+# behind clk_core.
 proc clock_gap {} {
     return [expr {[mean_clock_arrival clk_core FF] - [mean_clock_arrival clk_axi FF]}]
+}
+
+proc behind_at_ss {port} {
+    set other [expr {$port eq "clk_axi" ? "clk_core" : "clk_axi"}]
+    return [expr {[mean_clock_arrival $port SS] - [mean_clock_arrival $other SS]}]
 }
 
 set gap [clock_gap]
@@ -560,12 +626,31 @@ for {set added 0} {$added < 12 && abs($gap) > 4.0 && ($gap > 0) == ($early_port 
     insert_buffer -buffer_cell BUFx24_ASAP7_75t_$flavour -net [[$root getNet] getName] \
         -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu - 3.0}]] \
         -buffer_name clkdelay_$early_port
+    set buffer [[lindex [[$root getNet] getITerms] 0] getInst]
     estimate_parasitics -placement
     set last $gap
     set gap [clock_gap]
-    puts [format "cts: %d buffers on %s, gap %.1f ps" [expr {$added + 1}] $early_port $gap]
+    set behind [behind_at_ss $early_port]
+    puts [format "cts: %d buffers on %s, gap %.1f ps at FF, %.1f ps behind at SS" [expr {$added + 1}] \
+        $early_port $gap $behind]
     if {($early_port eq "clk_axi") ? ($gap >= $last) : ($gap <= $last)} {
         error "cts: a root buffer on $early_port did not move it later"
+    }
+    if {$behind > 27.0} {
+        set input [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $buffer} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        estimate_parasitics -placement
+        set gap [clock_gap]
+        puts [format "cts: last buffer on %s taken out, gap %.1f ps at FF" $early_port $gap]
+        break
     }
 }
 elapsed "insertion target"
