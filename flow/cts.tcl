@@ -331,7 +331,7 @@ foreach inst [$block getInsts] {
 # it with last-level buffers and spread over 21 ps at FF, and on the
 # signoff_10 placement the crossings into them still took 286 hold cells
 # at the tree stage and 493 after the route stage's repair. With buffers
-# of their own they took 52 and 67 (trial t5 in tce-hold-work), and all
+# of their own they took 52 and 67, and all
 # hold cells went from 500 to 417 and from 925 to 669. The pixel inputs
 # took 104 cells more and the clk_core register paths 65 more, because
 # the centre net's added load moved the pixel input branch 13 ps later at
