@@ -233,19 +233,28 @@ level above the leaf drivers. The SRAMs are then clocked about one buffer
 delay (30 to 45 ps) ahead of the registers, which shortens the hold delay
 that their inputs need and gives their read data that much more time.
 The leaves of the two settings copies (the core copy and the solver's)
-hang one level up too. The core copy loads 660 registers of ``clk_axi``
-through bare copies, whose hold at FF pays the derate on both whole
-trees and the 30 ps of uncertainty between the clocks, and the solver
-copy loads from the core copy in the same way. Clocking both early took
-the hold cells at the tree stage of the ``signoff_07`` placement from 628
-to 388, of which those on the crossings from 375 to 128
-(``runs/cts_05.rst``).
+are clocked earlier still, from trunk buffers of their own on the centre
+net beside the first trunk level, at most 24 leaves each. The core copy
+loads 660 registers of ``clk_axi`` through bare copies, whose hold at FF
+pays the derate on both whole trees and the 30 ps of uncertainty between
+the clocks, and the solver copy loads from the core copy in the same way.
+Hung one level up, where they shared the net with last-level trunk
+buffers, the copy leaves spread over 21 ps at FF, and the crossings into
+the latest of them took 286 hold cells at the tree stage of the
+``signoff_10`` placement and 493 after the route stage's repair. On their
+own buffers they took 52 and 67, and all hold cells at those two stages
+went from 500 to 417 and from 925 to 669. The pixel inputs took 104 cells
+more, because the added load on the centre net moved their branch 13 ps
+later at FF.
 
 Between the clocks. ``clk_axi`` has fewer leaf drivers on the same three
 levels, so its trunk is lightly loaded and reaches its registers about
 60 ps earlier at SS. The gap is closed at its root, one BUFx24 at a time
-(about 14 ps each at FF), until ``clk_axi`` is within 4 ps of
-``clk_core`` at FF or later than it. The means are compared at FF, where
+(about 14 ps each at FF, 24 ps at SS), until ``clk_axi`` is within 4 ps
+of ``clk_core`` at FF or later than it. A buffer that would leave
+``clk_axi`` more than 27 ps behind ``clk_core`` at SS is taken out again,
+so that the means stay within the 30 ps that the port-skew check allows
+after routing adds its share. The means are compared at FF, where
 hold is judged, because ``clk_core`` carries more wire, whose delay does
 not scale with the corner: two trees equal at SS leave ``clk_axi`` about
 20 ps early at FF. ``clk_axi`` is better a little late than a little

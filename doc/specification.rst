@@ -258,8 +258,9 @@ n >= 3 of frame f      line 128(n - 3) + 64 of frame f
 
 R is the row count of frame f. A fetch takes slot P, the running slot
 pointer, when it falls due, and the pointer then advances by one, whether
-the fetch later runs, is stopped or is dropped. Rows of consecutive frames follow
-each other around the four slots although R need not be a multiple of four.
+the fetch later runs, is stopped or is dropped. Rows of consecutive frames
+follow each other around the four slots although R need not be a multiple
+of four.
 Every slot is rewritten only after its last use. Node row 0 of frame f+1 is
 fetched after row 0 of frame f has completed, because R is at least 4
 (``HEIGHT`` of at least 385).
@@ -277,8 +278,9 @@ takes two curve-table reads, so fetches of six nodes or more that follow
 each other start 2C cycles apart, and the last node writes of one overlap
 the first requests of the next. While an AXI access to the curve table
 waits, no fetch starts behind another fetch that is still in flight, so
-that back-to-back fetches cannot hold the table from software. The last node write of a fetch comes no earlier than
-2C + 11 cycles after the first beat of its fetch line. It comes no later
+that back-to-back fetches cannot hold the table from software. The last
+node write of a fetch comes no earlier than 2C + 11 cycles after the first
+beat of its fetch line. It comes no later
 than 2C + 40 cycles after its start, or 12 cycles after the solver's last
 write of the row that it reads if that is later.
 
@@ -330,13 +332,13 @@ A frame start drops every waiting fetch except the row-1 fetch of the
 frame that starts, which is kept when the frame has its row-0 fetch. It
 stops the fetch that is making requests, or one that starts in the next
 cycle, unless that fetch is the row-1 fetch that is kept. A stopped fetch
-makes no further reads, and from the beat on no fetch other than the kept
-row-1 fetch writes a node, so no slot changes after a frame beat except by
-a fetch that the new frame uses. A stopped fetch ends at most 16 cycles
+makes no further reads, and from the second cycle after the beat no fetch
+other than the kept row-1 fetch writes a node, so no slot changes under the
+new frame except by a fetch that it uses. A stopped fetch ends at most 16 cycles
 after the beat, when its granted reads have passed the curve pipeline. A
 stopped or dropped row-0 fetch counts for no frame. Unless ``CURVE_LOCK``
-holds it, the frame's row-2 fetch then starts at most 18 cycles after the
-beat. A row-1 fetch that runs on into its frame is followed by the row-2
+or a waiting AXI access to the curve table holds it, the frame's row-2
+fetch then starts at most 18 cycles after the beat. A row-1 fetch that runs on into its frame is followed by the row-2
 and row-3 fetches in turn.
 
 Table updates
@@ -345,9 +347,9 @@ Table updates
 A full table load takes at least 512 core cycles, longer than a fetch, so a
 fetch could otherwise mix old and new entries. While ``CONTROL.CURVE_LOCK``
 is 1 no fetch starts: a fetch that falls due waits, and starts when the lock
-is cleared. A table write waits while a fetch is running. Software sets the lock, loads the table
-and clears the lock within 127 lines, so with lines of W/4 beats the waiting
-fetch still lands before its row is used. A lock held over three more
+is cleared. A table write waits while a fetch is running. Software sets the
+lock, loads the table and clears the lock within 127 lines, so with lines
+of W/4 beats the waiting fetch still lands before its row is used. A lock held over three more
 fetch lines drops the oldest waiting fetch, whose slot keeps its contents.
 Without the lock, a load that overlaps a fetch gives that one node row a
 mix of entries.
