@@ -448,7 +448,7 @@ or, for a fetch that waits, the cycle in which it starts, and the completing
 beat of row 0, or for a row 0 that waits for the solver, the cycle after
 the solver's last write of the row before) is taken there. One whose last
 handshake comes 4 or more cycles after it (16 after the completing beat,
-or 7 after that last write, for the solver's settings) is not. In between,
+or 8 after that last write, for the solver's settings) is not. In between,
 either may happen. A setting written during a frame therefore never changes
 part of a frame, except where a node row keeps a slot's earlier contents
 (Fetch schedule).
