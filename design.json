@@ -66,9 +66,9 @@
       "+test=tall",
       "+test=hblank,fetch_after_solve,last_row_chase",
       "+test=phases,width_overlap_sums",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=resets,lock_drop +verilator+rand+reset+2 +verilator+seed+2",
       "+test=geometry,onebeat_rows",
-      "+test=sensors",
+      "+test=sensors,owed_range",
       "+test=gaps,row0_cut"
     ]
   },

@@ -119,6 +119,10 @@ last write came before the beat. Rows 0 and 1 of a frame without its row-0
 fetch take the two slots from the pointer, and a frame that would show part
 of a row is refused. A curve-table write that may meet a fetch in flight is
 refused too, because it waits for the fetch and holds back the next one.
+A row in use while its fetch waits for ``CURVE_LOCK`` shows the slot's
+earlier gains. The model accepts it only if that fetch is later dropped, or
+if the release brings exactly the gains that the slot already holds, since
+any other write would change the row in use.
 Where the bounds cannot decide, the model raises an error and the generator
 refuses the case.
 
@@ -242,6 +246,13 @@ run                        purpose
 ``width_overlap_sums``     the same with full lines from line 128, which fill the other
                            power-sum set before the waiting row reads its own, and block
                            (0, 0) read back (after ``phases``)
+``owed_range``             a row-4 fetch at 60 columns runs while the solver writes row 0,
+                           so the row-0 fetch behind it ends before the next frame, which
+                           shows node rows 0 and 1 across the width (after ``sensors``)
+``lock_drop``              ``CURVE_LOCK`` held over four fetch lines, so the row-0 fetch of
+                           line 448 drops the waiting row-3 fetch and row 3 keeps the
+                           gains of the frame before, and the row-4 fetch lands in use
+                           with unchanged gains (after ``resets``)
 =========================  =============================================================
 
 The sign-off command takes twelve runs at most, so the random start is part
@@ -274,6 +285,10 @@ with ``scripts/run_bench.sh RUN``: ``full8k`` (two 7680 x 4320 frames,
 ``make full8k``) and ``short_lines`` (a frame of 64-pixel lines between two
 full frames).
 
+``owed_range`` and ``lock_drop`` are added at the end of the ``sensors`` and
+``resets`` entries, the two shortest. Each fails on a scratch copy of the
+RTL with the change that it aims at (Mutants), and passes on the current RTL.
+
 Coverage
 --------
 
@@ -305,7 +320,9 @@ Known misses and weaknesses
 - The drop of the oldest of three waiting fetches, the frame-start drops
   and the dropped nodes of a stopped fetch are checked by the unit bench of
   the gain path, cycle by cycle, and not by a top-level run, because the
-  model refuses the frames that would show them.
+  model refuses the frames that would show them. The one exception is a
+  drop under ``CURVE_LOCK`` (``lock_drop``). A drop among fetches that wait
+  for each other without the lock is still shown by no top-level run.
 - The frame length of 2CR + 256 cycles, above which every node row is in
   place before its first use, rests on a cycle model of the fetch queue
   run over one-beat lines with long lines at many places, for 4 to 34 rows
@@ -359,6 +376,10 @@ frame start stops it                               line after row 1 is solved ag
 bit 5 of the solver's write index inverted in the  row-3 fetch catches up with the solver in     ``last_row_``
 owed compare                                       the last row and waits from column 24, and    ``chase``
                                                    full line 448 shows node row 3
+bit 9 of the solver's ``owed_end`` held at 1       row-4 fetch at 60 columns while the solver    ``owed_``
+                                                   writes row 0, frame ends 449 cycles after     ``range``
+                                                   the completion, full lines show node rows
+                                                   0 and 1 of the next frame
 =================================================  ============================================  ===========
 
 In a row that is not the last, the solver's side reads and same-bank
@@ -368,6 +389,52 @@ last-row chase can show an owed compare that releases reads early.
 the range where it misbehaves. With ``SOLVER_LANES`` at 4 the solver runs
 ahead of the fetch and the run would no longer catch it, so it is checked
 again after a change to the fetch start or the solver's pace.
+
+On the current RTL the mutant check of the sign-off command also left two
+survivors in the fetch logic: bit 9 of the solver's ``owed_end`` held at 1,
+which ``owed_range`` now catches, and a term of the converter's
+``keep_running`` held at 1, which is equivalent.
+
+With bit 9 of ``owed_end`` held at 1, the owed range of a running row 0
+extends 512 blocks further, so converter reads of blocks 60 to 571 (rows 1
+to 9) wait for the solver's last write of row 0. In ``owed_range``, row 0
+of 60 blocks completes at the end of line 127 (cycle 41,910), and the
+row-4 fetch of line 192 reads blocks 240 to 299 while the solver still
+writes row 0. The model puts the latest end of the row-0 fetch of line 320
+at cycle 42,289, and the next frame starts at cycle 42,359. With the
+change, the row-4 fetch waits for the solver's last write of row 0 (about
+266 cycles after the completion), and the row-0 fetch behind it cannot end
+before about cycle 42,420, so the next frame goes without it. On a scratch
+copy of the RTL with bit 9 forced to 1 in both loads of ``owed_end``, the
+run fails at frame 2, line 0 (pixel 0, color 0, 467 where 476 is
+expected). That is node row 2 of frame 1, which the slot after the fetch's
+own still holds. The run passes on the current RTL.
+
+The ``keep_running`` term (``rtl/tce_converter.sv``, line 259) is
+``fetch_start ? (wait_row[0] == 6'd1) : run_row1``. It matters only in a
+frame-start cycle with ``row0_fetched`` set and a fetch running or
+starting. ``row0_fetched`` means that the row-0 fetch of the starting frame
+has written its last node and that no frame start has come since it
+started. Fetches start in the order in which they fall due, and neither
+the drop of the oldest waiting fetch nor ``CURVE_LOCK`` nor a waiting AXI
+access changes that order. Every fetch due before the row-0 fetch has
+therefore started, and the only fetch due after it in a frame is the row-1
+fetch. A row-0 fetch that is the newest clears ``fetch_active`` when it
+ends, unless the row-1 fetch starts in that cycle. A fetch that starts in
+the frame-start cycle is then the row-1 fetch (``wait_row[0]`` is 1), and
+so is a fetch that is still active (``run_row1`` is 1), also when a row-1
+fetch of an earlier frame was kept. The term is therefore 1 wherever it
+matters. As a check, a scratch copy of the converter printed the term in
+those cycles through the twelve entries and 600 random cases at widths of
+640 to 7680, with frames cut on and after their row-0 and row-1 fetch
+lines, frame starts in the first cycles of the row-1 fetch, and
+``CURVE_LOCK`` held over parts of frames. The term mattered 1,129 times
+(153 of them in a cycle where a fetch starts) and was 1 every time.
+
+``lock_drop`` also fails on a scratch copy in which the oldest of three
+waiting fetches is not moved out of the queue (lines 148 and 149 of
+``rtl/tce_converter.sv`` left out). That copy starts the row-3 fetch in the
+slot of row 4, and frame 2 first differs on line 452 (beat 25, one code).
 
 The survivor of the general draw holds the core reset at 0 in the
 open-in-reset term of state bank 1's clock gate. The bank's ``ce`` holds

@@ -728,6 +728,7 @@ class TceModel:
         self.next_fetches = [None, None]
         self.next_base = None
         self.locked = []                                               # (k, line) of fetches held by CURVE_LOCK
+        self.held_in_use = set()                                       # rows in use while held by CURVE_LOCK
         self.last_fetch = None
         self.row0_fetch = None
         self.fetches = []                                              # recent FetchTiming records
@@ -875,6 +876,7 @@ class TceModel:
         self.next_fetched = 0
         self.next_copy = None
         self.row0_fetch = None
+        self.held_in_use = set()
         self.frame = record
         self.log("pi_frame", 0, "start")
         return record
@@ -1009,7 +1011,11 @@ class TceModel:
     def release_lock(self):
         locked, self.locked = self.locked, []
         for k, y in locked:
+            earlier = list(self.row_buffer[self.slot_pointer])
             self.fetch(k, y, self.spans.get(self.command_index))
+            if k in self.held_in_use and self.frame.gains[k] != earlier[:self.frame.columns]:
+                raise ModelError(f"frame {self.frame_index} line {self.line}: node row {k} is in use while its "
+                                 f"fetch waits for CURVE_LOCK, and the release would change it in use")
             self.log("fetch", self.line, self.command_index)
 
     def schedule(self, fetch):
@@ -1100,6 +1106,11 @@ class TceModel:
             if partial(self.slot_tags[slot]):
                 raise ModelError(f"frame {frame.index} line {y}: node row {row} is in slot {slot}, which holds "
                                  f"part of a stopped fetch")
+            # A row whose fetch waits for CURVE_LOCK shows the slot's earlier gains. The case is decided only if
+            # the fetch is dropped or brings the same gains, which the release checks.
+            if frame.tags[row] is None and any(k == row for k, _ in self.locked):
+                self.held_in_use.add(row)
+                continue
             if frame.tags[row] is None or self.slot_tags[slot] != frame.tags[row]:
                 raise ModelError(f"frame {frame.index} line {y}: node row {row} is not in slot {slot} "
                                  f"(slot holds {self.slot_tags[slot]})")

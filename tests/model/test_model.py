@@ -397,6 +397,35 @@ def test_fetch_due_while_three_wait_for_the_lock_drops_the_oldest():
     assert record.tags[4] == (record.serial, 4)
 
 
+def lock_over_use_commands(control):
+    """Rows 3 and 4 are in use while their fetches wait for CURVE_LOCK. Row 3 is dropped at line 448 and row 4
+    lands after the release at line 460, over a slot that holds unity gains from the sweep."""
+    gain = 0x2000
+    entry = gain << 32 | gain << 16 | gain
+    commands = [WriteCommand(-1, 0, ADDR_WIDTH, 256), WriteCommand(-1, 0, ADDR_HEIGHT, 640)]
+    for index in (0, 1):
+        commands.append(WriteCommand(-1, 0, model.CURVE_BASE + 8 * index, entry & 0xFFFFFFFF))
+        commands.append(WriteCommand(-1, 0, model.CURVE_BASE + 8 * index + 4, entry >> 32))
+    commands += [WriteCommand(-1, 0, ADDR_CONTROL, control),
+                 FrameCommand(256, 640, pattern=model.FLAT, seed=300),
+                 WriteCommand(0, 10, ADDR_CONTROL, control | CONTROL_CURVE_LOCK),
+                 WriteCommand(0, 460, ADDR_CONTROL, control)]
+    return commands
+
+
+def test_row_in_use_while_held_by_the_lock_keeps_its_slot_when_dropped():
+    simulation = Simulation(lock_over_use_commands(0)).run()
+    record = simulation.frames_done[0]
+    assert [event.line for event in simulation.model.events if event.kind == "fetch_dropped"] == [448]
+    assert record.tags[3] == "sweep"
+    assert record.gains[4] == [model.UNITY_WORD] * 2
+
+
+def test_row_in_use_while_held_by_the_lock_is_refused_when_the_release_changes_it():
+    with pytest.raises(model.ModelError, match="node row 4 is in use while its fetch waits for CURVE_LOCK"):
+        Simulation(lock_over_use_commands(model.CONTROL_CURVE_EN)).run()
+
+
 # INTERPOLATION
 
 def test_interpolation_with_seven_extra_bits():
