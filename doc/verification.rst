@@ -292,9 +292,9 @@ RTL with the change that it aims at (Mutants), and passes on the current RTL.
 Coverage
 --------
 
-The twelve entries reach 100% of the RTL's lines (1148 of 1148) and 99.8%
-of its branches (490 of 491) in the coverage check of the sign-off command,
-with no exclusion (commit ``84bd1d3``). The branch left is the saturation of the line counter y
+The twelve entries reach 100% of the RTL's lines (1239 of 1239) and 99.8%
+of its branches (535 of 536) in the coverage check of the sign-off command,
+with no exclusion (commit ``477a8f4``). The branch left is the saturation of the line counter y
 at 8191 in ``tce_pixel_in``. It needs a frame of more than 8192 lines,
 which no run sends.
 
@@ -312,9 +312,7 @@ Known misses and weaknesses
 - No run starts a frame between the earliest and the latest end of its
   row-0 fetch, or while a stopped fetch may still drain, because the model
   cannot tell the outcome there. The RTL's choice in those windows is not
-  checked by the top-level bench. The move of rows 0 and 1 past the slot of
-  a running fetch (two frames during one fetch) is covered by the model's
-  unit tests and by reasoning on the RTL, not by a bench run.
+  checked by the top-level bench.
 - The runs after the first in an entry start from the state that the
   resets leave, not from a random start.
 - The drop of the oldest of three waiting fetches, the frame-start drops
@@ -345,14 +343,13 @@ Known misses and weaknesses
 Mutants
 -------
 
-On the repaired RTL (commit ``84bd1d3``) the mutant check of the sign-off
-command passes with 29 of 30 mutants of the general draw caught, one more
-proved equivalent, and 19 of 20 in control logic. The bench runs take about
-8 s of simulation together. The two survivors are described below the
-table. In run ``signoff_10`` (commit ``5e3dadb``, the same RTL and bench)
-the check gave 29 of 30 and 20 of 20, with only the survivor of the
-general draw. The mutants in the table survived an earlier bench and are now
-caught by stimulus aimed at them:
+On the current RTL and bench (commit ``477a8f4``) the mutant check of the
+sign-off command passes with 29 of 30 mutants of the general draw caught,
+one more proved equivalent, and 19 of 20 in control logic, one more proved
+equivalent. The survivors are the clock-gate reset term of the general draw
+and the converter's ``keep_running`` term of the control draw, both
+described below the table. The mutants in the table survived an earlier
+bench and are now caught by stimulus aimed at them:
 
 =================================================  ============================================  ===========
 change                                             stimulus that shows it                        run
@@ -390,10 +387,10 @@ the range where it misbehaves. With ``SOLVER_LANES`` at 4 the solver runs
 ahead of the fetch and the run would no longer catch it, so it is checked
 again after a change to the fetch start or the solver's pace.
 
-On the current RTL the mutant check of the sign-off command also left two
-survivors in the fetch logic: bit 9 of the solver's ``owed_end`` held at 1,
-which ``owed_range`` now catches, and a term of the converter's
-``keep_running`` held at 1, which is equivalent.
+Before ``owed_range`` and ``lock_drop`` were added (commit ``2feb25d``) the
+check left two survivors in the fetch logic: bit 9 of the solver's
+``owed_end`` held at 1, which ``owed_range`` now catches, and a term of the
+converter's ``keep_running`` held at 1, which is equivalent.
 
 With bit 9 of ``owed_end`` held at 1, the owed range of a running row 0
 extends 512 blocks further, so converter reads of blocks 60 to 571 (rows 1
@@ -441,11 +438,11 @@ open-in-reset term of state bank 1's clock gate. The bank's ``ce`` holds
 ``init_busy``, which is 1 throughout a core reset, so the gate is open in
 reset with or without that term and no stimulus can tell the two apart.
 
-The survivor of the control draw holds ``init_busy | line_event`` at 1 in
-the interpolator's vertical enable (``rtl/tce_interp.sv``, line 199). No
-stimulus aimed at it has been written yet, so it stays listed here as a
-miss of the bench, although the draw passes its 70% floor. Both survivors
-were the same in release 1.2 (run ``signoff_08``).
+In release 1.2 (run ``signoff_08``) and on commit ``84bd1d3`` the control
+draw left ``init_busy | line_event`` held at 1 in the interpolator's
+vertical enable (``rtl/tce_interp.sv``, line 199). The draw of the current
+RTL does not take it. No stimulus aimed at it has been written, so it stays
+listed here as a miss of the bench.
 
 Netlists
 --------
