@@ -387,7 +387,7 @@ the range where it misbehaves. With ``SOLVER_LANES`` at 4 the solver runs
 ahead of the fetch and the run would no longer catch it, so it is checked
 again after a change to the fetch start or the solver's pace.
 
-Before ``owed_range`` and ``lock_drop`` were added (commit ``2feb25d``) the
+Before ``owed_range`` and ``lock_drop`` were added, on the same RTL, the
 check left two survivors in the fetch logic: bit 9 of the solver's
 ``owed_end`` held at 1, which ``owed_range`` now catches, and a term of the
 converter's ``keep_running`` held at 1, which is equivalent.

@@ -75,3 +75,8 @@ signoff_10_eco2,2026-12-27,5e3dadb,eco,0.0237,0.000,0.0114,0,0,9074.1,64353,roun
 signoff_10_eco3,2026-12-27,5e3dadb,eco,0.0235,0.000,0.0119,0,0,9075.1,64360,round 3 as eco_04_round3; 27 slew pins; 7 cells; 426 nets; 9 min
 signoff_10,2026-12-27,5e3dadb,signoff,0.023538,0.000,0.011331,0,0,9075.1,64360,SIGNOFF PASS; 28 checks; 38.62 mW; clock 3.24 mW; ir VDD 2.53% VSS 1.80%; 1121 hold cells (204 on scan links); own checks pass but utilization 57.10% (listed); 1 h 26 min
 signoff_10_check,2026-12-27,56e1424,signoff,0.023538,0.000,0.011331,0,0,9075.1,64360,signoff run on the signoff_10 build from the landing commit; SIGNOFF PASS; 29 checks with record (19 figures within 2%); 19 min
+tree_copy_base,2026-12-27,dee71f5,route,0.0113,0.000,,0,,,,hold trial on the signoff_10 placement as it was: 500 hold cells at the tree stage (286 between the clocks); 925 after the route stage's repair (493 between the clocks; 88 on scan links); global route only
+tree_copy_buffers,2026-12-27,9498ec5,route,0.0050,0.000,,0,,,,hold trial on the signoff_10 placement: settings copy leaves on trunk buffers of their own; 417 hold cells at the tree stage (52 between the clocks); 669 after the route stage's repair (67 between the clocks; 91 on scan links; pixel inputs 123 to 227); global route only
+place_q,2026-12-27,2feb25d,place,-0.0288,-0.270,-0.0130,0,,8802.6,,fetch queue; waiting solver row; sum sets; 63327 cells after synthesis; 57.32% at the floorplan; worst path solver write to state-bank enable through the converter grant
+cts_q_old_tree,2026-12-27,2feb25d,cts,-0.0005,-0.0005,0.0000,,,9044.5,63859,same RTL with the tree stage of signoff_10; clk_axi 0.6 ps early at FF; 506 hold cells
+route_q_old_tree,2026-12-27,2feb25d,route,-0.0022,-0.0022,0.0016,0,,9090.9,64297,same; 858 hold cells after the route stage's repair; routed SS setup -2.2 ps; no ECO
