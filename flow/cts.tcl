@@ -669,7 +669,8 @@ set rank {}
 dict for {net values} $arrivals {
     dict set rank $net [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
-scan_restitch 8 scan_leaf $rank
+set early_leaf_nets [lmap input $early_leaves {[[[$input getInst] findITerm GCLK] getNet] getName}]
+scan_restitch 8 scan_leaf $rank $early_leaf_nets
 elapsed "scan chains"
 
 # TIMING REPAIR

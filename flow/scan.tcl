@@ -320,7 +320,12 @@ proc scan_output_buffer_input {name} {
     return [[$driver getInst] findITerm A]
 }
 
-proc scan_restitch {chain_count group {rank {}}} {
+# A flop on one of the tail_avoid groups does not end a chain: the last
+# flop of a chain drives a scan_out port, and sign-off holds a port's
+# register to the clock's mean arrival, which the early settings-copy
+# leaves miss by more than the port skew allows. The last other flop of the
+# chain is moved to its end instead.
+proc scan_restitch {chain_count group {rank {}} {tail_avoid {}}} {
     set block [ord::get_db_block]
     lassign [scan_plan [scan_flops] $chain_count] domains core_chains axi_chains
     set chains [concat \
@@ -331,6 +336,17 @@ proc scan_restitch {chain_count group {rank {}}} {
     foreach chain $chains {
         if {[scan_samples_async_port [lindex $chain end]]} {
             set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
+        }
+        if {[lsearch -exact $tail_avoid [$group [[lindex $chain end] findITerm CLK]]] >= 0} {
+            for {set position [expr {[llength $chain] - 2}]} {$position >= 0} {incr position -1} {
+                set flop [lindex $chain $position]
+                if {[lsearch -exact $tail_avoid [$group [$flop findITerm CLK]]] < 0
+                        && ![scan_samples_async_port $flop]} {
+                    set chain [concat [lreplace $chain $position $position] [list $flop]]
+                    puts "scan: chain $index ends on [$flop getName] instead of an early leaf"
+                    break
+                }
+            }
         }
         set previous [scan_port_inner_net "scan_in\[$index\]"]
         foreach flop $chain {
