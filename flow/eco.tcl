@@ -20,14 +20,6 @@ puts "eco: round $round of $rounds, $input to $output"
 
 tce_load_design $pnr_dir/$input.odb
 set ::clock_tree_built 1
-read_sdc constraints/tce_func.sdc
-
-# The scan enable stays free, as in the earlier stages, so that shift
-# paths keep their hold repair. It changes only at the tester's 10 ns
-# period, at which the shift mode of sign-off times it, so its setup is
-# dropped here.
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
 
 set block [ord::get_db_block]
 
@@ -44,6 +36,22 @@ proc elapsed {step} {
 foreach corner $::tce_corners {
     read_spef -corner $corner $pnr_dir/$input.spef
 }
+
+# CONSTRAINTS
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints choose when they are read, so they are read after
+# the extraction, as sign-off reads them. Read before it, they took a
+# reference register whose arrival put the pixel inputs' hold at FF 4 to
+# 6 ps above sign-off's (12.5 ps against 6.9 ps on the signoff_11 layout).
+read_sdc constraints/tce_func.sdc
+
+# The scan enable stays free, as in the earlier stages, so that shift
+# paths keep their hold repair. It changes only at the tester's 10 ns
+# period, at which the shift mode of sign-off times it, so its setup is
+# dropped here.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
 tce_timing_summary eco before ${prefix}_before_timing.txt
 
 # REPAIR
