@@ -30,7 +30,11 @@ stamp = $(shell mkdir -p $(STAMPS) && \
 KIT := $(BUILD)/kit
 KIT_INPUTS := flow/setup_kit.py $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/setRC.tcl \
 	$(PLATFORM)/KLayout/asap7.lyt $(PLATFORM)/KLayout/asap7.lyp
-KIT_STAMP := $(call stamp,kit,$(KIT_INPUTS),$(realpath $(BUILD)))
+# The kit holds absolute paths into the build folder, so its stamp names
+# that folder. The folder is made first, because realpath of a missing
+# folder is empty, which changed the stamp between the first make of a
+# clean build and every later one and built the kit and every stage again.
+KIT_STAMP := $(call stamp,kit,$(KIT_INPUTS),$(shell mkdir -p $(BUILD) && realpath $(BUILD)))
 
 $(KIT)/asap7_tech_7m.lef: $(KIT_STAMP)
 	mkdir -p $(KIT)
