@@ -80,3 +80,6 @@ tree_copy_buffers,2026-12-27,9498ec5,route,0.0050,0.000,,0,,,,hold trial on the 
 place_q,2026-12-27,2feb25d,place,-0.0288,-0.270,-0.0130,0,,8802.6,,fetch queue; waiting solver row; sum sets; 63327 cells after synthesis; 57.32% at the floorplan; worst path solver write to state-bank enable through the converter grant
 cts_q_old_tree,2026-12-27,2feb25d,cts,-0.0005,-0.0005,0.0000,,,9044.5,63859,same RTL with the tree stage of signoff_10; clk_axi 0.6 ps early at FF; 506 hold cells
 route_q_old_tree,2026-12-27,2feb25d,route,-0.0022,-0.0022,0.0016,0,,9090.9,64297,same; 858 hold cells after the route stage's repair; routed SS setup -2.2 ps; no ECO
+signoff_11_cts,2026-12-27,895b68c,cts,0.0008,0.000,0.0037,,,,,settings-copy leaves on trunk buffers of their own; 404 hold cells; clk_axi 3.3 ps early at FF and 19.4 ps behind at SS
+signoff_11_route,2026-12-27,895b68c,route,0.0277,0.000,0.0048,0,0,9066.3,64031,610 hold cells after the route stage's repair (858 with the earlier tree stage on the same RTL)
+signoff_11,2026-12-27,895b68c,signoff,0.0276,0.000,0.006912,0,0,9087.0,64223,SIGNOFF FAIL: clocks port_skew/func/SS/clk_core 54.3 ps against 47.6 (chains ending on early settings-copy registers); hold at FF +6.9 ps on pi_data[88] where the ECO read +10.9; 798 hold cells (184 on scan links); 38.69 mW
