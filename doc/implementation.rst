@@ -273,7 +273,11 @@ one leaf net follow each other, and the leaves follow each other from the
 latest mean arrival at FF to the earliest, so that a link between two
 leaves never runs into a later clock. Only such a link needs hold delay,
 because a bare link from QN to SI keeps about 13 ps of hold at FF. The
-chain lengths stay as the place stage cut them.
+chain lengths stay as the place stage cut them. A chain that would end on
+a settings-copy leaf ends on the last other register of its strip
+instead: the last register drives ``scan_out``, sign-off holds a port's
+register to the clock's mean arrival, and the copies are clocked about
+54 ps early at SS (``runs/signoff_11.rst``).
 
 The synthesized netlist maps every flop to ``DFFHQNx1``. The floorplan
 script swaps each one for ``SDFHx1`` of the same flavour, with D, CLK and
@@ -396,7 +400,11 @@ Clock tree, routing and ECO settings:
   the step to extracted parasitics, which took 7 ps of setup and 10 ps of
   hold at FF in that run. Then detailed routing, fill with the fillers of
   both flavours and extraction
-- the ECO stage reads the route stage's extraction and counts the
+- the ECO stage reads the route stage's extraction, then the constraints,
+  whose port budgets take the register nearest the mean clock arrival as
+  it stands with that extraction, as sign-off's do (read before it, they
+  put the pixel inputs' hold at FF 4 to 6 ps above sign-off's in
+  ``signoff_11``). It counts the
   endpoints under 20 ps of setup at SS or under 10 ps of hold at FF, and
   the pins that miss a slew or capacitance limit. With none it changes
   nothing. The route stage cannot aim at these margins itself, because
