@@ -20,10 +20,13 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 # The checkout is laid anew each session while build/ is kept, so stages
 # follow the content of their inputs, not their dates. $(call stamp,NAME,FILES,TEXT)
 # hashes the files and the text into $(STAMPS)/NAME.hash, rewrites that file
-# only when the hash changes, and expands to its path.
+# only when the hash changes, and expands to its path. The new hash goes to
+# a file named by the shell's process id, because make test runs several
+# makes at once, which wrote one shared file together and left a stamp
+# that made the floorplan check build the placement again.
 stamp = $(shell mkdir -p $(STAMPS) && \
-	{ for file in $(sort $(2)); do echo "$$file"; cat "$$file"; done; echo '$(3)'; } | sha256sum | cut -c1-64 > $(STAMPS)/$(1).new && \
-	if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).hash; then rm $(STAMPS)/$(1).new; else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).hash; fi && \
+	{ for file in $(sort $(2)); do echo "$$file"; cat "$$file"; done; echo '$(3)'; } | sha256sum | cut -c1-64 > $(STAMPS)/$(1).new.$$$$ && \
+	if cmp -s $(STAMPS)/$(1).new.$$$$ $(STAMPS)/$(1).hash; then rm $(STAMPS)/$(1).new.$$$$; else mv $(STAMPS)/$(1).new.$$$$ $(STAMPS)/$(1).hash; fi && \
 	echo $(STAMPS)/$(1).hash)
 
 # KIT
