@@ -385,7 +385,10 @@ last-row chase can show an owed compare that releases reads early.
 ``last_row_chase`` catches the write-index mutant about 12 columns inside
 the range where it misbehaves. With ``SOLVER_LANES`` at 4 the solver runs
 ahead of the fetch and the run would no longer catch it, so it is checked
-again after a change to the fetch start or the solver's pace.
+again after a change to the fetch start or the solver's pace. After the
+fetch queue came in, a scratch copy of the RTL with that bit inverted
+failed ``last_row_chase`` at frame 1, line 448, beat 752, and the entry
+passes on the RTL itself.
 
 Before ``owed_range`` and ``lock_drop`` were added, on the same RTL, the
 check left two survivors in the fetch logic: bit 9 of the solver's
