@@ -147,25 +147,57 @@ gives for a read and a write accepted in one cycle.
 Three places in ``gaps`` are timed to the cycle on purpose:
 
 - Frame 0 has one-beat lines and ends on its row-0 fetch line, so that fetch
-  starts with the first beat of frame 1. Frame 1 starts before the fetch can
-  end and goes without it. Every gain is kept at unity until frame 2, which
-  starts without a row-0 fetch and must take ``CURVE_EN`` at its own first
-  beat.
+  starts in the cycle in which the converter sees the first beat of frame 1.
+  It counts as running, is stopped before its first request and ends at
+  once, and the row-2 fetch of frame 1 starts in the next cycle. Every gain
+  is kept at unity until frame 2, which starts without a row-0 fetch and
+  must take ``CURVE_EN`` at its own first beat.
 - Frame 3 has lines of 25 cycles and ends on its row-1 fetch line, so frame 4
-  starts in the cycle in which that fetch forms its last node. The row-2
-  fetch then waits behind it, and the last node write meets the first
-  row-buffer read of the frame.
+  starts in the cycle in which that fetch forms its last node. The kept
+  row-1 fetch moves to the older place when the row-2 fetch starts, one
+  cycle later, and its last node write meets the first row-buffer read of
+  the frame and waits a cycle. The row-2 fetch no longer waits here, because
+  the row-1 fetch made its last request 9 cycles before that node formed.
+  ``row0_cut`` has a row-2 fetch that waits behind a running row-1 fetch.
 - Frames 8 and 9 have lines of 17 and 22 cycles. Frame 8 ends two lines
-  after its row-0 fetch line, 51 cycles after that fetch starts and after
-  its latest end, so frame 9 has its row-0 fetch. Frame 9's row-0 fetch is
-  held by ``CURVE_LOCK`` until the release. The first beat of the next frame shows node (0,0) as the
-  interpolator copied it from the fetch's node write.
+  after its row-0 fetch line, 49 cycles after that fetch starts and after
+  its latest end (2C + 40 = 44 cycles), so frame 9 has its row-0 fetch.
+  Frame 9's row-0 fetch is held by ``CURVE_LOCK`` until the release. Both of
+  its node writes then wait a cycle for row-buffer reads, and the last comes
+  two cycles before a line start. The first beat of the next frame shows
+  node (0,0) as the interpolator copied it from the fetch's node write.
+
+The cycles seen on the RTL are listed below, counted as the bench counts
+them, with the beat on the ``pi_*`` ports in the cycle given.
+
+=========  ==================================  ==========
+place      event                               cycle
+=========  ==================================  ==========
+frame 0/1  row-0 fetch line beat               4,581
+           frame 1 beat                        4,582
+           row-0 fetch start, frame start      4,583
+           row-2 fetch start                   4,584
+frame 3/4  row-1 fetch line beat               49,662
+           row-1 fetch start                   49,664
+           row-1 last request                  49,679
+           frame 4 beat                        49,687
+           last node formed, frame start       49,688
+           row-2 fetch start, first read       49,689
+           last node written                   49,690
+frame 8/9  row-0 fetch line beat (frame 8)     94,366
+           row-0 fetch start                   94,368
+           last node written                   94,381
+           frame 9 beat                        94,417
+           lock release, row-0 fetch start     98,823
+           node writes (after a read each)     98,835 and 98,837
+           next line beat                      98,839
+=========  ==================================  ==========
 
 A change to the converter or interpolator pipeline, or to the latency of an
-AXI write, can move these cycles, so we check them again after such a change
-(the converter signals ``fetch_start``, ``sum_stage`` and ``node_wr_gnt``
-and the interpolator signals ``pick``, ``job_valid`` and ``multiply_valid``
-show them).
+AXI write, can move these cycles, so we check them again after such a change.
+The converter signals ``fetch_start``, ``older_valid``, ``sum_stage``,
+``node_ready`` and ``write_take`` and the interpolator signals ``pick``,
+``read_now``, ``job_valid`` and ``multiply_valid`` show them.
 
 Expected file
 -------------
