@@ -83,3 +83,7 @@ route_q_old_tree,2026-12-27,2feb25d,route,-0.0022,-0.0022,0.0016,0,,9090.9,64297
 signoff_11_cts,2026-12-27,895b68c,cts,0.0008,0.000,0.0037,,,,,settings-copy leaves on trunk buffers of their own; 404 hold cells; clk_axi 3.3 ps early at FF and 19.4 ps behind at SS
 signoff_11_route,2026-12-27,895b68c,route,0.0277,0.000,0.0048,0,0,9066.3,64031,610 hold cells after the route stage's repair (858 with the earlier tree stage on the same RTL)
 signoff_11,2026-12-27,895b68c,signoff,0.0276,0.000,0.006912,0,0,9087.0,64223,SIGNOFF FAIL: clocks port_skew/func/SS/clk_core 54.3 ps against 47.6 (chains ending on early settings-copy registers); hold at FF +6.9 ps on pi_data[88] where the ECO read +10.9; 798 hold cells (184 on scan links); 38.69 mW
+signoff_12_cts,2026-12-27,83aa85f,cts,0.0008,0.000,0.0037,,,,,409 hold cells; chains 1 to 5 end on other registers than the settings copies
+signoff_12_route,2026-12-27,83aa85f,route,0.0210,0.000,0.0026,0,0,9081.4,64177,751 hold cells after the route stage's repair
+signoff_12_eco1,2026-12-27,83aa85f,eco,0.0283,0.000,0.0112,0,0,,64448,121 endpoints (pixel-input hold against sign-off's budgets) and 63 slew pins; 272 cells; 6528 nets; 13 min; rounds 2 and 3 changed nothing
+signoff_12,2026-12-27,83aa85f,signoff,0.028252,0.000,0.011199,0,0,9110.1,64448,SIGNOFF PASS; 27 checks; 38.71 mW; clock 3.33 mW; ir VDD 2.46% VSS 1.79%; 1018 hold cells (164 on scan links; 191 between the clocks); own checks pass but utilization 57.32% (listed); 1 h 17 min
