@@ -491,12 +491,15 @@ Results
 -------
 
 The figures below come from the earlier runs they name. The layout of
-commit ``5e3dadb``, run ``signoff_10`` (``runs/signoff_10.rst``), gave
-SIGNOFF PASS with setup +23.5 ps at SS, hold +11.3 ps at FF, static drop
-2.53% (VDD) and 1.80% (VSS), 38.6 mW at TT of which 3.24 mW in the clock
-network, mean insertion 253.2 and 273.2 ps at SS, 64,360 cells and 1,121
-hold cells, 204 of them on scan links, and 57.10% utilization at the
-floorplan. Release 1.2, run ``signoff_08``, gave +26.5 ps, +10.1 ps,
+commit ``83aa85f``, run ``signoff_12`` (``runs/signoff_12.rst``), gave
+SIGNOFF PASS with setup +28.3 ps at SS, hold +11.2 ps at FF, static drop
+2.46% (VDD) and 1.79% (VSS), 38.7 mW at TT of which 3.33 mW in the clock
+network, mean insertion 252.3 and 275.7 ps at SS, 64,448 cells and 1,018
+hold cells, 164 of them on scan links and 191 between the clocks, and
+57.32% utilization at the floorplan. ``signoff_10`` (commit ``5e3dadb``)
+gave +23.5 ps, +11.3 ps, 2.53% and 1.80%, 3.24 mW, 253.2 and 273.2 ps,
+64,360 cells and 1,121 hold cells, 204 on scan links and 505 between the
+clocks, and 57.10%. Release 1.2, run ``signoff_08``, gave +26.5 ps, +10.1 ps,
 2.50% and 1.77%, 3.27 mW, 254.6 and 280.9 ps, 63,649 cells and 905 hold
 cells, 202 of them on scan links against a target of 100. ``signoff_07`` had +23.8
 and +6.5 ps, 939 hold cells and 53 on scan links. Release 1.1

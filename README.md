@@ -9,31 +9,32 @@ and multiplies every subpixel by a bilinearly interpolated gain. It is one
 flat block, `tce`, with 12 SRAM macros, closed on ASAP7 with the metal stack
 cut to M1 through M7.
 
-**The layout is that of commit `5e3dadb`, run `signoff_10`**
-(`runs/signoff_10.rst`). A clean clone with an empty `build/` went through
+**The layout is that of commit `83aa85f`, run `signoff_12`**
+(`runs/signoff_12.rst`). A clean clone with an empty `build/` went through
 `make signoff` to a routed GDS and the hand-off views. Sign-off gave
-**SIGNOFF PASS** (28 checks passed), and every own check passed but one:
-the utilization at the floorplan is 57.10%, 0.1 point over the 56% +- 1
+**SIGNOFF PASS** (27 checks passed), and every own check passed but one:
+the utilization at the floorplan is 57.32%, 0.32 point over the 56% +- 1
 that the floorplan check holds, and `signoff/pending` lists it. Under the
 project's rule the block is therefore not signed off until that check
-passes. `signoff run signoff/tce.toml` on the same build from commit
-`56e1424`, whose later commits change only documents, gave SIGNOFF PASS
-with 29 checks, its figures within 2% of those recorded in
-`runs/signoff.csv`. The figures below come from `signoff_10`, with release
-1.2 (`8f68fef`, run `signoff_08`) beside those that changed.
+passes. The hold cells also miss their target (below). The commits after
+`83aa85f` change documents, bench runs and the Makefile's stamps, not the
+RTL or a layout script. The figures below come from `signoff_12`, with
+`signoff_10` (commit `5e3dadb`) beside those that changed.
 
-This layout carries four RTL repairs made after release 1.2, each with a
-bench run that failed on release 1.2 and passes now: power sums that
-saturate instead of wrapping, converter reads that wait for the solver's
-pending update of their block, a row-0 fetch that counts for a frame only
-once it has ended (with fetches of an ended frame stopped at the next frame
-start), and a north-neighbour copy used only within a frame. The shift
-mode now times `scan_en` as a data input, and the ECO runs in three
-rounds. The first layout of the repairs, `signoff_09`
-(`runs/signoff_09.rst`), failed the crossings and slew checks, which led
-to the last two changes.
+This layout carries three RTL repairs made after `signoff_10`, each with a
+bench run that failed on the RTL of `5e3dadb` and passes now: node-row
+fetches queue (up to three wait, none is replaced by a later one) and run
+back to back, 2C cycles apart, so no node row is lost behind a row-1
+fetch that runs on into its frame or behind one-beat lines; a row
+completion that meets a busy solver waits for it, with its own owed range;
+and rows of four columns or fewer keep their power sums in two sets of
+entries in turn, so that a waiting row keeps them. The tree stage hangs
+the settings copies on trunk buffers of their own, no scan chain ends on
+them, and the ECO reads its constraints after the extraction. The first
+layout of these changes, `signoff_11` (`runs/signoff_11.rst`), failed port
+skew on chains that ended on the early settings copies.
 
-![Routed layout of commit 5e3dadb](runs/signoff_10.png)
+![Routed layout of commit 83aa85f](runs/signoff_12.png)
 
 South to north: the eight state banks in face-to-face pairs, the solver band
 with the row buffer and curve table, and the pixel band from the west input
@@ -42,76 +43,82 @@ east of the solver band, next to the state-bank read path.
 
 | target | specification | measured | how |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 952 ps (1.05 GHz) | setup +23.5 ps, hold +30.1 ps (func); extracted, 5% derates, 30 ps uncertainty | sign-off `slack` |
-| setup margin at SS, `func` | at least +20 ps | +23.5 ps (release 1.2: +26.5 ps) | sign-off `slack` |
-| hold at FF, `func` and `shift` | at least +10 ps | +11.3 ps (release 1.2: +10.1 ps) | sign-off `slack` |
+| core clock at SS, 0.63 V, 100 C | 952 ps (1.05 GHz) | setup +28.3 ps, hold +30.2 ps (func); extracted, 5% derates, 30 ps uncertainty | sign-off `slack` |
+| setup margin at SS, `func` | at least +20 ps | +28.3 ps (`signoff_10`: +23.5 ps) | sign-off `slack` |
+| hold at FF, `func` and `shift` | at least +10 ps | +11.2 ps (`signoff_10`: +11.3 ps) | sign-off `slack` |
 | AXI clock | 1,904 ps, synchronous | timed in the same run | sign-off `slack` |
-| scan shift at 100 MHz, `scan_en` timed | no violation | setup +635.0 ps at SS; `scan_en` setup +5,132.8 ps, hold +15.0 ps | sign-off `slack`; OpenSTA reading (`runs/signoff_10.rst`) |
-| slew, capacitance | Liberty's limits | 263.9 ps worst against 320 ps; 9.0 fF against 23.0 fF | sign-off `electrical` |
-| clock-pin slew | 60 ps at TT | 41.8 ps at TT (release 1.2: 41.0 ps); 54.6 ps worst at SS (`clk_core`; 53.7 ps on `clk_axi`) | sign-off `clocks`; `make check-port-skew` |
+| scan shift at 100 MHz, `scan_en` timed | no violation | setup +625.6 ps at SS | sign-off `slack` |
+| slew, capacitance | Liberty's limits | 274.5 ps worst against 320 ps; 7.8 fF against 23.0 fF | sign-off `electrical` |
+| clock-pin slew | 60 ps at TT | 40.3 ps at TT (`signoff_10`: 41.8 ps); 55.2 ps worst at SS (`clk_axi`; 55.0 ps on `clk_core`) | sign-off `clocks`; `make check-port-skew` |
 | pixels per clock | 4 | 4.0 (`bench_pixels_per_cycle`) | bench `workload` |
 | pixel rate | 4.14 Gpixel/s | 4.20 Gpixel/s (4 / 0.952 ns) | bench `workload` |
 | pixel latency | at most 7 cycles | 5 cycles | bench `workload` |
-| cells | about 60,500 (planned 50,000, corrected) | 62,953 after synthesis, 64,360 after routing (release 1.2: 62,532 and 63,649) | sign-off `size`, `placement` |
-| hold delay cells | at most 1,000, at most 100 on scan links | **1,121 and 204, both missed** (release 1.2: 905 and 202) | `scripts/hold_buffers.tcl` |
+| cells | about 60,500 (planned 50,000, corrected) | 63,310 after synthesis, 64,448 after routing (`signoff_10`: 62,953 and 64,360) | sign-off `size`, `placement` |
+| hold delay cells | at most 1,000, at most 100 on scan links | **1,018 and 164, both missed** (`signoff_10`: 1,121 and 204) | `scripts/hold_buffers.tcl` |
 | SRAM macros | 12 | 12, each clocked through its own clock gate | sign-off `macros` |
-| utilization | 56% at the floorplan | **57.10% at the floorplan, missed by 0.1 point** (release 1.2: 56.93%), 58.32% after routing | `make check-utilization`, `check-floorplan` |
+| utilization | 56% at the floorplan | **57.32% at the floorplan, missed by 0.32 point** (`signoff_10`: 57.10%), 58.94% after routing | `make check-utilization`, `check-floorplan` |
 | outline | 1.4:1, fixed at RTL freeze | die 198.396 x 141.750 um, core 195.372 x 139.590 um | sign-off `lock`, `goals` |
-| static IR drop | 3% a rail | VDD 2.53% (17.7 mV), VSS 1.80% (12.6 mV) | sign-off `ir` |
-| clock network power at TT | at most 4.0 mW | 3.24 mW (release 1.2: 3.27 mW) | sign-off `power` (`clock_power_mw`) |
-| power at TT | at most 40.0 mW | 38.62 mW (release 1.2: 38.64 mW), 22.96 mW of it in the macros (typical-only SRAM views) | sign-off `power` |
+| static IR drop | 3% a rail | VDD 2.46% (17.2 mV), VSS 1.79% (12.6 mV) | sign-off `ir` |
+| clock network power at TT | at most 4.0 mW | 3.33 mW (`signoff_10`: 3.24 mW) | sign-off `power` (`clock_power_mw`) |
+| power at TT | at most 40.0 mW | 38.71 mW (`signoff_10`: 38.62 mW), 22.96 mW of it in the macros (typical-only SRAM views) | sign-off `power` |
 | DRC, LVS | clean | 0 judged DRC markers; LVS pass, SRAMs as their LEF pins | sign-off `drc`, `lvs` |
 | SLVT share | at most 28% | 0% (LVT and RVT only) | `make check-slvt` |
 | grid tracks on M6 and M7 | at most 30% each | 26.8% and 26.5% (0.544 um straps, 5.4 um a pair) | `make check-grid-tracks` |
 | metal layers | M1 to M7 | no shape on M8, M9 or V7 to V9 in the GDS | `make check-gds-layers` |
-| scan chains | 8, one clock each; a clock's chains within 10% | 1 x 1,042 and 6 x 1,043 on `clk_core`, 1 x 853 on `clk_axi`; all shift through in 10,395 cycles | `make check-floorplan`, `check-scan-shift` |
-| clock insertion, mean at SS | at most 300 ps each, within 30 ps | `clk_core` 253.2 ps, `clk_axi` 273.2 ps, 19.9 ps apart; 0.7 ps apart at FF (release 1.2: 254.6 and 280.9 ps, 26.4 ps apart) | `make check-port-skew` |
+| scan chains | 8, one clock each; a clock's chains within 10% | 1 x 1,051 and 6 x 1,052 on `clk_core`, 1 x 853 on `clk_axi`; all shift through in 10,395 cycles | `make check-floorplan`, `check-scan-shift` |
+| clock insertion, mean at SS | at most 300 ps each, within 30 ps | `clk_core` 252.3 ps, `clk_axi` 275.7 ps, 23.4 ps apart; 0.9 ps apart at FF (`signoff_10`: 253.2 and 273.2 ps, 19.9 ps apart) | `make check-port-skew` |
 | reset | no unknown control output after reset | 0 of 6,942 samples | `make check-reset-x` |
-| mutants | at least 85% (70% in control) | 29 of 30, 20 of 20 in control | sign-off `mutants` |
+| mutants | at least 85% (70% in control) | 29 of 30, 19 of 20 in control | sign-off `mutants` |
 
 Closed: every sign-off check, and every own check but the utilization.
 
 Missed:
 
-- Utilization at the floorplan, 57.10% against 56% +- 1. The outline was
+- Utilization at the floorplan, 57.32% against 56% +- 1. The outline was
   sized for 56% from the netlist at the RTL freeze (55.98%) and stays
-  fixed. The changes after the freeze raised it to 56.93% in release 1.2,
-  and the four repairs add 47 um2 of cells. No cell can be removed without
-  removing a function, so the miss stands in `signoff/pending`.
-- Hold cells: 1,121 against 1,000, and 204 on scan links against 100
-  (release 1.2: 905 and 202). The scan-link count has the causes given for
-  release 1.2 (`runs/signoff_08.rst`). The increase sits on the inputs
-  of the settings copies from the AXI register file (505 cells between the
-  clocks, against 278): the layout of the changed RTL placed those copies
-  differently, and the tree stage that clocks them one trunk level early
-  was not retuned. The hold cells draw 0.03 mW.
+  fixed. The changes after the freeze raised it to 57.10% in `signoff_10`,
+  and the fetch queue, the waiting solver row and the power-sum sets add
+  60 um2 of cells. No cell can be removed without removing a function, so
+  the miss stands in `signoff/pending`.
+- Hold cells: 1,018 against 1,000, and 164 on scan links against 100
+  (`signoff_10`: 1,121 and 204). The crossings into the settings copies
+  fell from 505 to 191, since the tree stage now clocks the copies two
+  trunk levels early on buffers of their own. The pixel inputs rose from
+  123 to 239: the ECO now holds them to +10 ps at FF against the port
+  budgets that sign-off uses (they stood at +6.9 ps in `signoff_11`), and
+  the copy buffers load the net that their branch shares. The crossings
+  into the sensor-position copies took 95 cells where `signoff_11` took 6
+  on the same tree code, because those copies were clocked 6.7 ps later
+  at FF. The scan-link count has the causes given for release 1.2
+  (`runs/signoff_08.rst`). The miss stands in `signoff/pending`
+  (`runs/signoff_12.rst`).
 
 Open and thin:
 
-- A row-1 fetch that runs on into its frame can hold that frame's row-2
-  fetch past line 64 when the lines are short, and the row-3 fetch due
-  there then replaces it, so node row 2 keeps its slot's earlier gains
-  (design review P6). Release 1.2 behaves the same. The specification
-  states it, and no bench run covers it.
-- With `WIDTH` 7680 and one-beat lines for many block rows, fetches fall
-  behind by about 5 cycles a row and are replaced from about row 22 on,
-  and a width change between frames can complete a row while the solver
-  still works on the one before. Both were found by reasoning and have not
-  been run (`doc/verification.rst`).
-- Hold at FF is 1.3 ps over its target, on an AXI address input.
-- Each pixel input still carries about one hold cell.
+- Every node row of a frame is in place before its first use when the
+  frame lasts at least 2CR + 256 cycles (4,336 at `WIDTH` 7680 and
+  `HEIGHT` 4352). A frame of mostly one-beat lines can be shorter, and the
+  curve table's single port then cannot keep up: a fetch can still wait
+  when its row is first used, and the oldest of three waiting fetches is
+  dropped. The specification states it. The bound rests on a cycle model of
+  the queue and the bench runs, not on a proof.
+- The drop of a waiting fetch without `CURVE_LOCK`, and the frame-start
+  drops, are checked by the unit bench of the gain path, not by a top-level
+  run (`doc/verification.rst`).
+- The unit bench of the AXI slave (`scripts/unit_infra.sh`, outside
+  `make test`) fails on the settings copy, on this RTL and on that of
+  `5e3dadb`. Its cause has not been looked into.
 - The SRAMs are the kit's fakeram views, typical only. Their timing,
   power and drop are estimates.
-- One mutant survives in the general draw: the core reset held at 0 in a
-  state bank's clock gate, which its access enable already holds open in
-  reset. A draw on `84bd1d3` also left the interpolator's vertical enable
-  held at 1 (`rtl/tce_interp.sv` line 199) in control. Neither has a better
-  test (`doc/verification.rst`).
-- Detailed routing repeats at a fixed thread count: `signoff_10` repeated
-  `signoff_09` to the last digit up to the second ECO round, and the trial
-  of the third round.
+- Two mutants survive: the core reset held at 0 in a state bank's clock
+  gate, which its access enable already holds open in reset, and a term of
+  the converter's `keep_running` held at 1, which is equivalent because
+  fetches start in the order in which they fall due. A draw on `84bd1d3`
+  also left the interpolator's vertical enable held at 1
+  (`rtl/tce_interp.sv` line 199); the current draw does not take it, and
+  it has no better test (`doc/verification.rst`).
 
-The RTL changed eight times after the freeze at `eced038`, each with its
+The RTL changed ten times after the freeze at `eced038`, each with its
 reason in the specification (RTL freeze and outline). The outline stayed
 fixed.
 
@@ -140,15 +147,15 @@ the placed database, holds the placed design to the floorplan and scan
 targets with `scripts/check_floorplan.py`, which is first seen to fail on a
 bad input, and proves the settings copy's gate against release 1.1
 (`make formal-settings-gate`, after its bad enable fails). A clean clone of
-`56e1424` with an empty HOME passed it (7 passed, 0 failed) in 7 min 57 s
-while a sign-off run shared the machine. One of `79b47d4` took 16 min 46 s
-beside the `signoff_09` run. The settings gate proof and the bench,
-coverage and mutant checks run beside the flow and set the time.
+`e505ab9` with an empty HOME passed it (7 passed, 0 failed) in 13 min 8 s
+while a layout run shared the machine; its floorplan check placed the
+design again (344 s), which the Makefile's stamps no longer cause. The
+settings gate proof and the bench, coverage and mutant checks run beside
+the flow and set the time.
 
 `make signoff` runs the stages after placement on eight threads. It took
-1 h 26 min for `signoff_10`, of which routing took 19 min, the three ECO
-rounds 32 min and sign-off 19 min. Release 1.2's run took 3 h 13 min on
-an earlier, slower machine. It runs outside CI.
+1 h 17 min for `signoff_12`, of which routing took 18 min, the three ECO
+rounds 17 min and sign-off 26 min. It runs outside CI.
 
 ## Layout of the repository
 
