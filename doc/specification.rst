@@ -601,8 +601,8 @@ added or removed. Synthesis that maps register arrays a word at a time gave
 60,399 cells. The SRAM clock gates and the interpolator's copy of node
 column 0 bring it to 62,521 (run ``signoff_03``), the repairs of the
 power sums, the fetch order and the north copy to 62,965 (8,150.7 um2), and
-the fetch queue, the waiting solver row and the power-sum sets to 63,310
-(run ``signoff_12``).
+the fetch queue, the waiting solver row and the power-sum sets to 63,327
+(8,206.7 um2, run ``signoff_12``).
 
 The outline is fixed with the freeze and stands as literals in
 ``flow/floorplan.tcl``. It was sized for 56% utilization at aspect 1.4 from
