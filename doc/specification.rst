@@ -195,24 +195,23 @@ block with either lane count. The solver writes the last block of a row at
 most 4C + 32 ``clk_core`` cycles after it starts the row. It starts a row
 9 cycles after the row's completing beat is on ``pi_*``, or in the cycle
 after its last write of the row before if that is later. In the bench runs
-a row took 4C + 26 cycles from its completing beat (266 for 60 blocks). Two completions of one frame come at least W/4 + L - 1
-cycles apart, where L is the line count of the later row, which is 32
-cycles for ``WIDTH`` 128 and a last row of one line, so a row is written
-before the next row of its frame completes.
+a row took 4C + 26 cycles from its completing beat (266 for 60 blocks).
 
-Across a frame start, completions can come closer. The first row of a frame
-completes at least 126 + W/4 cycles after the frame's ``pi_frame`` beat,
-while the last row completed in the frame before can still be in the
-solver. A completion that arrives while the solver works on a row waits.
-Only a row of four columns or fewer can wait: a row of five columns
-completes at least 287 cycles after the last beat of the frame before, and
-a row of 60 columns is written at most 9 + 240 + 32 = 281 cycles after its
-completing beat. A waiting row is written before the next completion, so
-at most one row waits. The solver reads power-sum entry c of
-a row that has not waited before the estimator writes the first segment of
-the next row to it: at zero blanking that write comes 32c + 31 beats after
-the completion. A row that waits keeps its sums in its own set of entries
-(Power estimator).
+Two completions of one frame come at least W/4 + L - 1 cycles apart, where
+L is the line count of the later row, which is 32 cycles for ``WIDTH`` 128
+and a last row of one line. Across a frame start they can come closer: the
+first row of a frame completes at least 126 + W/4 cycles after the frame's
+``pi_frame`` beat, while the last row completed in the frame before can
+still be in the solver. A completion that arrives while the solver works on
+a row waits. Only a row of four columns or fewer can wait: a row of five
+columns completes at least 160 cycles after the row before it and 287
+cycles after the last beat of the frame before, and a row of 60 columns is
+written at most 9 + 240 + 32 = 281 cycles after its completing beat. A
+waiting row is written before the next completion, so at most one row
+waits. The solver reads power-sum entry c of a row that has not waited
+before the estimator writes the first segment of the next row to it: at
+zero blanking that write comes 32c + 31 beats after the completion. A row
+that waits keeps its sums in its own set of entries (Power estimator).
 
 When the last row of a frame has been written, the solver sets
 ``IRQ_STATUS.FRAME_DONE``.
