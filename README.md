@@ -147,9 +147,9 @@ the placed database, holds the placed design to the floorplan and scan
 targets with `scripts/check_floorplan.py`, which is first seen to fail on a
 bad input, and proves the settings copy's gate against release 1.1
 (`make formal-settings-gate`, after its bad enable fails). A clean clone of
-`e505ab9` with an empty HOME passed it (7 passed, 0 failed) in 13 min 8 s
-while a layout run shared the machine; its floorplan check placed the
-design again (344 s), which the Makefile's stamps no longer cause. The
+`6f8203b` with an empty HOME passed it (7 passed, 0 failed) in 7 min 42 s,
+with its floorplan check in 10 s; on `e505ab9`, before the Makefile's stamp
+fixes, the floorplan check placed the design again and took 344 s. The
 settings gate proof and the bench, coverage and mutant checks run beside
 the flow and set the time.
 
