@@ -87,3 +87,4 @@ signoff_12_cts,2026-12-27,83aa85f,cts,0.0008,0.000,0.0037,,,,,409 hold cells; ch
 signoff_12_route,2026-12-27,83aa85f,route,0.0210,0.000,0.0026,0,0,9081.4,64177,751 hold cells after the route stage's repair
 signoff_12_eco1,2026-12-27,83aa85f,eco,0.0283,0.000,0.0112,0,0,,64448,121 endpoints (pixel-input hold against sign-off's budgets) and 63 slew pins; 272 cells; 6528 nets; 13 min; rounds 2 and 3 changed nothing
 signoff_12,2026-12-27,83aa85f,signoff,0.028252,0.000,0.011199,0,0,9110.1,64448,SIGNOFF PASS; 27 checks; 38.71 mW; clock 3.33 mW; ir VDD 2.46% VSS 1.79%; 1018 hold cells (164 on scan links; 191 between the clocks); own checks pass but utilization 57.32% (listed); 1 h 17 min
+signoff_12_check,2026-12-28,6f8203b,signoff,0.028252,0.000,0.011199,0,0,9110.1,64448,signoff run on the signoff_12 build from 6f8203b; SIGNOFF PASS; 28 checks with record (19 figures within 2%); 26 min
