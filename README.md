@@ -20,8 +20,9 @@ passes. The hold cells also miss their target (below). The commits after
 `83aa85f` change documents, bench-run comments and the Makefile's stamps,
 not the RTL or a layout script. `signoff run signoff/tce.toml` on the same
 build from commit `6f8203b` gave SIGNOFF PASS with 28 checks, its figures
-within 2% of those recorded in `runs/signoff.csv`. The figures below come from `signoff_12`, with
-`signoff_10` (commit `5e3dadb`) beside those that changed.
+within 2% of those recorded in `runs/signoff.csv`. The figures below come
+from `signoff_12`, with `signoff_10` (commit `5e3dadb`) beside those that
+changed.
 
 This layout carries three RTL repairs made after `signoff_10`, each with a
 bench run that failed on the RTL of `5e3dadb` and passes now: node-row
