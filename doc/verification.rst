@@ -357,12 +357,6 @@ Known misses and weaknesses
   place before its first use, rests on a cycle model of the fetch queue
   run over one-beat lines with long lines at many places, for 4 to 34 rows
   and 10 to 60 columns, and on the bench runs. It is not proved.
-- The unit bench of the AXI slave (``scripts/unit_infra.sh``) fails with 40
-  errors where it compares the ``clk_core`` live copy of a register with
-  the written value three core cycles after the write, on this RTL and on
-  that of ``5e3dadb``. It is not part of ``make test``, and its cause has
-  not been looked into. The top-level runs ``settings`` and ``resets``
-  check the copy through its effects.
 - The model bounds a fetch that starts while the solver is idle by its own
   pace, on the reading of the state store that only the solver refuses the
   converter. A change that lets another requester refuse it must widen that

@@ -24,9 +24,12 @@ models=(tb/models/fakeram_256x64.v tb/models/fakeram7_128x64.v
         tb/models/fakeram7_64x28.v tb/models/fakeram7_64x21.v)
 
 # The kit cell model is read as a library and kept out of the lint.
+# The assertion enables start at zero and are set by the first reset, which
+# newer Verilator reports as PROCASSINIT.
 cat > "$build/kit.vlt" <<VLT
 \`verilator_config
 lint_off -file "$icg_model"
+lint_off -rule PROCASSINIT -file "*rtl/*.sv" -match "*'checking'*"
 VLT
 
 # LINT

@@ -67,6 +67,7 @@ module tce_axi_slave_tb;
   logic [15:0]   reg_sensor_enable;
   logic [255:0]  reg_sensor_value;
   logic [191:0]  reg_sensor_position;
+  logic          reg_write_toggle;
 
   logic          cfg_curve_en;
   logic          cfg_curve_lock;
@@ -169,6 +170,7 @@ module tce_axi_slave_tb;
     .reg_sensor_enable    (reg_sensor_enable),
     .reg_sensor_value     (reg_sensor_value),
     .reg_sensor_position  (reg_sensor_position),
+    .reg_write_toggle     (reg_write_toggle),
     .win_req_toggle       (win_req_toggle),
     .win_write            (win_write),
     .win_curve            (win_curve),
@@ -201,6 +203,7 @@ module tce_axi_slave_tb;
     .reg_sensor_enable    (reg_sensor_enable),
     .reg_sensor_value     (reg_sensor_value),
     .reg_sensor_position  (reg_sensor_position),
+    .reg_write_toggle     (reg_write_toggle),
     .cfg_curve_en         (cfg_curve_en),
     .cfg_curve_lock       (cfg_curve_lock),
     .cfg_width_px         (cfg_width_px),

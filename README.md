@@ -108,9 +108,6 @@ Open and thin:
 - The drop of a waiting fetch without `CURVE_LOCK`, and the frame-start
   drops, are checked by the unit bench of the gain path, not by a top-level
   run (`doc/verification.rst`).
-- The unit bench of the AXI slave (`scripts/unit_infra.sh`, outside
-  `make test`) fails on the settings copy, on this RTL and on that of
-  `5e3dadb`. Its cause has not been looked into.
 - The SRAMs are the kit's fakeram views, typical only. Their timing,
   power and drop are estimates.
 - Two mutants survive: the core reset held at 0 in a state bank's clock
