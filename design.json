@@ -60,7 +60,7 @@
     "plusargs": [
       "+test=workload",
       "+test=edges,north_across_frames",
-      "+test=short_row,power_saturate",
+      "+test=short_row,power_saturate,waiting_sums_cut",
       "+test=settings,row1_into_frame",
       "+test=curve,width_overlap",
       "+test=tall",
@@ -68,7 +68,7 @@
       "+test=phases,width_overlap_sums",
       "+test=resets,lock_drop +verilator+rand+reset+2 +verilator+seed+2",
       "+test=geometry,onebeat_rows",
-      "+test=sensors,owed_range",
+      "+test=sensors,owed_range,waiting_sums_wide",
       "+test=gaps,row0_cut"
     ]
   },

@@ -491,6 +491,9 @@ OWED_LATEST_WRITE = 12                   # node write after the solver's write o
 SETTINGS_HOLD = 7                        # after the row-0 start, a settings write may still be taken
 STOP_LATEST_END = 16                     # after the frame beat that stops a fetch
 STOP_LAST_REQUEST = 2                    # after the frame beat that stops a fetch
+SUM_PROTECT = 128                        # cycles after a narrow completion in which rows take the other set
+SUM_READ_SPAN = 16                       # most cycles from the solver's start to the read of sum entry 3
+SUM_FIRST_WRITE = 39                     # least cycles from a row's first beat to its first entry write
 
 
 @dataclass
@@ -712,6 +715,9 @@ class TceModel:
         self.solver_end = None                                         # last block write of the row before
         self.solver_waiting = None                                     # latest start of a waiting row
         self.sum_set = 0
+        self.row_protected = False
+        self.protect_end = None                                        # last first-beat cycle of a row that
+        self.protect_set = 0                                           # takes the other set from this one
         self.row_buffer = [[UNITY_WORD] * SLOT_ENTRIES for _ in range(SLOT_COUNT)]
         self.slot_tags = ["sweep"] * SLOT_COUNT
         self.slot_pointer = 0
@@ -942,7 +948,7 @@ class TceModel:
                 fetch = self.last_fetch
                 self.log("fetch", y, "start" if fetch is None else (fetch.line, fetch.start_max))
         if y < self.frame.height and y % BLOCK == 0:
-            self.sum_set ^= 1
+            self.start_block_row(y)
         if self.check_slots and y < self.frame.height:
             self.check_rows_in_place(y)
 
@@ -1141,23 +1147,37 @@ class TceModel:
         active = min(beats, frame.width // 4)
         count = min(active // 32, frame.columns)
         sums = self.image.segment_sums(y, count, frame.weights)
-        base = self.sum_base(frame.columns)
+        entries = self.sum_entries(frame.columns)
         for column, segment in enumerate(sums):
+            entry = entries[column]
             if y % BLOCK == 0:
-                self.power_sums[base + column] = segment
+                self.power_sums[entry] = segment
             else:
-                self.power_sums[base + column] = min(self.power_sums[base + column] + segment, SUM_LIMIT)
+                self.power_sums[entry] = min(self.power_sums[entry] + segment, SUM_LIMIT)
         if active == frame.width // 4 and (y % BLOCK == BLOCK - 1 or y == frame.height - 1):
             row = y // BLOCK
-            if self.timing is not None:
-                self.solver_timing(row, self.timing.beat(y, active - 1), frame.columns, y)
+            cycle = self.timing.beat(y, active - 1)
+            self.solver_timing(row, cycle, frame.columns, y)
+            if frame.columns <= 4:
+                self.protect_end = cycle + SUM_PROTECT - 1
+                self.protect_set = self.sum_set
             self.log("complete", y, "end")
-            self.solve_row(row, frame.columns, y % BLOCK + 1, row == frame.rows - 1, base)
+            self.solve_row(row, frame.columns, y % BLOCK + 1, row == frame.rows - 1, entries)
 
-    def sum_base(self, columns):
-        """First power-sum entry of a row. Rows of four columns or fewer take entries 60 to 63 in every
-        second row, so a row that waits for the solver keeps its sums."""
-        return GRID_STRIDE if self.sum_set and columns <= 4 else 0
+    def start_block_row(self, y):
+        """Rows take the two sets of entries in turn, but a row that starts shortly after a row of four
+        columns or fewer completes takes the other set from that row, which may wait for the solver."""
+        if self.timing is None:
+            raise ModelError(f"frame {self.frame.index} line {y}: the cycle of a block-row start is not known")
+        cycle = self.timing.line_start(y)
+        self.row_protected = self.protect_end is not None and cycle <= self.protect_end
+        self.sum_set = 1 - self.protect_set if self.row_protected else self.sum_set ^ 1
+
+    def sum_entries(self, columns):
+        """Power-sum entry of every column of the current row. The second set moves columns 0 to 3 to
+        entries 60 to 63, in a wider row only while it keeps clear of a row that may wait."""
+        high = self.sum_set and (columns <= 4 or self.row_protected)
+        return [GRID_STRIDE + column if high and column < 4 else column for column in range(columns)]
 
     def solver_timing(self, row, cycle, columns, y):
         """Solver bounds of a row that completes in a cycle. A row that completes while the solver works on
@@ -1175,6 +1195,9 @@ class TceModel:
         if waits and self.solver_waiting is not None and self.solver_waiting >= cycle:
             raise ModelError(f"frame {self.frame.index} line {y}: row {row} completes while another row waits "
                              f"for the solver")
+        if waits and start_max + SUM_READ_SPAN >= cycle + SUM_PROTECT + SUM_FIRST_WRITE:
+            raise ModelError(f"frame {self.frame.index} line {y}: row {row} may wait for the solver until cycle "
+                             f"{start_max}, after a row that starts past its power-sum window can write its entries")
         self.solver_waiting = start_max if waits else None
         end_max = start_max + 4 * columns + SOLVER_LATEST_END
         self.solver_end = (start_min + 2 * columns, end_max)
@@ -1204,7 +1227,7 @@ class TceModel:
             return self.previous_row[:len(own)]
         return [self.state[GRID_STRIDE * (row - 1) + column][3] for column in range(len(own))]
 
-    def solve_row(self, row, columns, lines, last, base=0):
+    def solve_row(self, row, columns, lines, last, entries=None):
         if row == 0:
             self.start_solver_frame()
         settings = self.solver_settings
@@ -1214,7 +1237,7 @@ class TceModel:
         for column in range(columns):
             index = GRID_STRIDE * row + column
             p0, p1, p2, centre = self.state[index]
-            power = scaled_power(self.power_sums[base + column], lines)
+            power = scaled_power(self.power_sums[column if entries is None else entries[column]], lines)
             south = centre if last else self.state[index + GRID_STRIDE][3]
             east = own[column + 1] if column + 1 < columns else centre
             west = own[column - 1] if column > 0 else centre

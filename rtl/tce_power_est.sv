@@ -22,7 +22,7 @@ module tce_power_est (
   output logic [7:0]   row_lines,
   output logic         row_last,
   output logic         row_new_frame,
-  output logic         row_sums_high,     // sums in entries 60 + c
+  output logic         row_sums_high,     // columns 0 to 3 in entries 60 + c
   input  logic         ps_req,
   input  logic [5:0]   ps_col,
   output logic         ps_gnt,
@@ -42,11 +42,12 @@ module tce_power_est (
   logic update5;
   logic update6;
   logic read_d1;
+  logic protect_open;
   logic gated_clk;
 
   tce_clock_gate u_gate (
     .clk       (clk),
-    .enable    (s1_active | act1 | act2 | act3 | act4 | update5 | update6 | read_d1),
+    .enable    (s1_active | act1 | act2 | act3 | act4 | update5 | update6 | read_d1 | protect_open),
     .rst       (rst),
     .scan_en   (scan_en),
     .gated_clk (gated_clk)
@@ -74,21 +75,45 @@ module tce_power_est (
   assign complete1_d = s1_active & (s1_x == last_x) & ((s1_y[6:0] == 7'd127) | bottom1_d);
 
   // SUM-ENTRY SET
-  // Rows of a grid of up to four columns take entries c and 60 + c in turn, so that the
-  // sums of a row whose solve waits behind a long row are not replaced by the next row.
-  // The set flips at the first beat of every block row, whatever the width.
-  logic sum_set;
-  logic narrow;
-  logic entry_high;
+  // Rows of a grid of up to four columns take entries c and 60 + c in turn, and a wider
+  // row takes entries c. A narrow row can wait for the solver, so for 128 cycles after its
+  // completion every row that starts takes the other set: a narrow row as its own, a wider
+  // one for columns 0 to 3 only. The window covers the latest start of a waiting row.
+  logic       sum_set;
+  logic       narrow;
+  logic       entry_high;
+  logic       row_start1;
+  logic [6:0] protect_count;
+  logic       protect_set;
+  logic       row_protected;
 
   assign narrow = cur_cols <= 7'd4;
-  assign entry_high = sum_set & narrow;
+  assign entry_high = sum_set & (narrow | row_protected);
+  assign row_start1 = s1_active & (s1_x == 11'd0) & (s1_y[6:0] == 7'd0);
+  assign protect_open = protect_count != 7'd0;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      sum_set <= 1'b0;
+      row_protected <= 1'b0;
+    end else if (row_start1) begin
+      sum_set <= protect_open ? ~protect_set : ~sum_set;
+      row_protected <= protect_open;
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (rst)
-      sum_set <= 1'b0;
-    else if (s1_active & (s1_x == 11'd0) & (s1_y[6:0] == 7'd0))
-      sum_set <= ~sum_set;
+      protect_count <= 7'd0;
+    else if (complete1_d & narrow)
+      protect_count <= 7'd127;
+    else if (protect_open)
+      protect_count <= protect_count - 7'd1;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (complete1_d & narrow)
+      protect_set <= sum_set;
   end
 
   // Segment and row of the update in flight. A new segment ends 32 beats
@@ -101,7 +126,7 @@ module tce_power_est (
   always_ff @(posedge gated_clk) begin
     if (s1_active & last1_d) begin
       segment_col <= s1_x[10:5];
-      segment_high <= entry_high;
+      segment_high <= entry_high & (s1_x[10:7] == 4'd0);
       replace_entry <= s1_y[6:0] == 7'd0;
     end
     if (complete1_d) begin
@@ -319,7 +344,7 @@ module tce_power_est (
   assign mem_we = init_busy | write7;
   assign mem_wdata = init_busy ? 28'd0 : update_sum;
 
-  // A narrow row has columns 0 to 3 only, so entry 60 + c is c with the top four bits set.
+  // Entry 60 + c of columns 0 to 3 is c with the top four bits set.
   always_comb begin
     if (init_busy)
       mem_addr = init_addr[5:0];
@@ -359,5 +384,37 @@ module tce_power_est (
       ps_rvalid <= gnt_d1;
     end
   end
+
+  // CHECKS
+
+  // From a random start the synchronized reset can read low before the
+  // reset has reached it, so the checks wait until it has been seen high.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst)
+      checking <= 1'b1;
+
+  // Entries of a completed row that the solver has not read yet. No
+  // segment of a later row may write one of them. The memory holds the
+  // row's last sum from the cycle of row_done, so a read then counts.
+  logic [63:0] unread;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      unread <= '0;
+    end else begin
+      if (row_done)
+        for (int c = 0; c < 60; c++)
+          if (c < int'(row_cols))
+            unread[(row_sums_high && c < 4) ? 60 + c : c] <= 1'b1;
+      if (ps_gnt)
+        unread[mem_addr] <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (checking && !rst) begin
+      assert (!(write7 && unread[mem_addr]));
+    end
 
 endmodule

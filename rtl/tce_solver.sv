@@ -15,7 +15,7 @@ module tce_solver #(
   input  logic [7:0]   row_lines,
   input  logic         row_last,
   input  logic         row_new_frame,        // frame beat since the previous completion
-  input  logic         row_sums_high,        // power sums in entries 60 + c
+  input  logic         row_sums_high,        // columns 0 to 3 in entries 60 + c
 
   output logic         ps_req,
   output logic [5:0]   ps_col,
@@ -215,7 +215,7 @@ module tce_solver #(
 
   // The scaler takes a sum every second cycle, so no request follows a grant directly.
   assign ps_req = active & ~granted_last & (request_count < cols) & (credits_used != 3'(POWER_DEPTH));
-  assign ps_col = {request_count[5:2] | {4{sums_high}}, request_count[1:0]};
+  assign ps_col = {request_count[5:2] | {4{sums_high & (request_count[5:2] == 4'd0)}}, request_count[1:0]};
   assign request_granted = ps_req & ps_gnt;
 
   // The credit comes back when the step launches, three cycles before its entry is read at the

@@ -29,6 +29,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/tce_pixel_in.sv" -match "*'scan_en'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tce_pixel_in.sv" -match "*'next_width_px'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tce_power_est.sv" -match "*'init_addr'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tce_power_est.sv" -match "*'s1_valid'*"
+lint_off -rule PROCASSINIT -file "*rtl/tce_power_est.sv" -match "*'checking'*"
 EOF
 
 # LINT

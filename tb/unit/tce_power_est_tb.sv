@@ -74,6 +74,9 @@ module tce_power_est_tb;
   int          ref_updated [64];
   bit          ref_frame_since_row;
   bit          ref_set;             // sum-entry set of the current block row
+  bit          ref_row_protected;   // row started within the window of a narrow completion
+  int          ref_protect_end;     // last cycle of a row start in that window
+  bit          ref_protect_set;     // set of that completion
 
   // Expected row completions
   typedef struct {
@@ -130,6 +133,11 @@ module tce_power_est_tb;
   int wide_rows = 0;
   int set_changes_at_frame = 0;     // narrow row 0 in the other set from the row before
   int set_repeats_at_frame = 0;     // narrow row 0 in the same set, after a row start without completion
+  int window_kept_set = 0;          // narrow row starts that the window kept off the completed row's set
+  int window_wide_high = 0;         // wide row starts that the window moved to entries 60 to 63
+  int window_wide_low = 0;          // wide row starts in the window that keep entries c
+  bit hold_next_row_reads = 1'b0;   // the stand-in holds a row's reads, as a solver that waits
+  int reads_held_until = 0;
   bit last_row_high;
   int last_row_pushed = -1;
 
@@ -162,6 +170,8 @@ module tce_power_est_tb;
       ref_in_frame = 1'b0;
       ref_frame_since_row = 1'b1;
       ref_set = 1'b0;
+      ref_row_protected = 1'b0;
+      ref_protect_end = -1000;
       for (int c = 0; c < 64; c++) begin
         ref_sum[c] = 0;
         ref_previous[c] = 0;
@@ -194,14 +204,24 @@ module tce_power_est_tb;
     active = ref_in_frame && ref_x < ref_width_beats && ref_y < ref_height;
     if (!active)
       return;
-    if (ref_x == 0 && ref_y % 128 == 0)
-      ref_set = !ref_set;
+    if (ref_x == 0 && ref_y % 128 == 0) begin
+      ref_row_protected = cycle <= ref_protect_end;
+      if (ref_row_protected && ref_cols <= 4 && ref_set != ref_protect_set)
+        window_kept_set++;
+      if (ref_row_protected && ref_cols > 4) begin
+        if (!ref_protect_set)
+          window_wide_high++;
+        else
+          window_wide_low++;
+      end
+      ref_set = ref_row_protected ? !ref_protect_set : !ref_set;
+    end
     if (ref_x % 32 == 0)
       ref_segment = 0;
     ref_segment += beat_power(pi_data, ref_weights);
     if (ref_x % 32 == 31) begin
       int entry;
-      entry = ref_x / 32 + ((ref_set && ref_cols <= 4) ? 60 : 0);
+      entry = ref_x / 32 + ((ref_set && (ref_cols <= 4 || ref_row_protected) && ref_x < 128) ? 60 : 0);
       ref_previous[entry] = ref_sum[entry];
       if (ref_y % 128 == 0)
         ref_sum[entry] = ref_segment;
@@ -220,10 +240,14 @@ module tce_power_est_tb;
       row.lines = ref_y % 128 + 1;
       row.last = ref_y == ref_height - 1;
       row.new_frame = ref_frame_since_row;
-      row.high = ref_set && ref_cols <= 4;
+      row.high = ref_set && (ref_cols <= 4 || ref_row_protected);
       row.noticed = 1'b0;
       row.sums = ref_sum;
       ref_frame_since_row = 1'b0;
+      if (ref_cols <= 4) begin
+        ref_protect_end = cycle + 127;
+        ref_protect_set = ref_set;
+      end
       rows_expected.push_back(row);
       rows_pushed++;
     end
@@ -285,8 +309,15 @@ module tce_power_est_tb;
         end
         last_row_high = row.high;
         last_row_pushed = row.index;
-        for (int c = 0; c < row.cols; c++)
-          reads_queued.push_back('{col: (row.high ? 60 : 0) + c, from_row: 1'b1, value: row.sums[(row.high ? 60 : 0) + c]});
+        for (int c = 0; c < row.cols; c++) begin
+          int entry;
+          entry = c + ((row.high && c < 4) ? 60 : 0);
+          reads_queued.push_back('{col: entry, from_row: 1'b1, value: row.sums[entry]});
+        end
+        if (hold_next_row_reads) begin
+          reads_held_until = cycle + 110;
+          hold_next_row_reads = 1'b0;
+        end
       end
     end else if (row_done !== 1'b0) begin
       errors++;
@@ -321,7 +352,7 @@ module tce_power_est_tb;
     if (rst) begin
       request_open = 1'b0;
     end else if (!request_open) begin
-      if (reads_queued.size() != 0 && $urandom_range(3) != 0) begin
+      if (reads_queued.size() != 0 && cycle >= reads_held_until && $urandom_range(3) != 0) begin
         request = reads_queued.pop_front();
         request_open = 1'b1;
       end else if (random_reads && $urandom_range(3) == 0) begin
@@ -508,6 +539,20 @@ module tce_power_est_tb;
     plan_width = 512;
     send_frame(plan_height, -1, -1);
 
+    // Row 0 of one block column, whose reads are held as by a solver that is still busy,
+    // followed within 128 cycles by one or two block-row starts of the next row or frame,
+    // narrow or wide. None of them may write the held entries.
+    plan_height = 385;
+    frame_gap = 2;
+    for (int variant = 0; variant < 6; variant++) begin
+      plan_width = 128;
+      hold_next_row_reads = 1'b1;
+      send_frame(128 + variant % 2, -1, -1);
+      plan_width = (variant >= 2) ? 640 : 128;
+      send_frame(2, -1, -1);
+    end
+    frame_gap = 3;
+
     // Reset in mid-frame, then a full frame again
     plan_width = 256;
     plan_height = 385;
@@ -521,10 +566,10 @@ module tce_power_est_tb;
     random_reads = 1'b0;
     idle(4);
 
-    // 49 rows complete in the frames above, none of them near the reset.
-    // The first row of each of the 14 frames that complete one is marked.
-    if (rows_pushed != 49 || rows_seen != rows_pushed || rows_cancelled != 0 || reads_flying.size() != 0
-        || row_reads < 40 || gated_edges >= clock_edges || saturated_reads == 0 || new_frame_rows != 14) begin
+    // 55 rows complete in the frames above, none of them near the reset.
+    // The first row of each of the 20 frames that complete one is marked.
+    if (rows_pushed != 55 || rows_seen != rows_pushed || rows_cancelled != 0 || reads_flying.size() != 0
+        || row_reads < 40 || gated_edges >= clock_edges || saturated_reads == 0 || new_frame_rows != 20) begin
       errors++;
       $display("ERROR coverage: %0d rows completed, %0d seen, %0d cancelled, %0d reads in flight, %0d row reads",
                rows_pushed, rows_seen, rows_cancelled, reads_flying.size(), row_reads);
@@ -532,12 +577,14 @@ module tce_power_est_tb;
                saturated_reads, new_frame_rows);
     end
     if (narrow_rows[0] < 10 || narrow_rows[1] < 10 || wide_rows != 4 || set_changes_at_frame < 3
-        || set_repeats_at_frame < 1) begin
+        || set_repeats_at_frame < 1 || window_kept_set < 1 || window_wide_high < 1 || window_wide_low < 1) begin
       errors++;
       $display("ERROR coverage: narrow rows %0d in entries c and %0d in entries 60 + c, %0d wide rows",
                narrow_rows[0], narrow_rows[1], wide_rows);
       $display("ERROR coverage: row 0 in the other set %0d times, in the same set %0d times",
                set_changes_at_frame, set_repeats_at_frame);
+      $display("ERROR coverage: window kept %0d narrow rows off a set, moved %0d wide rows, kept %0d",
+               window_kept_set, window_wide_high, window_wide_low);
     end
     $display("tce_power_est_tb: %0d cycles, %0d segments, %0d rows, row_done %0d cycles after the beat",
              cycle, segments_written, rows_seen, done_latency);
@@ -546,6 +593,8 @@ module tce_power_est_tb;
              saturated_reads, new_frame_rows);
     $display("tce_power_est_tb: narrow rows %0d in entries c, %0d in entries 60 + c, %0d wide rows; row 0 changed set %0d times, kept it %0d times",
              narrow_rows[0], narrow_rows[1], wide_rows, set_changes_at_frame, set_repeats_at_frame);
+    $display("tce_power_est_tb: window kept %0d narrow rows off a set, moved %0d wide rows, kept %0d",
+             window_kept_set, window_wide_high, window_wide_low);
     $display("tce_power_est_tb: %0d requests, %0d grants (%0d for rows, %0d random), %0d cycles waited",
              requests, grants, row_reads, random_read_count, wait_cycles);
     if (errors != 0)

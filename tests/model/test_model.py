@@ -601,3 +601,51 @@ def test_wide_rows_keep_entry_c():
     simulation = Simulation(commands).run()
     assert simulation.model.power_sums[GRID_STRIDE:] == [0] * 4
     assert all(simulation.model.power_sums[:5])
+
+
+def waiting_row_commands(row_1_lines, next_width, first_height=512):
+    """Row 0 of frame 2, one block wide, waits for the solver behind row 3 of 60 blocks. Frame 2 goes on with
+    ROW_1_LINES one-beat lines of row 1, and frame 3, NEXT_WIDTH wide, starts in the next cycle. A first
+    frame of 640 lines starts one more block row, which changes the set of the waiting row."""
+    commands = width_change_commands(128, 32)
+    commands[2] = FrameCommand(7680, first_height, pattern=model.FLAT, seed=300,
+                               beats=((0, first_height - 1, 1), (127, 127, 1920), (255, 255, 1920),
+                                      (511, 511, 1920)))
+    commands[-1] = FrameCommand(128, 128 + row_1_lines, pattern=model.FLAT, seed=300,
+                                beats=((0, 127 + row_1_lines, 1), (127, 127, 32)))
+    if next_width != 128:
+        commands.append(WriteCommand(2, 20, ADDR_WIDTH, next_width))
+    commands.append(FrameCommand(next_width, 2, pattern=model.FLAT, seed=300, beats=((0, 1, next_width // 4),)))
+    return commands
+
+
+def test_rows_that_start_while_a_narrow_row_may_wait_take_the_other_set():
+    simulation = Simulation(waiting_row_commands(1, 128)).run()
+    tce = simulation.model
+    completed, _, start, _ = tce.completions[0]
+    assert start > completed + model.SOLVER_START_DELAY
+    # Row 1 of frame 2 and row 0 of frame 3 both start within the window, so neither takes the waiting set.
+    assert tce.protect_end == completed + model.SUM_PROTECT - 1
+    assert tce.row_protected and tce.sum_set == 1 - tce.protect_set
+
+
+@pytest.mark.parametrize("first_height", [512, 640])
+def test_wide_row_in_the_window_moves_columns_0_to_3_off_the_waiting_set(first_height):
+    simulation = Simulation(waiting_row_commands(0, 7680, first_height)).run()
+    tce = simulation.model
+    assert tce.row_protected and tce.sum_set == 1 - tce.protect_set
+    entries = tce.sum_entries(60)
+    assert entries[4:] == list(range(4, 60))
+    if first_height == 640:
+        assert tce.protect_set == 0 and entries[:4] == [GRID_STRIDE + column for column in range(4)]
+    else:
+        assert tce.protect_set == 1 and entries[:4] == list(range(4))
+
+
+@pytest.mark.parametrize("row_1_lines, protected", [(126, True), (127, False)])
+def test_window_ends_128_cycles_after_the_completing_beat(row_1_lines, protected):
+    # Frame 3 starts ROW_1_LINES + 1 cycles after the completing beat of row 0 of frame 2.
+    simulation = Simulation(waiting_row_commands(row_1_lines, 128)).run()
+    tce = simulation.model
+    assert tce.row_protected == protected
+    assert tce.sum_set == 1 - tce.protect_set if protected else tce.sum_set == tce.protect_set
