@@ -664,3 +664,70 @@ them, which gave rows Q4 on.
      - The specification gives 12 cycles after the solver's last write,
        126 + W/4, and the later of the two starts.
      - the specification and the model
+
+Repair after the layout of ``83aa85f``
+--------------------------------------
+
+One more fault was shown with legal input after the layout of ``83aa85f``
+(run ``signoff_12``): a row that waits for the solver lost its power sums.
+The failing cases are bench runs that fail on that RTL and pass on the
+repaired RTL. The changed rule was then worked through with concrete cases,
+and with a randomized model of the set rule over 4,000 runs, by a review
+that had no part in it, which gave rows Q11 on. It found no high or medium
+fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q10
+     - Row 0 of a 128-pixel frame waits for the solver behind row 3 of 60
+       blocks, in the first power-sum set. A one-beat line starts row 1 in
+       the second set and the next frame starts row 0 in the next cycle,
+       back in the first set, or the next frame is 7680 pixels wide and
+       writes entry 0 in any set. Either replaced the waiting row's sum
+       about 70 cycles before the solver read it, so block (0, 0) took
+       the power of the next frame.
+     - high
+     - A block row that starts less than 128 cycles after the completing
+       beat of a row of four columns or fewer takes the other set from
+       that row, and a wider row that takes the second set in that time
+       puts columns 0 to 3 in entries 60 to 63. An assertion in the
+       estimator checks in every run that no segment writes an entry that
+       the solver has not yet read.
+     - bench runs ``waiting_sums_cut`` and ``waiting_sums_wide``; unit
+       bench of the estimator; model tests
+   * - Q11
+     - At ``WIDTH`` 128, row 0 of a frame that waits behind a row of 60
+       blocks is written 318 cycles after that row's completing beat, in
+       the same cycle as row 1's completing beat, not before it as the
+       text said.
+     - low
+     - The specification says that the waiting row is written at the
+       latest in that cycle, and that the solver would start the next row
+       9 cycles later, so at most one row waits still holds.
+     - the specification; assertion in ``tce_solver``
+   * - Q12
+     - "The last row of four columns or fewer to complete" could be read as
+       row R-1, and "the block row that started before it" as row r-1 of
+       the same frame. Under that reading a frame cut after row 1 started
+       puts the next row 0 back in the waiting row's set.
+     - low
+     - The rule names the most recent completing beat of a row of four
+       columns or fewer and the most recent block-row start, in any frame,
+       whether or not that row completed.
+     - the specification; model tests of the window
+   * - Q13
+     - The first write of the next row to entry c comes 32c + 32 cycles
+       after the completing beat, not 32c + 31 beats, and the text gives
+       the solver's read time of entry c only for a row that waits.
+     - low
+     - The specification gives 32c + 32 cycles. The assertion in the
+       estimator checks in every bench run that no row's entry is written
+       before the solver has read it, whether the row waited or not.
+     - assertion in ``tce_power_est``, every bench run

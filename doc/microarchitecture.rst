@@ -108,8 +108,11 @@ the power-sum memory: ``row_done``, ``row_index`` (6), ``row_cols`` (7),
 ``row_sums_high``. It comes nine cycles after the completing beat is on
 ``pi_*``, and the estimator's next write to entry c of the same set comes
 32c + 31 cycles after ``row_done`` at the earliest. ``row_sums_high`` is 1
-when the row's sums are in entries 60 to 63 (a row of four columns or fewer
-in the second set). A completion that comes while the solver works on a row
+when columns 0 to 3 of the row are in entries 60 to 63 (a row of four
+columns or fewer in the second set, or a wider row that took the second set
+within 128 cycles of a narrow completion). A 7-bit counter in the estimator,
+loaded at the completing beat of a row of four columns or fewer, marks those
+128 cycles. A completion that comes while the solver works on a row
 is held in the solver's waiting copy and started in the cycle after the
 row's last write.
 ``row_new_frame`` is 1 when a ``pi_frame`` beat came since the previous

@@ -77,15 +77,27 @@ and an add that would pass 2^28 - 1 leaves the entry at 2^28 - 1, so the
 sum never wraps. The beats of a segment that is cut short by a new line or
 frame are dropped.
 
-Block rows of four columns or fewer (``WIDTH`` up to 512) use two sets of
-entries in turn: entry c in the first set and entry 60 + c in the second.
-The set changes at the first beat of every active line with
-y mod 128 = 0, the ``pi_frame`` beat included, whatever the width. It is
-the first set after the initialization sweep, so row 0 of the first frame
-uses the second. The completion of a row tells the solver which set holds
-its sums. Such a row can wait for the solver (Schedule), and the next block
-row, of its own frame or of the next, adds into the other set meanwhile. An
-entry whose first line was cut short adds to whatever was last left in it.
+A block row of four columns or fewer (``WIDTH`` up to 512) can wait for
+the solver (Schedule), so the memory holds two sets of entries: entry c in
+the first set and entry 60 + c in the second. Every block row takes a set
+at its first beat, the first beat of an active line with y mod 128 = 0,
+the ``pi_frame`` beat included, whatever the width:
+
+- If that beat comes less than 128 cycles after the most recent completing
+  beat of a row of four columns or fewer, in any frame, the row takes the
+  other set from that row.
+- Otherwise it takes the other set from the most recent block-row start,
+  in any frame, whether or not that row completed. The set is the first
+  after the initialization sweep, so row 0 of the first frame takes the
+  second.
+
+A row of four columns or fewer uses the entries of its set. A wider row
+uses entries c, except that a wider row that takes the second set within
+the 128 cycles puts columns 0 to 3 in entries 60 to 63. A row that waits
+therefore keeps its sums until the solver has read them, whatever rows and
+frames start meanwhile. The completion of a row tells the solver where its
+sums are. An entry whose first line was cut short adds to whatever was last
+left in it.
 
 Block row completion
 --------------------
@@ -207,11 +219,16 @@ a row waits. Only a row of four columns or fewer can wait: a row of five
 columns completes at least 160 cycles after the row before it and 287
 cycles after the last beat of the frame before, and a row of 60 columns is
 written at most 9 + 240 + 32 = 281 cycles after its completing beat. A
-waiting row is written before the next completion, so at most one row
-waits. The solver reads power-sum entry c of a row that has not waited
+waiting row is written at the latest in the cycle of the next completing
+beat, and the solver would start that row 9 cycles later, so at most one
+row waits. The solver reads power-sum entry c of a row that has not waited
 before the estimator writes the first segment of the next row to it: at
-zero blanking that write comes 32c + 31 beats after the completion. A row
-that waits keeps its sums in its own set of entries (Power estimator).
+zero blanking that write comes at least 32c + 32 cycles after the
+completing beat. A row
+that waits starts at most 282 - 159 = 123 cycles after its completing beat
+and reads its sums in the next 16 cycles. Rows that start until 127 cycles
+after its completing beat keep off its entries (Power estimator), and a row
+that starts later writes no entry until 31 beats after its first beat.
 
 When the last row of a frame has been written, the solver sets
 ``IRQ_STATUS.FRAME_DONE``.
@@ -589,6 +606,10 @@ fetch queue, fetches back to back      a row-1 fetch that ran into its frame let
 waiting solver row, two sets of        a completion after a width change restarted
 power-sum entries for narrow rows      the solver in mid-row (bench runs
                                        ``width_overlap`` and ``width_overlap_sums``)
+rows that start within 128 cycles of   a second block-row start or a wider row
+a narrow completion take the other     replaced the sums of a row that waited for
+set                                    the solver (bench runs ``waiting_sums_cut``
+                                       and ``waiting_sums_wide``)
 =====================================  ==============================================
 
 The planned size was about 50,000 cells. The first two-lane synthesis gave

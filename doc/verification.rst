@@ -96,7 +96,11 @@ The model takes a write triggered on line Y as effective after the first
 beat of line Y and before its last beat. The generator keeps AXI commands
 and resets at least two lines away from every frame point of the
 specification (``pi_frame``, the fetch lines, row completions), so the
-outcome does not depend on the exact cycle.
+outcome does not depend on the exact cycle. The one exception is the
+``WIDTH`` write of ``waiting_sums_wide``, which must fall inside a frame of
+160 cycles after one of 1,920-beat lines. It keeps 16 cycles from every
+frame point, and the register is read only at the next ``pi_frame``, 115
+cycles after the write ends.
 
 The model knows the cycle of every beat from the pixel commands, and takes
 the AXI times from the generator's estimates. For every node-row fetch it
@@ -135,8 +139,10 @@ before line 128(n - 1) + 63 begins and column 1 before the first beat of
 line 128(n - 1) + 65. Later columns follow at least every second cycle and
 are needed 32 beats apart. It refuses a row that completes while a fetch of
 the same row may still read it, a row of more than four columns that may
-complete while the solver writes the row before, and a second row that
-would wait for the solver. The solver starts a row 9 cycles after its
+complete while the solver writes the row before, a second row that
+would wait for the solver, and a waiting row whose latest start plus 16
+cycles of sum reads could meet the first entry write of a row that starts
+after its 128-cycle window. The solver starts a row 9 cycles after its
 completing beat, or in the cycle after the last write of the row before if
 that is later, and writes its last block at most 4C + 32 cycles after the
 start (block c at most 4(c + 1) + 32). Row 0 takes its settings at that
@@ -285,6 +291,14 @@ run                        purpose
                            line 448 drops the waiting row-3 fetch and row 3 keeps the
                            gains of the frame before, and the row-4 fetch lands in use
                            with unchanged gains (after ``resets``)
+``waiting_sums_cut``       a row 0 of one block waits for the solver in the first
+                           power-sum set, where the row of 60 blocks before it left its
+                           sums. A one-beat line starts row 1 and the next 128-pixel
+                           frame starts row 0 in the next cycle, with two full lines,
+                           and block (0, 0) is read back (after ``power_saturate``)
+``waiting_sums_wide``      the same, but the next frame is 7680 pixels wide, set by a
+                           ``WIDTH`` write during the waiting row's frame (after
+                           ``owed_range``)
 =========================  =============================================================
 
 The sign-off command takes twelve runs at most, so the random start is part
@@ -321,21 +335,37 @@ full frames).
 ``resets`` entries, the two shortest. Each fails on a scratch copy of the
 RTL with the change that it aims at (Mutants), and passes on the current RTL.
 
+``waiting_sums_cut`` and ``waiting_sums_wide`` are added at the end of the
+``short_row`` and ``sensors`` entries. Both fail on the RTL of the layout of
+commit ``83aa85f``, where the set flipped at every block-row start and a
+wider row always wrote entries c: block 0 read 0x0050017B and 0x00280167
+where 0x003A0170 is expected, and the estimator assertion below stops
+``waiting_sums_cut`` when frame C's first segment writes entry 0. Both pass
+on the current RTL.
+
+The estimator asserts that no segment writes a power-sum entry of a
+completed row before the solver has read it, in every run. Its unit bench
+(``scripts/unit_pixel.sh``) holds the reads of a row 0 of one block for 110
+cycles, as a solver still busy with a long row would, while one or two rows
+of the next row or frame start, four times narrow and twice 640 pixels
+wide. On the RTL of ``83aa85f`` the held reads return the sums of the later
+rows.
+
 Coverage
 --------
 
-The twelve entries reach 100% of the RTL's lines (1239 of 1239) and 99.8%
-of its branches (535 of 536) in the coverage check of the sign-off command,
-with no exclusion (commit ``477a8f4``). The branch left is the saturation of the line counter y
+The twelve entries reach 100% of the RTL's lines (1268 of 1268) and 99.8%
+of its branches (555 of 556) in the coverage check of the sign-off command,
+with no exclusion (commit ``802815f``). The branch left is the saturation of the line counter y
 at 8191 in ``tce_pixel_in``. It needs a frame of more than 8192 lines,
 which no run sends.
 
 Known misses and weaknesses
 ---------------------------
 
-- The immediate assertions of the solver and the state store are checked
-  in every cycle after the synchronized reset has been seen high, and not
-  while it is high. From a random start state the synchronizer output can
+- The immediate assertions of the solver, the state store and the
+  estimator are checked in every cycle after the synchronized reset has
+  been seen high, and not while it is high. From a random start state the synchronizer output can
   be low for the first edges, before the reset reaches it, and unguarded
   assertions failed there on random register contents (seeds 2, 4 and 8 of
   the ``resets`` run). The guard is a register that only the assertions
@@ -369,12 +399,12 @@ Known misses and weaknesses
 Mutants
 -------
 
-On the current RTL and bench (commit ``477a8f4``) the mutant check of the
+On the current RTL and bench (commit ``802815f``) the mutant check of the
 sign-off command passes with 29 of 30 mutants of the general draw caught,
-one more proved equivalent, and 19 of 20 in control logic, one more proved
-equivalent. The survivors are the clock-gate reset term of the general draw
-and the converter's ``keep_running`` term of the control draw, both
-described below the table. The mutants in the table survived an earlier
+one more proved equivalent, and 18 of 20 in control logic. The survivors
+are the clock-gate reset term of the general draw, and the converter's
+``keep_running`` term and the interpolator's vertical enable of the control
+draw, all described below the table. The mutants in the table survived an earlier
 bench and are now caught by stimulus aimed at them:
 
 =================================================  ============================================  ===========
@@ -467,11 +497,11 @@ open-in-reset term of state bank 1's clock gate. The bank's ``ce`` holds
 ``init_busy``, which is 1 throughout a core reset, so the gate is open in
 reset with or without that term and no stimulus can tell the two apart.
 
-In release 1.2 (run ``signoff_08``) and on commit ``84bd1d3`` the control
-draw left ``init_busy | line_event`` held at 1 in the interpolator's
-vertical enable (``rtl/tce_interp.sv``, line 199). The draw of the current
-RTL does not take it. No stimulus aimed at it has been written, so it stays
-listed here as a miss of the bench.
+The control draw leaves ``init_busy | line_event`` held at 1 in the
+interpolator's vertical enable (``rtl/tce_interp.sv``, line 199), as it did
+in release 1.2 (run ``signoff_08``) and on commit ``84bd1d3``. No stimulus
+aimed at it has been written, so it stays listed here as a miss of the
+bench.
 
 Netlists
 --------
