@@ -103,6 +103,60 @@ if {$violations + $electrical > 0} {
     # Slew and capacitance go to 90% of the limits, so that the new wires'
     # extraction keeps them under.
     if {$electrical > 0} {
+        # repair_design sees no extracted wires here, only the pins' load,
+        # so a long net that the extraction puts over the slew limit looks
+        # clean to it. The scan enable of the solver's leaf clock gates read
+        # 364 ps against 320 ps on the first layout of signoff_13. Each
+        # such net gets a repeater halfway between its driver and its far
+        # loads, the loads beyond half its reach, which the repeater takes.
+        sta::redirect_string_begin
+        report_check_types -max_slew -violators
+        set report [sta::redirect_string_end]
+        set slew_nets {}
+        set slew_pins 0
+        foreach line [split $report \n] {
+            if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+                incr slew_pins
+                set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+                if {[$net getSigType] eq "SIGNAL" && [$net getFirstOutput] ne "NULL"} {
+                    dict set slew_nets [$net getName] $net
+                }
+            }
+        }
+        if {[sta::max_slew_violation_count] > 0 && $slew_pins == 0} {
+            error "eco: no pin read from the slew report, which counts [sta::max_slew_violation_count]"
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        dict for {name net} $slew_nets {
+            lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+            set loads {}
+            set reach 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lassign [$iterm getAvgXY] found x y
+                    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+                    lappend loads [list $iterm $x $y $distance]
+                    set reach [expr {max($reach, $distance)}]
+                }
+            }
+            set far {}
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach load $loads {
+                lassign $load iterm x y distance
+                if {$distance > $reach / 2.0} {
+                    lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                }
+            }
+            set x [expr {($driver_x + $sum_x / [llength $far]) / 2.0 / $dbu}]
+            set y [expr {($driver_y + $sum_y / [llength $far]) / 2.0 / $dbu}]
+            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets $name] -load_pins $far \
+                -location [list $x $y] -buffer_name eco_slew -net_name eco_slew_net
+            puts [format "eco: repeater at (%.1f %.1f) takes %d of %d loads of %s" $x $y [llength $far] \
+                [llength $loads] $name]
+        }
         repair_design -slew_margin 10 -cap_margin 10
     }
     repair_timing -setup -setup_margin [expr {$setup_target + 2.0}] -max_buffer_percent 2 \

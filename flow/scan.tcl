@@ -204,16 +204,21 @@ proc scan_compare_rank {rank first second} {
 }
 
 # The first stage of a reset synchronizer samples an asynchronous port, so
-# it must never drive a scan output.
+# it must never drive a scan output. From placement on, a port buffer
+# stands between the port and that stage.
 proc scan_samples_async_port {flop} {
     set net [[$flop findITerm D] getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    foreach bterm [$net getBTerms] {
-        if {[string match rst_* [$bterm getName]]} {
-            return 1
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[string match rst_* [$bterm getName]]} {
+                return 1
+            }
         }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
     }
     return 0
 }
