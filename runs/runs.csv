@@ -88,3 +88,6 @@ signoff_12_route,2026-12-27,83aa85f,route,0.0210,0.000,0.0026,0,0,9081.4,64177,7
 signoff_12_eco1,2026-12-27,83aa85f,eco,0.0283,0.000,0.0112,0,0,,64448,121 endpoints (pixel-input hold against sign-off's budgets) and 63 slew pins; 272 cells; 6528 nets; 13 min; rounds 2 and 3 changed nothing
 signoff_12,2026-12-27,83aa85f,signoff,0.028252,0.000,0.011199,0,0,9110.1,64448,SIGNOFF PASS; 27 checks; 38.71 mW; clock 3.33 mW; ir VDD 2.46% VSS 1.79%; 1018 hold cells (164 on scan links; 191 between the clocks); own checks pass but utilization 57.32% (listed); 1 h 17 min
 signoff_12_check,2026-12-28,6f8203b,signoff,0.028252,0.000,0.011199,0,0,9110.1,64448,signoff run on the signoff_12 build from 6f8203b; SIGNOFF PASS; 28 checks with record (19 figures within 2%); 26 min
+signoff_13_route,2026-12-28,802815f,route,0.0320,0.000,-0.0019,0,0,9103.2,64516,route stage's repair; SS setup and FF hold of the routed extraction
+signoff_13_eco1,2026-12-28,802815f,eco,0.0325,0.000,0.0094,0,0,9121.2,64689,29 endpoints and 20 slew pins; 173 cells; 6063 nets; rounds 2 and 3 changed 44 and 13 cells and left 10 slew pins
+signoff_13,2026-12-28,802815f,signoff,0.032825,0.000,0.011502,0,0,9127.0,64746,SIGNOFF FAIL: crossings (clk_axi chain ends on u_rst_axi.sync_first) and electrical (9 pins over 320 ps slew at SS on the solver's scan-enable net; 373 ps worst); 38.73 mW; 1 h 27 min
