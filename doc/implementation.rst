@@ -277,7 +277,10 @@ chain lengths stay as the place stage cut them. A chain that would end on
 a settings-copy leaf ends on the last other register of its strip
 instead: the last register drives ``scan_out``, sign-off holds a port's
 register to the clock's mean arrival, and the copies are clocked about
-54 ps early at SS (``runs/signoff_11.rst``).
+54 ps early at SS (``runs/signoff_11.rst``). Nor does a chain end on the
+first flop of a reset synchronizer. That flop is found by tracing its D
+input back through the port buffer to the reset port, which a check of
+its own net alone missed in ``signoff_13``.
 
 The synthesized netlist maps every flop to ``DFFHQNx1``. The floorplan
 script swaps each one for ``SDFHx1`` of the same flavour, with D, CLK and
@@ -453,6 +456,15 @@ Clock tree, routing and ECO settings:
   pins at up to 334 ps against 320 ps after the second round, and a third
   round split it on the same database. A round with nothing under the
   targets and no pin over a limit saves the database unchanged
+- the ECO's ``repair_design`` sees no extracted wire, so a long net that
+  the extraction puts over the slew limit can look clean to it. In
+  ``signoff_13`` the scan enable of the solver's leaf clock gates kept 9
+  pins at up to 373 ps through all three rounds. The ECO therefore reads
+  the pins over the limit from the extraction's timing and gives each such
+  net one BUFx12f halfway between its driver and the centre of its loads
+  beyond half its reach, which the buffer takes. In ``signoff_14`` the
+  first round placed two such repeaters, and the second round found no
+  pin over a limit
 
 Ports are buffered in the place stage, after the chains are stitched, with
 ``scan_en`` released from its case analysis, since ``buffer_ports`` skips
@@ -491,12 +503,18 @@ Results
 -------
 
 The figures below come from the earlier runs they name. The layout of
-commit ``83aa85f``, run ``signoff_12`` (``runs/signoff_12.rst``), gave
-SIGNOFF PASS with setup +28.3 ps at SS, hold +11.2 ps at FF, static drop
-2.46% (VDD) and 1.79% (VSS), 38.7 mW at TT of which 3.33 mW in the clock
-network, mean insertion 252.3 and 275.7 ps at SS, 64,448 cells and 1,018
-hold cells, 164 of them on scan links and 191 between the clocks, and
-57.32% utilization at the floorplan. ``signoff_10`` (commit ``5e3dadb``)
+commit ``291fae3``, run ``signoff_14`` (``runs/signoff_14.rst``), gave
+SIGNOFF PASS with setup +33.7 ps at SS, hold +11.2 ps at FF, static drop
+2.48% (VDD) and 1.80% (VSS), 38.7 mW at TT of which 3.34 mW in the clock
+network, mean insertion 262.4 and 272.7 ps at SS, 64,753 cells and 1,144
+hold cells, 232 of them on scan links and 284 between the clocks, and
+57.34% utilization at the floorplan. Its first layout, ``signoff_13``,
+failed on a chain that ended on a reset synchronizer and on a long
+scan-enable net over the slew limit (``runs/signoff_13.rst``).
+``signoff_12`` (commit ``83aa85f``) gave +28.3 ps, +11.2 ps, 2.46% and
+1.79%, 3.33 mW, 252.3 and 275.7 ps, 64,448 cells and 1,018 hold cells,
+164 on scan links and 191 between the clocks, and 57.32%.
+``signoff_10`` (commit ``5e3dadb``)
 gave +23.5 ps, +11.3 ps, 2.53% and 1.80%, 3.24 mW, 253.2 and 273.2 ps,
 64,360 cells and 1,121 hold cells, 204 on scan links and 505 between the
 clocks, and 57.10%. Release 1.2, run ``signoff_08``, gave +26.5 ps, +10.1 ps,

@@ -5,8 +5,8 @@ Quimper-TCE is one hardened block, ``tce``, closed on the ASAP7 stack cut to
 M1 through M7. It takes pixels on its west edge and returns them on its
 east edge, and everything else (AXI, interrupt, clocks, resets and scan)
 enters on the north edge. These notes give what the chip top must provide
-and what it gets. The figures of the layout come from run ``signoff_12``
-at commit ``83aa85f`` (``runs/signoff_12.rst``), whose build wrote the
+and what it gets. The figures of the layout come from run ``signoff_14``
+at commit ``291fae3`` (``runs/signoff_14.rst``), whose build wrote the
 hand-off views.
 
 Outline
@@ -89,26 +89,26 @@ Both trees are built inside the block to one insertion target. The chip's
 tree sees each clock port as one sink with the insertion delay that the
 Liberty views give. Insertion from the port to the register clock pins,
 late at SS and early at FF, from ``make check-port-skew`` on
-``signoff_12``:
+``signoff_14``:
 
 ==========  =====================  =====================  ================
 clock       SS mean (range)        FF mean (range)        port registers,
                                                           SS and FF
 ==========  =====================  =====================  ================
-clk_core    252.3 ps (187.8 to     137.6 ps (98.0 to      255.7, 138.8 ps
-            295.0), 7,375 sinks    167.2)
-clk_axi     275.7 ps (258.5 to     138.5 ps (130.2 to     262.8, 132.9 ps
-            299.7), 853 sinks      151.5)
+clk_core    262.4 ps (188.6 to     145.7 ps (102.1 to     260.7, 142.1 ps
+            302.0), 7,384 sinks    172.3)
+clk_axi     272.7 ps (249.6 to     136.6 ps (126.4 to     257.4, 129.7 ps
+            288.8), 853 sinks      145.8)
 ==========  =====================  =====================  ================
 
-The two means lie 23.4 ps apart at SS and 0.9 ps at FF, against the
+The two means lie 10.3 ps apart at SS and 9.1 ps at FF, against the
 30 ps of the specification.
 Every register is reached through the same root buffer, centre buffer,
 three trunk levels and one leaf driver or clock gate copy, except the
 settings copies, which hang on trunk buffers of their own beside the first
 trunk level, so the arcs of the views below follow these figures. The worst rising slew at a
-register clock pin is 55.2 ps at SS (``clk_axi``, 55.0 ps on
-``clk_core``) and 40.3 ps at TT, where sign-off's limit is 60 ps. The ``clk_core`` sinks include the 12 SRAM
+register clock pin is 62.8 ps at SS (``clk_core``, 52.9 ps on
+``clk_axi``) and 43.0 ps at TT, where sign-off's limit of 60 ps applies. The ``clk_core`` sinks include the 12 SRAM
 clock pins.
 
 In shift mode both clocks run at 10 ns (100 MHz) with their edges
@@ -164,14 +164,14 @@ chain may be shorter, because the longest chain sets the shift time.
 ===========  ===========  ===========  ======================================
 chains       clock        flops        output sense
 ===========  ===========  ===========  ======================================
-0            clk_core     1,051        inverted
-1 to 6       clk_core     1,052 each   as shifted in
+0 to 5       clk_core     1,053 each   inverted
+6            clk_core     1,054        as shifted in
 7            clk_axi      853          inverted
 ===========  ===========  ===========  ======================================
 
-At 100 MHz one load takes 1,052 cycles, 10.52 us. All eight chains
+At 100 MHz one load takes 1,054 cycles, 10.54 us. All eight chains
 shifted a walking one and an alternating pattern through in
-``make check-scan-shift`` on the ``signoff_12`` layout.
+``make check-scan-shift`` on the ``signoff_14`` layout.
 
 Power
 -----
@@ -194,19 +194,19 @@ VSS    24.112, 72.712, 126.712,        25.000, 75.000, 125.000
 =====  ==============================  ==========================
 
 The static drop limit of 3% per rail is the block's own share, and the
-chip adds its own drop to it. On ``signoff_12`` sign-off measured
-38.71 mW at TT on the workload, of which 22.96 mW in the macros (an
-estimate from the typical-only SRAM views) and 3.33 mW in the clock
-network, and a static drop of 2.46% on VDD (17.2 mV, in the east of the
-pixel band) and 1.79% on VSS (12.6 mV, at the power-sum memory) at
-0.70 V. The block thus uses 82% and 60% of its 3% share.
+chip adds its own drop to it. On ``signoff_14`` sign-off measured
+38.73 mW at TT on the workload, of which 22.96 mW in the macros (an
+estimate from the typical-only SRAM views) and 3.34 mW in the clock
+network, and a static drop of 2.48% on VDD (17.4 mV, in the east of the
+pixel band) and 1.80% on VSS (12.6 mV, at the power-sum memory) at
+0.70 V. The block thus uses 83% and 60% of its 3% share.
 
 The grid takes 26.8% of the M6 tracks (585 of 2,181) and 26.5% of the M7
 tracks (810 of 3,053), against a cap of 30% (``make
-check-grid-tracks`` on ``signoff_12``). The straps are 0.544 um wide,
+check-grid-tracks`` on ``signoff_14``). The straps are 0.544 um wide,
 one VDD and one VSS strap in each 5.4 um, 52 on M6 and 72 on M7. The rest
-is for the block's own signals, which use 33,226 um of M6 and only
-653 um of M7.
+is for the block's own signals, which use 31,595 um of M6 and only
+660 um of M7.
 The abstract nevertheless obstructs M1 to M7 over the whole block, so the
 chip routes no signal across it.
 
@@ -267,8 +267,8 @@ ports, which the model would otherwise add to every arc. The SDC files are
 the committed constraints of each mode, with their comments, in which the
 budget helper of the sign-off tools is replaced by its result: the
 register nearest the mean clock arrival, and that mean at SS and FF as a
-comment. This mean lies midway between early and late arrival (233.1 ps
-for ``clk_core`` at SS on ``signoff_12``), so it differs from the late
+comment. This mean lies midway between early and late arrival (242.3 ps
+for ``clk_core`` at SS on ``signoff_14``), so it differs from the late
 insertion in `Clocks`_. A later layout gives another register, so the SDC goes with the
 layout it was written from.
 
@@ -276,20 +276,20 @@ We read the views back once with ``scripts/read_views.tcl`` (``VIEWS_DIR``
 names the folder, ``build/final`` by default). It reads the seven-layer
 technology LEF and ``tce.lef`` into OpenROAD, places one ``tce`` in a die
 30 um larger on each side, and reads the three Liberty views as corners
-of one session. On the views of ``signoff_12`` it printed, among others::
+of one session. On the views of ``signoff_14`` it printed, among others::
 
     read_views: master tce, class BLOCK, 198.396 x 141.750 um, 388 signal pins, supply pins VSS, VDD
     read_views: instance u_tce, master tce, PLACED, R0 at (30.000, 30.000) to (228.396, 171.750) um, 390 pins
     read_views: tce_SS.lib, library tce_SS, cell tce, area 28122.6 um2, 390 pin bits
     clk_core -> po_valid Reg Clk to Q
-      ^ -> ^ 409.44:409.44:295.26:295.26:228.55:228.55
+      ^ -> ^ 433.01:433.01:321.68:321.68:257.70:257.70
     clk_core -> pi_valid setup
-      ^ -> ^ -13.34:-13.34:-34.37:-34.37:-43.26:-43.26
+      ^ -> ^ 4.34:4.34:-26.95:-26.95:-43.96:-43.96
     clk_core -> pi_valid hold
-      ^ -> ^ 55.21:55.21:61.45:61.45:63.02:63.02
+      ^ -> ^ 36.06:36.06:54.16:54.16:64.13:64.13
 
 The arcs are in ps at SS, TT and FF, with 5 fF on ``po_valid``. On
-``signoff_10`` the same arcs at SS were 390.41, -80.69 and 115.63 ps. The
-pixel inputs now carry more hold delay (239 hold cells against 123). This is a
+``signoff_12`` the same arcs at SS were 409.44, -13.34 and 55.21 ps. The
+pixel inputs now carry less hold delay (126 hold cells against 239). This is a
 read-back, not a check of the timing: the block's timing is judged by
 sign-off on the flat layout.

@@ -622,7 +622,8 @@ added or removed. Synthesis that maps register arrays a word at a time gave
 column 0 bring it to 62,521 (run ``signoff_03``), the repairs of the
 power sums, the fetch order and the north copy to 62,965 (8,150.7 um2), and
 the fetch queue, the waiting solver row and the power-sum sets to 63,327
-(8,206.7 um2, run ``signoff_12``).
+(8,206.7 um2, run ``signoff_12``), and the power-sum window to 63,504
+(8,209.2 um2, run ``signoff_14``).
 
 The outline is fixed with the freeze and stands as literals in
 ``flow/floorplan.tcl``. It was sized for 56% utilization at aspect 1.4 from
@@ -636,7 +637,7 @@ core            195.372 x 139.590 um       27,272 um2
 die             198.396 x 141.750 um       28,123 um2
 ==============  =========================  ===========
 
-The utilization at the floorplan was 55.98% at the freeze and is 57.32%
-with the changes above (run ``signoff_12``), 0.32 point over the 56% +- 1
+The utilization at the floorplan was 55.98% at the freeze and is 57.34%
+with the changes above (run ``signoff_14``), 0.34 point over the 56% +- 1
 that the floorplan check holds, which is listed as open. The die adds four rows
 (1.080 um) above and below the core and 1.512 um on each side.

@@ -91,3 +91,7 @@ signoff_12_check,2026-12-28,6f8203b,signoff,0.028252,0.000,0.011199,0,0,9110.1,6
 signoff_13_route,2026-12-28,802815f,route,0.0320,0.000,-0.0019,0,0,9103.2,64516,route stage's repair; SS setup and FF hold of the routed extraction
 signoff_13_eco1,2026-12-28,802815f,eco,0.0325,0.000,0.0094,0,0,9121.2,64689,29 endpoints and 20 slew pins; 173 cells; 6063 nets; rounds 2 and 3 changed 44 and 13 cells and left 10 slew pins
 signoff_13,2026-12-28,802815f,signoff,0.032825,0.000,0.011502,0,0,9127.0,64746,SIGNOFF FAIL: crossings (clk_axi chain ends on u_rst_axi.sync_first) and electrical (9 pins over 320 ps slew at SS on the solver's scan-enable net; 373 ps worst); 38.73 mW; 1 h 27 min
+signoff_14_cts,2026-12-28,291fae3,cts,0.0008,0.000,0.0044,,,,,515 hold cells; clk_axi 13.9 ps early at FF after three root buffers
+signoff_14_route,2026-12-28,291fae3,route,0.0345,0.000,0.0000,0,0,9103.2,64516,910 hold cells after the route stage's repair
+signoff_14_eco1,2026-12-28,291fae3,eco,0.0347,0.000,0.0098,0,0,9119.8,64676,23 endpoints and 34 slew pins; two slew repeaters; 160 cells; 6059 nets; rounds 2 and 3 changed 54 and 23 cells
+signoff_14,2026-12-28,291fae3,signoff,0.033665,0.000,0.011243,0,0,9127.7,64753,SIGNOFF PASS; 27 checks; 38.73 mW; clock 3.34 mW; ir VDD 2.48% VSS 1.80%; 1144 hold cells (232 on scan links; 284 between the clocks); own checks pass but utilization 57.34% (listed); 1 h 29 min
