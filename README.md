@@ -141,11 +141,9 @@ the placed database, holds the placed design to the floorplan and scan
 targets with `scripts/check_floorplan.py`, which is first seen to fail on a
 bad input, and proves the settings copy's gate against release 1.1
 (`make formal-settings-gate`, after its bad enable fails). A clean clone of
-`6f8203b` with an empty HOME passed it (7 passed, 0 failed) in 7 min 42 s,
-with its floorplan check in 10 s; on `e505ab9`, before the Makefile's stamp
-fixes, the floorplan check placed the design again and took 344 s. The
-settings gate proof and the bench, coverage and mutant checks run beside
-the flow and set the time.
+`7df0035` with an empty HOME passed it (7 passed, 0 failed) in 8 min 10 s,
+with its floorplan check in 10 s. The settings gate proof and the bench,
+coverage and mutant checks run beside the flow and set the time.
 
 `make signoff` runs the stages after placement on eight threads. It took
 1 h 29 min for `signoff_14`, of which routing took 17 min, the three ECO
