@@ -95,3 +95,4 @@ signoff_14_cts,2026-12-28,291fae3,cts,0.0008,0.000,0.0044,,,,,515 hold cells; cl
 signoff_14_route,2026-12-28,291fae3,route,0.0345,0.000,0.0000,0,0,9103.2,64516,910 hold cells after the route stage's repair
 signoff_14_eco1,2026-12-28,291fae3,eco,0.0347,0.000,0.0098,0,0,9119.8,64676,23 endpoints and 34 slew pins; two slew repeaters; 160 cells; 6059 nets; rounds 2 and 3 changed 54 and 23 cells
 signoff_14,2026-12-28,291fae3,signoff,0.033665,0.000,0.011243,0,0,9127.7,64753,SIGNOFF PASS; 27 checks; 38.73 mW; clock 3.34 mW; ir VDD 2.48% VSS 1.80%; 1144 hold cells (232 on scan links; 284 between the clocks); own checks pass but utilization 57.34% (listed); 1 h 29 min
+signoff_14_check,2026-12-28,7df0035,signoff,0.033665,0.000,0.011243,0,0,9127.7,64753,signoff run on the signoff_14 build from 7df0035; SIGNOFF PASS; 28 checks with record (19 figures within 2%); 27 min

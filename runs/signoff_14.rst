@@ -53,7 +53,10 @@ own      3        all pass, utilization open; scan chains 6 x 1,053 and 1,054 on
                   cycles
 =======  =======  ==================================================================
 
-The whole run took 1 h 29 min. The three ECO rounds take 32 minutes
+The whole run took 1 h 29 min. ``signoff run signoff/tce.toml`` on the
+same build from commit ``7df0035``, which changes only documents and run
+records, gave SIGNOFF PASS with 28 checks, ``record`` among them (19
+figures within 2% of ``runs/signoff.csv``), in 27 minutes at six jobs. The three ECO rounds take 32 minutes
 against 17 in ``signoff_12``, because each routes about 1,000 to 6,000
 nets again.
 
