@@ -20,8 +20,8 @@ passes. The hold cells also miss their target (below). The commits after
 `291fae3` change documents and run records, not the RTL, the bench or a
 flow script. `signoff run signoff/tce.toml` on the same build from commit
 `7df0035` gave SIGNOFF PASS with 28 checks, its figures within 2% of those
-recorded in `runs/signoff.csv`. The figures below come from `signoff_14`, with `signoff_12`
-(commit `83aa85f`) beside those that changed.
+recorded in `runs/signoff.csv`. The figures below come from `signoff_14`,
+with `signoff_12` (commit `83aa85f`) beside those that changed.
 
 This layout carries one RTL repair made after `signoff_12`, with two bench
 runs that fail on the RTL of `83aa85f` and pass now: a row of four columns
