@@ -66,7 +66,7 @@
       "+test=tall",
       "+test=hblank,fetch_after_solve,last_row_chase",
       "+test=phases,width_overlap_sums",
-      "+test=resets,lock_drop +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=resets,lock_drop,temperature_clamp +verilator+rand+reset+2 +verilator+seed+2",
       "+test=geometry,onebeat_rows",
       "+test=sensors,owed_range,waiting_sums_wide",
       "+test=gaps,row0_cut"

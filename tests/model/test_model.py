@@ -649,3 +649,33 @@ def test_window_ends_128_cycles_after_the_completing_beat(row_1_lines, protected
     tce = simulation.model
     assert tce.row_protected == protected
     assert tce.sum_set == 1 - tce.protect_set if protected else tce.sum_set == tce.protect_set
+
+
+# TEMPERATURE CLAMP RUN
+
+def test_temperature_clamp_run_reaches_each_range_of_the_sum():
+    import gen_cases
+    run = gen_cases.run_temperature_clamp()
+    commands = run.commands
+    simulation = Simulation(commands).run()
+    words = {}
+    for index, command in enumerate(commands):
+        if isinstance(command, ReadCommand):
+            block = (command.address - model.STATE_BASE) // 8
+            words[command.frame, block, command.address & 4] = simulation.outcomes[index].data
+
+    # frame 1 reads the results of frame 0 and frame 2 those of frame 1
+    ambients = {1: gen_cases.CLAMP_AMBIENT, 2: gen_cases.CLAMP_AMBIENT - 2}
+    target = GRID_STRIDE * 2 + 1
+    for frame, expected in ((1, 0xFFFF), (2, 0x10000)):
+        high, low = words[frame, target, 4], words[frame, target, 0]
+        poles = (high & 0xFFFF) + (low >> 16) + (low & 0xFFFF)
+        assert ambients[frame] + poles == expected
+        assert high >> 16 == 0xFFFF
+
+    # with equal coefficients the three poles of a block are equal
+    for frame in (1, 2):
+        sums = {ambients[frame] + 3 * (word & 0xFFFF) for (read_frame, _, half), word in words.items()
+                if read_frame == frame and half == 4}
+        assert {value >> 16 for value in sums} == {0, 1, 2, 3}
+        assert any(value < 0xFFFF for value in sums)
