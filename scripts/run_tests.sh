@@ -32,6 +32,23 @@ step() {
 step model python3 -m pytest -q tests/model
 step cases python3 model/gen_cases.py --check
 
+# BENCH ON RTL AT FOUR SOLVER LANES
+# Sign-off runs the bench at the default of two lanes, so every entry of design.json runs here at four.
+bench_lanes4() {
+    local entries status=0 count=0
+    mapfile -t entries < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+    for entry in "${entries[@]}"; do
+        read -r -a words <<< "$entry"
+        [ "${words[0]#+test=}" != "${words[0]}" ] || { echo "entry without +test=: $entry"; return 1; }
+        echo "--- $entry"
+        SOLVER_LANES=4 scripts/run_bench.sh "${words[0]#+test=}" "${words[@]:1}" || status=1
+        count=$((count + 1))
+    done
+    [ "$count" -gt 0 ] || { echo "no bench entries in design.json"; return 1; }
+    return $status
+}
+step bench-lanes4 bench_lanes4
+
 # BENCH ON RTL
 # Runs beside the flow, since neither reads the other's results.
 function_log=build/tests/signoff_function.log
