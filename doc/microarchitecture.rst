@@ -61,7 +61,8 @@ Conventions
   7.8% of the cycles of the workload. A macro keeps its read data when it
   is not accessed, so the gate changes no result.
 - ``SOLVER_LANES`` is a parameter of ``tce`` and ``tce_solver`` (2 or 4,
-  default 2).
+  default 2). The bench runs at both (verification plan, Four solver
+  lanes).
 
 Signals between units
 ---------------------

@@ -299,6 +299,9 @@ run                        purpose
 ``waiting_sums_wide``      the same, but the next frame is 7680 pixels wide, set by a
                            ``WIDTH`` write during the waiting row's frame (after
                            ``owed_range``)
+``temperature_clamp``      block temperatures whose sum of ambient and poles is 0xFFFF,
+                           0x10000 and above 2^17, which the solver clamps to 65,535,
+                           read back (after ``lock_drop``)
 =========================  =============================================================
 
 The sign-off command takes twelve runs at most, so the random start is part
@@ -343,6 +346,28 @@ where 0x003A0170 is expected, and the estimator assertion below stops
 ``waiting_sums_cut`` when frame C's first segment writes entry 0. Both pass
 on the current RTL.
 
+``temperature_clamp`` is added at the end of the ``resets`` entry, after
+``lock_drop``. Each pole follows the block power with A = 0 and B = 65,535,
+and the ambient of frame 0 puts block (2, 1) at a sum of exactly 0xFFFF.
+Frame 1 takes an ambient 2 lower and puts it at exactly 0x10000, and the
+other blocks' sums lie in each range from below 2^16 to above 2^17
+(``test_temperature_clamp_run_reaches_each_range_of_the_sum`` holds the
+run to these sums). The run passes on the RTL and fails on a scratch copy
+that clamps to 0xFFFE (Mutants).
+
+Four solver lanes
+~~~~~~~~~~~~~~~~~
+
+The sign-off command runs the bench at the default of two solver lanes,
+and its coverage and mutant checks are those of two lanes. ``make test``
+also runs every ``design.json`` entry at ``SOLVER_LANES`` = 4 (step
+``bench-lanes4``): ``SOLVER_LANES=4 scripts/run_bench.sh RUN`` builds a
+copy of ``rtl/tce.sv`` whose default is 4 into ``build/bench_lanes4``,
+since the bench sets no parameter of ``tce``. The step fails if
+``design.json`` has no entry or an entry without ``+test=``. On commit
+``7c39f66`` all twelve entries passed at four lanes in 24 s. The
+``FIGURE`` lines of these runs are not recorded.
+
 The estimator asserts that no segment writes a power-sum entry of a
 completed row before the solver has read it, in every run. Its unit bench
 (``scripts/unit_pixel.sh``) holds the reads of a row 0 of one block for 110
@@ -356,7 +381,7 @@ Coverage
 
 The twelve entries reach 100% of the RTL's lines (1268 of 1268) and 99.8%
 of its branches (555 of 556) in the coverage check of the sign-off command,
-with no exclusion (commit ``802815f``). The branch left is the saturation of the line counter y
+with no exclusion (commit ``802815f``, and the same on ``7c39f66``). The branch left is the saturation of the line counter y
 at 8191 in ``tce_pixel_in``. It needs a frame of more than 8192 lines,
 which no run sends.
 
@@ -399,8 +424,8 @@ Known misses and weaknesses
 Mutants
 -------
 
-On the current RTL and bench (commit ``802815f``) the mutant check of the
-sign-off command passes with 29 of 30 mutants of the general draw caught,
+On the current RTL and bench (commit ``7c39f66``, as on ``802815f``) the
+mutant check of the sign-off command passes with 29 of 30 mutants of the general draw caught,
 one more proved equivalent, and 18 of 20 in control logic. The survivors
 are the clock-gate reset term of the general draw, and the converter's
 ``keep_running`` term and the interpolator's vertical enable of the control
@@ -433,7 +458,19 @@ bit 9 of the solver's ``owed_end`` held at 1       row-4 fetch at 60 columns whi
                                                    writes row 0, frame ends 449 cycles after     ``range``
                                                    the completion, full lines show node rows
                                                    0 and 1 of the next frame
+block temperature clamped to 0xFFFE instead of     block sums of 0xFFFF, 0x10000 and above       ``temperature_``
+0xFFFF (``rtl/tce_solver.sv``, line 741)           2^17, read back                               ``clamp``
+pole 2 operand given to lane 0 instead of lane 1   every entry at ``SOLVER_LANES`` = 4           all, at four
+at four lanes (``rtl/tce_solver.sv``, line 653)                                                  lanes
 =================================================  ============================================  ===========
+
+The last two rows of the table are not in the sign-off command's draw.
+On scratch copies of the RTL of commit ``7c39f66``, the clamp to 0xFFFE
+failed ``temperature_clamp`` on its first read, of a sum above 2^16 (read of
+0x4004 gave 0xFFFE7C1F where 0xFFFF7C1F is expected), and the lane-0
+operand failed all twelve entries at four lanes (``workload``: frame 1,
+line 0, beat 0, pixel 0, color 0, 0 where 891 is expected). At two lanes
+that line is not built, so no output of the default build can show it.
 
 In a row that is not the last, the solver's side reads and same-bank
 writes keep a chasing fetch about eight blocks behind it, so only a

@@ -17,11 +17,15 @@ the utilization at the floorplan is 57.34%, 0.34 point over the 56% +- 1
 that the floorplan check holds, and `signoff/pending` lists it. Under the
 project's rule the block is therefore not signed off until that check
 passes. The hold cells also miss their target (below). The commits after
-`291fae3` change documents and run records, not the RTL, the bench or a
-flow script. `signoff run signoff/tce.toml` on the same build from commit
+`291fae3` change documents, run records and tests, not the RTL or a flow
+script. `signoff run signoff/tce.toml` on the same build from commit
 `7df0035` gave SIGNOFF PASS with 28 checks, its figures within 2% of those
-recorded in `runs/signoff.csv`. The figures below come from `signoff_14`,
-with `signoff_12` (commit `83aa85f`) beside those that changed.
+recorded in `runs/signoff.csv`. Commit `7c39f66` added the bench run
+`temperature_clamp` and a step that runs the bench at four solver lanes;
+on it the lock, design, bench, coverage and mutant checks of `signoff run`
+passed in `make test`, and the later checks were not run again. The
+figures below come from `signoff_14`, with `signoff_12` (commit `83aa85f`)
+beside those that changed.
 
 This layout carries one RTL repair made after `signoff_12`, with two bench
 runs that fail on the RTL of `83aa85f` and pass now: a row of four columns
@@ -136,7 +140,8 @@ Verilog, KLayout, Python 3 with pytest, and the ASAP7 kit in
 
 This is what CI runs (`.ci/run` installs the Python packages and calls it).
 It runs the model tests, checks that the committed bench cases equal the
-generator's output, runs `signoff run signoff/tce.toml --only
+generator's output, runs every bench entry at four solver lanes (sign-off
+runs the default of two), runs `signoff run signoff/tce.toml --only
 lock,design,bench,coverage,mutants`, builds the flow through placement (kit,
 synthesis, floorplan, power grid, placement), runs `signoff run --early` on
 the placed database, holds the placed design to the floorplan and scan
