@@ -148,8 +148,8 @@ the placed database, holds the placed design to the floorplan and scan
 targets with `scripts/check_floorplan.py`, which is first seen to fail on a
 bad input, and proves the settings copy's gate against release 1.1
 (`make formal-settings-gate`, after its bad enable fails). A clean clone of
-`7df0035` with an empty HOME passed it (7 passed, 0 failed) in 8 min 10 s,
-with its floorplan check in 10 s. The settings gate proof and the bench,
+`ad058db` with an empty HOME passed it (8 passed, 0 failed) in 8 min 41 s,
+with the four-lane bench step in 24 s and the floorplan check in 10 s. The settings gate proof and the bench,
 coverage and mutant checks run beside the flow and set the time.
 
 `make signoff` runs the stages after placement on eight threads. It took
